@@ -1,0 +1,440 @@
+Andermatt-HGE interface
+=======================
+
+This page specifies what you see at the ports and registers of ``hge_top`` and of its
+hardened slice ``hge_slice``. It is written so that a testbench can be built from it alone.
+The constants named here are in the package ``hge_pkg``.
+
+Top-level ports
+---------------
+
+Every port is synchronous to the clock in its row. Valid/ready ports transfer on a rising
+edge where both are high. A source keeps its payload stable while valid is high and ready
+is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - core_clk
+     - in
+     - 1
+     -
+     - datapath, MBIST and table clock, 1.0 GHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - fabric_clk
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 400 MHz
+   * - fabric_rst_n
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - tck
+     - in
+     - 1
+     -
+     - TAP clock, 50 MHz
+   * - trst_n
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - smp_valid, smp_ready
+     - in, out
+     - 1, 1
+     - core_clk
+     - sample handshake
+   * - smp_x, smp_y, smp_z
+     - in
+     - 16 each
+     - core_clk
+     - coordinates, unsigned Q0.16
+   * - smp_tag
+     - in
+     - 16
+     - core_clk
+     - tag, returned with the vector
+   * - feat_valid, feat_ready
+     - out, in
+     - 1, 1
+     - core_clk
+     - feature vector handshake
+   * - feat_data
+     - out
+     - 512
+     - core_clk
+     - feature f of level l at ``[32l + 16f +: 16]``, signed Q8.8
+   * - feat_tag
+     - out
+     - 16
+     - core_clk
+     - the sample's tag
+   * - tbl_valid, tbl_ready
+     - in, out
+     - 1, 1
+     - core_clk
+     - table-load handshake
+   * - tbl_addr
+     - in
+     - 12
+     - core_clk
+     - ``{level[3:0], pair[1:0], word[5:0]}``
+   * - tbl_data
+     - in
+     - 128
+     - core_clk
+     - ``[63:0]`` to bank 2·pair, ``[127:64]`` to bank 2·pair+1
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     -
+     - fabric_clk
+     - AHB-Lite slave inputs
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]
+     - out
+     -
+     - fabric_clk
+     - AHB-Lite slave outputs, ``ahb_hresp`` is 1 for ERROR
+   * - tms, tdi
+     - in
+     - 1, 1
+     - tck
+     - IEEE 1149.1 inputs, sampled on the rising edge
+   * - tdo
+     - out
+     - 1
+     - tck
+     - changes on the falling edge, driven low outside Shift-IR and Shift-DR
+   * - scan_en, scan_mode
+     - in
+     - 1, 1
+     - core_clk
+     - scan shift enable, test mode; both 0 in functional use
+   * - scan_in, scan_out
+     - in, out
+     - 76, 76
+     - core_clk
+     - chain k of slice s on bit 16s+k, top chains on bits 64 to 75
+
+Samples and feature vectors
+---------------------------
+
+A sample is accepted when ``smp_valid`` and ``smp_ready`` are high at a rising edge of
+core_clk. Vectors leave in the order in which their samples were accepted. For level l
+with scale s (0 to 15) each coordinate c gives the cell corner ``x = c >> (16 - s)`` and
+the fraction ``f = (c << s)[15:8]``, so with s = 0 the corner is 0 and f is ``c[15:8]``.
+The eight corners are ``(x + dx, y + dy, z + dz)`` with dx, dy and dz in {0, 1}.
+
+Each vertex (vx, vy, vz) lives in bank ``{vz[0], vy[0], vx[0]}``. Its entry index j within
+the bank comes from the halved coordinates ``(hx, hy, hz) = (vx >> 1, vy >> 1, vz >> 1)``:
+
+* dense level (s of 3 or less): ``j = hx + M·(hy + M·hz)`` with ``M = (2^s >> 1) + 1``
+* hashed level: ``j = (hx XOR 433·hy XOR 1941·hz) mod 2^(t - 3)``, with t from 3 to 11
+
+The table word is ``j[7:2]`` and the entry within it is ``j[1:0]``. Entry e occupies bits
+``[16e +: 16]`` of the 64-bit word, with feature 0 in its low byte and feature 1 in its
+high byte, each a signed INT8.
+
+The corner weight is ``wx·wy·wz`` with ``w = f`` for the upper corner of an axis and
+``w = 256 - f`` for the lower one. Feature f of level l is
+``(sum over the eight corners of weight · feature + 2^15) >> 16``, an arithmetic shift,
+which is a signed Q8.8 result that always fits in 16 bits.
+
+Latency is counted in core_clk cycles from the edge that accepts a sample to the first
+edge at which its vector is valid on ``feat_valid``. Without bank conflicts and with
+``feat_ready`` high it is 20 cycles, against the limit of 24. Peak throughput is LANES/32
+samples per cycle, one sample every four cycles with LANES = 8.
+
+``smp_ready`` comes from a register. It is low during a core reset and for the cycles
+after it in which the slices return their queue credits, while a configuration write
+drains the slices, while MBIST is pending or running, and when a slice queue or the
+64-slot reorder buffer is full.
+
+``feat_valid``, ``feat_data`` and ``feat_tag`` come from a skid buffer, so ``feat_ready``
+loads one flop and the vector stays stable while ``feat_ready`` is low.
+
+Table load
+----------
+
+A beat writes two whole table words of one level, word ``tbl_addr[5:0]`` in banks
+2·pair and 2·pair+1 of the slice that owns the level (slice ``level mod 4``, slot
+``level div 4``). Every beat is accepted in full, and no word is ever partly written.
+
+While any accepted sample has not yet left on the feature port, the router accepts at
+most one beat in every 16 core cycles, and ``tbl_ready`` is low in the other cycles.
+With no sample in flight it accepts one beat a cycle. ``tbl_ready`` is low during a core
+reset and while MBIST is pending or running.
+
+A beat accepted in cycle T is seen by every sample accepted in cycle T or later. For a
+sample accepted before cycle T whose vector has not yet left, the order is free: each
+corner read can return the old or the new word.
+
+Reorder buffer and credits
+--------------------------
+
+The top accepts a sample only when one of the 64 reorder-buffer slots is free and every
+slice has queue credit. Each slice queue holds 8 samples. Slot numbers are allocated in
+order and are not visible at the top ports.
+
+AHB-Lite registers
+------------------
+
+The slave decodes ``ahb_haddr[11:0]`` on fabric_clk. Every register is 32 bits and must be
+accessed as a word (``ahb_hsize = 2``, ``ahb_haddr[1:0] = 0``). Bits not listed read as 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x48470001
+     - block identifier
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - [0] core_ready, the core is out of reset
+   * - 0x010
+     - MBIST_STATUS
+     - RO, core
+     - 0
+     - [0] running, [1] done
+   * - 0x014
+     - MBIST_FAIL0
+     - RO, core
+     - 0
+     - [31:0] fail bits 31 to 0, bit 8s+b for bank b of slice s
+   * - 0x018
+     - MBIST_FAIL1
+     - RO, core
+     - 0
+     - [7:0] fail bits 39 to 32, bit 32+2s+k for reorder macro k of slice s
+   * - 0x100 + 4l
+     - LEVEL_CFG[l], l = 0 to 15
+     - RW, core
+     - s = l, dense = (l < 4), t = 11
+     - [3:0] scale s, [8] dense, [19:16] hash size t (table of 2^t entries)
+
+Registers marked core live in the core_clk domain and are reached through a request and
+acknowledge handshake, which adds wait states. ID and STATUS are answered by the fabric
+side alone.
+
+The slave gives the two-cycle ERROR response, and changes nothing, for:
+
+* an address that is not in the map, or any write to a read-only register
+* ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0
+* a LEVEL_CFG write with t outside 3 to 11, or with dense set and s above 3
+* an access to a core register while core_ready is low
+* any access whose address phase falls while the slave's own synchronized fabric reset is
+  still asserted; such an access is answered with ERROR once the reset is released, and
+  the slave never reports OKAY for a transfer that it did not perform
+
+A LEVEL_CFG write takes effect between samples. The top stops accepting samples, waits
+until every accepted sample has been written into the reorder buffer, applies the value,
+and then completes the transfer with OKAY. Samples accepted before the write use the old
+configuration and samples accepted after it use the new one. Table loads go on during the
+drain.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - left alone
+   * - core_rst_n
+     - 20 ns, with core_clk and fabric_clk running
+     - samples in flight, reorder buffer, credits, level configuration, MBIST run and
+       status, pending core side of an AHB request
+     - table contents, TAP, AHB slave
+   * - fabric_rst_n
+     - 20 ns, with core_clk and fabric_clk running
+     - AHB slave and the fabric side of a pending request
+     - every core register, samples, tables, TAP
+   * - trst_n
+     - 20 ns, tck may be stopped
+     - TAP state (Test-Logic-Reset), instruction register (IDCODE), SCAN_CFG
+     - everything in the core and fabric domains
+
+A configuration write cut by a fabric reset can take effect or not, so software must
+read LEVEL_CFG back. A core reset during a transfer makes the slave answer ERROR. After
+a core reset the level tables must be treated as unchanged, and after MBIST they must be
+reloaded.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001.
+Test-Logic-Reset, by trst_n or by five tck cycles with tms high, selects IDCODE. trst_n
+clears the TAP directly, with no release synchronizer, so the TAP steps with the other
+TAPs of a daisy chain from the first tck edge after trst_n rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+     - length
+   * - 0001
+     - IDCODE
+     - 0x14847001
+     - 32
+   * - 1000
+     - MBIST
+     - MBIST control and status
+     - 42
+   * - 1001
+     - SCAN_CFG
+     - scan configuration
+     - 1
+   * - 1111
+     - BYPASS
+     - bypass
+     - 1
+   * - others
+     - BYPASS
+     - bypass
+     - 1
+
+The MBIST register captures ``{fail[39:0], done, running}``, with running in bit 0, the
+first bit shifted out. Capture-DR has no side effect. At Update-DR, a 1 in bit 0 of the
+shifted value starts a run, and other bits are ignored. A start while a run is pending or
+running is ignored.
+
+The SCAN_CFG register bit 0 is the RAM bypass. It acts only while scan_mode is 1, where
+each SRAM's read data is replaced by the data on its write port.
+
+MBIST
+-----
+
+A start clears done and every fail bit and sets running at once. The top then stops
+accepting samples and table beats, waits until every accepted sample has left on the
+feature port, and runs March C- on all 40 macros in parallel: one engine per slice for its
+eight banks and one in the top for the eight reorder-buffer macros. When all five engines
+finish, running falls and done rises. A macro has passed when done is 1 and its fail bit
+is 0. A core reset aborts a run and clears running, done and the fail bits. The level
+tables hold test patterns afterwards.
+
+Slice ports
+-----------
+
+The slice ``hge_slice`` runs on core_clk alone. Every input except the clock, reset, scan
+and BIST controls is captured in a register at the pin, and every output except scan_out
+comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - core_clk
+     - in
+     - 1
+     - clock
+   * - core_rst
+     - in
+     - 1
+     - synchronous reset, active high, from the top's synchronizer
+   * - smp_valid
+     - in
+     - 1
+     - a sample for the queue, sent only against credit
+   * - smp_x, smp_y, smp_z
+     - in
+     - 16 each
+     - coordinates
+   * - smp_slot
+     - in
+     - 6
+     - reorder-buffer slot of the sample
+   * - smp_credit
+     - out
+     - 1
+     - one-cycle pulse for each queue entry freed; 8 pulses after each reset
+   * - res_valid
+     - out
+     - 1
+     - a result for the reorder buffer
+   * - res_slot
+     - out
+     - 6
+     - its slot
+   * - res_data
+     - out
+     - 128
+     - feature f of local level k (level 4k + s of slice s) at ``[32k + 16f +: 16]``
+   * - tbl_valid
+     - in
+     - 1
+     - a table beat, always accepted
+   * - tbl_addr
+     - in
+     - 10
+     - ``{slot[1:0], pair[1:0], word[5:0]}``
+   * - tbl_data
+     - in
+     - 128
+     - two table words
+   * - cfg_scale
+     - in
+     - 16
+     - scale of local level k at ``[4k +: 4]``
+   * - cfg_dense
+     - in
+     - 4
+     - dense bit of local level k
+   * - cfg_hash_log
+     - in
+     - 16
+     - hash size t of local level k at ``[4k +: 4]``
+   * - bist_start
+     - in
+     - 1
+     - one-cycle pulse that starts the slice's March C- run
+   * - bist_done
+     - out
+     - 1
+     - the run has ended; cleared by bist_start and by reset
+   * - bist_fail
+     - out
+     - 8
+     - bit b set when bank b failed; cleared by bist_start and by reset
+   * - scan_en, scan_mode
+     - in
+     - 1, 1
+     - scan controls
+   * - scan_ram_bypass
+     - in
+     - 1
+     - RAM bypass, acting only with scan_mode
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - chains 0 to 15
+
+The top sends a sample only against credit and sends the configuration unchanged while
+any sample is inside a slice. A table beat reaches the slice's SRAM write in fewer cycles
+than a sample accepted in the same cycle takes to reach its first SRAM read.
