@@ -152,8 +152,8 @@ which is a signed Q8.8 result that always fits in 16 bits.
 
 Latency is counted in core_clk cycles from the edge that accepts a sample to the first
 edge at which its vector is valid on ``feat_valid``. Without bank conflicts and with
-``feat_ready`` high it is 20 cycles, against the limit of 24. Peak throughput is LANES/32
-samples per cycle, one sample every four cycles with LANES = 8.
+``feat_ready`` high it is 20 cycles (24 with LANES = 4), against the limit of 24. Peak
+throughput is LANES/32 samples per cycle, one sample every four cycles with LANES = 8.
 
 ``smp_ready`` comes from a register. It is low during a core reset and for the cycles
 after it in which the slices return their queue credits, while a configuration write
@@ -161,7 +161,9 @@ drains the slices, while MBIST is pending or running, and when a slice queue or 
 64-slot reorder buffer is full.
 
 ``feat_valid``, ``feat_data`` and ``feat_tag`` come from a skid buffer, so ``feat_ready``
-loads one flop and the vector stays stable while ``feat_ready`` is low.
+loads one flop and the vector stays stable while ``feat_ready`` is low. A core reset is the
+only event that takes ``feat_valid`` low without a transfer. It is low during the reset,
+and the vectors of samples in flight are lost.
 
 Table load
 ----------
@@ -250,7 +252,7 @@ A LEVEL_CFG write takes effect between samples. The top stops accepting samples,
 until every accepted sample has been written into the reorder buffer, applies the value,
 and then completes the transfer with OKAY. Samples accepted before the write use the old
 configuration and samples accepted after it use the new one. Table loads go on during the
-drain.
+drain. A LEVEL_CFG write made while MBIST is pending or running completes in the same way.
 
 Resets
 ------
@@ -277,9 +279,14 @@ Resets
      - everything in the core and fabric domains
 
 A configuration write cut by a fabric reset can take effect or not, so software must
-read LEVEL_CFG back. A core reset during a transfer makes the slave answer ERROR. After
-a core reset the level tables must be treated as unchanged, and after MBIST they must be
-reloaded.
+read LEVEL_CFG back. A core reset during a transfer makes the slave answer ERROR. A core
+reset leaves the table contents as they were, so the tables need no reload after it. A table
+beat accepted shortly before a core reset is written whole or not at all. After MBIST the
+tables must be reloaded.
+
+While scan_mode is 1, core_rst_n and fabric_rst_n reach their domains through a single flop
+instead of the synchronizer, so the tester drives them as synchronous inputs of core_clk and
+fabric_clk.
 
 TAP
 ---
@@ -333,8 +340,9 @@ accepting samples and table beats, waits until every accepted sample has left on
 feature port, and runs March C- on all 40 macros in parallel: one engine per slice for its
 eight banks and one in the top for the eight reorder-buffer macros. When all five engines
 finish, running falls and done rises. A macro has passed when done is 1 and its fail bit
-is 0. A core reset aborts a run and clears running, done and the fail bits. The level
-tables hold test patterns afterwards.
+is 0. A core reset aborts a run and clears running, done and the fail bits. A start that
+meets a core reset can be lost, so you read running or done afterwards to see whether the
+run started. The level tables hold test patterns after a run.
 
 Slice ports
 -----------

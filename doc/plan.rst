@@ -1,0 +1,691 @@
+Andermatt-HGE specification
+===========================
+
+Andermatt-HGE is the multiresolution grid feature encoder of the headset SoC. It takes a
+stream of 3-D sample positions from the ray marcher, looks each sample up in 16 grid levels
+and sends one 512-bit feature vector per sample to the neural-rendering MLP engine, in
+sample order. At each level the eight corners of the cell that holds the sample are read
+from SRAM tables and blended by trilinear interpolation into two 16-bit features. The block
+is implemented in ASAP7 and closed at 1.0 GHz.
+
+The design has two levels. ``hge_slice`` is a hardened partition, placed four times as
+``u_slice0`` to ``u_slice3``. ``hge_top`` is the top, and its logic outside the slices sits in
+a central spine. Slice s serves levels s, s+4, s+8 and s+12, so level l belongs to
+slice l mod 4 and is local level l div 4 there. The ports, registers, formulas and ordering
+rules are settled in *Andermatt-HGE interface*, called the interface page below. This page
+does not repeat them, and where a statement here seems to differ, the interface page is
+right.
+
+The sizing parameter is ``LANES`` in the package ``hge_pkg``, the number of corners that a
+slice interpolates per cycle. It is planned at 8 and accepted from 4 to 8. It is set in the
+package only, never as an instance parameter, because a hardened block is instantiated
+without parameters.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - limit
+   * - throughput on the scene workload
+     - at least 88% of LANES/32 samples per cycle
+   * - sample-to-vector latency without bank conflicts
+     - at most 24 core_clk cycles
+   * - setup and hold
+     - met in func, shift, capture and mbist, at SS and FF, with 5% OCV
+   * - SLVT cells
+     - at most 25% of cells
+   * - hold buffers
+     - under 8% of cell area
+   * - static IR drop
+     - at most 3% per rail at 1.25 times peak power
+   * - scan chains
+     - balanced within 2% at each level, full load and unload under 50,000 cycles
+   * - MBIST
+     - passes on the final netlist
+
+Function
+--------
+
+Level configuration
+~~~~~~~~~~~~~~~~~~~
+
+Each level has a scale s (0 to 15), a dense bit and a hash size t, held in LEVEL_CFG. A
+dense level stores its vertex grid directly and is allowed only for s of 3 or less. A hashed
+level stores 2^t entries, with t from 3 to 11. After reset, level l has s = l, levels 0 to 3
+are dense and all levels have t = 11, so each slice holds one dense coarse level and three
+hashed fine levels. You can make a second level of a slice dense by giving it s of 3 or
+less.
+
+Level scaler
+~~~~~~~~~~~~
+
+The scaler takes each coordinate as unsigned Q0.16 and shifts it left by s. The s bits that
+leave the top give the lower cell corner x, and the next 8 bits give the fraction f, with
+zeros filled in below bit 0. The upper corner is x + 1. The scaler is one pipeline stage.
+
+Index unit and banks
+~~~~~~~~~~~~~~~~~~~~
+
+Every level, dense or hashed, puts vertex (x, y, z) in bank ``{z[0], y[0], x[0]}``. The
+eight corners of a cell are all combinations of x or x+1, y or y+1 and z or z+1, so they
+always have eight different parities and hit eight different banks. Corner (dx, dy, dz) of
+a cell whose lower corner has parity p reads bank ``{dz, dy, dx} XOR p``.
+
+Within the bank, the entry index j comes from the halved coordinates, by the dense or the
+hashed formula of the interface page. The word is j[7:2] and the lane, the 16-bit entry
+within the 64-bit word, is j[1:0]. The SRAM address is the level's slot in the slice
+(l div 4) followed by the word, so each level owns 64 words in each bank, 2,048 entries
+over the eight banks.
+
+The hash multiplies by 433 and 1941, the low 11 bits of the primes 2654435761 and 805459861
+given in "Instant Neural Graphics Primitives with a Multiresolution Hash Encoding",
+section 3. Because j is taken modulo at most 2^8, the index unit keeps only the low 8 bits
+of each product, which makes each product a sum of a few shifted copies of an 8-bit value.
+A dense index stays below 125. The index unit takes two stages.
+
+Bank scheduler and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler holds the corner requests of two levels, the older first, and grants each
+bank to one request per cycle. A table write takes its two banks for one cycle ahead of any
+read. The younger level uses the banks that the older level and the write leave free.
+
+The grant register is the SRAM address register. The macro captures the address at the next
+edge, and in that access cycle the read data pass the 8-to-1 return crossbar and the lane
+select into the interpolator's input register. A copy of the grant, delayed one cycle and
+duplicated per bank column, steers the crossbar. Dense and hashed gathers share the same
+crossbar.
+
+Interpolator and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator takes LANES corners per cycle from the corner stream, across level
+boundaries, with one accumulator for each of two levels. Per axis the upper corner weighs f
+and the lower one 256 - f, and a corner weighs the product of its three axis weights. Each
+feature is the sum of weight times INT8 feature over the eight corners, rounded to signed
+Q8.8 as the interface page states. The eight weights add up to exactly 2^24, so the sum lies
+in [-2^31, 127 · 2^24] and a 32-bit signed accumulator is just wide enough. The interpolator
+has three stages.
+
+Top functions
+~~~~~~~~~~~~~
+
+The top accepts a sample when the reorder buffer has a free slot and all four slices have queue
+credit. It allocates slots in order and broadcasts the coordinates and the slot to all four
+slices. Each slice writes its 128-bit result into its pair of reorder-buffer SRAMs at
+that slot, and the top retires slots in order once all four slices have written them.
+
+The table-load router takes 128-bit beats from the SoC DMA. A beat holds two whole words for
+banks 2p and 2p+1 of the slice that owns the level, so a word is never partly written,
+which the 256x64 macro needs because it has no write mask.
+
+Per-level configuration lives in the core_clk domain. A LEVEL_CFG write stops the sample
+input, drains the slices, applies the value and then completes the AHB transfer. The
+AHB-Lite slave runs on fabric_clk and reaches the core registers through a request and
+acknowledge handshake. A synchronized core-ready flag tells it whether the core is out of
+reset.
+
+The TAP (IEEE 1149.1, on tck) has the IDCODE, BYPASS, MBIST and SCAN_CFG instructions. MBIST
+control starts the five engines, waits for the samples in flight and collects the 40 fail
+bits.
+
+Pipeline
+--------
+
+Latency is counted from the edge that accepts a sample to the first edge at which its vector
+is valid. The stages below assume no bank conflict and ``feat_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - LANES = 8
+     - LANES = 4
+   * - top input register and broadcast
+     - 2
+     - 2
+   * - slice input register and sample queue
+     - 2
+     - 2
+   * - level scaler
+     - 1
+     - 1
+   * - index unit
+     - 2
+     - 2
+   * - bank scheduler grant
+     - 1
+     - 1
+   * - SRAM address
+     - 1
+     - 1
+   * - SRAM read and return crossbar
+     - 1
+     - 1
+   * - interpolator, first level
+     - 3
+     - 4
+   * - remaining three levels of the slice
+     - 3
+     - 6
+   * - slice result and output register
+     - 1
+     - 1
+   * - reorder buffer write, read and output register
+     - 3
+     - 3
+   * - total, against the limit of 24
+     - 20
+     - 24
+
+With LANES = 4 each level takes two cycles in the interpolator, and the total reaches the
+limit with no margin. LANES therefore stays at 8 unless the cell count forces it down.
+
+Throughput
+~~~~~~~~~~
+
+A sample needs 16 levels times 8 corners, which is 32 corner reads in each slice. The four
+slices work on the same sample in parallel, and each interpolates LANES corners per cycle,
+so a sample leaves every 32/LANES cycles and the peak is LANES/32 samples per cycle. At
+LANES = 8 that is one sample every four cycles, 250 Msample/s at 1.0 GHz, which is the rate
+at which the MLP engine consumes vectors. The eight banks deliver eight reads per cycle, so
+the banks do not limit the peak.
+
+Because the eight corners of any cell sit in eight different banks, two corners of one
+level never compete for a bank. Successive levels do not compete either, because one level
+fills the eight banks in one cycle, once a cycle at LANES = 8 and once in two cycles at
+LANES = 4. The only bank conflicts are therefore table writes, which take two banks for one
+cycle ahead of reads.
+
+Table writes while samples are in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While any accepted sample has not yet left, the router accepts at most one beat in 16
+cycles. A beat costs only the slice that owns its level. At LANES = 8 it takes two of that
+slice's eight bank slots in one cycle. If the scheduler has a younger level waiting, that
+level fills the six free banks, and the beat costs a quarter of a cycle. If no younger level
+is waiting, the beat costs at most one whole cycle. In the worst case, with all beats aimed
+at one slice and no younger level to fill in, that slice loses one cycle in 16 and
+throughput is 15/16, or 93.8% of LANES/32. With a younger level waiting, the loss is 2 of
+128 bank slots, and throughput is 98.4%. Both lie above the target of 88%. At LANES = 4 the
+interpolator uses only half of the bank slots, and writes fill the idle ones at no cost.
+
+Without the limit, a DMA stream in address order at one beat per cycle keeps the same two
+banks of one slice busy for 64 cycles at a time, holds encoding near 3% of peak, and keeps a
+LEVEL_CFG write waiting for its drain. With the limit, a full reload of all 16 tables (16
+levels times 4 pairs times 64 words, 4,096 beats) takes 4,096 cycles with no sample in
+flight and 65,536 cycles while encoding.
+
+Reorder buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At peak, 20 cycles of latency at 0.25 samples per cycle keep 5 samples in flight, and 24
+cycles at LANES = 4 keep 3. The 64 slots of the reorder buffer therefore cover bank
+conflicts and long stalls of ``feat_ready``. Each slice queue holds 8 samples, 32 cycles of
+slice work at LANES = 8, which is longer than the credit loop from the top through the slice
+input register and back.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - words x bits
+     - ports
+     - outline (um)
+     - count
+     - place
+   * - level tables
+     - fakeram_256x64
+     - 256 x 64
+     - one read/write, no write mask
+     - 16.72 x 42.0
+     - 8 per slice, 32
+     - slices
+   * - reorder buffer
+     - fakeregfile_64x64
+     - 64 x 64
+     - one read, one write
+     - 8.36 x 28.0
+     - 8, one pair per slice
+     - spine
+
+A table word holds four 16-bit entries. Both macros have all signal pins on one M4 edge and
+block M1 to M4 over their area.
+
+Each macro is instantiated only inside a wrapper. The wrapper holds the BIST input
+multiplexers on the SRAM side of the grant register, so they stay off the read path. It also
+holds the RAM-bypass multiplexer on the read data, which in scan_mode with the SCAN_CFG
+bypass bit set replaces the read data with the data on the write port, so that the logic
+around the macro can be tested in capture. The BIST comparators tap the read data without
+loading the crossbar.
+
+The kit's simulation model of fakeregfile_64x64 has the ports of a single-port RAM, unlike
+its LEF, so the project writes its own model from the LEF and Liberty pins (rclk, wclk,
+ren_in, wen_in, raddr_in, waddr_in, wdata_in, wmask_in, rdata_out). The reorder buffer
+always writes whole words with wmask_in at all ones.
+
+Both macros have only a typical Liberty view. They are timed with a 10% derate on their cell
+delays, so the 218 ps read access of the 256x64 macro is timed as 240 ps. Neither has a GDS,
+so the GDS merge allows empty fake cells and LVS treats them as black boxes. Timing
+and power figures that rest on these views are estimates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, capture, mbist
+     - shift
+     - setup / hold uncertainty
+   * - core_clk
+     - 1.000 ns
+     - 10 ns
+     - 30 / 10 ps
+   * - fabric_clk
+     - 2.500 ns
+     - 10 ns
+     - 75 / 10 ps
+   * - tck
+     - 20 ns
+     - 20 ns
+     - 200 / 20 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - what it times
+   * - func
+     - 0
+     - 0
+     - functional paths, MBIST engines idle
+   * - shift
+     - 1
+     - timed
+     - chains and the scan_en tree at 100 MHz
+   * - capture
+     - 1
+     - 0
+     - at-speed capture, test multiplexers in their test position
+   * - mbist
+     - 0
+     - 0
+     - BIST engines driving the SRAMs at 1.0 GHz
+
+Each mode is closed at SS (0.63 V, 100 C) and FF, with 5% OCV. In func, capture and mbist
+the three clocks are asynchronous to each other. In shift the tester drives core_clk and
+fabric_clk from one source, so the constraints time them together, and the lockup latches
+carry the hold margin where a chain changes domain.
+
+Signals cross between the domains by the schemes below. Each synchronizer is a two-flop
+synchronizer inside a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - AHB request, with address and data held stable
+     - fabric_clk
+     - core_clk
+     - request level, synchronized
+   * - acknowledge, with read data held stable
+     - core_clk
+     - fabric_clk
+     - acknowledge level, synchronized
+   * - core ready
+     - core_clk
+     - fabric_clk
+     - level, synchronized
+   * - MBIST start
+     - tck
+     - core_clk
+     - toggle or level, synchronized
+   * - MBIST running, done and fail bits, for the TAP
+     - core_clk
+     - tck
+     - each bit synchronized, fail bits final before done rises
+   * - SCAN_CFG bypass bit
+     - tck
+     - core_clk
+     - static in capture, set before scan_mode rises
+   * - core_rst_n, fabric_rst_n
+     - port
+     - own domain
+     - reset synchronizer
+
+Resets
+------
+
+Each domain has its own reset input, active low and asynchronous at the port. core_rst_n
+and fabric_rst_n pass a two-flop synchronizer in their domain and then act as
+synchronous resets, because no ASAP7 scan flop has an asynchronous reset. The TAP is cleared
+directly by trst_n through non-scan DFFASRHQNx1 flops, with no release synchronizer, so that
+it steps with the other TAPs of a daisy chain.
+
+A core reset alone stops encoding. Samples in flight and their vectors are lost,
+``feat_valid`` falls, ``smp_ready`` and ``tbl_ready`` are low, and ``smp_ready`` stays low
+after the reset until the slices have returned their credits. The level configuration
+returns to its reset values, and an MBIST run is aborted with its status cleared. The tables
+keep their contents. The fabric side sees core ready fall and answers ERROR for the core
+registers until it rises again, while ID and STATUS stay readable.
+
+A fabric reset alone affects only the AHB slave. It drops a pending request, answers ERROR
+for every access whose address phase falls while its synchronized reset is asserted, and
+leaves encoding, table loads and the core registers alone. A LEVEL_CFG write cut by it
+can take effect or not.
+
+A trst_n assertion alone puts the TAP in Test-Logic-Reset with IDCODE selected and clears
+SCAN_CFG. It needs no tck edge and touches nothing in the other domains. An MBIST run that
+it started goes on.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain must last until the other domain's side of a pending AHB request has
+been cleared too. Otherwise the domain that leaves reset first can take a stale request or
+acknowledge, and a write that was answered ERROR can still take effect. A level passes a
+two-flop synchronizer within three edges of the receiving clock, one to catch it and two
+stages. The clearing time is the reset synchronizer of the resetting domain (three edges of
+its clock), the crossing of its cleared flag to the other domain (three edges of the other
+clock), one edge of the other clock for that side to respond, and the crossing back (three
+edges of the resetting clock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resetting clock
+     - other clock
+     - clearing time
+   * - fabric_rst_n
+     - 6 x 2.5 ns
+     - 4 x 1.0 ns
+     - 19 ns
+   * - core_rst_n
+     - 6 x 1.0 ns
+     - 4 x 2.5 ns
+     - 16 ns
+
+Both resets are held for the longer time rounded up to whole fabric_clk periods:
+**20 ns, which is 8 fabric_clk periods and 20 core_clk periods**, with both clocks running.
+One figure for both keeps the testbench and the SoC's reset controller simple. trst_n is
+asynchronous and needs no clock, and 20 ns (one tck period) is given as its minimum for the
+SoC's reset controller.
+
+In scan_mode the reset port feeds the synchronizer's last stage directly, so each domain's
+reset always leaves a scan flop, and the tester drives it as a synchronous input in shift
+and capture.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+A slice is a 2:1 rectangle at 54% utilization, counting standard cells after scan insertion
+plus macros over the core area. With 24,000 cells at an assumed mean of 0.12 um² after scan
+insertion, the cells take 2,880 um². The eight banks take 8 x 16.72 x 42.0 = 5,618 um².
+The sum, 8,498 um², over 0.54 gives 15,737 um², and a 2:1 outline of that area is about
+**89 x 178 um** (estimate). The long edge faces the spine and holds all pins.
+
+The banks stand in two columns of four, 168 um tall, that face a central logic channel where
+the scheduler, crossbar and interpolator sit. The column on the pin side is mirrored, so
+that the pins of all macros face the channel, and it stands at least 20 um in from the pin
+edge. That 20 um strip holds the port registers, the front end (sample queue, scaler and
+index unit), the lockup latches and the banks' hold buffers. Across the slice width this
+leaves about 33 um for the channel, which is 89 um less the 20 um strip, two 16.72 um
+columns and about 2 um at the far edge.
+
+Pins are on M6 along the spine-facing edge, samples and table load at the south end and
+results at the north end. A slice has 413 pins, which use 15% of the 2,781 M6 tracks on a
+178 um edge at the 0.064 um pitch. Slice inputs and outputs are registered
+within 20 um of its pin, except clock, reset, scan and BIST controls. Signals route on M2 to
+M6.
+
+Top
+~~~
+
+The die is two slices tall with a 10 um channel between them, and slice, spine and slice
+wide: 2 x 178 + 10 = 366 um by 89 + 56 + 89 = 234 um (estimate). ``u_slice0`` (south-west)
+and ``u_slice2`` (north-west) are mirrored about the Y axis, and ``u_slice1`` (south-east)
+and ``u_slice3`` (north-east) are not.
+
+The spine's width is set by the keep-out and by what stands beside it, not by utilization.
+It is 30 um of keep-out plus two 13 um strips, 56 um in all. Each strip takes one column of
+four reorder-buffer macros (8.36 um) with a band of about 4.6 um for the cells at their
+pins, which face outwards because the keep-out allows no cells and no M4 routing. From south
+to north the spine holds the input stage, broadcast and table-load router, the
+configuration, the AHB slave, TAP and MBIST control, then the keep-out with the
+reorder-buffer columns beside it, and at the north end the output stage.
+
+The 30 x 30 um keep-out is centred on the spine's axis at 70% of the die height (y = 256
+um), beside the reorder buffer and the output stage, where the switching is densest. It
+holds no cells and no M1 to M4 routing, so the south slices' result buses pass it on M5 to
+M7. The spine has 875 M7 tracks, and these buses need about 270.
+
+The top's own cells (14,000 at 0.12 um², 1,680 um²) and the reorder macros (1,873 um²) fill
+about 17% of the spine's 20,496 um² (estimate). The floorplan script reports slice and spine
+utilization on each placed run.
+
+Samples and table loads enter on the south edge, and feature vectors leave on the north
+edge. AHB, TAP, fabric_clk, fabric_rst_n, tck and trst_n enter through the west channel
+between the two west slices, on M4 and M6. That 10 um channel offers 208 M4 and 156 M6
+tracks for 93 pins. core_clk and core_rst_n enter on the south edge. The top routes signals
+on M2 to M7, and M8 and M9 carry power only.
+
+Size at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+LANES is 8. The cell counts of ``hge_slice`` and ``hge_top`` at the first synthesis, and the
+slice outline, die size and utilizations recomputed from them, are entered here after the
+first synthesis. The outline is frozen at RTL freeze.
+
+Power
+-----
+
+Each slice has followpin rails on M1 and M2, M5 and M6 straps, and a macro grid of M5 straps
+over the banks' M4 supply pins. Its supply pins are the M6 straps. The top adds M7 straps
+down to the slices' M6 and to the spine's grid, and an M8 and M9 mesh under the bumps.
+
+The bumps form one array on a 50 um pitch over the whole block, with VDD and VSS in a
+checkerboard, so the nearest bumps of one rail are 71 um apart. The 85,644 um² die takes
+about 35 bumps, about 18 per rail. Each bump is modelled by source points on the M9 straps
+under its 16 um pad. The mesh is densest over the reorder buffer and the banks.
+
+Static IR drop is limited to 3% per rail at 1.25 times peak power. Drop scales with current,
+so the limit at peak power is 3% / 1.25 = 2.4%. Because the drops of the two levels add, the
+budget is split as 0.3% inside a slice and 2.1% in the top. The top takes the larger share
+because its mesh carries the whole block's current from the bumps.
+
+Peak is the sustained full-rate encode with every bank active. The macros' Liberty clock
+energy gives 2.7 mW per 256x64 macro clocked each cycle and 5.4 mW per 64x64 macro with
+both clocks running, 21.6 mW per slice and 43.2 mW in the spine, 130 mW in all. Each macro
+must count at least 2.5 mW (256x64) or 1.5 mW (64x64). Where clock gating leaves a macro's
+figure below that in the workload, ``power.macro_mw`` in the sign-off configuration tops it
+up, and a project script checks each macro's figure in the power report.
+
+Test
+----
+
+Scan
+~~~~
+
+Full scan uses SDFH flops with synchronous reset. The chains are placement-ordered, 16 per
+slice and 12 in the top, 76 in all. Slice chain k of slice s runs from ``scan_in[16s+k]`` to
+``scan_out[16s+k]`` and ends in a DLLx1 lockup latch beside the slice's scan_out pin. The top
+chains are 64 to 75, with a lockup latch wherever a chain changes clock domain and at the end
+of each chain. The TAP is not on the chains, because it sets up test and must keep its state
+through shift. No chain ends on the first stage of a synchronizer. Clock gates are ICGx1 cells
+behind a wrapper, with their test enable on scan_en. Note that SDFHx1 has only a QN output,
+so data inverts at each flop, and the chain test must follow the inversion.
+
+Chains at one level differ in length by at most 2% of the longest. A full load of one
+pattern takes as many shift cycles as the longest chain L has flops, and the unload of the
+previous pattern overlaps it. A lockup latch adds no shift cycle. Counted without overlap, a
+load and an unload take 2L + 1 cycles with the capture, so the limit of 50,000 allows L up
+to 24,999. With a quarter of the cells taken as flops (an estimate), a slice has about 6,000
+flops, 375 per chain, and the top about 3,500, 292 per chain. The longest chain then needs
+751 cycles for load, capture and unload, 1.5% of the limit, or 7.5 us at 100 MHz.
+
+MBIST
+~~~~~
+
+MBIST runs March C- on all 40 macros in parallel at 1.0 GHz: one engine per slice for its
+eight banks and one in the top for the eight reorder-buffer macros. March C- makes 10
+operations per word with a solid data background (all bits of a word 0, or all 1).
+The banks take 10 x 256 = 2,560 cycles and the reorder macros 10 x 64 = 640 cycles, so a run
+takes about 2,600 cycles after the drain, about 2.6 us. The status register's running, done
+and 40 fail bits, the start rules and the reload of the tables afterwards are on the
+interface page.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1, and its instructions, registers and reset are on the interface
+page. Its flops are non-scan DFFASRHQNx1 cells cleared by trst_n. ``tdo`` is driven low
+outside Shift-IR and Shift-DR instead of being released, because the block has no
+three-state output.
+
+Timing risks
+------------
+
+The SRAM read path must close in the access cycle. The budget below uses the SS Liberty of
+the LVT cells (flop setup about 40 ps, AO222 about 46 ps) and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - core_clk period
+     - 1000
+   * - setup uncertainty
+     - -30
+   * - macro access, 218 ps derated by 10%
+     - -240
+   * - interpolator register setup
+     - -40
+   * - wire and buffers from the farthest bank, about 90 um
+     - -120
+   * - 8-to-1 return crossbar, three levels
+     - -150
+   * - lane select, two levels
+     - -100
+   * - RAM-bypass multiplexer
+     - -50
+   * - 5% OCV on the data path
+     - -35
+   * - margin
+     - 235
+
+To keep that margin, the crossbar sits in the channel between the bank columns, the BIST
+multiplexers stay on the SRAM side of the grant register, and the BIST comparators tap the
+read data without loading the crossbar. The scheduler's grant fans out to all crossbar
+selects, so it is registered and duplicated per bank column before it steers the crossbar.
+
+The four 128-bit results converge on a spine narrowed by the keep-out. They cross it in
+a cycle of their own, registered at the slice pins and written straight into the reorder buffer,
+within the 600 ps that a slice output has outside the slice.
+
+The fakeram inputs need about 50 ps of hold at each corner. About 600 inputs per slice with
+up to five buffers each would take roughly 8% of the cell area, which is the hold-buffer
+limit. To avoid that, the SRAM clock pins are hung on the register tree rather than on a
+separate macro tree, which brings their arrival close to that of the flops that drive them,
+and the channel and strip leave room for the buffers that remain.
+
+The chains run through the logic channel and end at the pin edge, so their lockup latches
+sit at the boundary without detours.
+
+Verification
+------------
+
+Testbench
+~~~~~~~~~
+
+The top-level testbench ``hge_tb`` is written from this page and the interface page by an
+engineer other than the RTL's author. It checks each output against a reference model and
+serves both levels. A slice is tested where it stands, with all four copies as its netlist
+in the slice's gate-level runs. Each run prints its progress and ends with BENCH PASS or
+BENCH FAIL, and all runs together stay under 40 seconds.
+
+The reference model is written in Python under ``model/``. It computes each vector
+bit-exactly from the sample, the level configuration in force when the sample was accepted
+and the table contents, and it generates the case files in ``tests/cases`` that the bench
+reads (samples, tables, configurations and expected vectors). Each case file names the
+command that made it. For runs with random inputs the bench computes the expected vectors
+with a SystemVerilog copy of the same formulas. Where a table beat meets a sample in flight,
+either the old or the new word is accepted for each corner that the beat touched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - what it covers
+   * - test=workload
+     - a conflict-free full-rate phase for the power window, then the scene with a table beat
+       offered every cycle, hashed cells with even x and y at exactly LANES/32
+   * - test=stalls
+     - random gaps on ``smp_valid`` and stalls on ``feat_ready``, a full reorder buffer
+   * - test=tables
+     - table beats against reads of the same entries, reloads with no sample in flight
+   * - test=config
+     - LEVEL_CFG writes between samples, s = 0, 3, 4 and 15 with dense set, t = 0 to 12,
+       the drain, a write during a table load
+   * - test=ahb
+     - every ERROR case, sizes and alignment, back-to-back transfers
+   * - test=tap
+     - IDCODE, BYPASS, IR capture, trst_n with tck stopped, a second TAP in series
+   * - test=mbist
+     - start, status before, during and after a run, repeated instruction loads, a core reset
+       in mid-run, table reload
+   * - test=resets
+     - each reset alone and together in mid-traffic, at exactly 20 ns, from a random start
+       state, in each cycle of the AHB handshake, an access in the first cycle after each
+       reset ends
+
+The workload run prints ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around the
+full-rate phase, which sets the power window, and then ``FIGURE throughput_pct`` (samples
+per cycle as a share of LANES/32 in the scene) and ``FIGURE latency_cycles`` (conflict-free
+latency). The locked limits hold these as ``bench_throughput_pct`` of at least 88 and
+``bench_latency_cycles`` of at most 24.
+
+Sign-off
+~~~~~~~~
+
+Sign-off is the ``signoff`` command, configured in ``signoff/hge_slice.toml`` and
+``signoff/hge_top.toml``, each including the locked limits of its name. You run the slice
+whole first and then the top. The command checks the bench on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing in all modes at both corners, electrical rules,
+placement, routing, the power grid, IR drop, DRC and LVS.
+
+The project's scripts cover the rest: a scan shift simulation through each chain on the
+final netlists, a short four-state simulation in which no control output (``smp_ready``,
+``tbl_ready``, ``feat_valid``, ``ahb_hreadyout``, ``ahb_hresp``, ``tdo``) is unknown after
+reset, flat timing across both levels, the sum of the slice and top IR drops, each macro's
+power figure, and a floorplan check that holds the placed design to the utilization,
+keep-out, pin sides, macro orientation, chains and routing layers above. A miss stands in
+``signoff/pending`` with its figure until it is closed.
+
+CI runs the lock, design and bench checks, the flow through global placement of the slice,
+the equivalence proof of that netlist against the RTL, the early sign-off check on each
+level's placed DEF or synthesized netlist, and the floorplan check. ``make signoff`` rebuilds both levels from a clean
+checkout to GDS and runs the command and the project's scripts. The design is signed off
+when one such run gives SIGNOFF PASS at both levels and those scripts pass.
