@@ -245,8 +245,9 @@ The slave gives the two-cycle ERROR response, and changes nothing, for:
 * a LEVEL_CFG write with t outside 3 to 11, or with dense set and s above 3
 * an access to a core register while core_ready is low
 * any access whose address phase falls while the slave's own synchronized fabric reset is
-  still asserted; such an access is answered with ERROR once the reset is released, and
-  the slave never reports OKAY for a transfer that it did not perform
+  still asserted, and a transfer that a fabric reset cuts short; both get the two-cycle
+  ERROR response at once, so the slave never reports OKAY for a transfer that it did not
+  perform
 
 A LEVEL_CFG write takes effect between samples. The top stops accepting samples, waits
 until every accepted sample has been written into the reorder buffer, applies the value,
@@ -292,7 +293,9 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001.
-Test-Logic-Reset, by trst_n or by five tck cycles with tms high, selects IDCODE. trst_n
+Test-Logic-Reset, by trst_n or by five tck cycles with tms high, selects IDCODE and clears
+SCAN_CFG. The instruction and data registers update on the rising tck edge that leaves
+Update-IR or Update-DR. trst_n
 clears the TAP directly, with no release synchronizer, so the TAP steps with the other
 TAPs of a daisy chain from the first tck edge after trst_n rises.
 
