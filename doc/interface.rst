@@ -155,13 +155,16 @@ edge at which its vector is valid on ``feat_valid``. Without bank conflicts and 
 ``feat_ready`` high it is 20 cycles (24 with LANES = 4), against the limit of 24. Peak
 throughput is LANES/32 samples per cycle, one sample every four cycles with LANES = 8.
 
-``smp_ready`` comes from a register. It is low during a core reset and for the cycles
-after it in which the slices return their queue credits, while a configuration write
-drains the slices, while MBIST is pending or running, and when a slice queue or the
-64-slot reorder buffer is full.
+``smp_ready`` comes from a register. It is low during a core reset, until every slice has
+returned at least one queue credit after it, while a configuration write drains the
+slices, while MBIST is pending or running, and when a slice queue or the 64-slot reorder
+buffer is full. Because the core reset is synchronized, ``smp_ready`` and ``tbl_ready``
+fall within 3 core_clk cycles after ``core_rst_n`` falls, and a transfer in those cycles
+is taken normally and then lost with the rest of the traffic.
 
 ``feat_valid``, ``feat_data`` and ``feat_tag`` come from a skid buffer, so ``feat_ready``
-loads one flop and the vector stays stable while ``feat_ready`` is low. A core reset is the
+loads one flop and the vector stays stable while ``feat_ready`` is low. The port delivers
+at most one vector every two cycles, twice the peak rate. A core reset is the
 only event that takes ``feat_valid`` low without a transfer. It is low during the reset,
 and the vectors of samples in flight are lost.
 
@@ -172,9 +175,10 @@ A beat writes two whole table words of one level, word ``tbl_addr[5:0]`` in bank
 2·pair and 2·pair+1 of the slice that owns the level (slice ``level mod 4``, slot
 ``level div 4``). Every beat is accepted in full, and no word is ever partly written.
 
-While any accepted sample has not yet left on the feature port, the router accepts at
-most one beat in every 16 core cycles, and ``tbl_ready`` is low in the other cycles.
-With no sample in flight it accepts one beat a cycle. ``tbl_ready`` is low during a core
+A sample counts as in flight from the cycle after the one that accepts it until its vector
+has left on the feature port. While any sample is in flight, ``tbl_ready`` is high in at
+most one cycle in every 16, and low in the others. With no sample in flight it can be
+high in every cycle. ``tbl_ready`` is low during a core
 reset and while MBIST is pending or running.
 
 A beat accepted in cycle T is seen by every sample accepted in cycle T or later. For a
