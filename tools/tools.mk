@@ -1,0 +1,25 @@
+# Tool commands
+
+THREADS ?= 4
+
+# synthesis, with the script that holds its own commands
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# reference of the RTL for the equivalence check, scan outputs left off
+define equiv_reference
+gatesyn ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(3)) --threads $(THREADS) -o $(4) $(5)
+endef
+
+# place and route, Tcl on OpenROAD's commands
+PNR_RUN = laypnr -threads $(THREADS) -exit
+
+# Messages by which the router says that an SDC name matched nothing
+PNR_UNMATCHED = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
+
+# equivalence, run from the real folder of the job with its inputs one level down
+EQUIV_RUN = eqcheck --config
+
+# simulation
+SIM_RUN = poppy sim
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
