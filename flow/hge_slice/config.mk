@@ -1,0 +1,59 @@
+# hge_slice layout settings
+
+DESIGN_NAME = hge_slice
+PLATFORM = asap7
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_USE_VT = LVT RVT SLVT
+
+# libraries, slow corner unless a step names another
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+LIB_FILES = $(call corner_libs,SS)
+ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# synthesis
+SDC_FILE = constraints/hge_slice/func.sdc
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFL* DHL* DLL* DFFASR* SDFL*
+# Scan flops are swapped in after the floorplan, so synthesis maps to DFFHQN only.
+SYNTH_DONT_USE = $(DONT_USE_CELLS) SDFH*
+
+# floorplan
+CORE_UTILIZATION = 54
+CORE_ASPECT_RATIO = 2
+CORE_MARGIN = 1
+PLACE_SITE = asap7sc7p5t
+BANK_MACRO = fakeram_256x64
+BANK_STRIP = 20
+PIN_EDGE = left
+IO_PLACER_H = M6
+IO_PLACER_V = M5
+MACRO_ROWS_HALO_X = 2
+MACRO_ROWS_HALO_Y = 2
+TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE = 25
+
+# power grid
+PDN_M5_WIDTH = 0.12
+PDN_M5_PITCH = 5.4
+PDN_M6_WIDTH = 0.288
+PDN_M6_PITCH = 5.4
+
+# placement
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+MIN_CLK_ROUTING_LAYER = M4
+PLACE_DENSITY = 0.65
+PORT_STRIP = 10
+PORT_REACH = 15
+CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+SETUP_SLACK_MARGIN = 0
+
+# scan
+SCAN_CHAINS = 16
+SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R

@@ -1,0 +1,53 @@
+include = "signoff/hge_slice.limits.toml"
+design = "designs/hge_slice.json"
+
+[files]
+synth = "build/hge_slice/synth/hge_slice.v"
+def = "build/hge_slice/final/hge_slice.def"
+gds = "build/hge_slice/final/hge_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hge_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hge_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hge_slice/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hge_slice/mbist.sdc"]
+
+# Registered slice ports, 600 ps outside and 400 ps inside
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports at 40% of the 10 ns shift period
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "scan_mode", "scan_ram_bypass"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a DLLx1 lockup latch beside its scan_out pin"

@@ -1,0 +1,11 @@
+# Slice settings that break the floorplan targets
+
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+IO_PLACER_H = M6
+PIN_EDGE = right
+SCAN_CHAINS = 16
+CORE_UTILIZATION = 54
+CORE_ASPECT_RATIO = 2
+BANK_MACRO = fakeram_256x64
+BANK_STRIP = 30
