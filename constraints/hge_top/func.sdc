@@ -1,0 +1,110 @@
+# hge_top functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# fabric_clk
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
+
+# tck
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 200 [get_clocks tck]
+set_clock_uncertainty -hold 20 [get_clocks tck]
+
+# Hold the test controls at their functional values, so that scan and RAM bypass paths drop out.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The reorder-buffer macro has only a typical view, so it takes 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# sample stream
+set core_outside [at_mean_arrival core_clk]
+set sample_in [get_ports {smp_valid smp_x[*] smp_y[*] smp_z[*] smp_tag[*]}]
+set_input_delay {*}$core_outside -max 400 $sample_in
+set_input_delay {*}$core_outside -min 0 $sample_in
+set_output_delay {*}$core_outside -max 400 [get_ports smp_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports smp_ready]
+
+# feature vectors
+set feature_out [get_ports {feat_valid feat_data[*] feat_tag[*]}]
+set_input_delay {*}$core_outside -max 550 [get_ports feat_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports feat_ready]
+set_output_delay {*}$core_outside -max 550 $feature_out
+set_output_delay {*}$core_outside -min 0 $feature_out
+
+# table load
+set table_in [get_ports {tbl_valid tbl_addr[*] tbl_data[*]}]
+set_input_delay {*}$core_outside -max 500 $table_in
+set_input_delay {*}$core_outside -min 0 $table_in
+set_output_delay {*}$core_outside -max 500 [get_ports tbl_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports tbl_ready]
+
+# AHB-Lite
+set fabric_outside [at_mean_arrival fabric_clk]
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$fabric_outside -max 1000 $ahb_in
+set_input_delay {*}$fabric_outside -min 0 $ahb_in
+set_output_delay {*}$fabric_outside -max 1000 $ahb_out
+set_output_delay {*}$fabric_outside -min 0 $ahb_out
+
+# TAP
+set tap_outside [at_mean_arrival tck]
+set_input_delay {*}$tap_outside -max 8000 [get_ports {tms tdi}]
+set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap_outside -max 8000 [get_ports tdo]
+set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
+
+# scan data
+set scan_data_in [get_ports {scan_in[*]}]
+set scan_data_out [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 4000 $scan_data_in
+set_input_delay {*}$core_outside -min 0 $scan_data_in
+set_output_delay {*}$core_outside -max 4000 $scan_data_out
+set_output_delay {*}$core_outside -min 0 $scan_data_out
+
+# Scan data moves only in shift at 100 MHz, and the chains end in lockup latches that change after the
+# falling edge, so at 1 GHz the scan ports keep the shift window of ten core_clk cycles.
+set_multicycle_path -setup 10 -from $scan_data_in
+set_multicycle_path -hold 9 -from $scan_data_in
+set_multicycle_path -setup 10 -to $scan_data_out
+set_multicycle_path -hold 9 -to $scan_data_out
+
+# core_rst_n and fabric_rst_n are asynchronous here and reach only their synchronizers, bounded at one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# trst_n clears the TAP asynchronously and has no clock of its own, so it is bounded at one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# The three clocks are asynchronous. Every crossing runs between core_clk and one of the others, through a
+# synchronizer or a handshake, so its data path is bounded at one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+
+# Drop hold on the same crossings, whose receiving flops sample at an unrelated edge anyway.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]

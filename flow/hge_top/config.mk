@@ -1,0 +1,57 @@
+# hge_top layout settings
+
+HGE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD := $(HGE_ROOT)/build/hge_top
+TOP_FLOW := $(HGE_ROOT)/flow/hge_top
+
+export DESIGN_NAME = hge_top
+export DESIGN_NICKNAME = hge_top
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/hge_top.v
+export SDC_FILE = $(HGE_ROOT)/constraints/hge_top/func.sdc
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+
+# slices and reorder-buffer macros
+HGE_SLICE_LEF ?= $(HGE_ROOT)/build/hge_slice/views/hge_slice.lef
+HGE_SLICE_LIB ?= $(HGE_ROOT)/build/hge_slice/views/hge_slice_ss.lib
+export ADDITIONAL_LEFS = $(HGE_SLICE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(HGE_SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+-include $(TOP_BUILD)/floorplan/geometry.mk
+export HGE_TOP_GEOMETRY = $(TOP_BUILD)/floorplan/geometry.tcl
+export HGE_TOP_FLOW = $(TOP_FLOW)
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# scan: flops swapped after the floorplan, chains stitched after the first global placement
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
+
+# M8 and M9 carry no resistance in the platform, which stops the final drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

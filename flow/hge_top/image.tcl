@@ -1,0 +1,18 @@
+# Placed hge_top picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $::env(HGE_SLICE_LEF)
+read_def $::env(HGE_TOP_DEF)
+
+# Drop the supply wires in this session only, because the mesh would hide the cells and macros.
+foreach net_name {VDD VSS} {
+  foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+}
+
+save_image -resolution 0.25 $::env(HGE_TOP_IMAGE)
