@@ -63,6 +63,7 @@ module hge_top
   logic                                        mbist_running;
   logic                                        mbist_done;
   logic [MBIST_MACROS-1:0]                     mbist_fail;
+  logic                                        scan_ram_bypass_tck;
   logic                                        scan_ram_bypass;
 
   logic                                        allocate;
@@ -148,7 +149,18 @@ module hge_top
     .mbist_running  (mbist_running),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail),
-    .scan_ram_bypass(scan_ram_bypass)
+    .scan_ram_bypass(scan_ram_bypass_tck)
+  );
+
+  // Bring the RAM bypass onto core_clk
+  // The TAP bit fans out to every RAM wrapper, so it crosses once here and the fanout is timed on core_clk.
+  // The two flops are left off the chains and out of reset, so that they follow the TAP through shift and
+  // capture.
+  hge_sync u_bypass_sync (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d  (scan_ram_bypass_tck),
+    .q  (scan_ram_bypass)
   );
 
   // Sample input and broadcast
