@@ -1,0 +1,61 @@
+// Table SRAM wrapper
+
+module hge_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic        scan_ram_bypass,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] write_data,
+  input  logic        bist_enable,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_background,
+  output logic [63:0] read_data
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [63:0] macro_write_data;
+  logic [63:0] macro_read_data;
+  logic        bypass;
+  logic        bypass_clk;
+  logic [63:0] bypass_data;
+
+  // select the BIST port
+  assign macro_ce = bist_enable ? bist_ce : ce;
+  assign macro_we = bist_enable ? bist_we : we;
+  assign macro_addr = bist_enable ? bist_addr : addr;
+  assign macro_write_data = bist_enable ? {64{bist_background}} : write_data;
+
+  fakeram_256x64 macro (
+    .clk    (clk),
+    .ce_in  (macro_ce),
+    .we_in  (macro_we),
+    .addr_in(macro_addr),
+    .wd_in  (macro_write_data),
+    .rd_out (macro_read_data)
+  );
+
+  // capture the write port for the RAM bypass
+  assign bypass = scan_mode & scan_ram_bypass;
+
+  hge_clock_gate bypass_gate (
+    .clk        (clk),
+    .enable     (bypass),
+    .test_enable(scan_en),
+    .gated_clk  (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_data <= macro_write_data;
+  end
+
+  // replace read data in bypass
+  assign read_data = bypass ? bypass_data : macro_read_data;
+
+endmodule
