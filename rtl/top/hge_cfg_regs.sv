@@ -142,9 +142,13 @@ module hge_cfg_regs
         level_hash_log[l*HASH_LOG_W +: HASH_LOG_W] <= HASH_LOG_W'(HASH_LOG_MAX);
       end
     end else if (apply) begin
-      level_scale[level*SCALE_W +: SCALE_W] <= wdata_scale;
-      level_dense[level] <= wdata_dense;
-      level_hash_log[level*HASH_LOG_W +: HASH_LOG_W] <= wdata_hash_log;
+      for (int l = 0; l < NUM_LEVELS; l++) begin
+        if (level == 4'(l)) begin
+          level_scale[l*SCALE_W +: SCALE_W] <= wdata_scale;
+          level_dense[l] <= wdata_dense;
+          level_hash_log[l*HASH_LOG_W +: HASH_LOG_W] <= wdata_hash_log;
+        end
+      end
     end
   end
 
@@ -152,9 +156,13 @@ module hge_cfg_regs
   always_comb begin
     rdata_next = '0;
     if (select[4]) begin
-      rdata_next[3:0] = level_scale[level*SCALE_W +: SCALE_W];
-      rdata_next[8] = level_dense[level];
-      rdata_next[19:16] = level_hash_log[level*HASH_LOG_W +: HASH_LOG_W];
+      for (int l = 0; l < NUM_LEVELS; l++) begin
+        if (level == 4'(l)) begin
+          rdata_next[3:0] = level_scale[l*SCALE_W +: SCALE_W];
+          rdata_next[8] = level_dense[l];
+          rdata_next[19:16] = level_hash_log[l*HASH_LOG_W +: HASH_LOG_W];
+        end
+      end
     end else if (select[1:0] == 2'd0) begin
       rdata_next[0] = mbist_running;
       rdata_next[1] = mbist_done;
