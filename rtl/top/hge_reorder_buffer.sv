@@ -206,11 +206,22 @@ module hge_reorder_buffer
 
   assign output_busy = feat_valid || skid_valid || read_pending;
 
+  // Arm the checks at the first reset
+  // A random start state can show the slice ports and the slot flags in any state before the first reset,
+  // so the checks wait for one. The flag feeds only assertions and leaves no cell after synthesis.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check slot and output stage use
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_pending && feat_valid && skid_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(read_pending && feat_valid && skid_valid));
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !result_valid[s] || !written[result_slot[s]][s]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !result_valid[s] || !written[result_slot[s]][s]);
   end
 
 endmodule

@@ -137,11 +137,22 @@ module hge_sample_input
     end
   end
 
+  // Arm the checks at the first reset
+  // A random start state can show the slice ports and the slot flags in any state before the first reset,
+  // so the checks wait for one. The flag feeds only assertions and leaves no cell after synthesis.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check credits and slots
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !allocate || slot_count < COUNT_W'(ROB_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !allocate || slot_count < COUNT_W'(ROB_DEPTH));
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !allocate || credits[s] != '0);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !allocate || credits[s] != '0);
   end
 
 endmodule
