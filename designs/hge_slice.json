@@ -1,0 +1,31 @@
+{
+  "top": "hge_slice",
+  "files": [
+    "rtl/pkg/hge_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/models/*.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "core_rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "hge_tb",
+    "files": ["rtl/top/*.sv", "tb/hge_tb_pkg.sv", "tb/hge_tb_chain_tap.sv", "tb/hge_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_slice0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/hge_model.py",
+  "macros": [
+    {"name": "fakeram_256x64", "model": "rtl/models/fakeram_256x64.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/hge_slice/config.mk", "sdc": ["constraints/hge_slice/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
