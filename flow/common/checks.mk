@@ -1,0 +1,103 @@
+# Project checks beside sign-off
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(CHECKS_ROOT)/tools/checks.mk
+
+CHECKS_WORK ?= build/checks
+comma := ,
+CHECKS_CASES := tests/cases/checks
+CHECKS_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECKS_CELL_LEFS := $(foreach vt,L R SL,$(CHECKS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Final netlists and the top's layout, as the level flows write them
+CHECKS_SLICE_NETLIST ?= build/hge_slice/final/hge_slice.v
+CHECKS_TOP_NETLIST ?= build/hge_top/final/hge_top.v
+CHECKS_TOP_DEF ?= $(firstword $(wildcard build/hge_top/final/hge_top.def) build/hge_top/hge_top_placed.def)
+CHECKS_SLICE_LEF ?= $(if $(HGE_SLICE_LEF),$(HGE_SLICE_LEF),build/hge_slice/views/hge_slice.lef)
+CHECKS_FAULT := u_slice2/g_bank[3].sram.macro=$(CHECKS_CASES)/fakeram_256x64_stuck.sv
+
+CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utilization lanes-build
+
+.PHONY: own-checks checks-failures $(CHECK_TARGETS)
+
+# Setup and hold of the whole design, every mode at SS and FF
+flat-timing:
+	python3 scripts/flat_timing.py --work $(CHECKS_WORK)/flat_timing
+
+# MBIST through the TAP and AHB on the final netlists
+mbist-netlist-sim:
+	python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
+	  --work $(CHECKS_WORK)/mbist_sim
+
+# Power of every macro in the sign-off power reports
+macro-power:
+	python3 scripts/check_macro_power.py --level hge_slice --config signoff/hge_slice.toml --expect fakeram_256x64=8
+	python3 scripts/check_macro_power.py --level hge_top --config signoff/hge_top.toml --expect fakeregfile_64x64=8
+
+# Static drop of both levels together
+ir-drop:
+	python3 scripts/add_ir_drop.py
+
+# Spine utilization of the top; the slice's is in hge_slice-check
+spine-utilization:
+	python3 scripts/check_utilization.py --def $(CHECKS_TOP_DEF) \
+	  --lef $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeregfile_64x64.lef $(CHECKS_SLICE_LEF)
+
+# Bench builds at LANES 4 to 8, outside the signed-off configuration
+lanes-build:
+	python3 scripts/lanes_build.py --work $(CHECKS_WORK)/lanes
+
+# Run every check, also after one has failed
+own-checks:
+	@status=0; \
+	for target in $(CHECK_TARGETS); do \
+	  echo "own-checks: $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { status=1; echo "own-checks: $$target FAIL"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; \
+	exit $$status
+
+# Run one check on a bad input, which must fail with every pattern, parted by semicolons
+define expect_failure
+	@mkdir -p $(CHECKS_WORK)/failures
+	@echo "checks-failures: $(1)"
+	@log=$(CHECKS_WORK)/failures/$(1).log; \
+	if $(3) > $$log 2>&1; then echo "  passed a bad input, see $$log"; exit 1; fi; \
+	missing=0; \
+	patterns='$(2)'; \
+	IFS=';'; for pattern in $$patterns; do \
+	  if grep -qF -- "$$pattern" $$log; then echo "  failed as expected: $$pattern"; \
+	  else echo "  missing: $$pattern, see $$log"; missing=1; fi; \
+	done; \
+	exit $$missing
+endef
+
+checks-failures:
+	$(call expect_failure,flat_timing,4 drivers of loaded nets have no or partial parasitics;func SS: setup slack -,\
+	  python3 scripts/flat_timing.py --slice-netlist $(CHECKS_CASES)/flat/hge_slice.v \
+	  --top-netlist $(CHECKS_CASES)/flat/hge_top.v --slice-spef SS=$(CHECKS_CASES)/flat/hge_slice.spef \
+	  --top-spef SS=$(CHECKS_CASES)/flat/hge_top.spef --sdc-dir $(CHECKS_CASES)/flat --modes func --corners SS \
+	  --work $(CHECKS_WORK)/failures/flat_timing)
+	$(call expect_failure,flat_timing_missing,FAIL$(comma) missing,\
+	  python3 scripts/flat_timing.py --slice-netlist $(CHECKS_CASES)/flat/hge_slice.v \
+	  --top-netlist $(CHECKS_CASES)/flat/hge_top.v --slice-spef SS=$(CHECKS_CASES)/flat/no_such.spef \
+	  --top-spef SS=$(CHECKS_CASES)/flat/hge_top.spef --sdc-dir $(CHECKS_CASES)/flat --modes func --corners SS \
+	  --work $(CHECKS_WORK)/failures/flat_timing_missing)
+	$(call expect_failure,mbist_planted_fault,fail bit 19 (u_slice2 bank 3) reads 1 through the TAP and 1 through AHB,\
+	  python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
+	  --fault '$(CHECKS_FAULT)' --work $(CHECKS_WORK)/failures/mbist_planted_fault)
+	$(call expect_failure,macro_power_low,g_bank[5].sram.macro counts 2.100 mW$(comma) under 2.5 mW,\
+	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_low.tsv --expect fakeram_256x64=8)
+	$(call expect_failure,macro_power_unparsed,line 2 is not an instance row,\
+	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_short_row.tsv)
+	$(call expect_failure,ir_drop_over,2.450% is over 2.4% at peak,\
+	  python3 scripts/add_ir_drop.py --slice $(CHECKS_CASES)/ir_slice.json --top $(CHECKS_CASES)/ir_top_over.json)
+	$(call expect_failure,ir_drop_missing,has no ir_drop_pct,\
+	  python3 scripts/add_ir_drop.py --slice $(CHECKS_CASES)/ir_slice.json --top $(CHECKS_CASES)/ir_top_missing.json)
+	$(call expect_failure,spine_utilization,3 instances of hge_slice$(comma) expected 4,\
+	  python3 scripts/check_utilization.py --def $(CHECKS_CASES)/spine_three_slices.def \
+	  --lef $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeregfile_64x64.lef $(CHECKS_CASES)/slice_abstract.lef)
+	$(call expect_failure,lanes_build,not 1365.33 as at LANES/32;latency 26 cycles is over 24,\
+	  python3 scripts/lanes_build.py --lanes 6 --design $(CHECKS_CASES)/lanes/design.json \
+	  --work $(CHECKS_WORK)/failures/lanes)
+	@echo "checks-failures: every check failed on its bad input"

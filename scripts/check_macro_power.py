@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Macro power in the sign-off power report"""
+
+import argparse
+import glob
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+# Least power that each macro must count at 1.0 GHz, in mW
+FLOOR_MW = {"fakeram_256x64": 2.5, "fakeregfile_64x64": 1.5}
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--level", help="level name; the newest sign-off power report of it is read")
+    source.add_argument("--report", help="power report to read")
+    parser.add_argument("--config", help="sign-off configuration whose power.macro_mw is added to each macro")
+    parser.add_argument("--expect", action="append", default=[], help="MACRO=COUNT of copies that the report must hold")
+    return parser.parse_args()
+
+
+def find_report(level):
+    """The newest power report of a run whose final netlist is of the level, whatever its folder is called."""
+    found = []
+    for path in glob.glob(str(ROOT / "build/signoff/*/power/instances.tsv")):
+        netlist = Path(path).parent.parent / "layout/final.v"
+        if netlist.is_file():
+            with open(netlist, errors="replace") as stream:
+                head = stream.read(4096)
+            if re.search(rf"^module\s+{level}\b", head, re.MULTILINE):
+                found.append(Path(path))
+    if not found:
+        raise SystemExit(f"check_macro_power: no power report of {level} under build/signoff/*/power/")
+    return max(found, key=lambda path: path.stat().st_mtime)
+
+
+def top_ups(config):
+    """power.macro_mw of a configuration and the files that it includes."""
+    added = {}
+    pending = [ROOT / config]
+    while pending:
+        path = pending.pop(0)
+        if not path.is_file():
+            raise SystemExit(f"check_macro_power: configuration {path} is missing")
+        settings = tomllib.loads(path.read_text())
+        for name, milliwatts in settings.get("power", {}).get("macro_mw", {}).items():
+            added[name] = added.get(name, 0.0) + float(milliwatts)
+        include = settings.get("include", [])
+        pending += [ROOT / name for name in ([include] if isinstance(include, str) else include)]
+    return added
+
+
+def read_report(path):
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != HEADER:
+        raise SystemExit(f"check_macro_power: {path} does not start with the header {' '.join(HEADER)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(HEADER):
+                raise ValueError
+            rows.append((fields[0], fields[1], float(fields[5])))
+        except ValueError:
+            raise SystemExit(f"check_macro_power: {path} line {number} is not an instance row: {line[:80]}")
+    if not rows:
+        raise SystemExit(f"check_macro_power: {path} lists no instance")
+    return rows
+
+
+def main():
+    args = parse_arguments()
+    report = Path(args.report) if args.report else find_report(args.level)
+    if not report.is_file():
+        raise SystemExit(f"check_macro_power: {report} is missing")
+    added = top_ups(args.config) if args.config else {}
+    rows = read_report(report)
+    print(f"check_macro_power: {report}, {len(rows)} instances"
+          + (f", macro_mw {added} from {args.config}" if added else ""))
+
+    # Judge each macro
+    failures = []
+    counts = {}
+    print(f"  {'instance':44s}  {'macro':18s}  {'report mW':>9s}  {'added':>6s}  {'counts':>6s}  {'floor':>5s}")
+    for name, cell, watts in rows:
+        if cell not in FLOOR_MW:
+            continue
+        counts[cell] = counts.get(cell, 0) + 1
+        milliwatts = watts * 1e3 + added.get(cell, 0.0)
+        passed = milliwatts >= FLOOR_MW[cell]
+        print(f"  {name:44s}  {cell:18s}  {watts * 1e3:9.3f}  {added.get(cell, 0.0):6.3f}  {milliwatts:6.3f}  "
+              f"{FLOOR_MW[cell]:5.2f}  {'pass' if passed else 'FAIL'}")
+        if not passed:
+            failures.append(f"{name} counts {milliwatts:.3f} mW, under {FLOOR_MW[cell]} mW")
+
+    # Count the copies of each macro
+    if not counts:
+        failures.append(f"the report holds none of {', '.join(FLOOR_MW)}")
+    for expect in args.expect:
+        cell, _, count = expect.partition("=")
+        if counts.get(cell, 0) != int(count):
+            failures.append(f"{counts.get(cell, 0)} copies of {cell}, expected {count}")
+
+    if failures:
+        for failure in failures:
+            print(f"check_macro_power: {failure}")
+        print("check_macro_power: FAIL")
+        return 1
+    print(f"check_macro_power: PASS, {sum(counts.values())} macros at or above their floor")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(stop.code)
+            print("check_macro_power: FAIL")
+            sys.exit(1)
+        raise

@@ -1,0 +1,120 @@
+# Flat timing of hge_top with its slices
+
+set top_spef $::env(FLAT_TOP_SPEF)
+set slice_spef $::env(FLAT_SLICE_SPEF)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# Read one SPEF onto the top or onto a slice copy. Sign-off writes another divider where names hold a slash,
+# so the reader takes that divider for the file and goes back to the slash afterwards.
+proc read_parasitics {file instance} {
+    set channel [open $file]
+    set divider /
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+        if {[string match {\*D_NET*} $line]} break
+    }
+    close $channel
+    if {$divider ne "/"} {
+        sta::set_path_divider $divider
+    }
+    if {$instance eq ""} {
+        read_spef $file
+    } else {
+        read_spef -path $instance $file
+    }
+    if {$divider ne "/"} {
+        sta::set_path_divider /
+    }
+}
+
+proc read_all_parasitics {} {
+    global top_spef slice_spef slices
+    read_parasitics $top_spef ""
+    foreach instance $slices {
+        read_parasitics $slice_spef $instance
+    }
+}
+
+# Load the corner's libraries
+foreach library $::env(FLAT_LIBERTY) {
+    read_liberty $library
+}
+
+# Link the top with four copies of the slice
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design hge_top
+puts "FLAT linked [llength [get_cells -hierarchical *]] instances"
+
+# Annotate every level
+read_all_parasitics
+
+# Constrain the mode as sign-off does, from the project root with the tree built
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(FLAT_ROOT)
+source $::env(FLAT_SDC)
+cd $here
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# The top's SDC derates only its own macro. The banks inside the slices have a typical view alone, so they take
+# the same 10% here as in the slice's constraints.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# Read the parasitics again, because the SDC asked for arrivals before its loads were set
+read_all_parasitics
+
+# Count an unannotated driver only where its net has a load, as sign-off does. A driver whose net leaves its
+# module through a port has its loads outside, and a name that cannot be looked up counts as loaded.
+proc has_load {name} {
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            return 1
+        }
+        set net [get_nets -quiet -of_objects $port]
+        return [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0}]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+        return 0
+    }
+    if {[get_pins -quiet [get_full_name $net]] ne "" || [get_ports -quiet -of_objects $net] ne ""} {
+        return 1
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net]] > 1}]
+}
+
+# Report annotation
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+set unloaded 0
+set loaded {}
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    if {[has_load $name]} {
+        lappend loaded $name
+    } else {
+        incr unloaded
+    }
+}
+puts "FLAT unannotated loaded [llength $loaded] unloaded $unloaded"
+foreach name [lrange $loaded 0 19] {
+    puts "FLAT unannotated $name"
+}
+
+# Report slack
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+report_tns -max -digits 4
+report_tns -min -digits 4
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 4
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 4
+puts "FLAT done"

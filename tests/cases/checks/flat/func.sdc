@@ -1,0 +1,5 @@
+# Stand-in mode: a 40 ps clock that no path meets
+
+create_clock -name core_clk -period 40 [get_ports core_clk]
+set_input_delay -clock core_clk 0 [get_ports d]
+set_output_delay -clock core_clk 0 [get_ports q]
