@@ -492,9 +492,41 @@ on M2 to M7, and M8 and M9 carry power only.
 Size at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-LANES is 8. The cell counts of ``hge_slice`` and ``hge_top`` at the first synthesis, and the
-slice outline, die size and utilizations recomputed from them, are entered here after the
-first synthesis. The outline is frozen at RTL freeze.
+LANES is 8, the largest value that the requirements accept. The first synthesis of the
+full design at the slow corner gave the counts below, from the run records "Constraints on
+the placed slice" and "Top scan chains".
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells after synthesis
+     - registers
+     - placed cells, taps aside
+   * - ``hge_slice``, each of four
+     - 13,423
+     - 3,147
+     - 14,895
+   * - ``hge_top``, own logic
+     - 10,680
+     - 3,831
+     - 16,762
+   * - whole block
+     - 64,372
+     -
+     - 76,342
+
+The block comes out near 64,000 synthesized cells, below the estimate of 110,000. The
+slice's interpolator blends one axis at a time at full precision, which gives exactly the
+specified result with far fewer cells than eight weight products per corner. LANES cannot
+be raised above 8 to close the gap, and no logic is added to reach a size, so LANES stays
+at 8. Both levels stay under their ceilings of 48,000 and 28,000 cells.
+
+The slice outline at 54% utilization is then 87.2 x 172.5 um (core 85.2 x 170.4 um), close
+to the planned 89 x 178 um, because the eight banks take most of the area. The top's
+spine was widened from 56 to 58 um so that the strips beside the keep-out are 14 um wide
+(run record "Spine width"), and the die is 232.4 x 355.1 um. The outline is frozen at
+RTL freeze.
 
 Power
 -----
