@@ -13,6 +13,13 @@ endef
 # place and route, Tcl on OpenROAD's commands
 PNR_RUN = laypnr -threads $(THREADS) -exit
 
+# Skew and slew limits of the tree, as options of the router's own tree builder
+CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
+# Hooks of the layout scripts that hold the router's own commands
+PNR_HOOK_FILES = tools/hooks/post_detail_route.tcl
+PNR_HOOKS = POST_DETAIL_ROUTE_TCL=tools/hooks/post_detail_route.tcl
+
 # Messages by which the router says that an SDC name matched nothing
 PNR_UNMATCHED = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
 
