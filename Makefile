@@ -25,8 +25,11 @@ SLICE_PLACED_DEF := $(SLICE_LAYOUT)/3_place.def
 SLICE_VIEWS := $(SLICE)/views
 SLICE_IMAGE := doc/images/hge_slice_placed.png
 SLICE_LOGS := $(SLICE)/logs
+SLICE_REPORTS := $(SLICE)/reports
+SLICE_FINAL := $(SLICE)/final
+SLICE_ROUTED_IMAGE := doc/images/hge_slice_routed.png
 LAYOUT_ENV = $(SLICE_ENV) FLOW_DIR=$(SLICE_FLOW) RESULTS_DIR=$(SLICE_LAYOUT) SYNTH_NETLIST=$(SLICE_NETLIST) \
-  GEOMETRY_TCL=$(SLICE)/floorplan/geometry.tcl
+  GEOMETRY_TCL=$(SLICE)/floorplan/geometry.tcl REPORTS_DIR=$(SLICE_REPORTS) $(PNR_HOOKS)
 
 # Rewrite a stage's stamp only when the hash of its inputs changes, so that stages follow content, not dates.
 define stamp
@@ -41,10 +44,17 @@ FLOORPLAN_VARS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS CORE
   TAP_CELL_NAME TAP_DISTANCE SCAN_CHAINS MAKE_TRACKS
 PDN_VARS := PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH
 PLACE_VARS := SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS PLACE_DENSITY \
-  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SETUP_SLACK_MARGIN SCAN_LOCKUP_CELL PORT_STRIP PORT_REACH
+  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SETUP_SLACK_MARGIN SCAN_LOCKUP_CELL SCAN_PORT_BUFFER PORT_STRIP PORT_REACH
+TIMING_VARS := FAST_LIB_FILES SDC_DIR TIMING_MODES HOLD_SLACK_MARGIN
+CTS_VARS := $(TIMING_VARS) CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_MAX_SLEW CTS_ARGS
+ROUTE_VARS := $(TIMING_VARS) ROUTING_LAYER_ADJUSTMENT PNR_HOOKS
+FINAL_VARS := FILL_CELLS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY
+SLICE_TIMING_TCL := $(SLICE_FLOW)/scenes.tcl $(SLICE_FLOW)/report.tcl $(SLICE_SDC)
 
 .PHONY: help FORCE ci ci-bench ci-flow signoff versions
 .PHONY: hge_slice-synth hge_slice-floorplan hge_slice-pdn hge_slice-place hge_slice-views hge_slice-image
+.PHONY: hge_slice-cts hge_slice-grt hge_slice-route hge_slice-eco hge_slice-final hge_slice-gds hge_slice-signoff
+.PHONY: hge_slice-timing
 .PHONY: hge_slice-constraints hge_slice-equiv hge_slice-early hge_slice-check
 
 help:
@@ -54,8 +64,16 @@ help:
 	@echo "hge_slice-floorplan outline, banks, pins, taps and scan flops"
 	@echo "hge_slice-pdn       power grid"
 	@echo "hge_slice-place     placement with the scan chains stitched"
-	@echo "hge_slice-views     abstract LEF and timing views of the placed slice"
-	@echo "hge_slice-image     picture of the placed slice"
+	@echo "hge_slice-cts       clock tree and repair after it"
+	@echo "hge_slice-grt       global route and repair on it"
+	@echo "hge_slice-route     detailed route"
+	@echo "hge_slice-eco       repair on extracted wires of the routed slice"
+	@echo "hge_slice-final     fill, final DEF and netlist"
+	@echo "hge_slice-gds       GDS of the slice"
+	@echo "hge_slice-views     abstract LEF and timing views of the routed slice"
+	@echo "hge_slice-image     pictures of the placed and the routed slice"
+	@echo "hge_slice-timing    sign-off timing and electrical checks of the routed slice"
+	@echo "hge_slice-signoff   full sign-off run of the routed slice"
 	@echo "signoff             every sign-off configuration on what is built"
 	@echo "versions            versions of the tools"
 
@@ -121,6 +139,80 @@ $(SLICE_PLACED_DEF): $(SLICE)/place.sha $(SLICE_LAYOUT)/2_pdn.odb
 
 hge_slice-place: $(SLICE_PLACED_DEF)
 
+# Clock tree, with setup and hold repair after it
+$(SLICE)/cts.sha: $(SLICE)/place.sha FORCE
+	$(call stamp,$< $(SLICE_FLOW)/cts.tcl $(SLICE_TIMING_TCL),$(call settings,$(CTS_VARS)))
+
+$(SLICE_LAYOUT)/4_cts.odb: $(SLICE)/cts.sha $(SLICE_PLACED_DEF)
+	@mkdir -p $(SLICE_REPORTS)
+	@echo "hge_slice: clock tree"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/3_place.odb CTS_ARGS='$(CTS_ARGS)' $(PNR_RUN) $(SLICE_FLOW)/cts.tcl > $(SLICE_LOGS)/4_cts.log 2>&1 \
+	  || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
+	@grep -E '^cts(_repair)?:' $(SLICE_LOGS)/4_cts.log
+
+hge_slice-cts: $(SLICE_LAYOUT)/4_cts.odb
+
+# Global route, with repair on the routes
+$(SLICE)/grt.sha: $(SLICE)/cts.sha FORCE
+	$(call stamp,$< $(SLICE_FLOW)/global_route.tcl $(SLICE_TIMING_TCL),$(call settings,$(ROUTE_VARS)))
+
+$(SLICE_LAYOUT)/5_1_grt.odb: $(SLICE)/grt.sha $(SLICE_LAYOUT)/4_cts.odb
+	@echo "hge_slice: global route"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/4_cts.odb $(PNR_RUN) $(SLICE_FLOW)/global_route.tcl \
+	  > $(SLICE_LOGS)/5_1_grt.log 2>&1 || { tail -20 $(SLICE_LOGS)/5_1_grt.log; exit 1; }
+	@grep -E '^grt(_repair)?:' $(SLICE_LOGS)/5_1_grt.log
+
+hge_slice-grt: $(SLICE_LAYOUT)/5_1_grt.odb
+
+# Detailed route
+$(SLICE)/route.sha: $(SLICE)/grt.sha FORCE
+	$(call stamp,$< $(SLICE_FLOW)/route.tcl $(SLICE_TIMING_TCL) $(PNR_HOOK_FILES),$(call settings,$(ROUTE_VARS)))
+
+$(SLICE_LAYOUT)/5_2_route.odb: $(SLICE)/route.sha $(SLICE_LAYOUT)/5_1_grt.odb
+	@echo "hge_slice: detailed route"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_1_grt.odb $(PNR_RUN) $(SLICE_FLOW)/route.tcl \
+	  > $(SLICE_LOGS)/5_2_route.log 2>&1 || { tail -20 $(SLICE_LOGS)/5_2_route.log; exit 1; }
+	@grep -E '^route:' $(SLICE_LOGS)/5_2_route.log
+
+hge_slice-route: $(SLICE_LAYOUT)/5_2_route.odb
+
+# ECO on the routed database
+$(SLICE)/eco.sha: $(SLICE)/route.sha FORCE
+	$(call stamp,$< $(SLICE_FLOW)/eco.tcl $(SLICE_TIMING_TCL) $(PNR_HOOK_FILES),$(call settings,$(ROUTE_VARS)))
+
+$(SLICE_LAYOUT)/5_3_eco.odb: $(SLICE)/eco.sha $(SLICE_LAYOUT)/5_2_route.odb
+	@echo "hge_slice: ECO on the routed slice"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_2_route.odb $(PNR_RUN) $(SLICE_FLOW)/eco.tcl \
+	  > $(SLICE_LOGS)/5_3_eco.log 2>&1 || { tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1; }
+	@grep -E '^eco:' $(SLICE_LOGS)/5_3_eco.log
+
+hge_slice-eco: $(SLICE_LAYOUT)/5_3_eco.odb
+
+# Fill, final database, DEF and netlist
+$(SLICE)/final.sha: $(SLICE)/eco.sha FORCE
+	$(call stamp,$< $(SLICE_FLOW)/final.tcl $(SLICE_TIMING_TCL),$(call settings,$(FINAL_VARS)))
+
+$(SLICE_FINAL)/hge_slice.def: $(SLICE)/final.sha $(SLICE_LAYOUT)/5_3_eco.odb
+	@mkdir -p $(@D)
+	@echo "hge_slice: fill and final layout"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_3_eco.odb FINAL_DIR=$(@D) $(PNR_RUN) $(SLICE_FLOW)/final.tcl \
+	  > $(SLICE_LOGS)/6_final.log 2>&1 || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
+	@grep -E '^final:' $(SLICE_LOGS)/6_final.log
+
+hge_slice-final: $(SLICE_FINAL)/hge_slice.def
+
+# GDS merge in KLayout, with the banks as empty cells
+$(SLICE_FINAL)/hge_slice.gds: $(SLICE_FINAL)/hge_slice.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $(@D)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(@D) > $(SLICE_LOGS)/6_gds.log 2>&1
+	cd $(@D) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=hge_slice.def \
+	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=hge_slice.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(abspath $(SLICE_LOGS))/6_gds.log 2>&1 || { tail -20 $(abspath $(SLICE_LOGS))/6_gds.log; exit 1; }
+	@if grep -E '^\[ERROR\]' $(SLICE_LOGS)/6_gds.log; then rm -f $@; exit 1; fi
+	@ls -l $@
+
+hge_slice-gds: $(SLICE_FINAL)/hge_slice.gds
+
 # Every mode's SDC on the placed slice: no name that matches nothing, no unconstrained endpoint
 hge_slice-constraints: $(SLICE_PLACED_DEF)
 	@for mode in $(SLICE_MODES); do \
@@ -153,11 +245,11 @@ hge_slice-check: $(SLICE_PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(SLICE_PLACED_DEF) --geometry $(SLICE)/floorplan/geometry.json \
 	  --config $(SLICE_FLOW)/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-# Abstract and timing views, one session a corner
-$(SLICE)/views.sha: $(SLICE)/place.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/views.tcl $(SLICE_SDC),$(call corner_libs,TT) $(call corner_libs,FF))
+# Abstract and timing views of the routed slice, one session a corner
+$(SLICE)/views.sha: $(SLICE)/final.sha FORCE
+	$(call stamp,$< $(SLICE_FLOW)/views.tcl $(SLICE_SDC),$(call corner_libs,TT) $(call corner_libs,FF) $(RCX_RULES))
 
-$(SLICE_VIEWS)/hge_slice.lef: $(SLICE)/views.sha $(SLICE_PLACED_DEF)
+$(SLICE_VIEWS)/hge_slice.lef: $(SLICE)/views.sha $(SLICE_FINAL)/hge_slice.def
 	@mkdir -p $(@D)/sdc
 	for file in $(SLICE_SDC); do grep -v '^ *set_driving_cell' $$file > $(@D)/sdc/$$(basename $$file); done
 	@$(foreach corner,SS TT FF,$(LAYOUT_ENV) LIB_FILES='$(call corner_libs,$(corner))' CORNER=$(corner) VIEWS_DIR=$(@D) \
@@ -167,13 +259,25 @@ $(SLICE_VIEWS)/hge_slice.lef: $(SLICE)/views.sha $(SLICE_PLACED_DEF)
 
 hge_slice-views: $(SLICE_VIEWS)/hge_slice.lef
 
-# Picture of the placed slice
+# Pictures of the placed and the routed slice
 $(SLICE_IMAGE): $(SLICE_PLACED_DEF) $(SLICE_FLOW)/image.tcl
 	@mkdir -p $(@D)
-	@$(LAYOUT_ENV) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(SLICE_FLOW)/image.tcl \
-	  > $(SLICE_LOGS)/image.log 2>&1 || { tail -20 $(SLICE_LOGS)/image.log; exit 1; }
+	@$(LAYOUT_ENV) LAYOUT_DEF=$(SLICE_PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	  $(SLICE_FLOW)/image.tcl > $(SLICE_LOGS)/image.log 2>&1 || { tail -20 $(SLICE_LOGS)/image.log; exit 1; }
 
-hge_slice-image: $(SLICE_IMAGE)
+$(SLICE_ROUTED_IMAGE): $(SLICE_FINAL)/hge_slice.def $(SLICE_FLOW)/image.tcl
+	@mkdir -p $(@D)
+	@$(LAYOUT_ENV) LAYOUT_DEF=$(SLICE_FINAL)/hge_slice.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	  $(SLICE_FLOW)/image.tcl > $(SLICE_LOGS)/image_routed.log 2>&1 || { tail -20 $(SLICE_LOGS)/image_routed.log; exit 1; }
+
+hge_slice-image: $(SLICE_IMAGE) $(SLICE_ROUTED_IMAGE)
+
+# Sign-off of the routed slice, and its timing alone between layouts
+hge_slice-signoff: $(SLICE_FINAL)/hge_slice.gds
+	signoff run signoff/hge_slice.toml -j $(THREADS) --out build/signoff/hge_slice_full
+
+hge_slice-timing: $(SLICE_FINAL)/hge_slice.def
+	signoff run signoff/hge_slice.toml -j $(THREADS) --only slack,electrical --out build/signoff/slice_timing
 
 # Continuous integration
 ci-bench:
@@ -189,7 +293,7 @@ ci-flow: hge_slice-place
 ci: ci-bench ci-flow $(TOP_CI_TARGETS)
 
 # Sign-off of each level on what is built so far
-signoff: hge_slice-place
+signoff: hge_slice-gds hge_slice-views
 	status=0; \
 	for config in signoff/hge_slice.toml signoff/hge_top.toml; do \
 	  if [ -f $$config ]; then signoff run $$config || status=1; fi; \

@@ -13,9 +13,11 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO_$(vt)_$(1)_nldm_21
   OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 LIB_FILES = $(call corner_libs,SS)
+FAST_LIB_FILES = $(call corner_libs,FF)
 ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # synthesis
 SDC_FILE = constraints/hge_slice/func.sdc
@@ -57,3 +59,22 @@ SETUP_SLACK_MARGIN = 0
 # scan
 SCAN_CHAINS = 16
 SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# timing after placement, mbist timed by func, whose case values it shares
+SDC_DIR = constraints/hge_slice
+TIMING_MODES = func capture shift
+HOLD_SLACK_MARGIN = 10
+
+# clock tree
+CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW = 30
+CTS_MAX_SLEW = 45
+
+# routing
+ROUTING_LAYER_ADJUSTMENT = 0.25
+FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram.*

@@ -9,6 +9,7 @@ import sys
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
 
 
 def read_sizes(lef_files):
@@ -89,8 +90,9 @@ def main():
     core_width = snap_up(math.sqrt(core_area / args.aspect), SITE_WIDTH)
     core_height = snap_up(core_width * args.aspect, ROW_HEIGHT)
 
-    # Stack four banks a column with one row between them, so that each bank starts on a row
-    bank_pitch = snap_up(macro_height, ROW_HEIGHT) + ROW_HEIGHT
+    # Stack four banks a column at least one row apart. Each bank sits on the M4 track grid, because its pins are
+    # on M4 tracks of its own and the router finds no access to pins between tracks.
+    bank_pitch = snap_up(macro_height + ROW_HEIGHT, M4_PITCH)
     column_height = 3 * bank_pitch + macro_height
     # Grow a core that is too short for the bank column, keeping its area. The floorplan check then fails on the aspect ratio.
     least_height = snap_up(column_height + 4 * ROW_HEIGHT, ROW_HEIGHT)
@@ -109,7 +111,7 @@ def main():
     # Place the pin-side column the strip width in from the pin edge, the other flush with the far core edge
     west_x = snap_up(args.strip, SITE_WIDTH)
     east_x = snap_down(core_x0 + core_width - macro_width, SITE_WIDTH)
-    bottom_y = core_y0 + snap_down((core_height - column_height) / 2, ROW_HEIGHT)
+    bottom_y = snap_down(core_y0 + (core_height - column_height) / 2, M4_PITCH)
     channel = east_x - (west_x + macro_width)
     slots = []
     for row in range(4):

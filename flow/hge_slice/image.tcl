@@ -1,7 +1,7 @@
-# Picture of the placed slice
+# Slice picture
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+read_def $::env(LAYOUT_DEF)
 save_image -resolution 0.25 $::env(IMAGE)

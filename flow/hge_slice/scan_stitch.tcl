@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+set port_buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 
 # Collect the scan flops with their placed centres
 set flops {}
@@ -77,14 +78,22 @@ for {set k 0} {$k < $chains} {incr k} {
         }
     }
 
+    # Drive scan_out through a port buffer, like every other output, so that the latch sees a known load
     set last [lindex $order end]
     set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    [$latch findITerm Q] connect $out_net
+    set latch_net [odb::dbNet_create $block "scan_lockup_${k}_q"]
+    [$latch findITerm Q] connect $latch_net
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$k"]
+    [$buffer findITerm A] connect $latch_net
+    [$buffer findITerm Y] connect $out_net
     set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-    $latch setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] [$pin_box yMin]
-    $latch setPlacementStatus PLACED
+    set x [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}]
+    foreach cell [list $buffer $latch] {
+        $cell setLocation $x [$pin_box yMin]
+        $cell setPlacementStatus PLACED
+    }
     lappend lengths [llength $order]
 }
 

@@ -1,10 +1,19 @@
 # Slice views for the top
 
-source $::env(FLOW_DIR)/read_design.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+# Read one corner alone, so that its view gets its own clock-to-output times
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_DIR)/sdc/func.sdc
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(VIEWS_DIR)/hge_slice_$::env(CORNER).spef
+read_spef $::env(VIEWS_DIR)/hge_slice_$::env(CORNER).spef
 
 # Timing view of this corner
 set corner [string tolower $::env(CORNER)]
