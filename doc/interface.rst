@@ -349,7 +349,8 @@ eight banks and one in the top for the eight reorder-buffer macros. When all fiv
 finish, running falls and done rises. A macro has passed when done is 1 and its fail bit
 is 0. A core reset aborts a run and clears running, done and the fail bits. A start that
 meets a core reset can be lost, so you read running or done afterwards to see whether the
-run started. The level tables hold test patterns after a run.
+run started. March C- ends by reading zeros, so after a run every word of every level table
+and of the reorder buffer is 0, and every feature reads 0 until the tables are reloaded.
 
 Slice ports
 -----------
