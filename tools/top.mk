@@ -7,3 +7,6 @@ endif
 # place and route for the stock flow's stages and the top's own scripts
 TOP_PNR := $(shell command -v laypnr)
 TOP_ORFS_TOOLS := OPENROAD_EXE=$(TOP_PNR)
+
+# Tree builder's own limits: skew in ps across each clock's sinks, slew in ps at the register clock pins
+TOP_CTS_ARGS := -max_skew 30 -max_slew 45
