@@ -6,3 +6,12 @@ hge_slice,02-port-reach,placement,45.8,0.0,,,,2399,14895,repair estimate; port r
 hge_slice,03-constraints,placement,-9.6,-32.6,-10.7,,,2399,14895,func and mbist at SS by report_checks; four modes constrained; equivalent to the RTL
 hge_top,03-spine-width,placement,157.9,0.0,3.4,4,,2181.5,16234,slice abstract 87.21 x 172.53 um; strip 13 to 14 um took overflow from 21 to 4 cells; func slack +157.9 ps
 hge_top,04-scan-chains,placement,100.2,0.0,12.6,6,,2507.1,16762,12 chains of 314 to 315; func and mbist slack +100.2 ps; capture and shift -431.3 ps on scan_ram_bypass; early sign-off PARTIAL
+hge_slice,04-bank-tracks,detailed route,,,,0,,,,834 bank pins off the M4 tracks stopped the router (DRT-0073); banks snapped to 48 nm
+hge_slice,05-first-route,routed,39.0,0.0,12.2,0,0,2523.8,16442,flow extraction at SS and FF; hold buffers 5.48%; SLVT 9.85%; tree skew 22.4 ps
+hge_slice,06-first-signoff,signoff,47.2,0.0,8.1,0,0,2523.8,16442,SIGNOFF FAIL; scan_out without port buffers fixed; gatesim coverage mutants record open; IR 0.288%
+hge_slice,07-second-signoff,signoff,53.5,0.0,6.1,0,0,2525.7,16500,SIGNOFF FAIL on coverage mutants gatesim (bench); all layout checks pass; IR 0.259%; recorded
+hge_slice,08-denser-m5-grid,routed,16.3,0.0,11.3,0,0,2603.0,17470,M5 straps at 2.7 um; hold buffers 7.90%; not taken
+hge_top,05-common-stitch,cts,-3473.6,-3473.6,10.0,,,2492.3,16449,common stitch with chain description; 12 chains of 314 to 315 (0.32%); check_scan and 76-chain shift PASS; scan_in to a fabric_clk chain head misses the crossing bound
+hge_top,06-clock-trees,cts,118.9,0.0,10.0,,,2560.3,17031,six scenes; trees balanced to the slices' 165 ps insertion; core_clk registers within 16 ps by the tree; head lockup latch and scan_out buffers added
+hge_top,07-routing,route,118.2,0.0,7.2,0,0,3044.6,22823,pins on track; reorder columns 2.16 um clear of the slices; die 237.276 x 356.130 um; 5000 buffers over the slices at global route
+hge_top,08-first-signoff,signoff,118.3,0.0,5.1,0,0,3044.6,22823,SIGNOFF FAIL; slack clocks drc routing pass; IR 6.14% against 2.1%; lvs wells in the slices; gatesim at 0.5 ns; levels and record open

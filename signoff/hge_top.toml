@@ -54,6 +54,16 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches end every chain and sit where a chain changes clock domain"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave reads only htrans[1] and the LEVEL_CFG fields of hwdata; other bits are ignored on writes"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -78,3 +88,25 @@ reason = "the tester drives the resets as synchronous inputs, timed by the shift
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 asynchronous TAP reset with no release synchronizer; the TAP moves only on tck edges after trst_n rises"
+
+# AHB-Lite to core handshake, MBIST start and status, RAM bypass
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb.request", "u_control.u_cfg.acknowledge", "u_control.u_cfg.core_ready", "u_control.u_tap.scan_ram_bypass", "u_control.u_tap.start_request", "u_mbist.done", "u_mbist.running"]
+reason = "each passes an hge_sync of two flops in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb.request_select", "u_control.u_ahb.request_write", "u_control.u_ahb.request_wdata"]
+reason = "held from the request until the acknowledge, and copied by the core once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_cfg.core_rdata"]
+reason = "held by the core under the acknowledge, and taken by the slave once its synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mbist.fail"]
+to = ["u_control.u_tap.dr_shift"]
+reason = "fail bits change only during a run and hold from done to the next start; the TAP reads them after done"

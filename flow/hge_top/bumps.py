@@ -15,7 +15,7 @@ def read_geometry(path):
         if match:
             values[match.group(1)] = float(match.group(2))
     needed = ["die_width", "die_height", "bump_columns", "bump_rows", "bump_x", "bump_y", "bump_pitch",
-              "bump_pad", "mesh_pitch"]
+              "bump_pad", "mesh_pitch", "mesh_width"]
     missing = [name for name in needed if name not in values]
     if missing:
         sys.exit(f"bumps: {path} lacks {', '.join(missing)}")
@@ -29,23 +29,26 @@ def main():
     args = parser.parse_args()
     geometry = read_geometry(args.geometry)
 
-    # Feed each bump at points along its own net's M9 strap, a quarter mesh pitch off the bump's centre, spread
-    # over the pad's height.
-    offset = geometry["mesh_pitch"] / 4
+    # Feed each bump at points along every M9 strap of its own net that lies wholly under the pad, spread over the
+    # pad's height. VDD straps sit half a mesh pitch off each bump column's centre and VSS straps on it.
+    pitch = geometry["mesh_pitch"]
     half_pad = geometry["bump_pad"] / 2
+    reach = half_pad - geometry["mesh_width"] / 2
     sources = {"VDD": [], "VSS": []}
     for column in range(int(geometry["bump_columns"])):
         for row in range(int(geometry["bump_rows"])):
             x = geometry["bump_x"] + column * geometry["bump_pitch"]
             y = geometry["bump_y"] + row * geometry["bump_pitch"]
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            strap_x = x - offset if net == "VDD" else x + offset
+            first = x - pitch / 2 if net == "VDD" else x
             if not (half_pad <= x <= geometry["die_width"] - half_pad and
                     half_pad <= y <= geometry["die_height"] - half_pad):
                 sys.exit(f"bumps: pad at {x:.3f} {y:.3f} leaves the die")
-            for point in range(POINTS_PER_PAD):
-                point_y = y - half_pad + (point + 0.5) * geometry["bump_pad"] / POINTS_PER_PAD
-                sources[net].append((strap_x, point_y))
+            straps = [first + step * pitch for step in range(-3, 4) if abs(first + step * pitch - x) <= reach]
+            for strap_x in straps:
+                for point in range(POINTS_PER_PAD):
+                    point_y = y - half_pad + (point + 0.5) * geometry["bump_pad"] / POINTS_PER_PAD
+                    sources[net].append((strap_x, point_y))
 
     with open(args.out, "w") as out:
         out.write("# Bump feed points of hge_top, written by flow/hge_top/bumps.py from the floorplan geometry\n")
@@ -54,7 +57,7 @@ def main():
             body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
             out.write(f"sources.{net} = [{body}]\n")
     for net, points in sources.items():
-        print(f"bumps: {net} {len(points) // POINTS_PER_PAD} bumps, {len(points)} points")
+        print(f"bumps: {net} {len(points)} points")
 
 
 if __name__ == "__main__":

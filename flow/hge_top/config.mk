@@ -30,9 +30,15 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-# scan: flops swapped after the floorplan, chains stitched after the first global placement
+# scan: flops swapped after the floorplan, chains stitched once the pins and cells are placed
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HGE_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 12
+export SCAN_FIRST_CHAIN = 64
+export SCAN_SKIP_CLOCKS = tck
+export SCAN_SYNC_FIRST_STAGE = *.stage*
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_JSON = $(TOP_BUILD)/scan_chains.json
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl

@@ -12,10 +12,12 @@ CHANNEL_MAX = 10.0
 KEEPOUT = 30.0
 KEEPOUT_HEIGHT_SHARE = 0.70
 STRIP = 14.0
+PIN_ESCAPE = 2.16
 EDGE_MARGIN = 1.08
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
-MESH_PITCH = 12.5
+MESH_PITCH = 6.25
+MESH_WIDTH = 1.9
 
 
 def macro_size(lef_path, name):
@@ -71,7 +73,7 @@ def main():
                  "the east slices face the spine unmirrored and the west slices mirrored about the Y axis")
 
     # size the die from two slices and the spine
-    die_width = snap(2 * slice_width + KEEPOUT + 2 * STRIP, SITE_WIDTH)
+    die_width = snap(2 * slice_width + KEEPOUT + 2 * (PIN_ESCAPE + STRIP), SITE_WIDTH)
     spine_width = die_width - 2 * slice_width
     die_height = snap(2 * slice_height + CHANNEL_MAX, ROW_HEIGHT, math.floor)
     channel = die_height - 2 * slice_height
@@ -85,11 +87,12 @@ def main():
     keepout_y = snap(KEEPOUT_HEIGHT_SHARE * die_height - KEEPOUT / 2, 0.001)
     keepout = (axis - KEEPOUT / 2, keepout_y, axis + KEEPOUT / 2, keepout_y + KEEPOUT)
 
-    # stack the reorder-buffer columns from the north edge
+    # Stack the reorder-buffer columns from the north edge. Each column stands clear of its slice, so that the
+    # wires from the slice's dense M6 pins can change layer before they pass over the macros' grid.
     rob_top = die_height - EDGE_MARGIN
     rob_bottom = rob_top - 4 * rob_height
-    west_column = slice_width
-    east_column = die_width - slice_width - rob_width
+    west_column = slice_width + PIN_ESCAPE
+    east_column = die_width - slice_width - PIN_ESCAPE - rob_width
 
     # centre the bump array on the die, whole pads inside it
     bump_columns = int((die_width - BUMP_PAD) // BUMP_PITCH) + 1
@@ -123,6 +126,7 @@ def main():
             "rob_west_x": west_column, "rob_east_x": east_column, "rob_top": rob_top,
             "bump_columns": bump_columns, "bump_rows": bump_rows, "bump_x": bump_x, "bump_y": bump_y,
             "bump_pitch": BUMP_PITCH, "bump_pad": BUMP_PAD, "mesh_pitch": MESH_PITCH,
+            "mesh_width": MESH_WIDTH,
         }
         for name, value in values.items():
             tcl.write(f"set ::hge_top::{name} {value:.3f}\n")

@@ -19,13 +19,24 @@ proc instances_of {master_name} {
   return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
 }
 
+# Round a macro's origin down onto the track pitch of its pin layer, so that every pin lies on a track. The
+# macros' pins sit on tracks counted from their own origin, and the router finds no access point otherwise.
+proc pitch_of {layer_name} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternY 0] origin count step
+  return [expr {double($step) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc on_track {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
 # place the slices
 set slices [instances_of hge_slice]
 if {[llength $slices] != 4} {
   utl::error FLW 2 "expected four hge_slice instances, found [llength $slices]"
 }
 set east_x [expr {$::hge_top::die_width - $::hge_top::slice_width}]
-set north_y [expr {$::hge_top::die_height - $::hge_top::slice_height}]
+set north_y [on_track [expr {$::hge_top::die_height - $::hge_top::slice_height}] [pitch_of M6]]
 set slice_places [list \
   [list 0 0 MY] \
   [list $east_x 0 R0] \
@@ -44,16 +55,19 @@ set rob_macros [instances_of fakeregfile_64x64]
 if {[llength $rob_macros] != 8} {
   utl::error FLW 3 "expected eight fakeregfile_64x64 instances, found [llength $rob_macros]"
 }
+set rob_pitch [pitch_of M4]
+# Stack the macros 0.128 um apart, the nearest step on the pitch that clears the spacing of their M4 edges.
+set rob_step [expr {ceil(($::hge_top::rob_height + 0.1) / $rob_pitch - 1e-6) * $rob_pitch}]
 set rob_slots {0 {west 2} 1 {west 3} 2 {east 2} 3 {east 3} 4 {west 0} 5 {west 1} 6 {east 0} 7 {east 1}}
 foreach name $rob_macros macro_index {0 1 2 3 4 5 6 7} {
   lassign [dict get $rob_slots $macro_index] column level
-  set y [expr {$::hge_top::rob_top - ($level + 1) * $::hge_top::rob_height}]
+  set y [on_track [expr {$::hge_top::rob_top - ($level + 1) * $rob_step}] $rob_pitch]
   if {$column eq "west"} {
     place_macro -macro_name $name -location [list $::hge_top::rob_west_x $y] -orientation MY -exact
   } else {
     place_macro -macro_name $name -location [list $::hge_top::rob_east_x $y] -orientation R0 -exact
   }
-  puts "floorplan: $name in the $column column, level $level"
+  puts [format "floorplan: %s in the %s column, level %d, at y %.3f" $name $column $level $y]
 }
 
 foreach name [concat $slices $rob_macros] {

@@ -2,8 +2,8 @@
 
 source $::env(HGE_TOP_GEOMETRY)
 
-# Keep each side's pins over the spine or in the west channel, clear of the slices, which block M1 to M6.
-set spine_pins "$::hge_top::spine_left-$::hge_top::spine_right"
+# Keep each side's pins over the spine or in the west channel, and 1 um clear of the slices, which block M1 to M6.
+set spine_pins "[expr {$::hge_top::spine_left + 1.0}]-[expr {$::hge_top::spine_right - 1.0}]"
 set rob_gap "[expr {$::hge_top::rob_west_x + $::hge_top::rob_width}]-$::hge_top::rob_east_x"
 set channel "[expr {$::hge_top::channel_bottom + 0.5}]-[expr {$::hge_top::channel_top - 0.5}]"
 

@@ -1,0 +1,18 @@
+# hge_top finish
+
+set ::clock_tree_built 1
+source $::env(TOP_FLOW)/scenes.tcl
+source $::env(TOP_FLOW)/report.tcl
+
+# Fill the rows that cells left free
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the layout before extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(HGE_ROOT)/build/hge_top/final/hge_top.def
+write_verilog $::env(HGE_ROOT)/build/hge_top/final/hge_top.v
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_stage final
