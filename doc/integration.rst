@@ -2,11 +2,12 @@ Andermatt-HGE integration notes
 ===============================
 
 You integrate Andermatt-HGE as one hard macro, ``hge_top``, with its four ``hge_slice``
-partitions inside. The outline is about 234 x 366 um (an estimate until the first synthesis).
+partitions inside. The outline of the routed block is 237.276 x 356.130 um.
 The block routes signals up to M7 and leaves M8 and M9 to its power mesh, which takes supply
 from bumps on a 50 um pitch over the whole block. It holds a 30 x 30 um keep-out for the SoC's
 process monitor and thermal sensor, centred on the block's vertical axis at 70% of its height
-(x = 117 um, y = 256 um from the south-west corner, estimate). Inside the keep-out the block
+(x = 118.638 um, y = 249.291 um from the south-west corner, with its edges at x = 103.638
+and 133.638 um and y = 234.291 and 264.291 um). Inside the keep-out the block
 places no cells and no M1 to M4 routing, while its M5 to M7 routes and its power mesh pass
 over it.
 

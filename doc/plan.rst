@@ -525,8 +525,10 @@ at 8. Both levels stay under their ceilings of 48,000 and 28,000 cells.
 The slice outline at 54% utilization is then 87.2 x 172.5 um (core 85.2 x 170.4 um), close
 to the planned 89 x 178 um, because the eight banks take most of the area. The top's
 spine was widened from 56 to 58 um so that the strips beside the keep-out are 14 um wide
-(run record "Spine width"), and the die is 232.4 x 355.1 um. The outline is frozen at
-RTL freeze.
+(run record "Spine width"). Routing then moved the reorder-buffer columns 2.16 um clear of
+the slices and put every macro origin on its pin-layer pitch, so the routed spine is
+62.3 um wide and the die 237.276 x 356.130 um, with the keep-out from x = 103.638 to
+133.638 um and y = 234.291 to 264.291 um. The outline is frozen at RTL freeze.
 
 Power
 -----
