@@ -17,7 +17,21 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "seconds": 7,
+    "plusargs": [
+      "+test=workload",
+      "+test=hashed +seed=2",
+      "+test=stalls +seed=3",
+      "+test=stalls +seed=4",
+      "+test=tables +seed=5",
+      "+test=config +seed=6",
+      "+test=tap +seed=7",
+      "+test=mbist +seed=8",
+      "+test=resets +seed=9",
+      "+test=tables +seed=10",
+      "+test=config +seed=11",
+      "+test=resets +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hge_model.py",

@@ -337,7 +337,9 @@ shifted value starts a run, and other bits are ignored. A start while a run is p
 running is ignored.
 
 The SCAN_CFG register bit 0 is the RAM bypass. It acts only while scan_mode is 1, where
-each SRAM's read data is replaced by the data on its write port.
+each SRAM's read data is replaced by the data on its write port. A write port holds the
+last word written into its macro, by a table beat or by MBIST, until the next write, so a
+read in bypass returns that word.
 
 MBIST
 -----
