@@ -50,12 +50,18 @@ CTS_VARS := $(TIMING_VARS) CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_MAX_SLEW C
 ROUTE_VARS := $(TIMING_VARS) ROUTING_LAYER_ADJUSTMENT PNR_HOOKS
 FINAL_VARS := FILL_CELLS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY
 SLICE_TIMING_TCL := $(SLICE_FLOW)/scenes.tcl $(SLICE_FLOW)/report.tcl $(SLICE_SDC)
+SLICE_PLACED_SCAN := $(SLICE_LAYOUT)/scan_chains.json
+
+# Scan, cell-share and the project's own checks beside sign-off
+include tools/scan.mk
+include flow/common/scan.mk
+include flow/common/checks.mk
 
 .PHONY: help FORCE ci ci-bench ci-flow signoff versions
 .PHONY: hge_slice-synth hge_slice-floorplan hge_slice-pdn hge_slice-place hge_slice-views hge_slice-image
 .PHONY: hge_slice-cts hge_slice-grt hge_slice-route hge_slice-eco hge_slice-final hge_slice-gds hge_slice-signoff
 .PHONY: hge_slice-timing
-.PHONY: hge_slice-constraints hge_slice-equiv hge_slice-early hge_slice-check
+.PHONY: hge_slice-constraints hge_slice-equiv hge_slice-early hge_slice-check own-checks-all
 
 help:
 	@echo "ci                  bench checks and ci-flow"
@@ -74,7 +80,10 @@ help:
 	@echo "hge_slice-image     pictures of the placed and the routed slice"
 	@echo "hge_slice-timing    sign-off timing and electrical checks of the routed slice"
 	@echo "hge_slice-signoff   full sign-off run of the routed slice"
-	@echo "signoff             every sign-off configuration on what is built"
+	@echo "hge_slice-scan      chain structure of the routed slice"
+	@echo "hge_slice-scan-sim  shift simulation through every chain of the routed slice"
+	@echo "own-checks-all      scan, cell-share, four-state reset and the other own checks"
+	@echo "signoff             every level to GDS, its sign-off run, then own-checks-all"
 	@echo "versions            versions of the tools"
 
 FORCE:
@@ -128,14 +137,14 @@ hge_slice-pdn: $(SLICE_LAYOUT)/2_pdn.odb
 
 # Placement with the scan chains
 $(SLICE)/place.sha: $(SLICE)/pdn.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/scan_stitch.tcl \
+	$(call stamp,$< $(SLICE_FLOW)/place.tcl flow/common/scan_stitch.tcl $(SLICE_FLOW)/scan_out_buffers.tcl \
 	  $(SLICE_FLOW)/port_region.tcl $(SLICE_FLOW)/port_pull.tcl $(SLICE_SDC),$(call settings,$(PLACE_VARS)))
 
 $(SLICE_PLACED_DEF): $(SLICE)/place.sha $(SLICE_LAYOUT)/2_pdn.odb
 	@echo "hge_slice: placement"
-	@$(LAYOUT_ENV) $(PNR_RUN) $(SLICE_FLOW)/place.tcl > $(SLICE_LOGS)/3_place.log 2>&1 \
+	@$(LAYOUT_ENV) SCAN_JSON=$(SLICE_PLACED_SCAN) $(PNR_RUN) $(SLICE_FLOW)/place.tcl > $(SLICE_LOGS)/3_place.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/3_place.log; exit 1; }
-	@grep -E '^scan_stitch:|^place:' $(SLICE_LOGS)/3_place.log
+	@grep -E '^scan_stitch:|^scan_out_buffers:|^place:' $(SLICE_LOGS)/3_place.log
 
 hge_slice-place: $(SLICE_PLACED_DEF)
 
@@ -192,14 +201,16 @@ hge_slice-eco: $(SLICE_LAYOUT)/5_3_eco.odb
 $(SLICE)/final.sha: $(SLICE)/eco.sha FORCE
 	$(call stamp,$< $(SLICE_FLOW)/final.tcl $(SLICE_TIMING_TCL),$(call settings,$(FINAL_VARS)))
 
-$(SLICE_FINAL)/hge_slice.def: $(SLICE)/final.sha $(SLICE_LAYOUT)/5_3_eco.odb
-	@mkdir -p $(@D)
+# The same step writes the chain description that is handed off with the layout.
+$(SLICE_FINAL)/hge_slice.def $(SLICE_SCAN_JSON) &: $(SLICE)/final.sha $(SLICE_LAYOUT)/5_3_eco.odb
+	@mkdir -p $(SLICE_FINAL)
 	@echo "hge_slice: fill and final layout"
-	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_3_eco.odb FINAL_DIR=$(@D) $(PNR_RUN) $(SLICE_FLOW)/final.tcl \
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_3_eco.odb FINAL_DIR=$(SLICE_FINAL) SCAN_JSON=$(SLICE_PLACED_SCAN) \
+	  SCAN_FINAL_JSON=$(SLICE_SCAN_JSON) $(PNR_RUN) $(SLICE_FLOW)/final.tcl \
 	  > $(SLICE_LOGS)/6_final.log 2>&1 || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
 	@grep -E '^final:' $(SLICE_LOGS)/6_final.log
 
-hge_slice-final: $(SLICE_FINAL)/hge_slice.def
+hge_slice-final: $(SLICE_FINAL)/hge_slice.def $(SLICE_SCAN_JSON)
 
 # GDS merge in KLayout, with the banks as empty cells
 $(SLICE_FINAL)/hge_slice.gds: $(SLICE_FINAL)/hge_slice.def
@@ -292,12 +303,26 @@ ci-flow: hge_slice-place
 
 ci: ci-bench ci-flow $(TOP_CI_TARGETS)
 
-# Sign-off of each level on what is built so far
-signoff: hge_slice-gds hge_slice-views
-	status=0; \
-	for config in signoff/hge_slice.toml signoff/hge_top.toml; do \
-	  if [ -f $$config ]; then signoff run $$config || status=1; fi; \
+-include flow/hge_top/top.mk
+
+# Scan, cell-share and reset checks of both levels and the own checks, each run also after one has failed
+OWN_CHECKS := hge_slice-scan hge_slice-scan-sim hge_slice-cells hge_top-scan hge_top-scan-sim hge_top-cells \
+  hge_top-fourstate own-checks
+
+own-checks-all:
+	@status=0; \
+	for target in $(OWN_CHECKS); do \
+	  echo "own-checks-all: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-checks-all: $$target FAIL"; }; \
 	done; \
+	if [ $$status -eq 0 ]; then echo "own-checks-all: PASS"; else echo "own-checks-all: FAIL"; fi; \
 	exit $$status
 
--include flow/hge_top/top.mk
+# Sign-off of every level, then the own checks, failing when any of them fails
+signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(if $(TOP_FINAL),$(TOP_FINAL)/hge_top.gds)
+	status=0; \
+	for config in signoff/hge_slice.toml signoff/hge_top.toml; do \
+	  if [ -f $$config ]; then signoff run $$config -j $(THREADS) || status=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory own-checks-all || status=1; \
+	exit $$status

@@ -15,3 +15,5 @@ hge_top,05-common-stitch,cts,-3473.6,-3473.6,10.0,,,2492.3,16449,common stitch w
 hge_top,06-clock-trees,cts,118.9,0.0,10.0,,,2560.3,17031,six scenes; trees balanced to the slices' 165 ps insertion; core_clk registers within 16 ps by the tree; head lockup latch and scan_out buffers added
 hge_top,07-routing,route,118.2,0.0,7.2,0,0,3044.6,22823,pins on track; reorder columns 2.16 um clear of the slices; die 237.276 x 356.130 um; 5000 buffers over the slices at global route
 hge_top,08-first-signoff,signoff,118.3,0.0,5.1,0,0,3044.6,22823,SIGNOFF FAIL; slack clocks drc routing pass; IR 6.14% against 2.1%; lvs wells in the slices; gatesim at 0.5 ns; levels and record open
+hge_slice,09-common-stitch,routed,34.3,0.0,12.4,,0,2534.7,16454,common stitch with chain description; 16 chains of 196 to 197 (0.51%); end latches within 1.6 um; scan check and shift PASS; 394 cycles load and unload
+hge_slice,10-peak-window-signoff,signoff,40.8,0.0,12.2,,0,2534.7,16454,SIGNOFF FAIL on ir and record; power at the full-rate phase 31.5 mW; IR 0.424% VSS and 0.316% VDD over 0.3%; bench checks pass

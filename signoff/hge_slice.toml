@@ -37,6 +37,11 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Power over the workload's full-rate phase, because the IR limit is set at peak power
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]

@@ -1,24 +1,25 @@
 # Scan and test-structure checks
 
-SLICE_SCAN_JSON ?= $(SLICE_LAYOUT)/scan_chains.json
+SLICE_SCAN_JSON ?= $(SLICE_FINAL)/scan_chains.json
 TOP_SCAN_JSON ?= build/hge_top/scan_chains.json
 TOP_FINAL_NETLIST ?= build/hge_top/hge_top.v
-SLICE_FINAL_NETLIST ?= $(SLICE_LAYOUT)/3_place.v
+SLICE_FINAL_DEF ?= $(SLICE_FINAL)/hge_slice.def
+SLICE_FINAL_NETLIST ?= $(SLICE_FINAL)/hge_slice.v
 SCAN_SYNC_FIRST_STAGE ?= *.stage*
 
 .PHONY: hge_slice-scan hge_slice-scan-sim hge_slice-cells hge_top-scan hge_top-scan-sim hge_top-fourstate scan-failures
 
-# Slice chains: balance, latches, and a shift through every chain
-hge_slice-scan: $(SLICE_PLACED_DEF)
-	python3 scripts/check_scan.py --json $(SLICE_SCAN_JSON) --chains $(SCAN_CHAINS) --def $(SLICE_PLACED_DEF)
+# Slice chains on the routed slice: balance, latches, and a shift through every chain
+hge_slice-scan: $(SLICE_SCAN_JSON) $(SLICE_FINAL_DEF)
+	python3 scripts/check_scan.py --json $(SLICE_SCAN_JSON) --chains $(SCAN_CHAINS) --def $(SLICE_FINAL_DEF)
 
-hge_slice-scan-sim: $(SLICE_PLACED_DEF)
+hge_slice-scan-sim: $(SLICE_SCAN_JSON) $(SLICE_FINAL_DEF)
 	python3 scripts/scan_shift_sim.py --netlist $(SLICE_FINAL_NETLIST) --top hge_slice --json $(SLICE_SCAN_JSON) \
 	  --chains $(SCAN_CHAINS) --work build/scan/hge_slice
 
 # Threshold and hold-buffer shares
-hge_slice-cells: $(SLICE_PLACED_DEF)
-	python3 scripts/check_cells.py --def $(SLICE_PLACED_DEF) --lib $(LIB_FILES)
+hge_slice-cells: $(SLICE_FINAL_DEF)
+	python3 scripts/check_cells.py --def $(SLICE_FINAL_DEF) --lib $(LIB_FILES)
 
 # Top chains 64 to 75, then all 76 through the four slices
 hge_top-scan: $(TOP_SCAN_JSON)

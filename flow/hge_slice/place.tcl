@@ -28,8 +28,9 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$c
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/port_pull.tcl
 
-# Scan chains by location
-source $::env(FLOW_DIR)/scan_stitch.tcl
+# Scan chains by location, with a port buffer on each scan_out
+source [file dirname $::env(FLOW_DIR)]/common/scan_stitch.tcl
+source $::env(FLOW_DIR)/scan_out_buffers.tcl
 
 # Electrical repair
 estimate_parasitics -placement
