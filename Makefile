@@ -57,14 +57,14 @@ include tools/scan.mk
 include flow/common/scan.mk
 include flow/common/checks.mk
 
-.PHONY: help FORCE ci ci-bench ci-flow signoff versions
+.PHONY: help FORCE ci ci-bench ci-bench-slice ci-bench-top ci-flow ci-layout signoff versions
 .PHONY: hge_slice-synth hge_slice-floorplan hge_slice-pdn hge_slice-place hge_slice-views hge_slice-image
 .PHONY: hge_slice-cts hge_slice-grt hge_slice-route hge_slice-eco hge_slice-final hge_slice-gds hge_slice-signoff
 .PHONY: hge_slice-timing
 .PHONY: hge_slice-constraints hge_slice-equiv hge_slice-early hge_slice-check own-checks-all
 
 help:
-	@echo "ci                  bench checks and ci-flow"
+	@echo "ci                  lock, design, bench, coverage and mutants at both levels, ci-flow, early sign-off of the top"
 	@echo "ci-flow             slice synthesis, placement, constraint checks, equivalence, early sign-off, floorplan check"
 	@echo "hge_slice-synth     synthesis of the slice"
 	@echo "hge_slice-floorplan outline, banks, pins, taps and scan flops"
@@ -291,9 +291,17 @@ hge_slice-timing: $(SLICE_FINAL)/hge_slice.def
 	signoff run signoff/hge_slice.toml -j $(THREADS) --only slack,electrical --out build/signoff/slice_timing
 
 # Continuous integration
-ci-bench:
-	signoff run signoff/hge_slice.toml --only lock,design,bench
-	if [ -f signoff/hge_top.toml ]; then signoff run signoff/hge_top.toml --only lock,design,bench; fi
+# The bench checks run beside the layout steps. The top is read in a make of its own once the slice views exist,
+# because its rules take the views' paths when they are parsed.
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+ci-bench-slice:
+	signoff run signoff/hge_slice.toml --only $(CI_CHECKS) --out build/signoff/ci_hge_slice
+
+ci-bench-top:
+	signoff run signoff/hge_top.toml --only $(CI_CHECKS) --out build/signoff/ci_hge_top
+
+ci-bench: ci-bench-slice ci-bench-top
 
 ci-flow: hge_slice-place
 	$(MAKE) --no-print-directory hge_slice-constraints
@@ -301,7 +309,12 @@ ci-flow: hge_slice-place
 	$(MAKE) --no-print-directory hge_slice-early
 	$(MAKE) --no-print-directory hge_slice-check
 
-ci: ci-bench ci-flow $(TOP_CI_TARGETS)
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory hge_slice-views
+	$(MAKE) --no-print-directory hge_top-ci
+
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-bench-slice ci-bench-top ci-layout
 
 -include flow/hge_top/top.mk
 
