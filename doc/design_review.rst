@@ -8,8 +8,8 @@ budgets. Rows S1 to S5 come from a second reading of the plan. Each fix is in th
 specification and the interface page.
 
 The last column names the testbench run (``hge_tb`` with its plusargs), the sign-off check
-or the project script that covers the finding. Each is marked planned until it exists and
-passes.
+or the project script that covers the finding, and its result in the runs of the last
+landing (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +30,13 @@ passes.
        the halved coordinates within the bank, so the eight corners of a cell hit eight
        banks. Table writes are the only conflicts left.
      - test=workload, throughput with table loads streaming, and hashed cells with even x and
-       y at exactly LANES/32 (planned)
+       y at exactly LANES/32 (passes, 99.2% on the scene)
    * - O2
      - The latency table left out the SRAM address cycle. Grant register, address capture
        and access take three cycles, so the totals are 20 at LANES = 8 and 24 at LANES = 4.
      - minor
      - Table corrected. LANES stays at 8 unless the cell count forces it down.
-     - test=workload prints the conflict-free latency, and the goal fails above 24 (planned)
+     - test=workload prints the conflict-free latency, and the goal fails above 24 (passes, 20 cycles)
    * - O3
      - A dense level with s = 4 gives j up to 728, past the 256 entries of its slot, and t
        below 5 left the word field undefined.
@@ -44,7 +44,7 @@ passes.
      - Dense only for s of 3 or less, t from 3 to 11 with j taken modulo 2^(t-3), and an
        AHB ERROR response for any other write.
      - test=config writes s = 0, 3, 4 and 15 with dense set and t = 0 to 12, and checks the
-       response and the read-back (planned)
+       response and the read-back (passes)
    * - L1
      - With trst_n synchronized on tck, a parked tck left the instruction register at its
        power-up value, which could decode as MBIST and overwrite every table.
@@ -52,7 +52,7 @@ passes.
      - trst_n clears the TAP asynchronously through non-scan DFFASRHQNx1 flops. Its release
        is direct, as S3 settles.
      - test=tap asserts trst_n with tck stopped and expects IDCODE first, and the four-state
-       reset simulation shows no unknown TAP output (planned)
+       reset simulation shows no unknown TAP output (both pass)
    * - L2
      - A DLLx1 lockup latch at a chain's end changes Q 500 ps after the edge, so scan_out
        could not meet a 400 ps output delay in func, capture or mbist, and a registered
@@ -62,7 +62,8 @@ passes.
        relax them with a written reason. scan_en, scan_mode, scan_in and scan_out are not
        registered at the slice boundary.
      - signoff slack and exceptions in all four modes, and the scan shift simulation through
-       every chain on the final netlists (planned)
+       every chain on the final netlists (slack passes at both levels, the shift passes through
+       all 76 chains)
    * - L3
      - A configuration write during a core reset waited for an acknowledge that the reset
        held off, so HREADYOUT stayed low. A fabric reset during a drain could take a late
@@ -71,7 +72,7 @@ passes.
      - A synchronized core-ready flag makes the fabric side answer ERROR while the core is
        in reset, and either reset clears a pending request.
      - test=resets holds each reset alone in each cycle of the handshake and checks that
-       the next access completes correctly (planned)
+       the next access completes correctly (passes)
    * - L4
      - Fail bits reset to 0, so a run cut short read as a pass, and a start with vectors
        waiting in the reorder buffer would overwrite them.
@@ -79,7 +80,7 @@ passes.
      - Status holds running, done and the fail bits, and a pass needs done. A core reset
        aborts the run. A start waits until every sample in flight has left.
      - test=mbist reads the status before, during and after a run, and once with a core
-       reset in mid-run (planned)
+       reset in mid-run (passes)
    * - L5
      - With one level per interpolator pass, LANES = 6 still needed two cycles a level and
        gave only 4/32.
@@ -87,14 +88,14 @@ passes.
      - The interpolator takes the corner stream across level boundaries with two level
        accumulators.
      - test=workload on a bench-only build at each LANES from 4 to 8, outside the
-       signed-off configuration (planned)
+       signed-off configuration (scripts/lanes_build.py, passes at every LANES)
    * - B1
      - The reset port replaced the synchronized reset at 1 GHz in capture, through about
        100 um of route and a reset tree, and could not be timed.
      - serious
      - In scan_mode the port feeds the synchronizer's last stage, so each domain's reset
        leaves a scan flop. The reset ports are synchronous inputs in shift and capture.
-     - signoff slack and crossings in capture and shift (planned)
+     - signoff slack and crossings in capture and shift (pass at both levels)
    * - B2
      - Two interleaved 50 um bump grids gave 35 bumps per rail where one 50 um array gives
        about 18. At about 2 W/mm² the top's drop was then estimated at 3.2%.
@@ -102,7 +103,7 @@ passes.
      - One 50 um array with the rails in a checkerboard, the mesh sized for it and densest
        over the macros, and the budget split as 0.3% in a slice and 2.1% in the top.
      - signoff ir at both levels with the bumps as sources, and the project script that adds
-       the two drops (planned)
+       the two drops (open: 0.42% in the slice and 6.1% in the top)
    * - B3
      - Four banks filled 168 um of the 178 um pin edge, 16.72 um deep, so no port register,
        lockup latch or hold buffer fitted within 20 um of the pins.
@@ -110,7 +111,7 @@ passes.
      - The pin-side bank column stands at least 20 um in from the edge, and the strip holds
        the port registers, front end, lockup latches and hold buffers.
      - floorplan check in CI, which measures the strip and each port register's distance
-       from its pin (planned)
+       from its pin (passes)
    * - B4
      - scan_out failed its budget at 1 GHz, the fault of L2 seen from the budget side.
      - minor
@@ -123,7 +124,7 @@ passes.
      - The spine's width follows from the keep-out and what stands beside it, and its own
        utilization is reported.
      - floorplan script, which reports slice and spine utilization on each placed run
-       (planned)
+       (slice 54%, spine 22.6%)
    * - S1
      - A table load at one beat a cycle keeps two banks of one slice busy ahead of all
        reads. Encoding falls to about 3% of peak, and a LEVEL_CFG write waits for its drain
@@ -132,7 +133,7 @@ passes.
      - While any sample is in flight the router accepts at most one beat in 16 cycles,
        which costs at most 1/16 of peak. With no sample in flight it takes a beat a cycle.
      - test=workload with a beat offered every cycle during the scene, and test=config with
-       a LEVEL_CFG write during a table load (planned)
+       a LEVEL_CFG write during a table load (pass)
    * - S2
      - An AHB access during a fabric reset, or in the cycles before the synchronized reset
        was released, was accepted and silently lost.
@@ -141,7 +142,7 @@ passes.
        whose address phase falls while that reset is asserted. The slave never reports OKAY
        for a transfer that it did not perform.
      - test=resets, with accesses during the fabric reset and in the first cycle after it
-       ends (planned)
+       ends (passes)
    * - S3
      - With a release synchronizer on tck, the TAP left Test-Logic-Reset two tck edges
        after the other TAPs of a daisy chain, so a chain scan with tms low right after the
@@ -150,7 +151,7 @@ passes.
      - trst_n clears the TAP directly, with no release synchronizer, so the TAP steps with
        the chain from the first tck edge after trst_n rises.
      - test=tap, which releases trst_n just before a tck edge with tms low and scans IR and
-       IDCODE through the block and a second TAP model in series (planned)
+       IDCODE through the block and a second TAP model in series (passes)
    * - S4
      - Loading the MBIST instruction again, for example to read the status, restarted a
        run, which cleared the results and overwrote the tables again.
@@ -158,7 +159,7 @@ passes.
      - A run starts only at Update-DR with bit 0 of the shifted value set. Capture-DR has
        no side effect. A start clears done and all fail bits.
      - test=mbist, which loads the instruction and captures the status during and after a
-       run and checks that no run restarts (planned)
+       run and checks that no run restarts (passes)
    * - S5
      - After a short core reset the core could leave reset before the fabric side's cleared
        request had crossed back, take the stale request and perform a write that had been
@@ -168,4 +169,5 @@ passes.
        20 core_clk periods, which covers the clearing of the handshake through both
        synchronizers.
      - test=resets at exactly 20 ns, each alone and both together, from a random start
-       state and in each cycle of the handshake (planned)
+       state and in each cycle of the handshake (passes on the RTL and, from random start
+       states, in gate simulation)
