@@ -313,8 +313,13 @@ ci-layout: ci-flow
 	$(MAKE) --no-print-directory hge_slice-views
 	$(MAKE) --no-print-directory hge_top-ci
 
+# The layout steps run without make's job server, which the stock flow must not share.
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-bench-slice ci-bench-top ci-layout
+	@mkdir -p build; $(MAKE) --no-print-directory -j 2 ci-bench > build/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory -j 1 ci-layout; layout=$$?; \
+	wait $$bench; status=$$?; cat build/ci_bench.log; \
+	echo "ci: bench checks exit $$status, layout steps exit $$layout"; \
+	[ $$status -eq 0 ] && [ $$layout -eq 0 ]
 
 -include flow/hge_top/top.mk
 
