@@ -291,8 +291,15 @@ estimate.
 Not signed off yet
 ------------------
 
-This section is completed from the pending list of the sign-off run that goes with the
-hand-off. No level has reached sign-off yet. Two points stay open whatever the run shows. The
-SRAM figures are estimates, as the views above explain. The route by which the process
-monitor and thermal sensor connect through the block's M5 to M7 over the keep-out is not yet
-agreed with the SoC team.
+No level has reached sign-off. Both levels have been built to GDS and signed off in every
+mode at SS and FF, and the items below are open. The pending list in ``signoff/`` holds
+each with its figure.
+
+* Static IR drop at peak power is 0.42% in the slice against its 0.3% share and 6.1% in the
+  top against 2.1%, so you must not yet plan the block's supply against the 3% limit.
+* LVS of the top reports n-wells without a tap inside the slices.
+* Flat timing across the hierarchy fails in capture mode at SS.
+
+Two points stay open whatever the run shows. The SRAM figures are estimates, as the views
+above explain. The route by which the process monitor and thermal sensor connect through
+the block's M5 to M7 over the keep-out is not yet agreed with the SoC team.

@@ -530,6 +530,14 @@ the slices and put every macro origin on its pin-layer pitch, so the routed spin
 62.3 um wide and the die 237.276 x 356.130 um, with the keep-out from x = 103.638 to
 133.638 um and y = 234.291 to 264.291 um. The outline is frozen at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ed70dd0, after the first full pass of both levels to GDS and
+sign-off. The frozen outlines are 87.48 x 173.07 um for the slice (core 85.43 x 170.91 um,
+54% utilization at the outline) and 237.276 x 356.130 um for the top, whose core is its die. After the freeze, an
+RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
 Power
 -----
 
