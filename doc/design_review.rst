@@ -103,7 +103,7 @@ landing (see the README).
      - One 50 um array with the rails in a checkerboard, the mesh sized for it and densest
        over the macros, and the budget split as 0.3% in a slice and 2.1% in the top.
      - signoff ir at both levels with the bumps as sources, and the project script that adds
-       the two drops (open: 0.42% in the slice and 6.1% in the top)
+       the two drops (open: 0.42% in the slice and 6.3% in the top)
    * - B3
      - Four banks filled 168 um of the 178 um pin edge, 16.72 um deep, so no port register,
        lockup latch or hold buffer fitted within 20 um of the pins.

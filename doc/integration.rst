@@ -295,7 +295,7 @@ No level has reached sign-off. Both levels have been built to GDS and signed off
 mode at SS and FF, and the items below are open. The pending list in ``signoff/`` holds
 each with its figure.
 
-* Static IR drop at peak power is 0.42% in the slice against its 0.3% share and 6.1% in the
+* Static IR drop at peak power is 0.42% in the slice against its 0.3% share and 6.3% in the
   top against 2.1%, so you must not yet plan the block's supply against the 3% limit.
 * LVS of the top reports n-wells without a tap inside the slices.
 * Flat timing across the hierarchy fails in capture mode at SS.
