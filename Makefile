@@ -57,7 +57,7 @@ include tools/scan.mk
 include flow/common/scan.mk
 include flow/common/checks.mk
 
-.PHONY: help FORCE ci ci-bench ci-bench-slice ci-bench-top ci-flow ci-layout signoff versions
+.PHONY: help FORCE ci ci-bench ci-bench-slice ci-bench-top ci-flow ci-layout signoff signoff-levels versions
 .PHONY: hge_slice-synth hge_slice-floorplan hge_slice-pdn hge_slice-place hge_slice-views hge_slice-image
 .PHONY: hge_slice-cts hge_slice-grt hge_slice-route hge_slice-eco hge_slice-final hge_slice-gds hge_slice-signoff
 .PHONY: hge_slice-timing
@@ -321,7 +321,7 @@ ci:
 	echo "ci: bench checks exit $$status, layout steps exit $$layout"; \
 	[ $$status -eq 0 ] && [ $$layout -eq 0 ]
 
--include flow/hge_top/top.mk
+include flow/hge_top/top.mk
 
 # Scan, cell-share and reset checks of both levels and the own checks, each run also after one has failed
 OWN_CHECKS := hge_slice-scan hge_slice-scan-sim hge_slice-cells hge_top-scan hge_top-scan-sim hge_top-cells \
@@ -336,11 +336,17 @@ own-checks-all:
 	if [ $$status -eq 0 ]; then echo "own-checks-all: PASS"; else echo "own-checks-all: FAIL"; fi; \
 	exit $$status
 
-# Sign-off of every level, then the own checks, failing when any of them fails
-signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(if $(TOP_FINAL),$(TOP_FINAL)/hge_top.gds)
+# Sign-off of every level, then the own checks, failing when any of them fails or a configuration is missing
+SIGNOFF_CONFIGS := signoff/hge_slice.toml signoff/hge_top.toml
+
+signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds
+	$(MAKE) --no-print-directory signoff-levels
+
+signoff-levels:
 	status=0; \
-	for config in signoff/hge_slice.toml signoff/hge_top.toml; do \
-	  if [ -f $$config ]; then signoff run $$config -j $(THREADS) || status=1; fi; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  if [ ! -f $$config ]; then echo "signoff: $$config is missing"; status=1; continue; fi; \
+	  signoff run $$config -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks-all || status=1; \
 	exit $$status
