@@ -27,6 +27,8 @@ module hge_regfile_64x64 (
   logic        ram_read_enable;
   logic [5:0]  ram_read_address;
   logic [63:0] ram_read_data;
+  logic        write_clk;
+  logic        read_clk;
   logic        bypass;
   logic        bypass_clk;
   logic [63:0] bypass_data;
@@ -38,9 +40,24 @@ module hge_regfile_64x64 (
   assign ram_read_enable = bist_enable ? bist_read_enable : read_enable;
   assign ram_read_address = bist_enable ? bist_read_address : read_address;
 
+  // Clock each port only on a cycle that uses it, since the macro's clock power is drawn on every edge
+  hge_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (ram_write_enable),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  hge_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (ram_read_enable),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
   fakeregfile_64x64 u_ram (
-    .rclk     (clk),
-    .wclk     (clk),
+    .rclk     (read_clk),
+    .wclk     (write_clk),
     .ren_in   (ram_read_enable),
     .wen_in   (ram_write_enable),
     .raddr_in (ram_read_address),
