@@ -49,7 +49,7 @@ TIMING_VARS := FAST_LIB_FILES SDC_DIR TIMING_MODES HOLD_SLACK_MARGIN
 CTS_VARS := $(TIMING_VARS) CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_MAX_SLEW CTS_ARGS
 ROUTE_VARS := $(TIMING_VARS) ROUTING_LAYER_ADJUSTMENT PNR_HOOKS
 FINAL_VARS := FILL_CELLS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY
-SLICE_TIMING_TCL := $(SLICE_FLOW)/scenes.tcl $(SLICE_FLOW)/report.tcl $(SLICE_SDC)
+SLICE_TIMING_TCL := $(SLICE_FLOW)/scenes.tcl $(SLICE_FLOW)/report.tcl flow/common/report.tcl $(SLICE_SDC)
 SLICE_PLACED_SCAN := $(SLICE_LAYOUT)/scan_chains.json
 
 # Scan, cell-share and the project's own checks beside sign-off
@@ -150,7 +150,7 @@ hge_slice-place: $(SLICE_PLACED_DEF)
 
 # Clock tree, with setup and hold repair after it
 $(SLICE)/cts.sha: $(SLICE)/place.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/cts.tcl $(SLICE_TIMING_TCL),$(call settings,$(CTS_VARS)))
+	$(call stamp,$< $(SLICE_FLOW)/cts.tcl flow/common/clock_tree.tcl flow/common/repair.tcl $(SLICE_TIMING_TCL),$(call settings,$(CTS_VARS)))
 
 $(SLICE_LAYOUT)/4_cts.odb: $(SLICE)/cts.sha $(SLICE_PLACED_DEF)
 	@mkdir -p $(SLICE_REPORTS)
@@ -163,7 +163,7 @@ hge_slice-cts: $(SLICE_LAYOUT)/4_cts.odb
 
 # Global route, with repair on the routes
 $(SLICE)/grt.sha: $(SLICE)/cts.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/global_route.tcl $(SLICE_TIMING_TCL),$(call settings,$(ROUTE_VARS)))
+	$(call stamp,$< $(SLICE_FLOW)/global_route.tcl flow/common/repair.tcl $(SLICE_TIMING_TCL),$(call settings,$(ROUTE_VARS)))
 
 $(SLICE_LAYOUT)/5_1_grt.odb: $(SLICE)/grt.sha $(SLICE_LAYOUT)/4_cts.odb
 	@echo "hge_slice: global route"
@@ -187,7 +187,7 @@ hge_slice-route: $(SLICE_LAYOUT)/5_2_route.odb
 
 # ECO on the routed database
 $(SLICE)/eco.sha: $(SLICE)/route.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/eco.tcl $(SLICE_TIMING_TCL) $(PNR_HOOK_FILES),$(call settings,$(ROUTE_VARS)))
+	$(call stamp,$< $(SLICE_FLOW)/eco.tcl flow/common/repair.tcl $(SLICE_TIMING_TCL) $(PNR_HOOK_FILES),$(call settings,$(ROUTE_VARS)))
 
 $(SLICE_LAYOUT)/5_3_eco.odb: $(SLICE)/eco.sha $(SLICE_LAYOUT)/5_2_route.odb
 	@echo "hge_slice: ECO on the routed slice"

@@ -4,12 +4,12 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kit_models  # noqa: E402
+import simulation  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 RTL = ([ROOT / "rtl/pkg/hge_pkg.sv"] + sorted((ROOT / "rtl/common").glob("*.sv")) + sorted((ROOT / "rtl/slice").glob("*.sv"))
@@ -152,13 +152,9 @@ def main():
 
     # Simulate
     print(f"fourstate_reset: hge_top ({kind}) from X, resets of {RESET_NS} ns, log in {work / 'sim.log'}", flush=True)
-    try:
-        result = subprocess.run([args.simulator, str(work), str(work / "files.f"), "fourstate_reset_tb", str(args.seed)],
-                                capture_output=True, text=True, timeout=3600)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"fourstate_reset: FAIL, the simulator did not run: {error}")
+    result = simulation.simulate("fourstate_reset", args.simulator, work, "fourstate_reset_tb", args.seed)
+    if result is None:
         return 1
-    (work / "sim.log").write_text(result.stdout + result.stderr)
 
     # Judge every output in every phase
     reports = {}
@@ -166,11 +162,7 @@ def main():
         match = re.match(r"RESET (\S+) (\S+) samples (\d+) unknown (\d+) first (\S+)", line)
         if match:
             reports[(match.group(1), match.group(2))] = (int(match.group(3)), int(match.group(4)), match.group(5))
-    failures = []
-    if result.returncode != 0:
-        failures.append(f"the simulator exited with {result.returncode}")
-    if "RESET done" not in result.stdout:
-        failures.append("the bench did not finish")
+    failures = simulation.run_failures(result, "RESET done")
     print(f"  {'phase':14s}" + "".join(f"{name:>15s}" for name in CONTROLS))
     for name, _ in phases():
         cells = []
@@ -192,12 +184,7 @@ def main():
         print(f"  {name:14s}" + "".join(f"{cell:>15s}" for cell in cells))
 
     if failures:
-        for failure in failures:
-            print(f"fourstate_reset: {failure}")
-        if result.returncode != 0 or "RESET done" not in result.stdout:
-            print("\n".join((result.stdout + result.stderr).splitlines()[-20:]))
-        print("fourstate_reset: FAIL")
-        return 1
+        return simulation.fail("fourstate_reset", failures, result, "RESET done")
     print("fourstate_reset: PASS, every control output known after each reset")
     return 0
 

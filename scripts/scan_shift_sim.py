@@ -6,12 +6,12 @@ import json
 import os
 import random
 import re
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kit_models  # noqa: E402
+import simulation  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 PERIOD_NS = 10
@@ -212,13 +212,9 @@ def main():
     # Simulate
     print(f"scan_shift_sim: shifting {cycles} cycles through {len(args.netlist)} netlists, log in {work / 'sim.log'}",
           flush=True)
-    try:
-        result = subprocess.run([args.simulator, str(work), str(work / "files.f"), "scan_shift_tb", str(args.seed)],
-                                capture_output=True, text=True, timeout=3600)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"scan_shift_sim: FAIL, the simulator did not run: {error}")
+    result = simulation.simulate("scan_shift_sim", args.simulator, work, "scan_shift_tb", args.seed)
+    if result is None:
         return 1
-    (work / "sim.log").write_text(result.stdout + result.stderr)
 
     # Judge every chain from the bench's summary
     results = {}
@@ -226,11 +222,7 @@ def main():
         match = re.match(r"SCAN chain (\d+) length (\d+) checked (\d+) mismatches (\d+) unknown (\d+)", line)
         if match:
             results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
-    failures = []
-    if result.returncode != 0:
-        failures.append(f"the simulator exited with {result.returncode}")
-    if "SCAN done" not in result.stdout:
-        failures.append("the bench did not finish")
+    failures = simulation.run_failures(result, "SCAN done")
     for index in sorted(chains):
         if index not in results:
             if "SCAN done" in result.stdout:
@@ -247,12 +239,7 @@ def main():
         failures.append(f"load and unload take {test_cycles} cycles, not under {CYCLE_LIMIT}")
 
     if failures:
-        for failure in failures:
-            print(f"scan_shift_sim: {failure}")
-        if result.returncode != 0 or "SCAN done" not in result.stdout:
-            print("\n".join((result.stdout + result.stderr).splitlines()[-20:]))
-        print("scan_shift_sim: FAIL")
-        return 1
+        return simulation.fail("scan_shift_sim", failures, result, "SCAN done")
     print(f"scan_shift_sim: PASS, {len(chains)} chains, {cycles} cycles shifted")
     return 0
 

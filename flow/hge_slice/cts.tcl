@@ -2,31 +2,7 @@
 
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(FLOW_DIR)/report.tcl
+source [file dirname $::env(FLOW_DIR)]/common/repair.tcl
 
-# Price the tree's wires on M5, where its trunks are routed. The platform's clock value (51 ohm/um) is a mix of
-# lower layers and overstates insertion delay by about half.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-report_stage place
-
-# Build the tree
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
-report_cts
-
-# Time the ports from the built tree's mean arrival
-set ::clock_tree_built 1
-read_modes
-estimate_parasitics -placement
-report_stage cts
-
-# Repair after the tree
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_stage cts_repair
-
-write_db $::env(RESULTS_DIR)/4_cts.odb
+# Build and repair the tree
+source [file dirname $::env(FLOW_DIR)]/common/clock_tree.tcl

@@ -12,15 +12,10 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
 
 # Check the wires and count the markers that are left
 check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
-set report [open $::env(REPORTS_DIR)/route_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
+set markers [count_markers $::env(REPORTS_DIR)/route_drc.rpt]
 puts "route: $markers router markers after detailed route"
 
 # Save before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-read_spef $::env(RESULTS_DIR)/5_2_route.spef
-report_stage route
+report_extracted $::env(RESULTS_DIR)/5_2_route.spef route

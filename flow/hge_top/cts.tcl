@@ -2,6 +2,7 @@
 
 source $::env(TOP_FLOW)/scenes.tcl
 source $::env(TOP_FLOW)/report.tcl
+source [file dirname $::env(TOP_FLOW)]/common/repair.tcl
 
 # Follow a clock net back through buffers, inverters and clock gates to its input port.
 proc clock_port {net} {
@@ -91,30 +92,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   $latch setDoNotTouch 1
 }
 
-# Price the tree's wires on M5, where its trunks run. The platform's clock value is a mix of lower layers and
-# overstates insertion delay by about half.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-report_stage place
-
-# Build the trees, balanced against the slices' own insertion delay from their timing views
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
-report_cts
-
-# Time the ports from the built trees' mean arrival
-set ::clock_tree_built 1
-read_modes
-estimate_parasitics -placement
-report_stage cts
-
-# Repair after the trees
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_stage cts_repair
-
-write_db $::env(RESULTS_DIR)/4_cts.odb
+# Build and repair the trees. They are balanced against the slices' own insertion delay from their timing views.
+source [file dirname $::env(TOP_FLOW)]/common/clock_tree.tcl

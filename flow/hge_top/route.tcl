@@ -13,9 +13,7 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
 # Count the markers that are left
 check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/route_drc.rpt
-set report [open $::env(REPORTS_DIR)/route_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
+set markers [count_markers $::env(REPORTS_DIR)/route_drc.rpt]
 puts "route: $markers router markers"
 
 # Save before extraction, which drops the router's patches

@@ -52,7 +52,7 @@ TOP_LAYOUT := $(TOP_BUILD)/layout
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_FINAL := $(TOP_BUILD)/final
-TOP_TIMING_TCL := $(addprefix $(TOP_FLOW)/,scenes.tcl report.tcl) $(TOP_MODE_SDC)
+TOP_TIMING_TCL := $(addprefix $(TOP_FLOW)/,scenes.tcl report.tcl) $(HGE_ROOT)/flow/common/report.tcl $(TOP_MODE_SDC)
 TOP_CTS_VARS := TOP_SCAN_LOCKUP TOP_REPAIR_DONT_USE TOP_CTS_ROOT TOP_CTS_BUFFERS TOP_CTS_ARGS TOP_SETUP_MARGIN TOP_HOLD_MARGIN
 TOP_ROUTE_VARS := TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LAYER_ADJUSTMENT PNR_HOOKS
 TOP_FINAL_VARS := TOP_FILL_CELLS
@@ -158,7 +158,7 @@ $(TOP_BUILD)/scan_chains.json: $(TOP_PLACED)
 
 # Clock trees and repair after them
 $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.sha FORCE_TOP
-	$(call top_stamp,$< $(TOP_FLOW)/cts.tcl $(TOP_TIMING_TCL) $(HGE_SLICE_FAST_LIB),$(call top_settings,$(TOP_CTS_VARS)))
+	$(call top_stamp,$< $(TOP_FLOW)/cts.tcl $(HGE_ROOT)/flow/common/clock_tree.tcl $(HGE_ROOT)/flow/common/repair.tcl $(TOP_TIMING_TCL) $(HGE_SLICE_FAST_LIB),$(call top_settings,$(TOP_CTS_VARS)))
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_BUILD)/cts.sha $(TOP_PLACED)
 	$(call top_stage,cts,clock trees and repair,$(TOP_PLACED))
@@ -167,7 +167,7 @@ hge_top-cts: $(TOP_LAYOUT)/4_cts.odb
 
 # Global route and repair on it
 $(TOP_BUILD)/grt.sha: $(TOP_BUILD)/cts.sha FORCE_TOP
-	$(call top_stamp,$< $(TOP_FLOW)/global_route.tcl $(TOP_TIMING_TCL),$(call top_settings,$(TOP_ROUTE_VARS)))
+	$(call top_stamp,$< $(TOP_FLOW)/global_route.tcl $(HGE_ROOT)/flow/common/repair.tcl $(TOP_TIMING_TCL),$(call top_settings,$(TOP_ROUTE_VARS)))
 
 $(TOP_LAYOUT)/5_1_grt.odb: $(TOP_BUILD)/grt.sha $(TOP_LAYOUT)/4_cts.odb
 	$(call top_stage,global_route,global route,$(TOP_LAYOUT)/4_cts.odb)
