@@ -1,0 +1,375 @@
+Andermatt-HGE test description
+==============================
+
+Andermatt-HGE has full scan and memory BIST. Every flop of the four slices and of the top,
+except those of the TAP and of the RAM-bypass synchronizer, is an SDFH scan flop with a
+synchronous reset or none, and the flops form 76 placement-ordered chains. March C- engines
+test all 40 SRAMs at core speed, one engine in each slice for its eight table banks and one
+in the top for the eight reorder-buffer macros. An IEEE 1149.1 TAP starts MBIST, reports its
+result and holds the scan configuration. This page gives what you need to build scan and
+MBIST patterns at the block's ports, which are specified in *Andermatt-HGE interface*.
+
+The tables marked as generated come from the layouts of commit b95ae36. The final layouts
+will differ in chain order and lengths, so regenerate them as the last section explains
+before you build patterns.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 16 50
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - SCAN_CFG bit 0
+     - use
+   * - functional
+     - 0
+     - 0
+     - any
+     - normal operation, the TAP can run IDCODE and BYPASS
+   * - scan shift
+     - 1
+     - 1
+     - set before shift
+     - load and unload of all 76 chains at 100 MHz
+   * - scan capture
+     - 1
+     - 0
+     - 1 to bypass the SRAMs
+     - at-speed capture, test multiplexers in their test position
+   * - MBIST
+     - 0
+     - 0
+     - any
+     - March C- on all 40 SRAMs at 1.0 GHz, started through the TAP
+
+scan_mode selects the test position of the block. It feeds core_rst_n and fabric_rst_n to
+the last stage of their reset synchronizers, so the resets become synchronous inputs of
+their clocks, and it lets the RAM bypass act. scan_en selects the scan input of every flop
+and opens every clock gate (ICGx1, test enable on scan_en). Both must be 0 in functional
+use and during MBIST.
+
+TAP
+---
+
+The TAP has a 4-bit instruction register, shifted in least significant bit first, and
+Capture-IR loads 0001. Test-Logic-Reset, entered by trst_n or by five tck cycles with tms
+high, selects IDCODE and clears SCAN_CFG. trst_n acts at once and needs no tck edge. The
+instruction and data registers update on the rising tck edge that leaves Update-IR or
+Update-DR. tdo changes on the falling edge of tck and is driven low outside Shift-IR and
+Shift-DR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 10 34
+
+   * - opcode
+     - instruction
+     - data register
+     - length
+     - capture value
+   * - 0001
+     - IDCODE
+     - device identification
+     - 32
+     - 0x14847001
+   * - 1000
+     - MBIST
+     - MBIST control and status
+     - 42
+     - {fail[39:0], done, running}
+   * - 1001
+     - SCAN_CFG
+     - scan configuration
+     - 1
+     - the RAM bypass bit
+   * - 1111
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+   * - every other code
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+
+The TAP is not on the chains and keeps its state through shift and capture. If tck runs
+during a scan test, tms must stay low, because five cycles with tms high reach
+Test-Logic-Reset and clear SCAN_CFG. You can also stop tck after SCAN_CFG is loaded.
+
+Scan test
+---------
+
+Entering scan
+~~~~~~~~~~~~~
+
+You enter a scan test in this order:
+
+1. Hold trst_n high and load SCAN_CFG through the TAP (instruction 1001). Shift 1 to
+   replace the read data of every SRAM in capture by the data on its write port, or 0 to
+   leave the SRAMs in the capture path. Leave the TAP in Run-Test/Idle.
+2. Set scan_mode to 1 and keep it there until the test ends.
+3. Run core_clk for at least two cycles. The bypass bit reaches the SRAM wrappers through a
+   two-flop synchronizer on core_clk that is off the chains and has no reset.
+4. Hold core_rst_n and fabric_rst_n high, and shift with scan_en at 1.
+
+With the bypass set, each SRAM's read data comes from a 64-bit bypass register in its
+wrapper (``bypass_data``), which is on the chains. The register takes the data on the
+macro's write port at every core_clk edge while the bypass is set, so in the first capture
+cycle a read returns the bits that shift loaded into it, and in each later cycle the write
+data of the cycle before. With the bypass clear, the register holds its value in capture
+and the SRAM contents enter the capture, so the pattern must know them.
+
+Clocking
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - clock
+     - shift
+     - capture
+   * - core_clk
+     - 100 MHz, from one tester source with fabric_clk
+     - 1.0 GHz
+   * - fabric_clk
+     - 100 MHz, the same source and phase as core_clk
+     - 400 MHz, asynchronous to core_clk
+   * - tck
+     - stopped, or running with tms low
+     - stopped, or running with tms low
+
+In shift, the constraints time core_clk and fabric_clk as one clock, and the top chain that
+holds the fabric_clk flops (chain 73 on the layouts of commit b95ae36) passes from them to
+core_clk flops through a lockup latch. In capture, paths between core_clk and fabric_clk are
+bounded at 1 ns but not timed as synchronous paths. Pulse only one of the two domains in a
+capture, or mask the flops that receive a crossing (the first stage of each
+synchronizer, and the registers that copy the AHB request into the core and the core's
+read data into the AHB slave).
+
+Every scan flop captures on the rising edge of its clock. Every chain ends in a DLLx1 lockup
+latch, which is transparent while its clock is low, so scan_out changes after the falling
+edge of core_clk. The port budgets in shift are 4 ns of the 10 ns period, counted from the
+mean clock arrival at the port registers:
+
+* Drive scan_in and scan_en within 4 ns after a rising edge of core_clk, and hold them past
+  the next rising edge.
+* Strobe scan_out in the last 4 ns before a rising edge of core_clk.
+* Set scan_en low at least one shift period before the first capture pulse, and set it high
+  at least one shift period before the first shift edge.
+* Keep core_rst_n and fabric_rst_n steady through the capture pulses. In capture they are
+  timed over 10 core_clk and 4 fabric_clk cycles.
+
+Chains
+~~~~~~
+
+Chain k of slice s runs from scan_in[16s+k] to scan_out[16s+k], and the top's chains are 64
+to 75. Every slice chain ends in a lockup latch beside the slice's scan_out pin. A top chain
+also has a lockup latch wherever it changes clock domain, and a chain that starts off
+core_clk has a core_clk latch at its head, because the scan ports are timed on core_clk. A
+lockup latch holds no bit and adds no shift cycle. The column "scan_out inverted" tells
+whether a bit leaves the chain inverted against the way it entered, because SDFH flops have
+only a QN output.
+
+.. include:: generated/scan_chains.rst
+
+Load and unload
+~~~~~~~~~~~~~~~
+
+All 76 chains shift together, so the longest chain sets the count. A load of L shift
+cycles, one capture cycle and an unload of L cycles take 2L + 1 cycles. When the unload of
+one pattern overlaps the load of the next, each further pattern takes L + 1 cycles, and N
+patterns take N(L + 1) + L. The specification limits a full load and unload to 50,000
+cycles.
+
+.. include:: generated/scan_summary.rst
+
+At 100 MHz a load of 315 cycles takes 3.15 us. The scan shift simulation of the final
+netlists (``scripts/scan_shift_sim.py``) shifted a random pattern through every chain with
+no mismatch and no unknown bit on the layouts of commit b95ae36 (run records "Common stitch
+and chain description" of the slice and "Common stitch on the top").
+
+Chain file
+~~~~~~~~~~
+
+The hand-off views of each level carry a chain file in JSON beside the netlist, with the
+fields below, and the chain descriptions that the flow writes have the same fields. The
+slice's file describes chains 0 to 15 of one slice, with cell names inside ``hge_slice``, and
+serves all four copies: chain k of ``u_slice<s>`` is block chain 16s+k, and its cells are
+``u_slice<s>/`` followed by the name in the file. The top's file describes chains 64 to 75.
+A file that lists a chain 16s+k with names that begin with ``u_slice<s>/`` was traced through
+the slices and needs no such mapping. Fields not listed below can be ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - field
+     - meaning
+   * - ``design``
+     - the level, ``hge_slice`` or ``hge_top``
+   * - ``scan_enable``
+     - the port that selects shift
+   * - ``chains[].chain``
+     - the chain's index at its level
+   * - ``chains[].scan_in``, ``scan_out``
+     - the level's ports of the chain
+   * - ``chains[].length``
+     - flops in the chain, which is the number of shift cycles
+   * - ``chains[].output_inverted``
+     - true when a bit leaves at scan_out inverted against the way it entered at scan_in
+   * - ``chains[].cells[]``
+     - the flops in shift order, ``cells[0]`` next to scan_in
+   * - ``cells[].name``, ``cell``
+     - instance and library cell of the flop
+   * - ``cells[].clock``
+     - the clock port that drives the flop
+   * - ``cells[].load_inverted``
+     - true when the flop stores the inverse of the bit applied at scan_in
+   * - ``cells[].inverting``
+     - true when the flop's scan output is its QN
+   * - ``chains[].latches[]``
+     - the lockup latches, each with ``name``, ``cell``, ``clock`` and ``after``, the
+       number of flops between scan_in and the latch
+
+A bit applied at scan_in in shift cycle t (counted from 0) is stored in ``cells[L-1-t]``
+after L cycles, inverted when that cell's ``load_inverted`` is true. Before the first shift
+edge of an unload, scan_out shows ``cells[L-1]``, and ``cells[0]`` leaves last. A stored
+value reaches scan_out inverted when ``output_inverted`` and that cell's ``load_inverted``
+differ.
+
+The top's chain description is written by the stitch during placement. It does not list the
+lockup latch that the clock tree step puts at the head of a chain that starts off core_clk
+(chain 73 in the table above), because that latch holds no bit, but a chain file traced
+through the final netlist does. The library cell of a flop can differ from the final netlist
+where repair resized it after the stitch. The order, the clocks and the inversions are those
+of the final netlist, which the table above was traced through.
+
+MBIST
+-----
+
+Starting a run
+~~~~~~~~~~~~~~
+
+1. Keep scan_mode and scan_en at 0, core_rst_n high and core_clk at 1.0 GHz. Keep feat_ready
+   high until the run has started, because the run waits for the samples in flight to leave.
+2. Load the MBIST instruction (1000).
+3. Shift the 42-bit register with bit 0 set and pass Update-DR. The TAP raises a start
+   request for one tck cycle, which reaches core_clk through a two-flop synchronizer.
+4. The start sets running and clears done and every fail bit. The top stops accepting
+   samples and table beats (smp_ready and tbl_ready fall) and waits until every sample in
+   flight has left on the feature port.
+5. The five engines then run together, and done rises when the last one finishes.
+
+Other bits of the shifted value are ignored, and a start while a run is pending or running is
+ignored. When you poll through the TAP, shift bit 0 as 0, because a 1 shifted after done
+starts a new run.
+
+Run length
+~~~~~~~~~~
+
+March C- makes 10 operations per word with a solid background, one per cycle, so the slice
+engines take 2,560 cycles on their 256-word banks. The reorder-buffer engine takes about 390
+cycles (six elements of 64 words with one idle cycle after each) and finishes first. Between
+the start pulse and done, the drain of an empty pipeline, the engine start and the
+completion add 24 cycles to the 2,560.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - interval, no sample in flight
+     - measured
+   * - tck edge leaving Update-DR to the start pulse on core_clk
+     - 3.5 ns
+   * - start pulse to done
+     - 2,584 core_clk cycles
+   * - tck edge leaving Update-DR to done, at 1.0 GHz
+     - 2,587.5 ns
+
+These figures come from ``scripts/mbist_cycles.py``, which counts the cycles in the MBIST
+simulation of the final netlists of the layouts of commit b95ae36. The same simulation
+(``scripts/mbist_netlist_sim.py``) passed on those netlists, with done and all 40 fail bits
+clear through both the TAP and AHB. Samples in flight lengthen the run by their drain, which
+is at most the 20-cycle latency plus the time that the feature port needs to send the
+vectors that the reorder buffer holds.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - bit
+     - TAP MBIST register (shifted out from bit 0)
+     - AHB registers
+   * - running
+     - bit 0
+     - MBIST_STATUS (0x010) bit 0
+   * - done
+     - bit 1
+     - MBIST_STATUS (0x010) bit 1
+   * - fail bits 0 to 31
+     - bits 2 to 33
+     - MBIST_FAIL0 (0x014) bits 0 to 31
+   * - fail bits 32 to 39
+     - bits 34 to 41
+     - MBIST_FAIL1 (0x018) bits 0 to 7
+
+A macro has passed only when done is 1 and its fail bit is 0. The TAP takes running and done
+through a two-flop synchronizer on tck, so they appear there up to three tck cycles after
+they change on core_clk, and it reads the fail bits as 0 until it has seen done. Capture-DR
+of the MBIST register has no side effect. The AHB registers are core registers and answer
+ERROR while core_ready is low.
+
+Fail-bit map
+~~~~~~~~~~~~
+
+Fail bit 8s+b belongs to table bank b of slice s, and fail bit 32+2s+k to reorder-buffer
+macro k of slice s. Slice instances are ``u_slice0`` (south-west) to ``u_slice3``
+(north-east), and a bank's name inside its slice is ``g_bank[b].sram.macro``. Centres are
+given in the top's coordinates, from its south-west corner.
+
+.. include:: generated/mbist_map.rst
+
+Core reset and after the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset aborts a run and clears running, done and all fail bits, so a run cut short
+never reads as a pass. A start that meets a core reset can be lost, so read running or done
+afterwards to see whether the run started. trst_n and fabric_rst_n do not touch a run.
+
+March C- ends by reading zeros, so after a run every word of every level table and of the
+reorder buffer is 0, and every feature reads 0 until you reload the tables through the
+table-load port.
+
+Regenerating the tables
+-----------------------
+
+Run these from the repository root after the final stages of both levels have run. Each
+script names the layout that you give it in the header of the tables it writes under
+``doc/generated/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - command
+     - writes
+   * - ``python3 scripts/test_tables.py --layout 'the layouts of commit <sha>'``
+     - the chain table, the load and unload counts and the fail-bit map
+   * - ``python3 scripts/mbist_cycles.py``
+     - the run length, printed for the table above
+
+``test_tables.py`` traces every chain from its scan_in port to its scan_out port through the
+final netlists (``build/hge_slice/final/hge_slice.v`` and ``build/hge_top/final/hge_top.v``)
+and fails where a flop, its clock or the output inversion differs from the chain
+descriptions (``build/hge_slice/final/scan_chains.json`` and
+``build/hge_top/scan_chains.json``). ``mbist_cycles.py`` needs the simulator command that
+the project's checks use, in ``CHECKS_SIMULATOR``.

@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""MBIST run length on the final netlists, in core_clk cycles"""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import kit_models  # noqa: E402
+import mbist_netlist_sim  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Registers whose outputs mark the run, by the RTL names that the netlist keeps as instance prefixes
+PROBES = {"start": "u_control.mbist_start", "done": "u_mbist.done", "request": "u_control.u_tap.start_request"}
+
+PROBE = """
+  // count core_clk cycles from the start pulse to done
+  int core_cycle = 0;
+  int start_cycle = -1;
+  bit done_seen = 1'b0;
+  real request_ns = -1.0;
+  always @(posedge tck) begin
+    if (request_ns < 0.0 && {request} === 1'b1) request_ns = $realtime;
+  end
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (start_cycle < 0 && {start} === 1'b1) begin
+      start_cycle = core_cycle;
+      $display("CYCLES start pulse at %0.1f ns", $realtime);
+    end
+    if (!done_seen && start_cycle >= 0 && {done} === 1'b1) begin
+      done_seen = 1'b1;
+      $display("CYCLES request seen at %0.1f ns", request_ns);
+      $display("CYCLES done at %0.1f ns, %0d cycles after the start pulse", $realtime, core_cycle - start_cycle);
+    end
+  end
+"""
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-netlist", default="build/hge_top/final/hge_top.v")
+    parser.add_argument("--slice-netlist", default="build/hge_slice/final/hge_slice.v")
+    parser.add_argument("--work", default="build/docs/mbist_cycles")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default=os.environ.get("CHECKS_SIMULATOR"),
+                        help="simulator command, with {files}, {top} and {seed} in its words")
+    return parser.parse_args()
+
+
+def probe_expression(netlist_text, prefix):
+    """A reference to the register's true value in the netlist: its Q, or its QN inverted."""
+    pattern = re.compile(rf"^\s*(\w+)\s+\\({re.escape(prefix)}\$\S*)\s+\((.*?)\);", re.MULTILINE | re.DOTALL)
+    found = pattern.findall(netlist_text)
+    if len(found) != 1:
+        raise SystemExit(f"mbist_cycles: {len(found)} registers named {prefix} in the top netlist, expected one")
+    master, name, pins = found[0]
+    if re.search(r"\.Q\(", pins):
+        return f"dut.\\{name} .Q"
+    if re.search(r"\.QN\(", pins):
+        return f"!dut.\\{name} .QN"
+    raise SystemExit(f"mbist_cycles: {name} ({master}) has neither Q nor QN")
+
+
+def main():
+    args = parse_arguments()
+    work = (ROOT / args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    if not args.simulator:
+        print("mbist_cycles: FAIL, no simulator command given (--simulator or CHECKS_SIMULATOR)")
+        return 1
+    missing = [path for path in (args.top_netlist, args.slice_netlist) if not Path(path).is_file()]
+    if missing:
+        print(f"mbist_cycles: FAIL, missing {', '.join(missing)}")
+        return 1
+
+    # Write the MBIST bench with the probe in it
+    text = Path(args.top_netlist).read_text()
+    expressions = {key: probe_expression(text, prefix) for key, prefix in PROBES.items()}
+    bench = work / "mbist_netlist_tb.sv"
+    mbist_netlist_sim.write_bench(bench)
+    source = bench.read_text()
+    if "  hge_top dut (.*);" not in source:
+        raise SystemExit("mbist_cycles: the MBIST bench has no hge_top instance line")
+    bench.write_text(source.replace("  hge_top dut (.*);", "  hge_top dut (.*);\n" + PROBE.format(**expressions)))
+    cells = [str(path) for path in kit_models.prepare(work / "cells")]
+    models = [str(path.resolve()) for path in mbist_netlist_sim.MODELS]
+    netlists = [str(Path(path).resolve()) for path in (args.top_netlist, args.slice_netlist)]
+    (work / "files.f").write_text("\n".join(cells + models + netlists + [str(bench)]) + "\n")
+
+    # Simulate
+    command = [word.format(files=work / "files.f", top="mbist_netlist_tb", seed=args.seed)
+               for word in shlex.split(args.simulator)]
+    print(f"mbist_cycles: {' '.join(netlists)}, log in {work / 'sim.log'}", flush=True)
+    try:
+        result = subprocess.run(command, cwd=work, capture_output=True, text=True,
+                                timeout=mbist_netlist_sim.SIM_MINUTES * 60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print(f"mbist_cycles: FAIL, the simulator did not run: {error}")
+        return 1
+    output = result.stdout + result.stderr
+    (work / "sim.log").write_text(output)
+
+    # Read the probe
+    start = re.search(r"^CYCLES start pulse at ([\d.]+) ns$", output, re.MULTILINE)
+    request = re.search(r"^CYCLES request seen at (-?[\d.]+) ns$", output, re.MULTILINE)
+    done = re.search(r"^CYCLES done at ([\d.]+) ns, (\d+) cycles after the start pulse$", output, re.MULTILINE)
+    failures = mbist_netlist_sim.judge(result.stdout)
+    if result.returncode != 0:
+        failures.insert(0, f"the simulator exited with {result.returncode}")
+    if not start or not done or not request or float(request.group(1)) < 0:
+        failures.append("the probe saw no start request, start pulse or done")
+    if failures:
+        for failure in failures:
+            print(f"mbist_cycles: {failure}")
+        print("mbist_cycles: FAIL")
+        return 1
+    request_ns = float(request.group(1)) - mbist_netlist_sim.CLOCKS["tck"]
+    print(f"  start request rose by the tck edge at {request_ns:.1f} ns")
+    print(f"  start pulse at {float(start.group(1)):.1f} ns, done at {float(done.group(1)):.1f} ns")
+    print(f"mbist_cycles: PASS, {done.group(2)} core_clk cycles from the start pulse to done, "
+          f"{float(done.group(1)) - request_ns:.1f} ns from the start request")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(stop.code)
+            print("mbist_cycles: FAIL")
+            sys.exit(1)
+        raise
