@@ -2,18 +2,48 @@ Andermatt-HGE integration notes
 ===============================
 
 You integrate Andermatt-HGE as one hard macro, ``hge_top``, with its four ``hge_slice``
-partitions inside. The outline of the routed block is 237.276 x 356.130 um.
-The block routes signals up to M7 and leaves M8 and M9 to its power mesh, which takes supply
-from bumps on a 50 um pitch over the whole block. It holds a 30 x 30 um keep-out for the SoC's
-process monitor and thermal sensor, centred on the block's vertical axis at 70% of its height
-(x = 118.638 um, y = 249.291 um from the south-west corner, with its edges at x = 103.638
-and 133.638 um and y = 234.291 and 264.291 um). Inside the keep-out the block
-places no cells and no M1 to M4 routing, while its M5 to M7 routes and its power mesh pass
-over it.
+partitions inside. The block routes signals up to M7 and leaves M8 and M9 to its power mesh,
+which takes supply from bumps on a 50 um pitch over the whole block. It holds a 30 x 30 um
+keep-out for the SoC's process monitor and thermal sensor, centred on the block's vertical
+axis at 70% of its height (x = 118.638 um, y = 249.291 um from the south-west corner, with
+its edges at x = 103.638 and 133.638 um and y = 234.291 and 264.291 um). Inside the keep-out
+the block places no cells and no M1 to M4 routing, while its M5 to M7 routes and its power
+mesh pass over it.
 
 The ports, registers and the rules that a testbench checks are specified in
-*Andermatt-HGE interface*. The derivations behind the figures below are in
-*Andermatt-HGE specification*.
+*Andermatt-HGE interface*. The derivations behind the sizes are in *Andermatt-HGE
+specification*, and scan and MBIST are described in *Andermatt-HGE test description*.
+
+The figures on this page come from the layouts of commit b95ae36 and from the sign-off runs
+on them, which are run 10 of the slice ("Sign-off with the power window at peak") and run 09
+of the top ("Second sign-off of the top"). The tables marked as generated are written by the
+project's scripts and must be regenerated on the final layouts, as the last section
+explains.
+
+Outline and pins
+----------------
+
+The top is the die. It is two slices tall with a 10 um channel between them, and slice,
+spine and slice wide. The west slices are mirrored about the Y axis, so that every slice has
+its pin edge towards the spine.
+
+.. include:: generated/pin_map.rst
+   :end-before: .. slice-placement
+
+.. include:: generated/pin_map.rst
+   :start-after: .. slice-placement
+   :end-before: .. pin-table-hge_top
+
+The top's signal pins, by bus, with the span that each bus takes along its edge:
+
+.. include:: generated/pin_map.rst
+   :start-after: .. pin-table-hge_top
+   :end-before: .. pin-table-hge_slice
+
+The slice's pins, in its own coordinates, are needed only if you read the slice abstract:
+
+.. include:: generated/pin_map.rst
+   :start-after: .. pin-table-hge_slice
 
 Ports
 -----
@@ -72,7 +102,8 @@ weaker and your load no heavier.
 The sample, feature and table ports are valid/ready interfaces. ``feat_ready`` loads one flop
 through a skid buffer, and ``smp_ready`` comes straight from a register. Scan ports carry data
 only in shift. Their timing is relaxed in the 1 GHz modes, so hold scan_en and scan_mode at
-0 in functional use.
+0 in functional use. The slave reads only ``ahb_htrans[1]`` and the LEVEL_CFG fields of
+``ahb_hwdata``, so the other bits of these two buses reach no register.
 
 Clocks
 ------
@@ -95,6 +126,25 @@ Clocks
 
 In shift, drive core_clk and fabric_clk from one tester source, because the chains cross
 between the two domains and their lockup latches rely on a common edge.
+
+Clock arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the insertion delay from each clock port to the clock pins of the registers
+that the block's ports reach, and the skew among them, with both levels timed flat. For an
+input port these are the registers that capture it, and for an output port those that launch
+it. The scan registers include the first flop of every chain, inside the slices for chains 0
+to 63, and the lockup latch at its end. The arrivals are taken with the extracted parasitics
+and without the 5% OCV derate, at the active edge of each register. You need them to
+balance your clock tree against the block, and the budgets above count from their mean.
+The sign-off command's own skew figure (13.3 ps at the top) counts the top's registers
+alone and is not this one.
+
+.. include:: generated/port_clock.rst
+
+At SS the core_clk registers of the samples, features and table load lie between 306.7 and
+325.6 ps. The wider spread of core_clk as a whole comes from the first flops of the slice
+chains, which reach down to 295.4 ps.
 
 Resets
 ------
@@ -125,9 +175,8 @@ between them, and each may be asserted alone.
 
 A shorter core_rst_n or fabric_rst_n can leave a stale request in the clock-crossing
 handshake, which can carry out an AHB write that was answered ERROR. At power-up, assert all
-three resets together for at least 20 ns with core_clk and fabric_clk
-running. In scan_mode the
-block takes core_rst_n and fabric_rst_n as synchronous inputs of their clocks.
+three resets together for at least 20 ns with core_clk and fabric_clk running. In scan_mode
+the block takes core_rst_n and fabric_rst_n as synchronous inputs of their clocks.
 
 Start-up
 --------
@@ -180,82 +229,104 @@ flight have drained, which takes a few tens of core cycles.
 TAP in a daisy chain
 --------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - value
-   * - instruction register
-     - 4 bits, Capture-IR loads 0001
-   * - IDCODE
-     - 0x14847001, selected in Test-Logic-Reset
-   * - BYPASS
-     - 1 bit, code 1111 and all unused codes
-   * - MBIST
-     - code 1000, 42-bit register
-   * - SCAN_CFG
-     - code 1001, 1-bit register
-
+The TAP has a 4-bit instruction register and the IDCODE 0x14847001, selected in
+Test-Logic-Reset. Its instructions and data registers are listed in the test description.
 trst_n clears the TAP directly, without a release synchronizer, so the TAP steps with the
 other TAPs of the chain from the first tck edge after trst_n rises. ``tdo`` changes on the
 falling edge of tck. It is driven low outside Shift-IR and Shift-DR and never released, so
 connect it to the next TAP's tdi or to a multiplexer, not to a bus with other TDO outputs.
 
-MBIST
------
-
-MBIST runs March C- on all 40 SRAMs at core speed and takes about 2,600 core cycles after the
-samples in flight have left. Keep core_clk at 1.0 GHz and core_rst_n high during the run.
-
-1. Load the MBIST instruction (1000).
-2. Shift a value with bit 0 set and pass Update-DR. The run starts, and done and all fail
-   bits clear.
-3. Poll the status through the MBIST register with bit 0 shifted as 0, or read
-   MBIST_STATUS over AHB, until done is 1.
-4. Read the fail bits from the MBIST register or from MBIST_FAIL0 and MBIST_FAIL1.
-5. Reload the tables before you stream samples again.
-
-The MBIST register shifts out ``{fail[39:0], done, running}``, running first. Fail bit 8s+b
-belongs to bank b of slice s and bit 32+2s+k to reorder-buffer macro k of slice s. A macro has
-passed only when done is 1 and its fail bit is 0. Note that a value shifted with bit 0 set
-while polling starts a new run once the current one has ended. A core reset aborts a run and
-clears its status.
-
-Scan
+Test
 ----
 
-The block has 76 chains. Chain k of slice s runs from ``scan_in[16s+k]`` to
-``scan_out[16s+k]``, and the top's chains are 64 to 75. Each chain ends in a DLLx1 lockup
-latch, so scan_out changes on the falling edge, and the top's chains also have a lockup latch
-wherever they change clock domain. The flops are SDFHx1 cells with a QN output, so the data
-inverts at each flop along a chain. The chain lengths, balanced within 2% at each level, are
-entered here after scan insertion, together with the chain description that gives each
-chain's flops in shift order and its inversions.
-
-For a scan test:
-
-1. Load SCAN_CFG through the TAP, with bit 0 set if the SRAMs are to be bypassed in capture.
-2. Set scan_mode to 1 and keep it there for the whole test.
-3. Shift at 100 MHz with scan_en at 1, and capture at speed with scan_en at 0.
-
-The TAP is not on the chains and keeps its state through shift. Keep trst_n high during the
-test, because it clears SCAN_CFG.
+The block has 76 scan chains, all reached from its own scan ports, and a load, capture and
+unload take 631 cycles on the layouts of commit b95ae36. MBIST is started through the TAP
+and takes about 2,600 core_clk cycles. Keep core_clk at 1.0 GHz and core_rst_n high during a
+run, and reload the tables afterwards, because every word reads 0 after it. The test
+description gives the chains, the clocking, the fail-bit map and the machine-readable chain
+file.
 
 Power
 -----
 
-The block has one supply domain, VDD and VSS. It expects bumps on a 50 um pitch over its whole area
-with VDD and VSS in a checkerboard, and its M8 and M9 mesh is built for that array. Its static
-drop, counted from the bumps, stays within 2.4% at peak power, which is 3% at 1.25 times peak.
-Drop in the package and the bumps themselves is outside that budget. Peak power is the
-sustained full-rate encode. The 40 SRAMs draw 130 mW of it, and the total comes from the
-power run on the workload.
+The block has one supply domain, VDD and VSS. The slice's supply pins are its M6 straps,
+which the top's M7 straps meet. The top's grid rises to an M8 and M9 mesh of 1.9 um straps,
+6.25 um apart on each net with VDD and VSS alternating, and the SoC feeds it from bumps over
+the whole block. The top's DEF lists VDD and VSS as special pins with the shapes given in the
+outline table above, where the grid's straps reach the die edge.
+
+Bumps
+~~~~~
+
+The mesh is built for one array of 16 um pads on a 50 um pitch with VDD and VSS in a
+checkerboard, so the nearest bumps of one rail are 71 um apart. The pads must stand where
+the drop analysis assumes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - pad centres, x (um)
+     - 18.638, 68.638, 118.638, 168.638, 218.638 (columns 0 to 4)
+   * - pad centres, y (um)
+     - 28.065 + 50r for rows r = 0 to 6, up to 328.065
+   * - net of the pad in column c and row r
+     - VDD where c + r is even (18 pads), VSS where it is odd (17 pads)
+   * - feed in the drop analysis
+     - five points along each M9 strap of the pad's net under the pad, two straps for a VDD
+       pad and three for a VSS pad, 180 VDD and 255 VSS points in all
+
+The feed points are written by ``flow/hge_top/bumps.py`` into the power configuration of the
+top's sign-off (``signoff/hge_top.power.toml``). Drop in the package and in the bumps
+themselves is outside the block's budget.
+
+Peak power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Peak power is the sustained full-rate encode with every bank active. The specification limits
+static drop to 3% per rail at 1.25 times peak power, which is 2.4% at peak, and shares it out
+between the levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at peak
+     - power in the run
+     - drop VDD / VSS
+     - run
+   * - ``hge_slice``, each
+     - 0.3%
+     - 31.5 mW over the full-rate phase
+     - 0.316% / 0.424%
+     - slice run 10
+   * - ``hge_top``, with the slices
+     - 2.1%
+     - 174.9 mW over the whole workload
+     - 6.27% / 5.79%
+     - top run 09
+   * - both levels added, worst rails
+     - 2.4%
+     -
+     - 6.69%, which is 8.36% at 1.25 times peak
+     - ``scripts/add_ir_drop.py`` on both runs
+
+Both drops are over their shares, so you must not yet plan the block's supply against the 3%
+limit. Of the top's 174.9 mW, 170.1 mW is counted in the four slices and the eight
+reorder-buffer macros. The top's run averages power over the whole workload rather than over
+the full-rate phase, but the reorder-buffer macros, which set its drop, are clocked every
+cycle in both. The 40 SRAMs count about 135 mW of the total in these runs, 2.83 to 2.85 mW
+for each table bank and 5.52 mW for each reorder-buffer macro, from their Liberty clock energy
+(``scripts/check_macro_power.py`` on the power reports of both runs).
 
 Hand-off views
 --------------
 
-The Makefile builds the views below for each level. The four slices share one set of
-``hge_slice`` views.
+``make handoff`` builds the views of both levels from their final layouts into
+``build/handoff/hge_slice/`` and ``build/handoff/hge_top/``. The four slices share one set of
+``hge_slice`` views, and the top's views are built against them. A manifest in each folder
+lists every file with the stage that made it.
 
 .. list-table::
    :header-rows: 1
@@ -270,23 +341,38 @@ The Makefile builds the views below for each level. The four slices share one se
      - yes
      - yes
    * - Liberty timing model
-     - SS and FF, per mode
-     - SS and FF, per mode
+     - SS, TT and FF
+     - SS, TT and FF
    * - netlist
-     - final, with scan
-     - final, with scan
+     - final, with scan, with and without physical cells
+     - final, with scan, with and without physical cells
    * - SPEF
-     - maximum RC at SS, minimum RC at FF
-     - maximum RC at SS, minimum RC at FF
+     - SS, TT and FF
+     - SS, TT and FF
    * - SDC
      - func, shift, capture, mbist
      - func, shift, capture, mbist
+   * - chain file
+     - chains 0 to 15 of one slice
+     - all 76 chains
 
 The SRAMs are the kit's fake macros, which have no GDS, so their cells are empty in the GDS
-and LVS treats them as black boxes. Replace them with the production SRAMs of the same outline
-and pins before tape-out. Their Liberty views exist only for the typical corner, so the block
-is timed with a 10% derate on them, and each timing and power figure that rests on them is an
-estimate.
+and LVS treats them as black boxes. Replace them with the production SRAMs of the same
+outline and pins before tape-out.
+
+Estimates
+---------
+
+Both SRAM macros have a Liberty view for the typical corner only, which every corner reads,
+with a 10% derate on their timing. These figures rest on it and are estimates:
+
+* every timing result through an SRAM, at every corner, in the slice's and the top's timing
+  models and in the sign-off runs
+* the macro power, and with it the peak power and the IR drop of both levels
+* the clock arrivals at the port registers, in part, because the SRAM clock pins hang on the
+  register trees and load them with their typical pin capacitance
+
+The outline, pins, bump sites, chains and MBIST run length do not depend on the SRAM views.
 
 Not signed off yet
 ------------------
@@ -295,11 +381,34 @@ No level has reached sign-off. Both levels have been built to GDS and signed off
 mode at SS and FF, and the items below are open. The pending list in ``signoff/`` holds
 each with its figure.
 
-* Static IR drop at peak power is 0.42% in the slice against its 0.3% share and 6.3% in the
-  top against 2.1%, so you must not yet plan the block's supply against the 3% limit.
+* Static IR drop at peak power misses at both levels, as the table above shows.
 * LVS of the top reports n-wells without a tap inside the slices.
 * Flat timing across the hierarchy fails in capture mode at SS.
 
-Two points stay open whatever the run shows. The SRAM figures are estimates, as the views
-above explain. The route by which the process monitor and thermal sensor connect through
-the block's M5 to M7 over the keep-out is not yet agreed with the SoC team.
+The route by which the process monitor and thermal sensor connect through the block's M5 to
+M7 over the keep-out is not yet agreed with the SoC team.
+
+Regenerating the tables
+-----------------------
+
+Run these from the repository root on the final layouts. Each writes its table under
+``doc/generated/`` with the layout that you name in its header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - command
+     - writes
+   * - ``python3 scripts/pin_map.py --layout 'the layouts of commit <sha>'``
+     - outlines, supply pin shapes, slice placement and pin tables, from
+       ``build/hge_top/final/hge_top.def`` and ``build/hge_slice/final/hge_slice.def``
+   * - ``python3 scripts/port_clock.py --layout 'the layouts of commit <sha>'``
+     - the clock arrival table, at SS, FF and TT
+
+``port_clock.py`` times the flat design with each corner's libraries, the final netlists and
+extracted parasitics of both levels as the sign-off runs of the slice and the top export them
+(``build/signoff/hge_slice_full`` and ``build/signoff/hge_top_full``), and the func
+constraints of the top. It runs OpenSTA's ``sta``, or the timer that the project's checks use
+when ``CHECKS_TIMER`` is set. It fails where an interface reaches no register at some corner
+or a session stops.
