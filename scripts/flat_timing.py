@@ -3,6 +3,8 @@
 
 import argparse
 import glob
+import hashlib
+import json
 import os
 import re
 import shlex
@@ -21,8 +23,8 @@ RUN_MINUTES = 40
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice-run", help="sign-off output of the slice; default the newest build/signoff/hge_slice*")
-    parser.add_argument("--top-run", help="sign-off output of the top; default the newest build/signoff/hge_top*")
+    parser.add_argument("--slice-run", help="sign-off output of the slice; default the newest one of build/hge_slice/final")
+    parser.add_argument("--top-run", help="sign-off output of the top; default the newest one of build/hge_top/final")
     parser.add_argument("--slice-netlist", help="final netlist of the slice, in place of the run's")
     parser.add_argument("--top-netlist", help="final netlist of the top, in place of the run's")
     parser.add_argument("--slice-spef", action="append", default=[], help="CORNER=FILE in place of the run's")
@@ -30,6 +32,8 @@ def parse_arguments():
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--sdc-dir", default="constraints/hge_top")
+    parser.add_argument("--slice-sdc-dir", default="constraints/hge_slice",
+                        help="the slice's own SDC of each mode, whose case analysis is set on every slice copy")
     parser.add_argument("--work", default="build/checks/flat_timing")
     parser.add_argument("--timer", default=os.environ.get("CHECKS_TIMER", "sta -no_splash -threads 2 -exit"),
                         help="command that runs a Tcl script on OpenSTA's commands")
@@ -37,19 +41,28 @@ def parse_arguments():
 
 
 def newest_run(level, corners):
-    """The newest sign-off output with a final netlist of the level and its parasitics, whatever its folder is called."""
+    """The newest finished sign-off output of the level's final layout, with its netlist and parasitics."""
+    layout = f"build/{level}/final/{level}.def"
+    if not (ROOT / layout).is_file():
+        raise SystemExit(f"flat_timing: no final layout {layout}")
+    digest = hashlib.sha256((ROOT / layout).read_bytes()).hexdigest()
+
+    # Take only a run whose report names this very layout, so that a run still being written or one of an
+    # older layout is never read
     found = []
-    for path in glob.glob(str(ROOT / "build/signoff/*/layout/final.v")):
-        run = Path(path).parent.parent
-        with open(path, errors="replace") as netlist:
-            head = netlist.read(4096)
-        if re.search(rf"^module\s+{level}\b", head, re.MULTILINE) and \
+    for path in glob.glob(str(ROOT / "build/signoff/*/report.json")):
+        run = Path(path).parent
+        try:
+            inputs = json.loads(Path(path).read_text()).get("inputs", {})
+        except (OSError, ValueError):
+            continue
+        if inputs.get(layout) == digest and (run / "layout/final.v").is_file() and \
                 all((run / "parasitics" / f"{corner}.spef").is_file() for corner in corners):
             found.append(run)
     if not found:
-        raise SystemExit(f"flat_timing: no sign-off output under build/signoff/ has a final netlist of {level} "
-                         f"and parasitics at {', '.join(corners)}")
-    return max(found, key=lambda path: (path / "layout/final.v").stat().st_mtime)
+        raise SystemExit(f"flat_timing: no finished sign-off output under build/signoff/ has read {layout} "
+                         f"and extracted it at {', '.join(corners)}")
+    return max(found, key=lambda path: (path / "report.json").stat().st_mtime)
 
 
 def corner_files(given, run, corners, what):
@@ -92,6 +105,7 @@ def run_session(args, mode, corner, inputs, work):
         "FLAT_TOP_SPEF": str(inputs["top_spef"][corner]),
         "FLAT_SLICE_SPEF": str(inputs["slice_spef"][corner]),
         "FLAT_SDC": str(inputs["sdc"][mode]),
+        "FLAT_SLICE_SDC": str(inputs["slice_sdc"][mode]),
         "FLAT_ROOT": str(ROOT),
     }
     command = shlex.split(args.timer) + [str(SCRIPT)]
@@ -115,6 +129,10 @@ def judge(output, returncode, log):
         failures.append(f"the session stopped (exit {returncode})" + (f": {error.group(0)}" if error else "")
                         + f", see {log}")
         return figures, failures
+
+    # Check that the slice's own case analysis was set
+    if not re.search(r"^FLAT slice case \S+ \S+$", output, re.MULTILINE):
+        failures.append(f"no case analysis of the slice's SDC was set, see {log}")
 
     # Count unannotated drivers of loaded nets
     annotation = re.search(r"Found (\d+) unannotated drivers", output)
@@ -176,10 +194,11 @@ def main():
         "slice_spef": corner_files(args.slice_spef, slice_run, args.corners, "slice"),
         "top_spef": corner_files(args.top_spef, top_run, args.corners, "top"),
         "sdc": {mode: ROOT / args.sdc_dir / f"{mode}.sdc" for mode in args.modes},
+        "slice_sdc": {mode: ROOT / args.slice_sdc_dir / f"{mode}.sdc" for mode in args.modes},
         "liberty": {corner: liberty(corner) for corner in args.corners},
     }
     needed = [inputs["slice_netlist"], inputs["top_netlist"], *inputs["slice_spef"].values(),
-              *inputs["top_spef"].values(), *inputs["sdc"].values()]
+              *inputs["top_spef"].values(), *inputs["sdc"].values(), *inputs["slice_sdc"].values()]
     needed += [path for files in inputs["liberty"].values() for path in files]
     missing = [str(path) for path in needed if not Path(path).is_file()]
     if missing:

@@ -60,6 +60,40 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
+# Collect the case analysis of the slice's own SDC of this mode. The SDC is read in a scratch interpreter that
+# only records set_case_analysis, because its clocks, budgets and exceptions name the slice's ports and would
+# land on the top's.
+set reader [interp create]
+$reader eval {
+    set cases {}
+    proc get_ports {patterns} { return $patterns }
+    proc set_case_analysis {value patterns} { lappend ::cases [list $value $patterns] }
+    proc unknown {args} { return "" }
+}
+$reader eval [list source $::env(FLAT_SLICE_SDC)]
+set slice_cases [$reader eval {set cases}]
+interp delete $reader
+if {![llength $slice_cases]} {
+    error "no set_case_analysis read from $::env(FLAT_SLICE_SDC)"
+}
+
+# Hold the same pins on every slice copy. A port that the top drives from a register, such as scan_ram_bypass
+# from the top's bypass synchronizer, is otherwise timed here as a single-cycle path that neither level's own
+# sign-off times.
+foreach case $slice_cases {
+    lassign $case value patterns
+    foreach instance $slices {
+        foreach pattern $patterns {
+            set pins [get_pins -quiet $instance/$pattern]
+            if {![llength $pins]} {
+                error "the slice SDC holds $pattern, which matches no pin of $instance"
+            }
+            set_case_analysis $value $pins
+            puts "FLAT slice case $value [get_full_name [lindex $pins 0]]"
+        }
+    }
+}
+
 # The top's SDC derates only its own macro. The banks inside the slices have a typical view alone, so they take
 # the same 10% here as in the slice's constraints.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
