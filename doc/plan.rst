@@ -731,3 +731,99 @@ the equivalence proof of that netlist against the RTL, the early sign-off check 
 level's placed DEF or synthesized netlist, and the floorplan check. ``make signoff`` rebuilds both levels from a clean
 checkout to GDS and runs the command and the project's scripts. The design is signed off
 when one such run gives SIGNOFF PASS at both levels and those scripts pass.
+Constraints
+-----------
+
+Each level has one SDC for each mode, in ``constraints/hge_slice`` and ``constraints/hge_top``, arranged by
+clock and then by interface. The slice's four files set the period and the test-control values and source
+``common.sdc``. Every port budget counts from the mean clock arrival at the port registers, as sign-off
+measures it. The mode is set by case analysis on the test controls, and every path that a mode must not time
+is removed by one of the exceptions below, each with its reason written above it in the SDC.
+
+The flat timing of both levels reads the top's SDC of the mode and sets the slice's own case analysis of the
+same mode on the pins of every slice copy, so that the slice's interior is timed as its own sign-off times it
+(run record "Flat timing of both levels").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - exception
+     - level, modes
+     - reason
+     - covered by
+   * - ``set_case_analysis`` on scan_mode and scan_en: 0 and 0 in func and mbist, 1 and 0 in capture,
+       scan_mode 1 with scan_en free in shift
+     - both, every mode
+     - Each mode times only its own paths: functional paths with the test multiplexers off, capture with
+       them in their test position, and the chains and the scan_en tree in shift.
+     - The assertions of ``hge_tb`` that scan_en, scan_mode and scan_in hold, in every bench run. The scan
+       shift simulation holds scan_mode and scan_en at 1.
+   * - ``set_case_analysis`` on scan_ram_bypass: 0 in func and mbist, 1 in capture and shift
+     - slice
+     - The TAP sets the bypass bit before a pattern, and it does not change within the mode.
+     - ``bypass_held`` in ``hge_tb_exceptions``: in scan_mode the bit at a slice's pin changes only while the
+       slice holds no sample. It was checked at two changes a slice in the TAP run of ``hge_tb`` and one in
+       the MBIST run. The flat timing holds the same pins.
+   * - ``set_multicycle_path`` of 10 (setup) and 9 (hold) from scan_in and to scan_out
+     - both, func, capture, mbist
+     - Scan data move only in shift at 100 MHz, and every chain ends in a lockup latch that changes after the
+       falling edge, so at 1 GHz the scan ports keep the shift window of ten core_clk cycles.
+     - ``scan_in_held`` and ``scan_out_held`` in ``hge_tb_exceptions``: at every core_clk edge with scan_en
+       high, each bit was launched at least 10 ns before. They were checked at 394 shift edges of the slice and
+       630 of the top in the scan shift simulations of the final netlists. No bench run raises scan_en.
+       The equivalence of the placed slice with the RTL, with scan_en held at 0 and scan_mode free, shows
+       that scan_in reaches no slice register while scan_en is low.
+   * - ``set_multicycle_path`` of 10 and 9 from core_rst_n
+     - top, capture
+     - In scan_mode the reset feeds the last stage of its synchronizer, and the tester changes it only
+       between capture pulses at the shift rate.
+     - ``core_reset_held``: at every core_clk edge in scan_mode, core_rst_n was launched at least 10 ns before.
+       It was checked at 8,260 edges in the TAP and MBIST runs of ``hge_tb`` and 630 in the top's scan shift
+       simulation.
+   * - ``set_multicycle_path`` of 4 and 3 from fabric_rst_n
+     - top, capture
+     - The same as for core_rst_n, four fabric_clk cycles being the same 10 ns.
+     - ``fabric_reset_held``, the same check on fabric_clk edges, at 3,304 edges in the TAP and MBIST runs and
+       630 in the scan shift simulation.
+   * - ``set_max_delay`` 1000 ps with ``-ignore_clock_latency`` and ``set_false_path -hold`` from core_rst_n
+       and fabric_rst_n
+     - top, func, mbist
+     - The resets are asynchronous here and reach only the reset synchronizers of their own domains.
+     - Sign-off's crossing check (reset scheme) and the resets run of ``hge_tb``, which holds each reset
+       alone and together for 20 ns in every fabric cycle of a configuration transfer.
+   * - ``set_max_delay`` 1000 ps and ``set_false_path -hold`` from trst_n
+     - top, every mode
+     - trst_n clears the TAP asynchronously and has no clock of its own, so its recovery is bounded at one
+       core period.
+     - Sign-off's crossing check and the TAP run of ``hge_tb``, which asserts trst_n with TCK stopped and
+       releases a daisy chain 1 ns before a TCK edge.
+   * - ``set_max_delay`` 1000 ps and ``set_false_path -hold`` between core_clk and fabric_clk, both ways
+     - top, func, capture, mbist
+     - The clocks are asynchronous, and each crossing passes a synchronizer or the request and acknowledge
+       handshake with its data held.
+     - Sign-off's crossing check (synchronizer and qualified entries) and the config and resets runs of
+       ``hge_tb``.
+   * - ``set_max_delay`` 1000 ps and ``set_false_path -hold`` between core_clk and tck, both ways
+     - top, every mode
+     - The MBIST start, the MBIST status and the bypass bit pass synchronizers, and the fail bits are static
+       while the TAP reads them.
+     - Sign-off's crossing check (synchronizer and static entries) and the TAP and MBIST runs of ``hge_tb``.
+
+The windows of the four multicycle assertions are the multicycle counts in periods of the constrained clocks,
+1.0 ns for core_clk and 2.5 ns for fabric_clk, whatever period the bench runs at. A change counts from the last
+rising edge before it, which is the edge that launched it. ``tb/hge_tb_exceptions.sv`` holds the checker, and
+``tb/hge_tb_exceptions_bind.sv`` binds it into ``hge_top`` and ``hge_slice``, so it runs in every simulation
+that compiles both files. At the end of a run it prints how many edges each assertion was checked at, so a run
+that never reaches a mode shows it. ``scripts/exception_cases.py`` runs the checker on a good input and on one
+bad input for each assertion (a shift at 1 GHz, an unload strobe one cycle after a capture pulse, each reset
+released in scan_mode just before an edge, and the bypass switched with a sample in the slice), and each bad
+input fails on its own assertion alone (run record "Exception assertions").
+
+No exception needs a formal proof, because every mode is reached by a simulation. Func, capture and mbist run
+in ``hge_tb``, and shift runs in the scan shift simulations. Neither shows the first unload strobe after a
+capture pulse, which the test program must place at least 10 ns after that pulse.
+
+When you add an exception, write its reason right above it in the SDC and give it a row here with the
+assertion, proof or run that covers it.
+
