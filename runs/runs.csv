@@ -20,3 +20,4 @@ hge_slice,10-peak-window-signoff,signoff,40.8,0.0,12.2,,0,2534.7,16454,SIGNOFF F
 hge_top,09-second-signoff,signoff,118.3,0.0,5.1,0,0,3044.6,22823,gatesim passes; IR 6.27% VDD and 5.79% VSS against 2.1%; lvs wells in the slices; recorded
 hge_top,10-flat-timing,routed,40.8,0.0,5.2,,,,,flat with four slices in 4 modes at SS and FF; capture -953.0 ps at SS and -45.1 ps at FF until the slice's RAM-bypass case analysis was carried; all 8 sessions pass
 hge_top,11-exception-assertions,simulation,,,,,,,,multicycle and RAM-bypass assertions bound at both levels; 12 bench runs and both scan shift simulations with no miss; scan ports checked only in shift; each bad input fails on its own assertion
+hge_top,14-handoff-chains,handoff,,,,,,,,chain files traced from the final netlists; 76 chains of 196 to 315 with 78 lockup latches and the chain-69 head latch; shift PASS in 630 cycles; MBIST PASS through TAP and AHB

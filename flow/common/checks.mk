@@ -24,10 +24,22 @@ CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utiliza
 flat-timing:
 	python3 scripts/flat_timing.py --work $(CHECKS_WORK)/flat_timing
 
-# MBIST through the TAP and AHB on the final netlists
+# MBIST through the TAP and AHB on the final netlists, with the result lines and the netlists read in a report
+CHECKS_REPORTS := signoff/reports
+
 mbist-netlist-sim:
-	python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
-	  --work $(CHECKS_WORK)/mbist_sim
+	@mkdir -p $(CHECKS_WORK)/mbist_sim $(CHECKS_REPORTS)
+	@status=0; python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) \
+	  --slice-netlist $(CHECKS_SLICE_NETLIST) --work $(CHECKS_WORK)/mbist_sim > $(CHECKS_WORK)/mbist_sim/run.log 2>&1 \
+	  || status=$$?; \
+	cat $(CHECKS_WORK)/mbist_sim/run.log; \
+	{ echo "hge_top: MBIST through the TAP and AHB on the final netlists of both levels"; \
+	  echo "commit $$(git describe --always --dirty)"; \
+	  for file in $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST); do echo "$$(sha256sum $$file | cut -c1-16)  $$file"; done; \
+	  grep -E '^  |^mbist_netlist_sim: ' $(CHECKS_WORK)/mbist_sim/run.log | grep -v ', log in '; } \
+	  > $(CHECKS_REPORTS)/hge_top.mbist.txt; \
+	echo "mbist-netlist-sim: result lines in $(CHECKS_REPORTS)/hge_top.mbist.txt"; \
+	exit $$status
 
 # Power of every macro in the sign-off power reports
 macro-power:

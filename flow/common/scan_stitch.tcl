@@ -429,17 +429,31 @@ puts $file "  \"chains\": \["
 set chain_texts {}
 foreach entry [lsort -integer -index 0 $chains] {
     lassign $entry chain scan_in scan_out cells latches parity
+    # Give edges and latch enables at the clock port. A flop takes data at the rising edge of its clock pin, and a
+    # lockup latch is open while its clock pin is low.
     set cell_texts [lmap cell $cells {
         lassign $cell name master domain load_inverted inverting
-        format {        {"name": %s, "cell": %s, "clock": %s, "load_inverted": %s, "inverting": %s}} \
+        format {        {"name": %s, "cell": %s, "clock": %s, "load_inverted": %s, "inverting": %s, "edge": "%s", "scan_in_pin": "SI", "scan_enable_pin": "SE", "clock_pin": "CLK", "scan_out_pin": "%s"}} \
             [scan_stitch::json_string $name] [scan_stitch::json_string $master] [scan_stitch::json_string $domain] \
-            [expr {$load_inverted ? "true" : "false"}] [expr {$inverting ? "true" : "false"}]
+            [expr {$load_inverted ? "true" : "false"}] [expr {$inverting ? "true" : "false"}] \
+            [expr {[string match *! $domain] ? "falling" : "rising"}] [expr {$inverting ? "QN" : "Q"}]
     }]
     set latch_texts [lmap latch $latches {
         lassign $latch name master domain after x y
-        format {        {"name": %s, "cell": %s, "clock": %s, "after": %d, "x": %s, "y": %s}} \
+        format {        {"name": %s, "cell": %s, "clock": %s, "after": %d, "x": %s, "y": %s, "enable": "%s", "data_pin": "D", "clock_pin": "CLK", "output_pin": "Q"}} \
             [scan_stitch::json_string $name] [scan_stitch::json_string $master] [scan_stitch::json_string $domain] \
-            $after [scan_stitch::microns $x] [scan_stitch::microns $y]
+            $after [scan_stitch::microns $x] [scan_stitch::microns $y] [expr {[string match *! $domain] ? "high" : "low"}]
+    }]
+
+    # One segment a run of one clock, closed by its latch
+    set first 0
+    set segment_texts [lmap latch $latches {
+        lassign $latch name master domain after
+        set text [format {        {"clock": %s, "edge": "%s", "first": %d, "last": %d, "lockup_latch": %s}} \
+            [scan_stitch::json_string $domain] [expr {[string match *! $domain] ? "falling" : "rising"}] \
+            $first [expr {$after - 1}] [scan_stitch::json_string $name]]
+        set first $after
+        set text
     }]
     lappend chain_texts [join [list \
         "    \{" \
@@ -448,6 +462,7 @@ foreach entry [lsort -integer -index 0 $chains] {
         "      \"scan_out\": [scan_stitch::json_string $scan_out]," \
         "      \"length\": [llength $cells]," \
         "      \"output_inverted\": [expr {$parity ? "true" : "false"}]," \
+        "      \"segments\": \[\n[join $segment_texts ",\n"]\n      \]," \
         "      \"cells\": \[\n[join $cell_texts ",\n"]\n      \]," \
         "      \"latches\": \[\n[join $latch_texts ",\n"]\n      \]" \
         "    \}"] "\n"]
