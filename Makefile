@@ -84,6 +84,7 @@ help:
 	@echo "hge_slice-scan-sim  shift simulation through every chain of the routed slice"
 	@echo "own-checks-all      scan, cell-share, four-state reset and the other own checks"
 	@echo "signoff             every level to GDS, its sign-off run, then own-checks-all"
+	@echo "handoff             GDS, LEF, Liberty, netlists, SPEF, SDC and chain file of each level in build/handoff"
 	@echo "versions            versions of the tools"
 
 FORCE:
@@ -322,6 +323,7 @@ ci:
 	[ $$status -eq 0 ] && [ $$layout -eq 0 ]
 
 include flow/hge_top/top.mk
+include flow/common/handoff.mk
 
 # Scan, cell-share and reset checks of both levels and the own checks, each run also after one has failed
 OWN_CHECKS := hge_slice-scan hge_slice-scan-sim hge_slice-cells hge_top-scan hge_top-scan-sim hge_top-cells \

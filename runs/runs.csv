@@ -21,3 +21,4 @@ hge_top,09-second-signoff,signoff,118.3,0.0,5.1,0,0,3044.6,22823,gatesim passes;
 hge_top,10-flat-timing,routed,40.8,0.0,5.2,,,,,flat with four slices in 4 modes at SS and FF; capture -953.0 ps at SS and -45.1 ps at FF until the slice's RAM-bypass case analysis was carried; all 8 sessions pass
 hge_top,11-exception-assertions,simulation,,,,,,,,multicycle and RAM-bypass assertions bound at both levels; 12 bench runs and both scan shift simulations with no miss; scan ports checked only in shift; each bad input fails on its own assertion
 hge_top,14-handoff-chains,handoff,,,,,,,,chain files traced from the final netlists; 76 chains of 196 to 315 with 78 lockup latches and the chain-69 head latch; shift PASS in 630 cycles; MBIST PASS through TAP and AHB
+hge_slice,11-handoff-constraints,handoff,,,,,,,,hand-off SDCs with the reference register's early and late arrival written in; all 12 of the slice time inputs as committed within 0.01 ps and outputs up to 14.6 ps tighter; the mean alone was 15.6 ps looser

@@ -1,0 +1,158 @@
+# Hand-off views of both levels
+
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LEVELS := hge_slice hge_top
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_PHYSICAL_CELLS := FILLER* TAPCELL* DECAP*
+handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+handoff_view = $(HANDOFF)/$(1)/$(1)_$(call handoff_lower,$(2))
+
+# Final layout, GDS, LEFs and a corner's libraries of each level. The top reads the slice's own hand-off views.
+HANDOFF_DB_hge_slice := $(SLICE_LAYOUT)/6_final.odb
+HANDOFF_FINAL_hge_slice := $(SLICE_FINAL)/hge_slice.def
+HANDOFF_GDS_hge_slice := $(SLICE_FINAL)/hge_slice.gds
+HANDOFF_LEFS_hge_slice := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+handoff_libs_hge_slice = $(call corner_libs,$(1)) $(ADDITIONAL_LIBS)
+handoff_needs_hge_slice =
+
+HANDOFF_DB_hge_top := $(TOP_LAYOUT)/6_final.odb
+HANDOFF_FINAL_hge_top := $(TOP_FINAL)/hge_top.def
+HANDOFF_GDS_hge_top := $(TOP_FINAL)/hge_top.gds
+HANDOFF_LEFS_hge_top := $(filter-out $(HGE_SLICE_LEF),$(TOP_LEFS)) $(HANDOFF)/hge_slice/hge_slice.lef
+handoff_libs_hge_top = $(call top_libs,$(1)) $(TOP_ROB_LIB) $(call handoff_view,hge_slice,$(1)).lib
+handoff_needs_hge_top = $(HANDOFF)/hge_slice/hge_slice.lef $(call handoff_view,hge_slice,$(1)).lib
+
+HANDOFF_CHAINS_hge_slice := $(SLICE_CHAIN_FILE)
+HANDOFF_CHAINS_hge_top := $(TOP_CHAIN_FILE)
+
+# Stage of each file, for the manifest
+HANDOFF_STAGES = --stage '$(1).gds=GDS merge of the final layout' --stage '$(1).lef=abstract of the final layout' \
+  --stage '$(1)_*.lib=timing model, one session a corner' \
+  --stage '$(1)_*.spef=extraction of the final layout, one session a corner' \
+  --stage '$(1).v=final netlist without fill, tap and decap cells' \
+  --stage '$(1)_physical.v=final netlist with every cell' \
+  --stage 'sdc/*.sdc=constraints with the clock arrivals of the final layout' \
+  --stage '$(1)_scan_chains.json=chain trace of the final netlist against the stitch'
+
+.PHONY: handoff handoff-failures
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.json)
+
+# Inputs of a session on one level and corner, and the files of one mode
+handoff_session = HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' \
+  HANDOFF_LIBS='$(call handoff_libs_$(1),$(2))'
+handoff_arrivals = $(HANDOFF_WORK)/$(1)/arrival_$(3)_$(2).txt
+handoff_sdc = $(HANDOFF)/$(1)/sdc/$(1)_$(3)_$(call handoff_lower,$(2)).sdc
+
+# One corner's session: parasitics and timing model, with the abstract and the netlists at SS
+define handoff_corner
+HANDOFF_VIEWS_$(1)_$(2) := $(call handoff_view,$(1),$(2)).lib $(call handoff_view,$(1),$(2)).spef \
+  $(if $(filter SS,$(2)),$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v)
+
+$$(HANDOFF_VIEWS_$(1)_$(2)) &: $(HANDOFF_FINAL_$(1)) $(HANDOFF_WORK)/$(1)/model_sdc/func.sdc \
+  flow/common/handoff_views.tcl $(call handoff_needs_$(1),$(2))
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)/logs
+	@echo "handoff: $(1) views at $(2)"
+	@$(call handoff_session,$(1),$(2)) HANDOFF_DESIGN=$(1) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)/model_sdc/func.sdc HANDOFF_PHYSICAL_CELLS='$(HANDOFF_PHYSICAL_CELLS)' \
+	  SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) $(PNR_RUN) flow/common/handoff_views.tcl \
+	  > $(HANDOFF_WORK)/$(1)/logs/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/logs/views_$(2).log; exit 1; }
+	@grep '^handoff_views:' $(HANDOFF_WORK)/$(1)/logs/views_$(2).log
+
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_mode,$(1),$(2),$(mode)))
+
+endef
+
+# One mode at one corner: clock arrivals, the stand-alone SDC, and its port slack against the committed SDC
+define handoff_mode
+$(call handoff_arrivals,$(1),$(2),$(3)): $(call handoff_view,$(1),$(2)).spef $$(HANDOFF_SDC_$(1)) \
+  flow/common/handoff_arrival.tcl
+	@$(call handoff_session,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(call handoff_view,$(1),$(2)).spef \
+	  HANDOFF_SDC=constraints/$(1)/$(3).sdc HANDOFF_ARRIVALS=$$@ $(PNR_RUN) flow/common/handoff_arrival.tcl \
+	  > $$(@D)/logs/arrival_$(3)_$(2).log 2>&1 || { tail -20 $$(@D)/logs/arrival_$(3)_$(2).log; exit 1; }
+
+$(call handoff_sdc,$(1),$(2),$(3)): $(call handoff_arrivals,$(1),$(2),$(3)) $$(HANDOFF_SDC_$(1)) scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc.py --sdc constraints/$(1)/$(3).sdc --arrivals $$< --mode $(3) --corner $(2) --out $$@
+
+$(HANDOFF_WORK)/$(1)/slack_$(3)_$(2).ok: $(call handoff_sdc,$(1),$(2),$(3)) flow/common/handoff_check_sdc.tcl \
+  scripts/handoff_slack.py
+	@for sdc in constraints/$(1)/$(3).sdc $$<; do \
+	  side=$$$$([ $$$$sdc = $$< ] && echo handoff || echo committed); \
+	  $(call handoff_session,$(1),$(2)) HANDOFF_SPEF=$(call handoff_view,$(1),$(2)).spef HANDOFF_SDC=$$$$sdc \
+	    HANDOFF_SLACK=$$(@D)/slack_$(3)_$(2)_$$$$side.txt $(PNR_RUN) flow/common/handoff_check_sdc.tcl \
+	    > $$(@D)/logs/slack_$(3)_$(2)_$$$$side.log 2>&1 || { tail -20 $$(@D)/logs/slack_$(3)_$(2)_$$$$side.log; exit 1; }; \
+	done
+	python3 scripts/handoff_slack.py --committed $$(@D)/slack_$(3)_$(2)_committed.txt \
+	  --handoff $$(@D)/slack_$(3)_$(2)_handoff.txt --arrivals $(call handoff_arrivals,$(1),$(2),$(3)) \
+	  --name $(1)_$(3)_$(call handoff_lower,$(2))
+	@touch $$@
+
+endef
+
+# Everything of one level, listed in its manifest
+define handoff_level
+HANDOFF_SDC_$(1) := $(wildcard constraints/$(1)/*.sdc)
+
+# Take the clock ports' driving cell out of the model's constraints, because a timing model can count it into
+# every arc
+$(HANDOFF_WORK)/$(1)/model_sdc/func.sdc: $$(HANDOFF_SDC_$(1))
+	@mkdir -p $$(@D)
+	@for file in $$^; do \
+	  sed '/^ *set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $$$$file > $$(@D)/$$$$(basename $$$$file); \
+	done
+	@if grep -n set_driving_cell $$(@D)/*.sdc | grep -v -- -no_clocks; then \
+	  echo "handoff: $(1) drives a port above that may be a clock"; exit 1; fi
+
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(corner)))
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_scan_chains.json: $(HANDOFF_CHAINS_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1)_scan_chains.json \
+  $(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_VIEWS_$(1)_$(corner)) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(corner),$(mode)) \
+  $(HANDOFF_WORK)/$(1)/slack_$(mode)_$(corner).ok))
+
+$(HANDOFF)/$(1)/MANIFEST.json: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF)/$(1) --design $(1) $(call HANDOFF_STAGES,$(1)) --out $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Each hand-off script on a bad input
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+handoff-failures:
+	$(call expect_failure,handoff_sdc_helper,uses the helper in a form that is not rewritten,\
+	  python3 scripts/handoff_sdc.py --sdc $(HANDOFF_CASES)/helper_call.sdc --arrivals $(HANDOFF_CASES)/arrivals.txt \
+	  --mode func --corner SS --out $(CHECKS_WORK)/failures/helper_call.sdc)
+	$(call expect_failure,handoff_sdc_arrival,holds no arrival for shift at SS,\
+	  python3 scripts/handoff_sdc.py --sdc $(HANDOFF_CASES)/helper_call.sdc --arrivals $(HANDOFF_CASES)/arrivals.txt \
+	  --mode shift --corner SS --out $(CHECKS_WORK)/failures/no_arrival.sdc)
+	$(call expect_failure,handoff_slack_looser,setup from ports: +15.58 ps against the committed SDC,\
+	  python3 scripts/handoff_slack.py --committed $(HANDOFF_CASES)/slack_committed.txt \
+	  --handoff $(HANDOFF_CASES)/slack_looser.txt --arrivals $(HANDOFF_CASES)/arrivals.txt --name looser)
+	$(call expect_failure,handoff_manifest_unlisted,stray.txt in $(HANDOFF_CASES)/folder was built by no listed stage,\
+	  python3 scripts/handoff_manifest.py --dir $(HANDOFF_CASES)/folder --design case --stage 'case.lib=timing model' \
+	  --out $(CHECKS_WORK)/failures/MANIFEST.json)
+	$(call expect_failure,handoff_manifest_missing,matches case.lef,\
+	  python3 scripts/handoff_manifest.py --dir $(HANDOFF_CASES)/folder --design case --stage 'case.lib=timing model' \
+	  --stage 'stray.txt=by hand' --stage 'case.lef=abstract' --out $(CHECKS_WORK)/failures/MANIFEST.json)
+	$(call expect_failure,scan_chain_file_order,chain 0 of the final netlist leaves the stitched order at position 1,\
+	  python3 scripts/scan_chain_file.py --netlist $(HANDOFF_CASES)/swapped_chain.v --top swapped_chain \
+	  --description $(HANDOFF_CASES)/swapped_chain.json --lef $(HANDOFF_CELL_LEF) \
+	  --out $(CHECKS_WORK)/failures/swapped_chain.json)
+	$(call expect_failure,scan_chain_file_branch,reaches b_first/SI$(comma) b_middle/SI after scan_in[1],\
+	  python3 scripts/scan_chain_file.py --netlist tests/cases/scan/broken_chain.v --top broken_chain \
+	  --description tests/cases/scan/broken_chain.json --lef $(HANDOFF_CELL_LEF) \
+	  --out $(CHECKS_WORK)/failures/broken_chain.json)
+	@echo "handoff-failures: every hand-off script failed on its bad input"

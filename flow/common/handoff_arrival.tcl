@@ -1,0 +1,38 @@
+# Clock arrivals of one mode and corner
+
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+
+# Read the corner, the routed layout and its parasitics
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+
+# Read the committed constraints of the mode, as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+
+# Write each clock's mean arrival at its registers, and the early and late arrival at the register that the
+# constraints take as reference, in ps
+set output [open $::env(HANDOFF_ARRIVALS) w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set mean [mean_clock_arrival $name]
+    set words [at_mean_arrival $name]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+        error "handoff_arrival: $name has no reference register in $mode at $corner"
+    }
+    set pin [lindex $words [expr {$at + 1}]]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set line [format "%s %s %s %.3f %.3f %.3f %s" $mode $corner $name $mean $early $late [get_full_name $pin]]
+    puts $output $line
+    puts "handoff_arrival: $line"
+}
+close $output

@@ -1,0 +1,33 @@
+# Port slack of one SDC
+
+# Read the corner, the routed layout and its parasitics
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+
+# Report the worst setup and hold slack from the inputs and to the outputs, over every path group
+set output [open $::env(HANDOFF_SLACK) w]
+foreach side {max min} {
+    foreach {direction ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
+        set slack none
+        foreach path [find_timing_paths -$direction $ports -path_delay $side] {
+            set value [get_property $path slack]
+            if {$slack eq "none" || $value < $slack} {
+                set slack $value
+            }
+        }
+        if {$slack ne "none"} {
+            set slack [format %.2f $slack]
+        }
+        puts $output "$side $direction $slack"
+        puts "handoff_check_sdc: $side $direction $slack"
+    }
+}
+close $output
