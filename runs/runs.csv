@@ -22,3 +22,4 @@ hge_top,10-flat-timing,routed,40.8,0.0,5.2,,,,,flat with four slices in 4 modes 
 hge_top,11-exception-assertions,simulation,,,,,,,,multicycle and RAM-bypass assertions bound at both levels; 12 bench runs and both scan shift simulations with no miss; scan ports checked only in shift; each bad input fails on its own assertion
 hge_top,14-handoff-chains,handoff,,,,,,,,chain files traced from the final netlists; 76 chains of 196 to 315 with 78 lockup latches and the chain-69 head latch; shift PASS in 630 cycles; MBIST PASS through TAP and AHB
 hge_slice,11-handoff-constraints,handoff,,,,,,,,hand-off SDCs with the reference register's early and late arrival written in; all 12 of the slice time inputs as committed within 0.01 ps and outputs up to 14.6 ps tighter; the mean alone was 15.6 ps looser
+hge_top,13-lvs-wells,signoff,,,,,,,,lvs alone on hand merges; 1880 n-wells in the slices untapped because the top places TAPCELL_ASAP7_75t_L and the slice TAPCELL_ASAP7_75t_R; 0 with the top's taps on the slice's master

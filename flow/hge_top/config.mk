@@ -31,6 +31,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # scan: flops swapped after the floorplan, chains stitched once the pins and cells are placed
+# The LVS well check counts as taps only the masters that the top places, so the top places the slice's tap
+# master to let the slices' own taps count.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(HGE_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 12
