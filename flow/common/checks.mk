@@ -16,9 +16,9 @@ CHECKS_TOP_DEF ?= $(firstword $(wildcard build/hge_top/final/hge_top.def) build/
 CHECKS_SLICE_LEF ?= $(if $(HGE_SLICE_LEF),$(HGE_SLICE_LEF),build/hge_slice/views/hge_slice.lef)
 CHECKS_FAULT := u_slice2/g_bank[3].sram.macro=$(CHECKS_CASES)/fakeram_256x64_stuck.sv
 
-CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utilization lanes-build
+CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utilization lanes-build exception-cases
 
-.PHONY: own-checks checks-failures $(CHECK_TARGETS)
+.PHONY: own-checks checks-failures doc-tables $(CHECK_TARGETS)
 
 # Setup and hold of the whole design, every mode at SS and FF
 flat-timing:
@@ -58,6 +58,19 @@ spine-utilization:
 # Bench builds at LANES 4 to 8, outside the signed-off configuration
 lanes-build:
 	python3 scripts/lanes_build.py --work $(CHECKS_WORK)/lanes
+
+# Exception assertions on good and bad port activity
+exception-cases:
+	python3 scripts/exception_cases.py --work $(CHECKS_WORK)/exception_cases
+
+# Generated tables of the test description and the integration notes, from the final layouts and sign-off runs
+DOC_LAYOUT ?= the layouts of commit $(shell git describe --always --dirty)
+
+doc-tables:
+	python3 scripts/test_tables.py --layout '$(DOC_LAYOUT)'
+	python3 scripts/pin_map.py --layout '$(DOC_LAYOUT)'
+	python3 scripts/port_clock.py --top-run build/signoff/hge_top --slice-run build/signoff/hge_slice --layout '$(DOC_LAYOUT)'
+	python3 scripts/mbist_cycles.py --work $(CHECKS_WORK)/mbist_cycles
 
 # Run every check, also after one has failed
 own-checks:
@@ -112,4 +125,14 @@ checks-failures:
 	$(call expect_failure,lanes_build,not 1365.33 as at LANES/32;latency 26 cycles is over 24,\
 	  python3 scripts/lanes_build.py --lanes 6 --design $(CHECKS_CASES)/lanes/design.json \
 	  --work $(CHECKS_WORK)/failures/lanes)
+	$(call expect_failure,flat_timing_bypass_free,capture SS: setup slack -,\
+	  python3 scripts/flat_timing.py --slice-sdc-dir $(CHECKS_CASES)/flat/slice_bypass_free --modes capture \
+	  --corners SS --work $(CHECKS_WORK)/failures/flat_timing_bypass_free)
+	$(call expect_failure,flat_timing_unmatched,matches no pin of u_slice0,\
+	  python3 scripts/flat_timing.py --slice-netlist $(CHECKS_CASES)/flat/hge_slice.v \
+	  --top-netlist $(CHECKS_CASES)/flat/hge_top.v --slice-spef SS=$(CHECKS_CASES)/flat/hge_slice.spef \
+	  --top-spef SS=$(CHECKS_CASES)/flat/hge_top.spef --sdc-dir $(CHECKS_CASES)/flat \
+	  --slice-sdc-dir $(CHECKS_CASES)/flat/slice_unmatched --modes func --corners SS \
+	  --work $(CHECKS_WORK)/failures/flat_timing_unmatched)
+	bash scripts/show_doc_failures.sh
 	@echo "checks-failures: every check failed on its bad input"
