@@ -22,20 +22,22 @@ sdc = ["constraints/hge_slice/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/hge_slice/mbist.sdc"]
 
-# Registered slice ports, 600 ps outside and 400 ps inside
+# Scan ports in shift, at 40% of the 10 ns period. The first entry that matches a port binds, so this one
+# stands ahead of the others.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "scan_mode", "scan_ram_bypass"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Registered ports in every other case, 600 ps outside and 400 ps inside. The scan ports take their drive and
+# load from here.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-# Scan ports at 40% of the 10 ns shift period
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "scan_mode", "scan_ram_bypass"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 
 # Power over the workload's full-rate phase, because the IR limit is set at peak power
 [power]
