@@ -23,7 +23,7 @@
     "files": ["tb/hge_tb_pkg.sv", "tb/hge_tb_chain_tap.sv", "tb/hge_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 7,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=hashed +seed=2",

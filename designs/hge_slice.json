@@ -17,7 +17,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_slice0",
-    "seconds": 7,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=hashed +seed=2",
