@@ -354,6 +354,84 @@ meets a core reset can be lost, so you read running or done afterwards to see wh
 run started. March C- ends by reading zeros, so after a run every word of every level table
 and of the reorder buffer is 0, and every feature reads 0 until the tables are reloaded.
 
+Requests that meet
+------------------
+
+The table below gives the outcome wherever two requests can meet on one address or
+resource, or says that their order is free. The last column names the run of ``hge_tb``
+that checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - requests
+     - outcome
+     - run
+   * - a table beat and a gather read on one bank in one cycle
+     - The beat's write takes both of its banks for that cycle, and the read of either bank
+       waits for a later cycle. A sample accepted in the cycle of the beat or later reads the
+       new word. For a sample accepted earlier the order is free, and each corner read returns
+       the old or the new word.
+     - ``test=tables``
+   * - a LEVEL_CFG write while samples are in flight
+     - The write takes effect between samples, as the register section states. A sample
+       accepted before the address phase uses the old value and one accepted after the OKAY
+       the new value. For a sample accepted in between the order is free, but it uses one
+       value for all its levels. Table beats go on during the drain.
+     - ``test=config``
+   * - a LEVEL_CFG write while MBIST is pending or running
+     - The write completes as between samples and is answered OKAY, and the run goes on.
+     - ``test=mbist``
+   * - AHB and the TAP reading the MBIST status during a run
+     - Neither read has a side effect, so the order is free and both may read at once. Each
+       port reads running 1, done 0 and no fail bit until the run ends, then running 0, done 1
+       and the final fail bits. The ports take the status across on their own, so for a few
+       cycles after the end one port can read done while the other still reads running. AHB
+       never reads running and done together. The TAP synchronizes each of the two bits on its
+       own, so a capture in the tck cycle in which the run ends can read both or neither, and
+       the fail bits read 0 until done is seen.
+     - ``test=mbist``
+   * - an MBIST start with samples pending
+     - ``smp_ready`` and ``tbl_ready`` fall and stay low until the run ends. Every sample that
+       was accepted leaves with its correct vector as ``feat_ready`` allows, and only then do the
+       engines start. A beat accepted before ``tbl_ready`` falls leaves no trace, because the
+       run clears every word.
+     - ``test=mbist``
+   * - an MBIST run with the RAM bypass set in scan_mode
+     - Each read of the run returns the word on the write port, which March C- has set to
+       the other background, so the run ends with done 1 and all 40 fail bits set.
+     - ``test=mbist``
+   * - core_rst_n in a sample or vector transfer
+     - Every sample in flight is lost and its vector never appears, ``feat_valid`` falls, and a
+       transfer taken while the reset is synchronized is lost with the rest.
+     - ``test=resets``
+   * - core_rst_n in a table load
+     - Each beat accepted in the 16 cycles before the reset, or while the reset is
+       synchronized, is written whole or not at all. Beats accepted earlier are written.
+     - ``test=resets``
+   * - core_rst_n in an AHB transfer to a core register
+     - A transfer that the reset overlaps by more than the time core_ready takes to cross
+       is answered ERROR. After the reset LEVEL_CFG holds its reset value, unless a write was
+       answered OKAY with its address phase after the reset began.
+     - ``test=resets``
+   * - core_rst_n in an MBIST run
+     - The run stops, running, done and the fail bits read 0, and the tables must be
+       reloaded. A start that meets the reset can be lost.
+     - ``test=mbist``
+   * - fabric_rst_n in an AHB transfer
+     - The transfer gets the two-cycle ERROR response. A cut LEVEL_CFG write may or may not
+       take effect, so you read it back. Samples, beats and MBIST are not affected.
+     - ``test=resets``
+   * - trst_n in a TAP scan
+     - The TAP goes to Test-Logic-Reset with IDCODE selected and SCAN_CFG cleared, and the scan
+       in progress is lost. AHB, samples and beats are not affected.
+     - ``test=tap``, ``test=resets``
+   * - trst_n in an MBIST run
+     - The run goes on and ends normally. Its status is readable through AHB at once and
+       through the TAP after the MBIST instruction is loaded again.
+     - ``test=mbist``
+
 Slice ports
 -----------
 
