@@ -24,3 +24,5 @@ hge_top,14-handoff-chains,handoff,,,,,,,,chain files traced from the final netli
 hge_slice,11-handoff-constraints,handoff,,,,,,,,hand-off SDCs with the reference register's early and late arrival written in; all 12 of the slice time inputs as committed within 0.01 ps and outputs up to 14.6 ps tighter; the mean alone was 15.6 ps looser
 hge_top,13-lvs-wells,signoff,,,,,,,,lvs alone on hand merges; 1880 n-wells in the slices untapped because the top places TAPCELL_ASAP7_75t_L and the slice TAPCELL_ASAP7_75t_R; 0 with the top's taps on the slice's master
 hge_slice,12-channel-straps,signoff,22.7,0.0,9.4,,0,2529.5,16570,M5 straps at half pitch over the logic channel only; IR 0.233% VSS and 0.219% VDD within 0.3%; layout decks and timing checks pass; setup 18 ps below run 10; hold buffers 5.44%; SLVT 7.40%
+hge_slice,13-bench-mutants,bench,,,,,,,,bench coverage mutants PASS; mutants 27 of 30 and 20 of 20 with the RAM-bypass MBIST run; lines 100% branches 98.6%; throughput 99.2% latency 20 cycles; 12 runs 8.1 s
+hge_top,15-bench-mutants,bench,,,,,,,,bench coverage mutants PASS; mutants 26 of 30 and 18 of 20 with every survivor argued equivalent at the ports; lines 99.3% branches 98.7% with the TAP pause scans; throughput 99.2% latency 20 cycles
