@@ -542,25 +542,134 @@ Power
 -----
 
 Each slice has followpin rails on M1 and M2, M5 and M6 straps, and a macro grid of M5 straps
-over the banks' M4 supply pins. Its supply pins are the M6 straps. The top adds M7 straps
-down to the slices' M6 and to the spine's grid, and an M8 and M9 mesh under the bumps.
-
-The bumps form one array on a 50 um pitch over the whole block, with VDD and VSS in a
-checkerboard, so the nearest bumps of one rail are 71 um apart. The 85,644 um² die takes
-about 35 bumps, about 18 per rail. Each bump is modelled by source points on the M9 straps
-under its 16 um pad. The mesh is densest over the reorder buffer and the banks.
+over the banks' M4 supply pins. Its supply pins are the M6 straps, 0.288 um wide every 5.4 um
+for each net across the whole slice. The top adds M7 straps down to the slices' M6 and to the
+spine's grid, and an M8 and M9 mesh under the bumps.
 
 Static IR drop is limited to 3% per rail at 1.25 times peak power. Drop scales with current,
 so the limit at peak power is 3% / 1.25 = 2.4%. Because the drops of the two levels add, the
-budget is split as 0.3% inside a slice and 2.1% in the top. The top takes the larger share
-because its mesh carries the whole block's current from the bumps.
+budget is split as 0.3% inside a slice and 2.1% in the top, which is 14.7 mV of the 0.7 V
+supply. The top takes the larger share because its mesh carries the whole block's current from
+the bumps.
 
-Peak is the sustained full-rate encode with every bank active. The macros' Liberty clock
-energy gives 2.7 mW per 256x64 macro clocked each cycle and 5.4 mW per 64x64 macro with
-both clocks running, 21.6 mW per slice and 43.2 mW in the spine, 130 mW in all. Each macro
-must count at least 2.5 mW (256x64) or 1.5 mW (64x64). Where clock gating leaves a macro's
-figure below that in the workload, ``power.macro_mw`` in the sign-off configuration tops it
-up, and a project script checks each macro's figure in the power report.
+Peak power
+~~~~~~~~~~
+
+Peak is the sustained full-rate encode with every bank active, so both levels take their power
+over the workload's full-rate phase (``peak_start_ns`` to ``peak_end_ns``). By the macros' Liberty
+clock energy, a 256x64 macro clocked every cycle draws 2.7 mW, and each port of a 64x64 macro
+2.69 mW. Each reorder macro's write and read clocks are gated to the cycles that use them. At the
+full rate a slice writes its pair once per sample and the top reads every macro once per sample,
+one cycle in four, so a reorder macro draws 1.35 mW of clock power and 0.13 mW of leakage. Every macro must count at least 2.5 mW (256x64) or 1.5 mW (64x64), so
+``power.macro_mw`` in the top's sign-off configuration adds 0.2 mW to each reorder macro, and a
+project script checks each macro's figure in the power report. The budget below is an estimate
+before layout, from the slice's own run at peak and the top's cells of its earlier runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - peak power
+   * - four slices, 31.5 mW each
+     - 126 mW
+   * - eight reorder macros, at least 1.5 mW each
+     - 12 mW
+   * - other top cells and the clock trees
+     - about 5 mW
+   * - total, per rail at 0.7 V
+     - 143 mW, 204 mA
+
+The bumps form one array on a 50 um pitch over the whole block, with VDD and VSS in a
+checkerboard, so the nearest bumps of one rail are 71 um apart. The 84,501 um² die holds
+5 x 7 bumps, 18 for VDD and 17 for VSS, and each bump feeds a site of 5,000 um² of its rail. The
+mean current is 11.3 mA per VDD and 12.0 mA per VSS bump. Over a slice the power density is
+2.97 uW per um², so a site there draws 14.9 mA, and the mesh is sized for that.
+
+Sheet and via resistance
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's technology LEF gives no resistance for any layer. The drop analysis therefore takes
+0.401 ohm per square on M7 and the same for M8 and M9, 8.2 ohm for each V6 and V7 cut and 6.3 ohm
+for each V8 cut. You can see these values in the drop analysis script of every sign-off run.
+
+Grid
+~~~~
+
+The drop analysis feeds each block's current into the midpoint of every one of its supply pins,
+a slice's 45 mA at 32 points on the line x = 43.74 um of the slice, and a reorder macro's
+current at the middle of each of its 19 M4 rails. The grid script therefore finds these
+midpoints from the pins and puts straps right beside them. The M8 and M9 straps are counted from
+the bump sites that ``flow/hge_top/bumps.py`` computes from the floorplan, and the same script
+writes the sign-off sources onto them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - placed by
+   * - M9, vertical
+     - 1.9 um, 17 to a bump pitch (2.941 um apart), nets alternating, each net every 5.882 um
+     - the first bump column: the strap on a column's centre line is VDD on even columns
+   * - M8, horizontal
+     - as M9
+     - the first bump row
+   * - M7, vertical
+     - a VDD and a VSS strap of 0.544 um with 0.256 um between them, the pair every 10.7 um
+     - the midpoint of the slices' supply pins, one pair on each slice's midpoint
+   * - M5 over each reorder macro
+     - 0.312 um, a VDD and a VSS strap 0.144 um apart, the pair every 2.16 um
+     - the midpoint of the macro's M4 supply rails
+   * - M5 and M6 in the spine
+     - 0.12 um and 0.288 um, each net every 5.4 um
+     - the rows
+
+Because 17 straps span one bump pitch, the net of the strap on a pad's centre line changes from
+one column or row to the next. A pad then covers three straps of its own net in half the sites
+and two in the others, and each source point lies on a strap of its own net under the pad.
+
+The via stacks below the mesh are these. V8 joins M8 and M9 with 16 x 17 cuts (0.023 ohm) at
+every crossing of one net, 5.882 um apart each way. V7 joins M7 and M8 with 24 x 7 cuts (0.049
+ohm). V6 joins the top's M7 to the slices' M6 pins and to the spine's M6 with 3 x 7 cuts
+(0.39 ohm) at a cut pitch of 78 by 80 nm. Over the reorder macros, V4 joins the M5 straps to the
+macro's M4 rails, V5 and V6 lead up to the macros' own M7 straps every 2.16 um, and V7 joins these to
+M8 directly.
+
+Computed drop
+~~~~~~~~~~~~~
+
+Each net's straps on M8 or M9 cover 1.9 of every 5.882 um, so each layer has 1.24 ohm per
+square for one net. The drop is worked out at peak, over a slice, where a site draws the most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - how it is computed
+     - drop
+   * - mesh, spreading from the pad
+     - 14.9 mA x 1.24 ohm / 2 pi x (ln(40 um / 8 um) - 1/2)
+     - 3.2 mV
+   * - mesh, from a slice's pin midpoints to the bump columns 25 um away
+     - 45 mA x 1.24 ohm x 25 um / (2 x 173 um)
+     - 4.0 mV
+   * - V8 and V7 at the crossings
+     - under 0.08 ohm each, a few mA each
+     - 0.3 mV
+   * - M7 from the M8 crossing to the slice pin, at most 2.9 um
+     - 0.7 mA x 0.74 ohm/um x 2.9 um
+     - 1.5 mV
+   * - V6, and 0.4 um of M6 from the pin midpoint to the strap
+     - 1.4 mA x (0.39 ohm + 0.53 ohm)
+     - 1.3 mV
+   * - total at the slices' pins
+     -
+     - 10.3 mV, 1.5%
+
+The reorder macros draw 2.1 mA each, about 0.11 mA at each rail midpoint, so their own M4, V4
+and M5 path adds under 1 mV to the mesh drop at the spine's north end. Both stay under the
+2.1% share with at least 4 mV in hand. The slice's own drop adds inside it, under its 0.3%
+share. Measured figures are in the run records of the top.
 
 Test
 ----

@@ -26,3 +26,6 @@ hge_top,13-lvs-wells,signoff,,,,,,,,lvs alone on hand merges; 1880 n-wells in th
 hge_slice,12-channel-straps,signoff,22.7,0.0,9.4,,0,2529.5,16570,M5 straps at half pitch over the logic channel only; IR 0.233% VSS and 0.219% VDD within 0.3%; layout decks and timing checks pass; setup 18 ps below run 10; hold buffers 5.44%; SLVT 7.40%
 hge_slice,13-bench-mutants,bench,,,,,,,,bench coverage mutants PASS; mutants 27 of 30 and 20 of 20 with the RAM-bypass MBIST run; lines 100% branches 98.6%; throughput 99.2% latency 20 cycles; 12 runs 8.1 s
 hge_top,15-bench-mutants,bench,,,,,,,,bench coverage mutants PASS; mutants 26 of 30 and 18 of 20 with every survivor argued equivalent at the ports; lines 99.3% branches 98.7% with the TAP pause scans; throughput 99.2% latency 20 cycles
+hge_top,12-repair-over-slices,global route,136.4,0.0,10.0,0,,2620.1,17815,crosstalk repair off on the run 09 clock-tree database; 5027 buffers in 4769 nets over the slices gone; 22823 to 17815 cells; setup +41 ps; hold buffers 6.71%
+hge_top,16-gated-reorder-clocks,global route,126.8,0.0,7.3,0,,2507.3,16552,SDC read again after the trees took a RAM-bypass register as port reference; repair in a session of its own; hold repair of missing ends at 15 ps; hold buffers 12.10% to 6.31%
+hge_top,17-peak-grid,signoff,147.7,0.0,9.9,0,0,2479.1,16193,power at the full-rate phase 144 mW; IR 0.85% VDD and 0.87% VSS at the slice pins; reorder M7 joined to M8; slack electrical routing pass; hold buffers 5.11%

@@ -40,6 +40,17 @@ name = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 
+# Power over the workload's full-rate phase, as in the slice, because the IR limit is set at peak power
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+# Each reorder macro's clocks are gated to the cycles that write or read it, so at the full rate its Liberty
+# clock energy gives 1.35 mW and leakage 0.13 mW, under the 1.5 mW that the specification counts for IR. The
+# 0.2 mW added here covers that difference with room for a phase that accesses the macro slightly less.
+[power.macro_mw]
+fakeregfile_64x64 = 0.2
+
 [[macro]]
 name = "hge_slice"
 lef = "$slice_views/hge_slice.lef"

@@ -24,17 +24,18 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan
 -include $(TOP_BUILD)/floorplan/geometry.mk
 export HGE_TOP_GEOMETRY = $(TOP_BUILD)/floorplan/geometry.tcl
+export HGE_TOP_STRAPS = $(TOP_BUILD)/floorplan/straps.tcl
 export HGE_TOP_FLOW = $(TOP_FLOW)
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-# scan: flops swapped after the floorplan, chains stitched once the pins and cells are placed
 # The LVS well check counts as taps only the masters that the top places, so the top places the slice's tap
 # master to let the slices' own taps count.
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 
+# scan: flops swapped after the floorplan, chains stitched once the pins and cells are placed
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(HGE_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 12

@@ -92,5 +92,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   $latch setDoNotTouch 1
 }
 
-# Build and repair the trees. They are balanced against the slices' own insertion delay from their timing views.
-source [file dirname $::env(TOP_FLOW)]/common/clock_tree.tcl
+# Price the tree's wires on M5, where its trunks are routed. The platform's clock value (51 ohm/um) is a mix of
+# lower layers and overstates insertion delay by about half.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_stage place
+
+# Build the trees, balanced against the slices' own insertion delay from their timing views
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
+report_cts
+
+# Save the trees for their repair in a session of its own. Read again here, the port budgets would count from a
+# RAM-bypass register, which only the test modes clock, and every port path would look 0.4 ns early in func.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

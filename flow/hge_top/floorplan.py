@@ -16,7 +16,8 @@ PIN_ESCAPE = 2.16
 EDGE_MARGIN = 1.08
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
-MESH_PITCH = 6.25
+# M8 and M9 straps per bump pitch. An odd count puts the other net's strap on the next bump column and row.
+MESH_STRAPS = 17
 MESH_WIDTH = 1.9
 
 
@@ -125,7 +126,7 @@ def main():
             "rob_width": rob_width, "rob_height": rob_height,
             "rob_west_x": west_column, "rob_east_x": east_column, "rob_top": rob_top,
             "bump_columns": bump_columns, "bump_rows": bump_rows, "bump_x": bump_x, "bump_y": bump_y,
-            "bump_pitch": BUMP_PITCH, "bump_pad": BUMP_PAD, "mesh_pitch": MESH_PITCH,
+            "bump_pitch": BUMP_PITCH, "bump_pad": BUMP_PAD, "mesh_straps": MESH_STRAPS,
             "mesh_width": MESH_WIDTH,
         }
         for name, value in values.items():

@@ -32,6 +32,7 @@ TOP_SDC := $(HGE_ROOT)/constraints/hge_top/func.sdc
 TOP_MODE_SDC := $(addprefix $(HGE_ROOT)/constraints/hge_top/,func.sdc shift.sdc capture.sdc mbist.sdc)
 TOP_NETLIST := $(TOP_BUILD)/synth/hge_top.v
 TOP_GEOMETRY := $(TOP_BUILD)/floorplan/geometry.tcl
+TOP_STRAPS := $(TOP_BUILD)/floorplan/straps.tcl
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/hge_top/base
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 TOP_PLACED_DEF := $(TOP_BUILD)/hge_top_placed.def
@@ -54,7 +55,7 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_TIMING_TCL := $(addprefix $(TOP_FLOW)/,scenes.tcl report.tcl) $(HGE_ROOT)/flow/common/report.tcl $(TOP_MODE_SDC)
 TOP_CTS_VARS := TOP_SCAN_LOCKUP TOP_REPAIR_DONT_USE TOP_CTS_ROOT TOP_CTS_BUFFERS TOP_CTS_ARGS TOP_SETUP_MARGIN TOP_HOLD_MARGIN
-TOP_ROUTE_VARS := TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_LAYER_ADJUSTMENT PNR_HOOKS
+TOP_ROUTE_VARS := TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_HOLD_REPAIR_ARGS TOP_LAYER_ADJUSTMENT PNR_HOOKS
 TOP_FINAL_VARS := TOP_FILL_CELLS
 
 # clock tree: BUFx12 trunks, sized against the tree's own slew
@@ -70,6 +71,7 @@ TOP_REPAIR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 # timing repair margins, ps
 TOP_SETUP_MARGIN := 0
 TOP_HOLD_MARGIN := 10
+TOP_ROUTE_HOLD_MARGIN := 15
 
 # routing
 TOP_LAYER_ADJUSTMENT := 0.25
@@ -84,6 +86,7 @@ TOP_ENV = HGE_ROOT=$(HGE_ROOT) TOP_FLOW=$(TOP_FLOW) SDC_DIR=$(HGE_ROOT)/constrai
   SET_RC_TCL=$(TOP_PLATFORM)/setRC.tcl RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
   CTS_ROOT_BUF='$(TOP_CTS_ROOT)' CTS_BUF_LIST='$(TOP_CTS_BUFFERS)' CTS_ARGS='$(TOP_CTS_ARGS)' \
   SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+  ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) HOLD_REPAIR_ARGS='$(TOP_HOLD_REPAIR_ARGS)' \
   SCAN_LOCKUP_CELL=$(TOP_SCAN_LOCKUP) DONT_USE_CELLS='$(TOP_REPAIR_DONT_USE)' ROUTING_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) FILL_CELLS='$(TOP_FILL_CELLS)' $(PNR_HOOKS)
 
 # Rewrite a stage's stamp only when the hash of its inputs changes.
@@ -130,10 +133,12 @@ $(TOP_GEOMETRY): $(TOP_BUILD)/place.sha
 	@mkdir -p $(@D)
 	python3 $(TOP_FLOW)/floorplan.py --slice-lef $(HGE_SLICE_LEF) \
 	  --rob-lef $(TOP_ROB_LEF) --tcl $@ --mk $(basename $@).mk
+	python3 $(TOP_FLOW)/bumps.py --geometry $@ --out $(TOP_BUILD)/floorplan/power_sources.toml --straps $(TOP_STRAPS)
 
 # Floorplan, power grid, scan and placement in the stock flow, started afresh whenever an input changes
 $(TOP_BUILD)/place.sha: $(TOP_BUILD)/synth.sha FORCE_TOP
-	$(call top_stamp,$< $(TOP_SCRIPTS) $(TOP_SDC) $(HGE_SLICE_LEF) $(TOP_FLOW)/floorplan.py,$(TOP_THREADS))
+	$(call top_stamp,$< $(TOP_SCRIPTS) $(TOP_SDC) $(HGE_SLICE_LEF) $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/bumps.py \
+	  $(addprefix $(HGE_ROOT)/,$(TOP_PNR_HOOK_FILES)),$(TOP_THREADS))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/place.sha | $(TOP_NETLIST) $(TOP_GEOMETRY)
 	rm -rf $(TOP_BUILD)/orfs
@@ -158,10 +163,11 @@ $(TOP_BUILD)/scan_chains.json: $(TOP_PLACED)
 
 # Clock trees and repair after them
 $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.sha FORCE_TOP
-	$(call top_stamp,$< $(TOP_FLOW)/cts.tcl $(HGE_ROOT)/flow/common/clock_tree.tcl $(HGE_ROOT)/flow/common/repair.tcl $(TOP_TIMING_TCL) $(HGE_SLICE_FAST_LIB),$(call top_settings,$(TOP_CTS_VARS)))
+	$(call top_stamp,$< $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl $(HGE_ROOT)/flow/common/repair.tcl $(TOP_TIMING_TCL) $(HGE_SLICE_FAST_LIB),$(call top_settings,$(TOP_CTS_VARS)))
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_BUILD)/cts.sha $(TOP_PLACED)
-	$(call top_stage,cts,clock trees and repair,$(TOP_PLACED))
+	$(call top_stage,cts,clock trees,$(TOP_PLACED))
+	$(call top_stage,cts_repair,repair after the trees,$(TOP_LAYOUT)/4_1_cts_tree.odb)
 
 hge_top-cts: $(TOP_LAYOUT)/4_cts.odb
 
@@ -258,7 +264,8 @@ hge_top-congestion: $(TOP_PLACED)
 
 # Bump feed points for the drop analysis, committed with their generator
 hge_top-bumps: $(TOP_GEOMETRY)
-	python3 $(TOP_FLOW)/bumps.py --geometry $(TOP_GEOMETRY) --out $(HGE_ROOT)/signoff/hge_top.power.toml
+	python3 $(TOP_FLOW)/bumps.py --geometry $(TOP_GEOMETRY) --out $(HGE_ROOT)/signoff/hge_top.power.toml \
+	  --straps $(TOP_STRAPS)
 
 # Early sign-off on the placed DEF
 hge_top-early: $(TOP_PLACED_DEF)
