@@ -20,7 +20,7 @@
   ],
   "bench": {
     "top": "hge_tb",
-    "files": ["tb/hge_tb_pkg.sv", "tb/hge_tb_chain_tap.sv", "tb/hge_tb.sv"],
+    "files": ["tb/hge_tb_pkg.sv", "tb/hge_tb_chain_tap.sv", "tb/hge_tb_exceptions.sv", "tb/hge_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 10,

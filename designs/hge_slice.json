@@ -13,7 +13,7 @@
   "reset": {"port": "core_rst", "active": "high", "sync": true},
   "bench": {
     "top": "hge_tb",
-    "files": ["rtl/top/*.sv", "tb/hge_tb_pkg.sv", "tb/hge_tb_chain_tap.sv", "tb/hge_tb.sv"],
+    "files": ["rtl/top/*.sv", "tb/hge_tb_pkg.sv", "tb/hge_tb_chain_tap.sv", "tb/hge_tb_exceptions.sv", "tb/hge_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_slice0",

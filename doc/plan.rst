@@ -922,8 +922,11 @@ same mode on the pins of every slice copy, so that the slice's interior is timed
 The windows of the four multicycle assertions are the multicycle counts in periods of the constrained clocks,
 1.0 ns for core_clk and 2.5 ns for fabric_clk, whatever period the bench runs at. A change counts from the last
 rising edge before it, which is the edge that launched it. ``tb/hge_tb_exceptions.sv`` holds the checker, and
-``tb/hge_tb_exceptions_bind.sv`` binds it into ``hge_top`` and ``hge_slice``, so it runs in every simulation
-that compiles both files. At the end of a run it prints how many edges each assertion was checked at, so a run
+the testbench instantiates it on the top's ports, where the reset and the top's scan-port windows are
+checked in every bench run. The scan shift simulations of both levels bind it into ``hge_top`` and
+``hge_slice`` (``tb/hge_tb_exceptions_bind_top.sv``, ``tb/hge_tb_exceptions_bind_slice.sv``), where scan_en
+is high and the slices' own scan ports and bypass bit are seen, because sign-off's bench may not reach inside
+the design. At the end of a run it prints how many edges each assertion was checked at, so a run
 that never reaches a mode shows it. ``scripts/exception_cases.py`` runs the checker on a good input and on one
 bad input for each assertion (a shift at 1 GHz, an unload strobe one cycle after a capture pulse, each reset
 released in scan_mode just before an edge, and the bypass switched with a sample in the slice), and each bad

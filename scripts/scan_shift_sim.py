@@ -30,6 +30,7 @@ def parse_arguments():
                         help="macro models")
     parser.add_argument("--cells", help="folder of the kit's cell models")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during shift")
+    parser.add_argument("--checker", nargs="*", default=[], help="checker and bind files compiled with the bench")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulator", default=os.environ.get("SCAN_SIMULATOR", str(ROOT / "tools/scan_sim.sh")))
@@ -206,7 +207,8 @@ def main():
     # Build the file list with run-time copies of the cell models
     cells = kit_models.prepare(work / "cells", args.cells)
     files = [str(p) for p in cells] + [str(Path(p).resolve()) for p in args.models]
-    files += [str(Path(p).resolve()) for p in args.netlist] + [str(work / "scan_shift_tb.sv")]
+    files += [str(Path(p).resolve()) for p in args.netlist] + [str(Path(p).resolve()) for p in args.checker]
+    files += [str(work / "scan_shift_tb.sv")]
     (work / "files.f").write_text("\n".join(files) + "\n")
 
     # Simulate

@@ -13,6 +13,7 @@ SCAN_CHAIN_DIR := build/scan/chains
 SLICE_CHAIN_FILE := $(SCAN_CHAIN_DIR)/hge_slice.json
 TOP_CHAIN_FILE := $(SCAN_CHAIN_DIR)/hge_top.json
 SCAN_REPORTS := signoff/reports
+SCAN_CHECKER := rtl/pkg/hge_pkg.sv tb/hge_tb_exceptions.sv
 
 # Run a simulation, keep its log, and write its summary and result lines, with the inputs it read, into a report
 define scan_report
@@ -37,7 +38,8 @@ hge_slice-scan: $(SLICE_SCAN_JSON) $(SLICE_FINAL_DEF)
 hge_slice-scan-sim: $(SLICE_CHAIN_FILE)
 	$(call scan_report,hge_slice,$(SCAN_REPORTS)/hge_slice.scan.txt,build/scan/hge_slice,\
 	  python3 scripts/scan_shift_sim.py --netlist $(SLICE_FINAL_NETLIST) --top hge_slice --json $(SLICE_CHAIN_FILE) \
-	  --chains $(SCAN_CHAINS) --work build/scan/hge_slice,$(SLICE_FINAL_NETLIST) $(SLICE_CHAIN_FILE))
+	  --chains $(SCAN_CHAINS) --checker $(SCAN_CHECKER) tb/hge_tb_exceptions_bind_slice.sv --work build/scan/hge_slice,\
+	  $(SLICE_FINAL_NETLIST) $(SLICE_CHAIN_FILE))
 
 # Chains of each level, traced through its final netlist and held to the stitched order
 $(SLICE_CHAIN_FILE): $(SLICE_SCAN_JSON) $(SLICE_FINAL_DEF) scripts/scan_chain_file.py
@@ -64,7 +66,8 @@ hge_top-scan: $(TOP_SCAN_JSON)
 hge_top-scan-sim: $(TOP_CHAIN_FILE)
 	$(call scan_report,hge_top,$(SCAN_REPORTS)/hge_top.scan.txt,build/scan/hge_top,\
 	  python3 scripts/scan_shift_sim.py --netlist $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) --top hge_top --chains 76 \
-	  --json $(TOP_CHAIN_FILE) --hold core_rst_n=1 --hold fabric_rst_n=1 --work build/scan/hge_top,\
+	  --json $(TOP_CHAIN_FILE) --hold core_rst_n=1 --hold fabric_rst_n=1 --work build/scan/hge_top \
+	  --checker $(SCAN_CHECKER) tb/hge_tb_exceptions_bind_top.sv tb/hge_tb_exceptions_bind_slice.sv,\
 	  $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_CHAIN_FILE))
 
 # Control outputs after each reset, on the RTL

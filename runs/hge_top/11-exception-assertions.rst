@@ -62,3 +62,16 @@ The top's scan shift simulation failed 4 of its 76 chains (64, 69, 73 and 74, ab
 chain description had since been rewritten by a newer build of the top than the final netlist, so the chains
 were not judged here. The window assertions do not depend on the chain contents. No simulation shows an unload
 after a capture pulse, and the bench was not run on the netlists with the checker bound.
+
+Bench and scan-simulation wiring
+--------------------------------
+
+Added to the bench's file lists with its bind file, the checker failed sign-off's design check
+("2 places where the bench reaches inside the design: tb/hge_tb_exceptions_bind.sv:3 bind hge_top,
+tb/hge_tb_exceptions_bind.sv:23 bind hge_slice"). The bench now instantiates it on the top's own ports, which
+checks the reset windows and the top's scan-port windows in every bench run, and the bind files
+(``tb/hge_tb_exceptions_bind_top.sv``, ``tb/hge_tb_exceptions_bind_slice.sv``) are compiled only into the scan
+shift simulations, where the slices' own scan ports and bypass bit are seen. On the layouts of the top's run
+17 and the slice's run 12, design and bench pass at both levels, and the top's shift simulation reports each
+slice's scan ports checked at 630 core_clk edges and the top's resets at 630 edges of each clock, with no
+miss.
