@@ -10,15 +10,9 @@ report_stage place
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
 report_cts
 
-# Time the ports from the built tree's mean arrival
+# Time the ports from the built tree's mean arrival, and repair
 set ::clock_tree_built 1
 read_modes
-estimate_parasitics -placement
-report_stage cts
-
-# Repair after the tree
-repair_and_legalize
-estimate_parasitics -placement
-report_stage cts_repair
+repair_after_tree
 
 write_db $::env(RESULTS_DIR)/4_cts.odb

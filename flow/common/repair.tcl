@@ -10,6 +10,15 @@ proc repair_and_legalize {} {
     global_connect
 }
 
+# Time on the built tree, repair, and time again
+proc repair_after_tree {} {
+    estimate_parasitics -placement
+    report_stage cts
+    repair_and_legalize
+    estimate_parasitics -placement
+    report_stage cts_repair
+}
+
 # Route on the grid and time on the routes
 proc route_and_report {stage} {
     global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt

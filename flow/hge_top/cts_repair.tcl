@@ -6,13 +6,7 @@ source $::env(TOP_FLOW)/report.tcl
 source [file dirname $::env(TOP_FLOW)]/common/repair.tcl
 set_wire_rc -clock -layer M5
 
-# Time the ports from the built trees' mean arrival
-estimate_parasitics -placement
-report_stage cts
-
-# Repair after the trees
-repair_and_legalize
-estimate_parasitics -placement
-report_stage cts_repair
+# Time the ports from the built trees' mean arrival, and repair
+repair_after_tree
 
 write_db $::env(RESULTS_DIR)/4_cts.odb
