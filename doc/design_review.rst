@@ -4,8 +4,10 @@ Andermatt-HGE design review
 The plan was reviewed against the requirements by engineers who had no part in it. They
 worked concrete cases through it and reported each fault with its failing case. Rows O1 to
 O3 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to B5 the
-budgets. Rows S1 to S5 come from a second reading of the plan. Each fix is in the
-specification and the interface page.
+budgets. Rows S1 to S5 come from a second reading of the plan. Rows P1 to P6 come from a
+reading of the changed power plan, after the reorder macros' clocks were gated and the top's
+grid was derived from the bump sites. Each fix is in the specification and the interface
+page.
 
 The last column names the testbench run (``hge_tb`` with its plusargs), the sign-off check
 or the project script that covers the finding, and its result in the runs of the last
@@ -171,3 +173,50 @@ landing (see the README).
      - test=resets at exactly 20 ns, each alone and both together, from a random start
        state and in each cycle of the handshake (passes on the RTL and, from random start
        states, in gate simulation)
+   * - P1
+     - The clock-gate wrapper is an ICGx1. Driving a 25 fF macro clock pin directly, it gives
+       357 to 427 ps of output slew at SS against the macro's 227 ps limit, and 184 to 216 ps
+       of delay between the register tree and the macro.
+     - serious
+     - None in the RTL. The tree builder hangs each gated macro clock on its own BUFx12f after
+       the gate, so the ICGx1 drives one buffer input, and the gate and buffer are part of the
+       register tree that hold repair sees.
+     - signoff clocks and electrical on the routed top (clock-pin slew and every slew limit in
+       all modes at SS and FF), signoff slack for hold into the 624 macro inputs
+   * - P2
+     - The 3 x 7 V6 arrays under a 0.544 um M7 strap stop 22 nm short of each long edge, which
+       the kit's deck rule V6.M7.AUX.2 flags for every cut. The stock grid ends on M6 and never
+       shows it.
+     - serious
+     - None in the layout. The sign-off DRC judges a block by the classes of error that a stock
+       block has, and its run is the test. The plan states the via arrays as built.
+     - signoff drc on the routed top
+   * - P3
+     - The pad-spreading term assumes current enters over the whole 16 um pad. With one
+       source point per bump, a resistor model gives 14.9 mV on VDD at the south pins of
+       u_slice0 and u_slice1, over the 14.7 mV share.
+     - serious
+     - ``flow/hge_top/bumps.py`` writes five source points on each strap of the bump's own
+       net under its 16 um pad, 10 or 15 a bump, and the plan says so.
+     - signoff ir on the routed top with those sources, and ``scripts/add_ir_drop.py``
+   * - P4
+     - The VDD M8 straps nearest the south and north edges are 3.59 um inside the die, so a
+       slice pin there sends its 1.4 mA one way along M7, 3.0 to 4.5 mV against the plan's
+       1.5 mV.
+     - minor
+     - The plan bounds the M7 term by the edge case. The total stays inside the share.
+     - signoff ir on the routed top, whose worst point is read from the voltage map
+   * - P5
+     - The deck's V7.M8.AUX.2 checks V7 against the vertical edges of M8, which runs
+       horizontally on this grid, so every V7 cut is flagged whatever the layout.
+     - minor
+     - None. It is a class of error that any grid with M8 and M9 straps shows, so the
+       sign-off DRC run is the judge.
+     - signoff drc on the routed top
+   * - P6
+     - The plan gave the slice's power density as 2.97 uW per um2 (it is 2.08 uW per um2 and
+       2.97 uA per um2), counted the reorder macros at 12 mW where their floor with the added
+       0.2 mW is 13.4 mW, and gave a 64x64 macro 19 rails of each net (18 VDD and 19 VSS).
+     - minor
+     - Figures corrected in the plan.
+     - reading of the plan, and signoff power on the routed top for the macro figures

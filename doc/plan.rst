@@ -542,7 +542,9 @@ Power
 -----
 
 Each slice has followpin rails on M1 and M2, M5 and M6 straps, and a macro grid of M5 straps
-over the banks' M4 supply pins. Its supply pins are the M6 straps, 0.288 um wide every 5.4 um
+over the banks' M4 supply pins. Over the logic channel between the bank columns the M5 straps
+stand at half the pitch, because the channel's clock buffers draw the most current per rail.
+Its supply pins are the M6 straps, 0.288 um wide every 5.4 um
 for each net across the whole slice. The top adds M7 straps down to the slices' M6 and to the
 spine's grid, and an M8 and M9 mesh under the bumps.
 
@@ -560,7 +562,8 @@ over the workload's full-rate phase (``peak_start_ns`` to ``peak_end_ns``). By t
 clock energy, a 256x64 macro clocked every cycle draws 2.7 mW, and each port of a 64x64 macro
 2.69 mW. Each reorder macro's write and read clocks are gated to the cycles that use them. At the
 full rate a slice writes its pair once per sample and the top reads every macro once per sample,
-one cycle in four, so a reorder macro draws 1.35 mW of clock power and 0.13 mW of leakage. Every macro must count at least 2.5 mW (256x64) or 1.5 mW (64x64), so
+one cycle in four, so a reorder macro draws 1.35 mW of clock power and 0.13 mW of leakage.
+Every macro must count at least 2.5 mW (256x64) or 1.5 mW (64x64), so
 ``power.macro_mw`` in the top's sign-off configuration adds 0.2 mW to each reorder macro, and a
 project script checks each macro's figure in the power report. The budget below is an estimate
 before layout, from the slice's own run at peak and the top's cells of its earlier runs.
@@ -572,18 +575,18 @@ before layout, from the slice's own run at peak and the top's cells of its earli
      - peak power
    * - four slices, 31.5 mW each
      - 126 mW
-   * - eight reorder macros, at least 1.5 mW each
-     - 12 mW
+   * - eight reorder macros, 1.68 mW each with the 0.2 mW added
+     - 13.4 mW
    * - other top cells and the clock trees
      - about 5 mW
    * - total, per rail at 0.7 V
-     - 143 mW, 204 mA
+     - 144.4 mW, 206 mA
 
 The bumps form one array on a 50 um pitch over the whole block, with VDD and VSS in a
 checkerboard, so the nearest bumps of one rail are 71 um apart. The 84,501 um² die holds
 5 x 7 bumps, 18 for VDD and 17 for VSS, and each bump feeds a site of 5,000 um² of its rail. The
 mean current is 11.3 mA per VDD and 12.0 mA per VSS bump. Over a slice the power density is
-2.97 uW per um², so a site there draws 14.9 mA, and the mesh is sized for that.
+2.08 uW per um² (2.97 uA per um²), so a site there draws 14.9 mA, and the mesh is sized for that.
 
 Sheet and via resistance
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,7 +600,7 @@ Grid
 
 The drop analysis feeds each block's current into the midpoint of every one of its supply pins,
 a slice's 45 mA at 32 points on the line x = 43.74 um of the slice, and a reorder macro's
-current at the middle of each of its 19 M4 rails. The grid script therefore finds these
+current at the middle of each of its 18 VDD and 19 VSS M4 rails. The grid script therefore finds these
 midpoints from the pins and puts straps right beside them. The M8 and M9 straps are counted from
 the bump sites that ``flow/hge_top/bumps.py`` computes from the floorplan, and the same script
 writes the sign-off sources onto them.
@@ -626,7 +629,8 @@ writes the sign-off sources onto them.
 
 Because 17 straps span one bump pitch, the net of the strap on a pad's centre line changes from
 one column or row to the next. A pad then covers three straps of its own net in half the sites
-and two in the others, and each source point lies on a strap of its own net under the pad.
+and two in the others. The drop analysis takes five source points on each of those straps, spread
+over the pad, so a bump feeds the mesh through 10 or 15 points and never through one.
 
 The via stacks below the mesh are these. V8 joins M8 and M9 with 16 x 17 cuts (0.023 ohm) at
 every crossing of one net, 5.882 um apart each way. V7 joins M7 and M8 with 24 x 7 cuts (0.049
@@ -656,19 +660,20 @@ square for one net. The drop is worked out at peak, over a slice, where a site d
    * - V8 and V7 at the crossings
      - under 0.08 ohm each, a few mA each
      - 0.3 mV
-   * - M7 from the M8 crossing to the slice pin, at most 2.9 um
-     - 0.7 mA x 0.74 ohm/um x 2.9 um
-     - 1.5 mV
+   * - M7 from the M8 crossing to the slice pin, at most 2.9 um, and 3.6 um one way at the
+       south and north edges, where no VDD M8 strap lies outside the pin
+     - 0.7 mA x 0.74 ohm/um x 2.9 um, and 1.4 mA x 0.74 ohm/um x 3.6 um at the edges
+     - 1.5 mV, 3.7 mV at the edges
    * - V6, and 0.4 um of M6 from the pin midpoint to the strap
      - 1.4 mA x (0.39 ohm + 0.53 ohm)
      - 1.3 mV
    * - total at the slices' pins
      -
-     - 10.3 mV, 1.5%
+     - 10.3 mV, 1.5% (12.5 mV, 1.8%, at the edge pins)
 
-The reorder macros draw 2.1 mA each, about 0.11 mA at each rail midpoint, so their own M4, V4
+The reorder macros draw 2.4 mA each, about 0.11 mA at each rail midpoint, so their own M4, V4
 and M5 path adds under 1 mV to the mesh drop at the spine's north end. Both stay under the
-2.1% share with at least 4 mV in hand. The slice's own drop adds inside it, under its 0.3%
+2.1% share, with at least 2 mV in hand at the edge pins. The slice's own drop adds inside it, under its 0.3%
 share. Measured figures are in the run records of the top.
 
 Test
@@ -764,82 +769,6 @@ and the channel and strip leave room for the buffers that remain.
 The chains run through the logic channel and end at the pin edge, so their lockup latches
 sit at the boundary without detours.
 
-Verification
-------------
-
-Testbench
-~~~~~~~~~
-
-The top-level testbench ``hge_tb`` is written from this page and the interface page by an
-engineer other than the RTL's author. It checks each output against a reference model and
-serves both levels. A slice is tested where it stands, with all four copies as its netlist
-in the slice's gate-level runs. Each run prints its progress and ends with BENCH PASS or
-BENCH FAIL, and all runs together stay under 40 seconds.
-
-The reference model is written in Python under ``model/``. It computes each vector
-bit-exactly from the sample, the level configuration in force when the sample was accepted
-and the table contents, and it generates the case files in ``tests/cases`` that the bench
-reads (samples, tables, configurations and expected vectors). Each case file names the
-command that made it. For runs with random inputs the bench computes the expected vectors
-with a SystemVerilog copy of the same formulas. Where a table beat meets a sample in flight,
-either the old or the new word is accepted for each corner that the beat touched.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - run
-     - what it covers
-   * - test=workload
-     - a conflict-free full-rate phase for the power window, then the scene with a table beat
-       offered every cycle, hashed cells with even x and y at exactly LANES/32
-   * - test=stalls
-     - random gaps on ``smp_valid`` and stalls on ``feat_ready``, a full reorder buffer
-   * - test=tables
-     - table beats against reads of the same entries, reloads with no sample in flight
-   * - test=config
-     - LEVEL_CFG writes between samples, s = 0, 3, 4 and 15 with dense set, t = 0 to 12,
-       the drain, a write during a table load
-   * - test=ahb
-     - every ERROR case, sizes and alignment, back-to-back transfers
-   * - test=tap
-     - IDCODE, BYPASS, IR capture, trst_n with tck stopped, a second TAP in series
-   * - test=mbist
-     - start, status before, during and after a run, repeated instruction loads, a core reset
-       in mid-run, table reload
-   * - test=resets
-     - each reset alone and together in mid-traffic, at exactly 20 ns, from a random start
-       state, in each cycle of the AHB handshake, an access in the first cycle after each
-       reset ends
-
-The workload run prints ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around the
-full-rate phase, which sets the power window, and then ``FIGURE throughput_pct`` (samples
-per cycle as a share of LANES/32 in the scene) and ``FIGURE latency_cycles`` (conflict-free
-latency). The locked limits hold these as ``bench_throughput_pct`` of at least 88 and
-``bench_latency_cycles`` of at most 24.
-
-Sign-off
-~~~~~~~~
-
-Sign-off is the ``signoff`` command, configured in ``signoff/hge_slice.toml`` and
-``signoff/hge_top.toml``, each including the locked limits of its name. You run the slice
-whole first and then the top. The command checks the bench on RTL and netlists, coverage,
-mutants, equivalence, crossings, timing in all modes at both corners, electrical rules,
-placement, routing, the power grid, IR drop, DRC and LVS.
-
-The project's scripts cover the rest: a scan shift simulation through each chain on the
-final netlists, a short four-state simulation in which no control output (``smp_ready``,
-``tbl_ready``, ``feat_valid``, ``ahb_hreadyout``, ``ahb_hresp``, ``tdo``) is unknown after
-reset, flat timing across both levels, the sum of the slice and top IR drops, each macro's
-power figure, and a floorplan check that holds the placed design to the utilization,
-keep-out, pin sides, macro orientation, chains and routing layers above. A miss stands in
-``signoff/pending`` with its figure until it is closed.
-
-CI runs the lock, design and bench checks, the flow through global placement of the slice,
-the equivalence proof of that netlist against the RTL, the early sign-off check on each
-level's placed DEF or synthesized netlist, and the floorplan check. ``make signoff`` rebuilds both levels from a clean
-checkout to GDS and runs the command and the project's scripts. The design is signed off
-when one such run gives SIGNOFF PASS at both levels and those scripts pass.
 Constraints
 -----------
 
@@ -939,3 +868,79 @@ capture pulse, which the test program must place at least 10 ns after that pulse
 When you add an exception, write its reason right above it in the SDC and give it a row here with the
 assertion, proof or run that covers it.
 
+Verification
+------------
+
+Testbench
+~~~~~~~~~
+
+The top-level testbench ``hge_tb`` is written from this page and the interface page by an
+engineer other than the RTL's author. It checks each output against a reference model and
+serves both levels. A slice is tested where it stands, with all four copies as its netlist
+in the slice's gate-level runs. Each run prints its progress and ends with BENCH PASS or
+BENCH FAIL, and all runs together stay under 40 seconds.
+
+The reference model is written in Python under ``model/``. It computes each vector
+bit-exactly from the sample, the level configuration in force when the sample was accepted
+and the table contents, and it generates the case files in ``tests/cases`` that the bench
+reads (samples, tables, configurations and expected vectors). Each case file names the
+command that made it. For runs with random inputs the bench computes the expected vectors
+with a SystemVerilog copy of the same formulas. Where a table beat meets a sample in flight,
+either the old or the new word is accepted for each corner that the beat touched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - what it covers
+   * - test=workload
+     - a conflict-free full-rate phase for the power window, then the scene with a table beat
+       offered every cycle, hashed cells with even x and y at exactly LANES/32
+   * - test=stalls
+     - random gaps on ``smp_valid`` and stalls on ``feat_ready``, a full reorder buffer
+   * - test=tables
+     - table beats against reads of the same entries, reloads with no sample in flight
+   * - test=config
+     - LEVEL_CFG writes between samples, s = 0, 3, 4 and 15 with dense set, t = 0 to 12,
+       the drain, a write during a table load
+   * - test=ahb
+     - every ERROR case, sizes and alignment, back-to-back transfers
+   * - test=tap
+     - IDCODE, BYPASS, IR capture, trst_n with tck stopped, a second TAP in series
+   * - test=mbist
+     - start, status before, during and after a run, repeated instruction loads, a core reset
+       in mid-run, table reload
+   * - test=resets
+     - each reset alone and together in mid-traffic, at exactly 20 ns, from a random start
+       state, in each cycle of the AHB handshake, an access in the first cycle after each
+       reset ends
+
+The workload run prints ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around the
+full-rate phase, which sets the power window, and then ``FIGURE throughput_pct`` (samples
+per cycle as a share of LANES/32 in the scene) and ``FIGURE latency_cycles`` (conflict-free
+latency). The locked limits hold these as ``bench_throughput_pct`` of at least 88 and
+``bench_latency_cycles`` of at most 24.
+
+Sign-off
+~~~~~~~~
+
+Sign-off is the ``signoff`` command, configured in ``signoff/hge_slice.toml`` and
+``signoff/hge_top.toml``, each including the locked limits of its name. You run the slice
+whole first and then the top. The command checks the bench on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing in all modes at both corners, electrical rules,
+placement, routing, the power grid, IR drop, DRC and LVS.
+
+The project's scripts cover the rest: a scan shift simulation through each chain on the
+final netlists, a short four-state simulation in which no control output (``smp_ready``,
+``tbl_ready``, ``feat_valid``, ``ahb_hreadyout``, ``ahb_hresp``, ``tdo``) is unknown after
+reset, flat timing across both levels, the sum of the slice and top IR drops, each macro's
+power figure, and a floorplan check that holds the placed design to the utilization,
+keep-out, pin sides, macro orientation, chains and routing layers above. A miss stands in
+``signoff/pending`` with its figure until it is closed.
+
+CI runs the lock, design and bench checks, the flow through global placement of the slice,
+the equivalence proof of that netlist against the RTL, the early sign-off check on each
+level's placed DEF or synthesized netlist, and the floorplan check. ``make signoff`` rebuilds both levels from a clean
+checkout to GDS and runs the command and the project's scripts. The design is signed off
+when one such run gives SIGNOFF PASS at both levels and those scripts pass.
