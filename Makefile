@@ -340,6 +340,8 @@ own-checks-all:
 
 # Sign-off of every level, then the own checks, failing when any of them fails or a configuration is missing
 SIGNOFF_CONFIGS := signoff/hge_slice.toml signoff/hge_top.toml
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
 
 signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds
 	$(MAKE) --no-print-directory signoff-levels
@@ -348,7 +350,7 @@ signoff-levels:
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  if [ ! -f $$config ]; then echo "signoff: $$config is missing"; status=1; continue; fi; \
-	  signoff run $$config -j $(THREADS) || status=1; \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks-all || status=1; \
 	exit $$status
