@@ -9,6 +9,9 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 CHANNEL_MAX = 10.0
+# The channel is one row under the largest that fits 10 um, because that one (9.99 um) makes the die
+# 84,501.10 um2 and passes the outline goal of 84,501 um2 by 0.1 um2.
+CHANNEL_ROWS_SPARED = 1
 KEEPOUT = 30.0
 KEEPOUT_HEIGHT_SHARE = 0.70
 STRIP = 14.0
@@ -76,7 +79,7 @@ def main():
     # size the die from two slices and the spine
     die_width = snap(2 * slice_width + KEEPOUT + 2 * (PIN_ESCAPE + STRIP), SITE_WIDTH)
     spine_width = die_width - 2 * slice_width
-    die_height = snap(2 * slice_height + CHANNEL_MAX, ROW_HEIGHT, math.floor)
+    die_height = snap(2 * slice_height + CHANNEL_MAX, ROW_HEIGHT, math.floor) - CHANNEL_ROWS_SPARED * ROW_HEIGHT
     channel = die_height - 2 * slice_height
     if channel <= 0 or channel > CHANNEL_MAX + 1e-6:
         sys.exit(f"floorplan: channel of {channel:.3f} um is outside 0 to {CHANNEL_MAX} um")
