@@ -15,4 +15,9 @@ foreach net_name {VDD VSS} {
   }
 }
 
-save_image -resolution 0.25 $::env(HGE_TOP_IMAGE)
+# Draw at 0.25 um a pixel unless the caller asks for a smaller picture
+set resolution 0.25
+if {[info exists ::env(HGE_IMAGE_RESOLUTION)]} {
+  set resolution $::env(HGE_IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(HGE_TOP_IMAGE)

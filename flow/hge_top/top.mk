@@ -239,7 +239,7 @@ $(TOP_IMAGE): $(TOP_PLACED_DEF) $(TOP_FLOW)/image.tcl
 
 $(TOP_ROUTED_IMAGE): $(TOP_FINAL)/hge_top.def $(TOP_FLOW)/image.tcl
 	@mkdir -p $(@D)
-	HGE_TOP_DEF=$< HGE_SLICE_LEF=$(HGE_SLICE_LEF) HGE_TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	HGE_TOP_DEF=$< HGE_SLICE_LEF=$(HGE_SLICE_LEF) HGE_TOP_IMAGE=$@ HGE_IMAGE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/image_routed.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/image_routed.log; exit 1; }
 
