@@ -56,6 +56,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_TIMING_TCL := $(addprefix $(TOP_FLOW)/,scenes.tcl report.tcl) $(HGE_ROOT)/flow/common/report.tcl $(TOP_MODE_SDC)
 TOP_CTS_VARS := TOP_SCAN_LOCKUP TOP_REPAIR_DONT_USE TOP_CTS_ROOT TOP_CTS_BUFFERS TOP_CTS_ARGS TOP_SETUP_MARGIN TOP_HOLD_MARGIN
 TOP_ROUTE_VARS := TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_HOLD_REPAIR_ARGS TOP_LAYER_ADJUSTMENT PNR_HOOKS
+TOP_ECO_VARS := TOP_ECO_HOLD_MARGIN TOP_HOLD_REPAIR_ARGS PNR_HOOKS
 TOP_FINAL_VARS := TOP_FILL_CELLS
 
 # clock tree: BUFx12 trunks, sized against the tree's own slew
@@ -72,6 +73,7 @@ TOP_REPAIR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 TOP_SETUP_MARGIN := 0
 TOP_HOLD_MARGIN := 10
 TOP_ROUTE_HOLD_MARGIN := 15
+TOP_ECO_HOLD_MARGIN := 15
 
 # routing
 TOP_LAYER_ADJUSTMENT := 0.25
@@ -86,7 +88,7 @@ TOP_ENV = HGE_ROOT=$(HGE_ROOT) TOP_FLOW=$(TOP_FLOW) SDC_DIR=$(HGE_ROOT)/constrai
   SET_RC_TCL=$(TOP_PLATFORM)/setRC.tcl RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
   CTS_ROOT_BUF='$(TOP_CTS_ROOT)' CTS_BUF_LIST='$(TOP_CTS_BUFFERS)' CTS_ARGS='$(TOP_CTS_ARGS)' \
   SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
-  ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) HOLD_REPAIR_ARGS='$(TOP_HOLD_REPAIR_ARGS)' \
+  ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_REPAIR_ARGS='$(TOP_HOLD_REPAIR_ARGS)' \
   SCAN_LOCKUP_CELL=$(TOP_SCAN_LOCKUP) DONT_USE_CELLS='$(TOP_REPAIR_DONT_USE)' ROUTING_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) FILL_CELLS='$(TOP_FILL_CELLS)' $(PNR_HOOKS)
 
 # Rewrite a stage's stamp only when the hash of its inputs changes.
@@ -107,7 +109,7 @@ define top_stage
 endef
 
 .PHONY: hge_top-synth hge_top-floorplan hge_top-place hge_top-def hge_top-image hge_top-timing hge_top-congestion
-.PHONY: hge_top-bumps hge_top-early hge_top-ci hge_top-cts hge_top-grt hge_top-route hge_top-final hge_top-gds
+.PHONY: hge_top-bumps hge_top-early hge_top-ci hge_top-cts hge_top-grt hge_top-route hge_top-eco hge_top-final hge_top-gds
 .PHONY: hge_top-signoff hge_top-signoff-timing hge_top-netlist hge_top-cells
 
 FORCE_TOP:
@@ -189,13 +191,22 @@ $(TOP_LAYOUT)/5_2_route.odb: $(TOP_BUILD)/route.sha $(TOP_LAYOUT)/5_1_grt.odb
 
 hge_top-route: $(TOP_LAYOUT)/5_2_route.odb
 
+# ECO on the routed database: hold repair on extracted wires
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/route.sha FORCE_TOP
+	$(call top_stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_TIMING_TCL) $(addprefix $(HGE_ROOT)/,$(PNR_HOOK_FILES)),$(call top_settings,$(TOP_ECO_VARS)))
+
+$(TOP_LAYOUT)/5_3_eco.odb: $(TOP_BUILD)/eco.sha $(TOP_LAYOUT)/5_2_route.odb
+	$(call top_stage,eco,ECO on the routed top,$(TOP_LAYOUT)/5_2_route.odb)
+
+hge_top-eco: $(TOP_LAYOUT)/5_3_eco.odb
+
 # Fill, final database, DEF and netlist
-$(TOP_BUILD)/final.sha: $(TOP_BUILD)/route.sha FORCE_TOP
+$(TOP_BUILD)/final.sha: $(TOP_BUILD)/eco.sha FORCE_TOP
 	$(call top_stamp,$< $(TOP_FLOW)/final.tcl $(TOP_TIMING_TCL),$(call top_settings,$(TOP_FINAL_VARS)))
 
-$(TOP_FINAL)/hge_top.def: $(TOP_BUILD)/final.sha $(TOP_LAYOUT)/5_2_route.odb
+$(TOP_FINAL)/hge_top.def: $(TOP_BUILD)/final.sha $(TOP_LAYOUT)/5_3_eco.odb
 	@mkdir -p $(@D)
-	$(call top_stage,final,fill and final layout,$(TOP_LAYOUT)/5_2_route.odb)
+	$(call top_stage,final,fill and final layout,$(TOP_LAYOUT)/5_3_eco.odb)
 
 hge_top-final: $(TOP_FINAL)/hge_top.def
 

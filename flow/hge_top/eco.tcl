@@ -1,0 +1,36 @@
+# hge_top ECO on the routed database
+
+set ::clock_tree_built 1
+source $::env(TOP_FLOW)/scenes.tcl
+source $::env(TOP_FLOW)/report.tcl
+
+# Time the routed top on extracted wires
+report_extracted $::env(RESULTS_DIR)/5_2_route.spef eco_in
+
+# Pad the hold ends that extraction leaves under the margin. Sign-off takes its port reference register
+# and its slews from its own extraction, and read the scan_in ends up to 6 ps worse than the flow, so the
+# margin here is wider than that.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+# Route the touched nets again
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+  source $::env(HGE_ROOT)/$::env(POST_DETAIL_ROUTE_TCL)
+}
+
+# Count the markers that are left
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+set markers [count_markers $::env(REPORTS_DIR)/eco_drc.rpt]
+puts "eco: $markers router markers"
+
+# Save before extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_stage eco
