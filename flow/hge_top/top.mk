@@ -19,9 +19,9 @@ TOP_ROB_LEF := $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef
 # Scan flops and lockup latches come after the floorplan. The TAP keeps its asynchronous-reset and falling-edge flops.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DHL* DLL* SDFL* SDFH*
 
-# The slice's files, by absolute path so that no rule of the slice's own flow can rebuild them from here. Its views
-# from the earlier placement stand in until the slice flow has written its own.
-HGE_SLICE_VIEWS ?= $(if $(wildcard $(HGE_ROOT)/build/hge_slice/views/hge_slice_ff.lib),$(HGE_ROOT)/build/hge_slice/views,$(TOP_BUILD)/slice_views)
+# The slice's files, by absolute path so that no rule of the slice's own flow can rebuild them from here. The path
+# is fixed, because make reads it before the slice's views exist in a clean build.
+HGE_SLICE_VIEWS ?= $(HGE_ROOT)/build/hge_slice/views
 HGE_SLICE_LEF ?= $(HGE_SLICE_VIEWS)/hge_slice.lef
 HGE_SLICE_LIB ?= $(HGE_SLICE_VIEWS)/hge_slice_ss.lib
 HGE_SLICE_FAST_LIB ?= $(HGE_SLICE_VIEWS)/hge_slice_ff.lib
@@ -230,7 +230,7 @@ $(TOP_FINAL)/hge_top.gds: $(TOP_FINAL)/hge_top.def $(HGE_SLICE_GDS)
 	  -rd in_files='$(TOP_CELL_GDS) $(HGE_SLICE_GDS)' -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt \
 	  -rd out_file=hge_top.gds -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
-	@if grep -E '^\[ERROR\]' $(TOP_LOGS)/gds.log; then rm -f $@; exit 1; fi
+	@if grep -E '^\[ERROR\]|creating dummy macro' $(TOP_LOGS)/gds.log; then rm -f $@; exit 1; fi
 	@grep -E 'WARNING|Merging' $(TOP_LOGS)/gds.log | head -20
 	@ls -l $@
 
