@@ -14,6 +14,9 @@ CHANNEL_MAX = 10.0
 CHANNEL_ROWS_SPARED = 1
 KEEPOUT = 30.0
 KEEPOUT_HEIGHT_SHARE = 0.70
+# The keep-out's south edge stands 0.2 um above a row boundary. At 12 nm above one, the row just under it
+# read 17 mV of drop on VDD, against 6 mV elsewhere.
+KEEPOUT_ROW_OFFSET = 0.2
 STRIP = 14.0
 PIN_ESCAPE = 2.16
 EDGE_MARGIN = 1.08
@@ -88,7 +91,7 @@ def main():
 
     # place the keep-out on the spine's axis
     axis = die_width / 2
-    keepout_y = snap(KEEPOUT_HEIGHT_SHARE * die_height - KEEPOUT / 2, 0.001)
+    keepout_y = snap(KEEPOUT_HEIGHT_SHARE * die_height - KEEPOUT / 2, ROW_HEIGHT, math.floor) + KEEPOUT_ROW_OFFSET
     keepout = (axis - KEEPOUT / 2, keepout_y, axis + KEEPOUT / 2, keepout_y + KEEPOUT)
 
     # Stack the reorder-buffer columns from the north edge. Each column stands clear of its slice, so that the
