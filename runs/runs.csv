@@ -29,3 +29,5 @@ hge_top,15-bench-mutants,bench,,,,,,,,bench coverage mutants PASS; mutants 26 of
 hge_top,12-repair-over-slices,global route,136.4,0.0,10.0,0,,2620.1,17815,crosstalk repair off on the run 09 clock-tree database; 5027 buffers in 4769 nets over the slices gone; 22823 to 17815 cells; setup +41 ps; hold buffers 6.71%
 hge_top,16-gated-reorder-clocks,global route,126.8,0.0,7.3,0,,2507.3,16552,SDC read again after the trees took a RAM-bypass register as port reference; repair in a session of its own; hold repair of missing ends at 15 ps; hold buffers 12.10% to 6.31%
 hge_top,17-peak-grid,signoff,147.7,0.0,9.9,0,0,2479.1,16193,power at the full-rate phase 144 mW; IR 0.85% VDD and 0.87% VSS at the slice pins; reorder M7 joined to M8; slack electrical routing pass; hold buffers 5.11%
+hge_top,18-first-clean-build,signoff,105.8,0.0,-1.6,0,0,2492.5,16189,SIGNOFF FAIL on slack (scan_in[65] hold at FF -1.6 ps) ir (VDD 2.46% under the keep-out) drc and lvs (mirrored slices placed as dummy macros); die one row shorter passes goals
+hge_slice,14-clean-build,signoff,22.7,0.0,9.4,,0,2529.5,16570,SIGNOFF PASS from a clean clone of c406f4d; IR 0.233%; power 31.45 mW; mutants 27 of 30
