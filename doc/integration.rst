@@ -23,7 +23,7 @@ explains.
 Outline and pins
 ----------------
 
-The top is the die. It is two slices tall with a 10 um channel between them, and slice,
+The top is the die. It is two slices tall with a 9.72 um channel between them, and slice,
 spine and slice wide. The west slices are mirrored about the Y axis, so that every slice has
 its pin edge towards the spine.
 

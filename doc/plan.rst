@@ -485,8 +485,8 @@ utilization on each placed run.
 
 Samples and table loads enter on the south edge, and feature vectors leave on the north
 edge. AHB, TAP, fabric_clk, fabric_rst_n, tck and trst_n enter through the west channel
-between the two west slices, on M4 and M6. That 10 um channel offers 208 M4 and 156 M6
-tracks for 93 pins. core_clk and core_rst_n enter on the south edge. The top routes signals
+between the two west slices, on M4 and M6. That channel, 9.72 um wide in the layout, offers
+202 M4 and 151 M6 tracks for 93 pins. core_clk and core_rst_n enter on the south edge. The top routes signals
 on M2 to M7, and M8 and M9 carry power only.
 
 Size at first synthesis
@@ -528,7 +528,11 @@ spine was widened from 56 to 58 um so that the strips beside the keep-out are 14
 (run record "Spine width"). Routing then moved the reorder-buffer columns 2.16 um clear of
 the slices and put every macro origin on its pin-layer pitch, so the routed spine is
 62.3 um wide and the die 237.276 x 356.130 um, with the keep-out from x = 103.638 to
-133.638 um and y = 234.291 to 264.291 um. The outline is frozen at RTL freeze.
+133.638 um and y = 234.291 to 264.291 um. The outline is frozen at RTL freeze. That die is
+84,501.10 um², 0.1 um² over the frozen outline's goal of 84,501 um², so the channel between the
+north and the south slices was later taken one row under its largest, 9.72 um, for a die of
+237.276 x 355.860 um (84,437.0 um²). The keep-out then stands from y = 234.290 to 264.290 um,
+with its south edge 0.2 um above a row boundary.
 
 RTL freeze
 ~~~~~~~~~~
