@@ -12,12 +12,13 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import kit_models  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/flat_timing.tcl"
 MODES = ["func", "shift", "capture", "mbist"]
 CORNERS = ["SS", "FF"]
-THRESHOLDS = ["LVT", "RVT", "SLVT"]
-MACROS = ["fakeram_256x64", "fakeregfile_64x64"]
 RUN_MINUTES = 40
 
 
@@ -79,21 +80,7 @@ def corner_files(given, run, corners, what):
 
 
 def liberty(corner):
-    platform = os.environ.get("FLOW_HOME")
-    if not platform:
-        raise SystemExit("flat_timing: FLOW_HOME is not set, so the libraries cannot be found")
-    folder = Path(platform) / "platforms/asap7/lib/NLDM"
-    files = []
-    for threshold in THRESHOLDS:
-        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
-            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{threshold}_{corner}_nldm_*.lib*"))
-            if not found:
-                raise SystemExit(f"flat_timing: no {group} {threshold} library at {corner} in {folder}")
-            files.append(found[0])
-
-    # The macros have a typical view alone, timed at every corner with a wider derate
-    files += [folder / f"{name}.lib" for name in MACROS]
-    return files
+    return kit_models.liberty_files(corner, "flat_timing")
 
 
 def run_session(args, mode, corner, inputs, work):

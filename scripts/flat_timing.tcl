@@ -4,47 +4,18 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set slice_spef $::env(FLAT_SLICE_SPEF)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
-# Read one SPEF onto the top or onto a slice copy. Sign-off writes another divider where names hold a slash,
-# so the reader takes that divider for the file and goes back to the slash afterwards.
-proc read_parasitics {file instance} {
-    set channel [open $file]
-    set divider /
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-        if {[string match {\*D_NET*} $line]} break
-    }
-    close $channel
-    if {$divider ne "/"} {
-        sta::set_path_divider $divider
-    }
-    if {$instance eq ""} {
-        read_spef $file
-    } else {
-        read_spef -path $instance $file
-    }
-    if {$divider ne "/"} {
-        sta::set_path_divider /
-    }
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 proc read_all_parasitics {} {
     global top_spef slice_spef slices
-    read_parasitics $top_spef ""
+    read_level_spef $top_spef ""
     foreach instance $slices {
-        read_parasitics $slice_spef $instance
+        read_level_spef $slice_spef $instance
     }
 }
 
-# Load the corner's libraries
-foreach library $::env(FLAT_LIBERTY) {
-    read_liberty $library
-}
-
-# Link the top with four copies of the slice
-read_verilog $::env(FLAT_SLICE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design hge_top
-puts "FLAT linked [llength [get_cells -hierarchical *]] instances"
+# Load the corner's libraries and link the top with four copies of the slice
+link_flat $::env(FLAT_LIBERTY) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_NETLIST) FLAT
 
 # Annotate every level
 read_all_parasitics

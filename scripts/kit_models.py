@@ -18,6 +18,33 @@ def default_dir():
     return Path(flow_home) / "platforms/asap7/verilog/stdcell"
 
 
+THRESHOLDS = ("LVT", "RVT", "SLVT")
+LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+MACROS = ("fakeram_256x64", "fakeregfile_64x64")
+
+
+def liberty_files(corner, caller):
+    """Liberty of every threshold flavour at one corner, and the macros' typical views."""
+    platform = os.environ.get("FLOW_HOME")
+    if not platform:
+        raise SystemExit(f"{caller}: FLOW_HOME is not set, so the libraries cannot be found")
+    folder = Path(platform) / "platforms/asap7/lib/NLDM"
+    files = []
+    for threshold in THRESHOLDS:
+        for group in LIBERTY_GROUPS:
+            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{threshold}_{corner}_nldm_*.lib*"))
+            if not found:
+                raise SystemExit(f"{caller}: no {group} {threshold} library at {corner} in {folder}")
+            files.append(found[0])
+
+    # The macros have a typical view alone, which every corner reads
+    files += [folder / f"{name}.lib" for name in MACROS]
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        raise SystemExit(f"{caller}: missing {', '.join(missing)}")
+    return files
+
+
 def _delay_outputs(text, delay_ns):
     def module(match):
         if not STORAGE_CELL.match(match.group(1)):

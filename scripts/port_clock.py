@@ -9,11 +9,12 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import kit_models  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/port_clock.tcl"
 CORNERS = ["SS", "FF", "TT"]
-THRESHOLDS = ["LVT", "RVT", "SLVT"]
-MACROS = ["fakeram_256x64", "fakeregfile_64x64"]
 RUN_MINUTES = 40
 
 # Interfaces in the order of the integration notes, by port name
@@ -44,24 +45,7 @@ def parse_arguments():
 
 
 def liberty(corner):
-    platform = os.environ.get("FLOW_HOME")
-    if not platform:
-        raise SystemExit("port_clock: FLOW_HOME is not set, so the libraries cannot be found")
-    folder = Path(platform) / "platforms/asap7/lib/NLDM"
-    files = []
-    for threshold in THRESHOLDS:
-        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
-            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{threshold}_{corner}_nldm_*.lib*"))
-            if not found:
-                raise SystemExit(f"port_clock: no {group} {threshold} library at {corner} in {folder}")
-            files.append(found[0])
-
-    # The macros have a typical view alone, which every corner reads
-    files += [folder / f"{name}.lib" for name in MACROS]
-    missing = [str(path) for path in files if not path.is_file()]
-    if missing:
-        raise SystemExit(f"port_clock: missing {', '.join(missing)}")
-    return files
+    return kit_models.liberty_files(corner, "port_clock")
 
 
 def interface_of(port):

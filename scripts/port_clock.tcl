@@ -2,26 +2,7 @@
 
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
-# Read a SPEF onto the top or onto one slice copy, under the divider that the file declares
-proc read_level_spef {file instance} {
-    set channel [open $file]
-    set divider /
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-    }
-    close $channel
-    if {$divider ne "/"} {
-        sta::set_path_divider $divider
-    }
-    if {$instance eq ""} {
-        read_spef $file
-    } else {
-        read_spef -path $instance $file
-    }
-    if {$divider ne "/"} {
-        sta::set_path_divider /
-    }
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # Find the clock pin of a register instance
 proc clock_pin {pin} {
@@ -56,16 +37,8 @@ proc report_register {port pin clock edge} {
         [expr {$edge eq "^" ? "rise" : "fall"}] $transition $latency]
 }
 
-# Load the corner's libraries
-foreach library $::env(PORT_LIBERTY) {
-    read_liberty $library
-}
-
-# Link the top with four copies of the slice
-read_verilog $::env(PORT_SLICE_NETLIST)
-read_verilog $::env(PORT_TOP_NETLIST)
-link_design hge_top
-puts "PORT linked [llength [get_cells -hierarchical *]] instances"
+# Load the corner's libraries and link the top with four copies of the slice
+link_flat $::env(PORT_LIBERTY) $::env(PORT_SLICE_NETLIST) $::env(PORT_TOP_NETLIST) PORT
 
 # Constrain from the project root
 set here [pwd]

@@ -7,33 +7,8 @@ cases=tests/cases/docs
 work=${1:-build/docs/failures}
 mkdir -p "$work"
 status=0
-
-# Run one script, which must fail with every expected line
-expect_failure() {
-    name=$1
-    shift
-    patterns=$1
-    shift
-    log=$work/$name.log
-    echo "show_doc_failures: $name"
-    if "$@" > "$log" 2>&1; then
-        echo "  passed a bad input, see $log"
-        status=1
-        return
-    fi
-    missing=0
-    while IFS= read -r pattern; do
-        if grep -qF -- "$pattern" "$log"; then
-            echo "  failed as expected: $pattern"
-        else
-            echo "  missing: $pattern, see $log"
-            missing=1
-        fi
-    done <<PATTERNS
-$patterns
-PATTERNS
-    [ $missing -eq 0 ] || status=1
-}
+tag=show_doc_failures
+. scripts/expect_failure.sh
 
 expect_failure chain_order "chain 8: net scan_in[8] reaches neither b nor a lockup latch
 test_tables: FAIL" \

@@ -8,33 +8,8 @@ work=${1:-build/scan/failures}
 lib_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 mkdir -p "$work"
 status=0
-
-# Run one check, which must fail with every expected line
-expect_failure() {
-    name=$1
-    shift
-    patterns=$1
-    shift
-    log=$work/$name.log
-    echo "show_scan_failures: $name"
-    if "$@" > "$log" 2>&1; then
-        echo "  passed a bad input, see $log"
-        status=1
-        return
-    fi
-    echo "$patterns" | while IFS= read -r pattern; do
-        if grep -qF -- "$pattern" "$log"; then
-            echo "  failed as expected: $pattern"
-        else
-            echo "  missing: $pattern"
-            echo missing >> "$log.missing"
-        fi
-    done
-    if [ -f "$log.missing" ]; then
-        rm -f "$log.missing"
-        status=1
-    fi
-}
+tag=show_scan_failures
+. scripts/expect_failure.sh
 
 expect_failure check_scan "lengths spread 25.00%, over 2.0%
 chain 1: no lockup latch at the domain change after position 0

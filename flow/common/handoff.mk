@@ -68,7 +68,7 @@ endef
 # One mode at one corner: clock arrivals, the stand-alone SDC, and its port slack against the committed SDC
 define handoff_mode
 $(call handoff_arrivals,$(1),$(2),$(3)): $(call handoff_view,$(1),$(2)).spef $$(HANDOFF_SDC_$(1)) \
-  flow/common/handoff_arrival.tcl
+  flow/common/handoff_arrival.tcl flow/common/handoff_read.tcl
 	@$(call handoff_session,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(call handoff_view,$(1),$(2)).spef \
 	  HANDOFF_SDC=constraints/$(1)/$(3).sdc HANDOFF_ARRIVALS=$$@ $(PNR_RUN) flow/common/handoff_arrival.tcl \
 	  > $$(@D)/logs/arrival_$(3)_$(2).log 2>&1 || { tail -20 $$(@D)/logs/arrival_$(3)_$(2).log; exit 1; }
@@ -77,7 +77,7 @@ $(call handoff_sdc,$(1),$(2),$(3)): $(call handoff_arrivals,$(1),$(2),$(3)) $$(H
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_sdc.py --sdc constraints/$(1)/$(3).sdc --arrivals $$< --mode $(3) --corner $(2) --out $$@
 
-$(HANDOFF_WORK)/$(1)/slack_$(3)_$(2).ok: $(call handoff_sdc,$(1),$(2),$(3)) flow/common/handoff_check_sdc.tcl \
+$(HANDOFF_WORK)/$(1)/slack_$(3)_$(2).ok: $(call handoff_sdc,$(1),$(2),$(3)) flow/common/handoff_check_sdc.tcl flow/common/handoff_read.tcl \
   scripts/handoff_slack.py
 	@for sdc in constraints/$(1)/$(3).sdc $$<; do \
 	  side=$$$$([ $$$$sdc = $$< ] && echo handoff || echo committed); \

@@ -3,19 +3,8 @@
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 
-# Read the corner, the routed layout and its parasitics
-foreach lef $::env(HANDOFF_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(HANDOFF_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_SPEF)
-
-# Read the committed constraints of the mode, as sign-off does
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+# Read the corner, the routed layout, its parasitics and the committed constraints of the mode
+source [file join [file dirname [info script]] handoff_read.tcl]
 
 # Write each clock's mean arrival at its registers, and the early and late arrival at the register that the
 # constraints take as reference, in ps

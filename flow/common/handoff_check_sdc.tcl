@@ -1,16 +1,7 @@
 # Port slack of one SDC
 
-# Read the corner, the routed layout and its parasitics
-foreach lef $::env(HANDOFF_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(HANDOFF_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+# Read the corner, the routed layout, its parasitics and the SDC
+source [file join [file dirname [info script]] handoff_read.tcl]
 
 # Report the worst setup and hold slack from the inputs and to the outputs, over every path group
 set output [open $::env(HANDOFF_SLACK) w]

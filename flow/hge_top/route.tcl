@@ -5,15 +5,7 @@ source $::env(TOP_FLOW)/scenes.tcl
 source $::env(TOP_FLOW)/report.tcl
 
 # Route on the tracks from the global guides
-detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
-  source $::env(HGE_ROOT)/$::env(POST_DETAIL_ROUTE_TCL)
-}
-
-# Count the markers that are left
-check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/route_drc.rpt
-set markers [count_markers $::env(REPORTS_DIR)/route_drc.rpt]
+set markers [route_and_count $::env(REPORTS_DIR)/route_drc.rpt $::env(REPORTS_DIR)/antenna.rpt]
 puts "route: $markers router markers"
 
 # Save before extraction, which drops the router's patches
