@@ -56,7 +56,8 @@ def parse_arguments():
 def probe_expression(netlist_text, prefix):
     """A reference to the register's true value in the netlist: its Q, or its QN inverted."""
     pattern = re.compile(rf"^\s*(\w+)\s+\\({re.escape(prefix)}\$\S*)\s+\((.*?)\);", re.MULTILINE | re.DOTALL)
-    found = pattern.findall(netlist_text)
+    # Tie cells that the flow adds beside a register take its name with a suffix, so only storage cells count
+    found = [match for match in pattern.findall(netlist_text) if kit_models.STORAGE_CELL.match(match[0])]
     if len(found) != 1:
         raise SystemExit(f"mbist_cycles: {len(found)} registers named {prefix} in the top netlist, expected one")
     master, name, pins = found[0]
