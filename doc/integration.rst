@@ -5,8 +5,9 @@ You integrate Andermatt-HGE as one hard macro, ``hge_top``, with its four ``hge_
 partitions inside. The block routes signals up to M7 and leaves M8 and M9 to its power mesh,
 which takes supply from bumps on a 50 um pitch over the whole block. It holds a 30 x 30 um
 keep-out for the SoC's process monitor and thermal sensor, centred on the block's vertical
-axis at 70% of its height (x = 118.638 um, y = 249.291 um from the south-west corner, with
-its edges at x = 103.638 and 133.638 um and y = 234.291 and 264.291 um). Inside the keep-out
+axis and close to 70% of its height (x = 118.638 um, y = 249.290 um from the south-west
+corner, with its edges at x = 103.638 and 133.638 um and y = 234.290 and 264.290 um; its
+south edge stands 0.2 um above a row boundary). Inside the keep-out
 the block places no cells and no M1 to M4 routing, while its M5 to M7 routes and its power
 mesh pass over it.
 
@@ -14,11 +15,10 @@ The ports, registers and the rules that a testbench checks are specified in
 *Andermatt-HGE interface*. The derivations behind the sizes are in *Andermatt-HGE
 specification*, and scan and MBIST are described in *Andermatt-HGE test description*.
 
-The figures on this page come from the layouts of commit b95ae36 and from the sign-off runs
-on them, which are run 10 of the slice ("Sign-off with the power window at peak") and run 09
-of the top ("Second sign-off of the top"). The tables marked as generated are written by the
-project's scripts and must be regenerated on the final layouts, as the last section
-explains.
+The figures on this page come from the layouts of commit 855b015 and from the sign-off runs
+on them, which are the release builds of both levels (run records "Release build at
+855b015"). Both levels are signed off on those layouts. The tables marked as generated are
+written by the project's scripts, as the last section explains.
 
 Outline and pins
 ----------------
@@ -137,14 +137,14 @@ it. The scan registers include the first flop of every chain, inside the slices 
 to 63, and the lockup latch at its end. The arrivals are taken with the extracted parasitics
 and without the 5% OCV derate, at the active edge of each register. You need them to
 balance your clock tree against the block, and the budgets above count from their mean.
-The sign-off command's own skew figure (13.3 ps at the top) counts the top's registers
-alone and is not this one.
+The sign-off command's own skew figure (15.7 ps for core_clk at SS at the top) counts the
+top's registers alone and is not this one.
 
 .. include:: generated/port_clock.rst
 
-At SS the core_clk registers of the samples, features and table load lie between 306.7 and
-325.6 ps. The wider spread of core_clk as a whole comes from the first flops of the slice
-chains, which reach down to 295.4 ps.
+At SS the core_clk registers of the samples, features and table load each spread over at
+most 11 ps. The wider spread of core_clk as a whole (29.2 ps) comes from the scan registers,
+which include the first flops of the slice chains and the lockup latches.
 
 Resets
 ------
@@ -240,7 +240,7 @@ Test
 ----
 
 The block has 76 scan chains, all reached from its own scan ports, and a load, capture and
-unload take 631 cycles on the layouts of commit b95ae36. MBIST is started through the TAP
+unload take 631 cycles on the layouts of commit 855b015. MBIST is started through the TAP
 and takes about 2,600 core_clk cycles. Keep core_clk at 1.0 GHz and core_rst_n high during a
 run, and reload the tables afterwards, because every word reads 0 after it. The test
 description gives the chains, the clocking, the fail-bit map and the machine-readable chain
@@ -298,27 +298,33 @@ between the levels because their drops add.
      - run
    * - ``hge_slice``, each
      - 0.3%
-     - 31.5 mW over the full-rate phase
-     - 0.316% / 0.424%
-     - slice run 10
+     - 31.45 mW over the full-rate phase
+     - 0.219% / 0.233%
+     - slice release build
    * - ``hge_top``, with the slices
      - 2.1%
-     - 174.9 mW over the whole workload
-     - 6.27% / 5.79%
-     - top run 09
+     - 143.6 mW over the full-rate phase
+     - 0.849% / 0.868%
+     - top release build
    * - both levels added, worst rails
      - 2.4%
      -
-     - 6.69%, which is 8.36% at 1.25 times peak
+     - 1.101%, which is 1.376% at 1.25 times peak
      - ``scripts/add_ir_drop.py`` on both runs
 
-Both drops are over their shares, so you must not yet plan the block's supply against the 3%
-limit. Of the top's 174.9 mW, 170.1 mW is counted in the four slices and the eight
-reorder-buffer macros. The top's run averages power over the whole workload rather than over
-the full-rate phase, but the reorder-buffer macros, which set its drop, are clocked every
-cycle in both. The 40 SRAMs count about 135 mW of the total in these runs, 2.83 to 2.85 mW
-for each table bank and 5.52 mW for each reorder-buffer macro, from their Liberty clock energy
+Both runs take power at TT over the workload's full-rate phase (4,361.5 to 7,321.5 ns of the
+workload run), with every bank active. Of the top's 143.6 mW, 125.8 mW is counted in the four
+slices, each with the figure of the slice's own run, and 13.5 mW in the eight reorder-buffer
+macros, whose clocks are gated by their enables. Each reorder-buffer macro counts 1.49 mW from
+its Liberty clock energy and 0.2 mW added in the top's sign-off configuration, so that it meets
+the specification's 1.5 mW for a 64x64 macro at 1.0 GHz. Each table bank counts 2.83 to 2.85 mW
 (``scripts/check_macro_power.py`` on the power reports of both runs).
+
+The top's worst drop on both rails falls at the supply pins of ``u_slice2`` (43.74 um,
+268.1 to 268.5 um). On the same grid, run record "Power grid at peak" of the top found most of
+it in the M8 and M9 mesh between the slices' pin line and the bump columns, and less than
+1 mV in the M6 pins, the M7 straps and V6. The slice's own
+worst drop falls at core_clk tree buffers (``clkbuf_0_core_clk`` at 14.85, 86.4 um on VSS).
 
 Hand-off views
 --------------
@@ -374,19 +380,12 @@ with a 10% derate on their timing. These figures rest on it and are estimates:
 
 The outline, pins, bump sites, chains and MBIST run length do not depend on the SRAM views.
 
-Not signed off yet
-------------------
+Open items
+----------
 
-No level has reached sign-off. Both levels have been built to GDS and signed off in every
-mode at SS and FF, and the items below are open. The pending list in ``signoff/`` holds
-each with its figure.
-
-* Static IR drop at peak power misses at both levels, as the table above shows.
-* LVS of the top reports n-wells without a tap inside the slices.
-* Flat timing across the hierarchy fails in capture mode at SS.
-
-The route by which the process monitor and thermal sensor connect through the block's M5 to
-M7 over the keep-out is not yet agreed with the SoC team.
+Both levels are signed off, and the pending list in ``signoff/`` is empty. The route by which
+the process monitor and thermal sensor connect through the block's M5 to M7 over the keep-out
+is not yet agreed with the SoC team.
 
 Regenerating the tables
 -----------------------
