@@ -31,3 +31,5 @@ hge_top,16-gated-reorder-clocks,global route,126.8,0.0,7.3,0,,2507.3,16552,SDC r
 hge_top,17-peak-grid,signoff,147.7,0.0,9.9,0,0,2479.1,16193,power at the full-rate phase 144 mW; IR 0.85% VDD and 0.87% VSS at the slice pins; reorder M7 joined to M8; slack electrical routing pass; hold buffers 5.11%
 hge_top,18-first-clean-build,signoff,105.8,0.0,-1.6,0,0,2492.5,16189,SIGNOFF FAIL on slack (scan_in[65] hold at FF -1.6 ps) ir (VDD 2.46% under the keep-out) drc and lvs (mirrored slices placed as dummy macros); die one row shorter passes goals
 hge_slice,14-clean-build,signoff,22.7,0.0,9.4,,0,2529.5,16570,SIGNOFF PASS from a clean clone of c406f4d; IR 0.233%; power 31.45 mW; mutants 27 of 30
+hge_slice,15-release-build,signoff,22.7,0.0,9.4,,0,2529.5,16570,SIGNOFF PASS from a clean clone of 855b015 in make signoff and in the release run (29 passed with record); IR 0.233%; 31.45 mW; SLVT 7.40%; hold buffers 5.44%; mutants 27 of 30
+hge_top,19-release-build,signoff,180.6,0.0,9.5,0,0,2502.5,16418,SIGNOFF PASS from a clean clone of 855b015 in make signoff; IR 0.849% VDD 0.868% VSS; 143.6 mW; hold buffers 5.89%; LVS wells 0; own checks flat timing IR sum scan MBIST pass
