@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from rst_table import list_table  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 EDGE_TOLERANCE = 1.0
 
@@ -83,17 +86,6 @@ def groups(width, height, signals):
         rows.append([f"``{bus}``", entry["direction"], entry["bits"], edge, ", ".join(sorted(entry["layers"])),
                      f"{min(entry['along']):.2f} to {max(entry['along']):.2f}"])
     return rows
-
-
-def list_table(header, rows, widths=None):
-    lines = [".. list-table::", "   :header-rows: 1"]
-    if widths:
-        lines.append(f"   :widths: {' '.join(str(width) for width in widths)}")
-    lines.append("")
-    for entries in [header] + rows:
-        for position, entry in enumerate(entries):
-            lines.append(f"   {'*' if position == 0 else ' '} - {entry}")
-    return lines
 
 
 def main():

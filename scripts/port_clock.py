@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kit_models  # noqa: E402
+from rst_table import list_table  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/port_clock.tcl"
@@ -118,14 +119,6 @@ def summarize(registers):
     for (interface, clock, _), (latency, _) in registers.items():
         groups.setdefault((interface, clock), []).append(latency)
     return {key: (len(values), sum(values) / len(values), min(values), max(values)) for key, values in groups.items()}
-
-
-def list_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    for entries in [header] + rows:
-        for position, entry in enumerate(entries):
-            lines.append(f"   {'*' if position == 0 else ' '} - {entry}")
-    return lines
 
 
 def main():

@@ -8,6 +8,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from rst_table import list_table  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 SLICES = 4
 BANKS = 8
@@ -324,17 +327,6 @@ def row(port, level, instance, chain, steps, latches, domains, inverted):
         "latch_names": [name for name, _, _ in latches],
         "inverted": "yes" if inverted else "no",
     }
-
-
-def list_table(header, rows, widths=None):
-    lines = [".. list-table::", "   :header-rows: 1"]
-    if widths:
-        lines.append(f"   :widths: {' '.join(str(width) for width in widths)}")
-    lines.append("")
-    for entries in [header] + rows:
-        for position, entry in enumerate(entries):
-            lines.append(f"   {'*' if position == 0 else ' '} - {entry}")
-    return lines
 
 
 def write_chains(rows, args, out):
