@@ -2,7 +2,6 @@
 """IR drop of the slice and the top together"""
 
 import argparse
-import glob
 import json
 import math
 import sys
@@ -17,24 +16,9 @@ PEAK_SCALE = 1.25
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice", dest="slice_report", help="report.json of the slice; default the newest full run")
-    parser.add_argument("--top", dest="top_report", help="report.json of the top; default the newest full run")
+    parser.add_argument("--slice", dest="slice_report", required=True, help="report.json of a sign-off run of the slice")
+    parser.add_argument("--top", dest="top_report", required=True, help="report.json of a sign-off run of the top")
     return parser.parse_args()
-
-
-def newest_report(level):
-    """The newest report.json of a run of the level that tried the ir check."""
-    found = []
-    for path in glob.glob(str(ROOT / "build/signoff/*/report.json")):
-        try:
-            report = json.loads(Path(path).read_text())
-        except (OSError, json.JSONDecodeError):
-            continue
-        if report.get("name") == level and "ir" in report.get("checks", {}):
-            found.append(Path(path))
-    if not found:
-        raise SystemExit(f"add_ir_drop: no sign-off report of {level} under build/signoff/ that ran the ir check")
-    return max(found, key=lambda path: path.stat().st_mtime)
 
 
 def read_drop(path, level):
@@ -60,8 +44,8 @@ def read_drop(path, level):
 def main():
     args = parse_arguments()
     print("add_ir_drop: reading the static drop of each level")
-    slice_drop = read_drop(args.slice_report or newest_report("hge_slice"), "hge_slice")
-    top_drop = read_drop(args.top_report or newest_report("hge_top"), "hge_top")
+    slice_drop = read_drop(args.slice_report, "hge_slice")
+    top_drop = read_drop(args.top_report, "hge_top")
 
     # Add the levels and scale to 1.25 times peak
     total = slice_drop + top_drop

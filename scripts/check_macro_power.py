@@ -2,7 +2,6 @@
 """Macro power in the sign-off power report"""
 
 import argparse
-import glob
 import re
 import sys
 import tomllib
@@ -18,26 +17,27 @@ FLOOR_MW = {"fakeram_256x64": 2.5, "fakeregfile_64x64": 1.5}
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--level", help="level name; the newest sign-off power report of it is read")
+    source.add_argument("--run", help="folder of a sign-off run of the level, whose power report is read")
     source.add_argument("--report", help="power report to read")
+    parser.add_argument("--level", help="level that the run's final netlist must hold")
     parser.add_argument("--config", help="sign-off configuration whose power.macro_mw is added to each macro")
     parser.add_argument("--expect", action="append", default=[], help="MACRO=COUNT of copies that the report must hold")
     return parser.parse_args()
 
 
-def find_report(level):
-    """The newest power report of a run whose final netlist is of the level, whatever its folder is called."""
-    found = []
-    for path in glob.glob(str(ROOT / "build/signoff/*/power/instances.tsv")):
-        netlist = Path(path).parent.parent / "layout/final.v"
-        if netlist.is_file():
-            with open(netlist, errors="replace") as stream:
-                head = stream.read(4096)
-            if re.search(rf"^module\s+{level}\b", head, re.MULTILINE):
-                found.append(Path(path))
-    if not found:
-        raise SystemExit(f"check_macro_power: no power report of {level} under build/signoff/*/power/")
-    return max(found, key=lambda path: path.stat().st_mtime)
+def run_report(run, level):
+    """The power report of a sign-off run, whose final netlist must be of the level."""
+    report = Path(run) / "power/instances.tsv"
+    netlist = Path(run) / "layout/final.v"
+    for path in (report, netlist):
+        if not path.is_file():
+            raise SystemExit(f"check_macro_power: {path} is missing")
+    if level:
+        with open(netlist, errors="replace") as stream:
+            head = stream.read(4096)
+        if not re.search(rf"^module\s+{level}\b", head, re.MULTILINE):
+            raise SystemExit(f"check_macro_power: {netlist} is not a netlist of {level}")
+    return report
 
 
 def top_ups(config):
@@ -76,7 +76,7 @@ def read_report(path):
 
 def main():
     args = parse_arguments()
-    report = Path(args.report) if args.report else find_report(args.level)
+    report = Path(args.report) if args.report else run_report(args.run, args.level)
     if not report.is_file():
         raise SystemExit(f"check_macro_power: {report} is missing")
     added = top_ups(args.config) if args.config else {}

@@ -24,8 +24,9 @@ CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utiliza
 flat-timing:
 	python3 scripts/flat_timing.py --work $(CHECKS_WORK)/flat_timing
 
-# MBIST through the TAP and AHB on the final netlists, with the result lines and the netlists read in a report
-CHECKS_REPORTS := signoff/reports
+# MBIST through the TAP and AHB on the final netlists, with the result lines and the netlists read in a report.
+# Result files go to the build, so that no step of a release run changes a committed file.
+CHECKS_REPORTS := build/reports
 
 mbist-netlist-sim:
 	@mkdir -p $(CHECKS_WORK)/mbist_sim $(CHECKS_REPORTS)
@@ -41,14 +42,19 @@ mbist-netlist-sim:
 	echo "mbist-netlist-sim: result lines in $(CHECKS_REPORTS)/hge_top.mbist.txt"; \
 	exit $$status
 
-# Power of every macro in the sign-off power reports
+# Power of every macro in the power reports of the sign-off runs that make signoff starts
+CHECKS_SLICE_RUN ?= build/signoff/hge_slice
+CHECKS_TOP_RUN ?= build/signoff/hge_top
+
 macro-power:
-	python3 scripts/check_macro_power.py --level hge_slice --config signoff/hge_slice.toml --expect fakeram_256x64=8
-	python3 scripts/check_macro_power.py --level hge_top --config signoff/hge_top.toml --expect fakeregfile_64x64=8
+	python3 scripts/check_macro_power.py --run $(CHECKS_SLICE_RUN) --level hge_slice --config signoff/hge_slice.toml \
+	  --expect fakeram_256x64=8
+	python3 scripts/check_macro_power.py --run $(CHECKS_TOP_RUN) --level hge_top --config signoff/hge_top.toml \
+	  --expect fakeregfile_64x64=8
 
 # Static drop of both levels together
 ir-drop:
-	python3 scripts/add_ir_drop.py
+	python3 scripts/add_ir_drop.py --slice $(CHECKS_SLICE_RUN)/report.json --top $(CHECKS_TOP_RUN)/report.json
 
 # Spine utilization of the top; the slice's is in hge_slice-check
 spine-utilization:
@@ -115,6 +121,10 @@ checks-failures:
 	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_low.tsv --expect fakeram_256x64=8)
 	$(call expect_failure,macro_power_unparsed,line 2 is not an instance row,\
 	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_short_row.tsv)
+	$(call expect_failure,macro_power_run_missing,$(CHECKS_CASES)/no_run/power/instances.tsv is missing,\
+	  python3 scripts/check_macro_power.py --run $(CHECKS_CASES)/no_run --level hge_slice)
+	$(call expect_failure,ir_drop_run_missing,$(CHECKS_CASES)/no_run/report.json is missing,\
+	  python3 scripts/add_ir_drop.py --slice $(CHECKS_CASES)/no_run/report.json --top $(CHECKS_CASES)/ir_top_over.json)
 	$(call expect_failure,ir_drop_over,2.450% is over 2.4% at peak,\
 	  python3 scripts/add_ir_drop.py --slice $(CHECKS_CASES)/ir_slice.json --top $(CHECKS_CASES)/ir_top_over.json)
 	$(call expect_failure,ir_drop_missing,has no ir_drop_pct,\

@@ -12,7 +12,7 @@ SCAN_CELL_LEFS := $(foreach vt,L R SL,$(SCAN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_22
 SCAN_CHAIN_DIR := build/scan/chains
 SLICE_CHAIN_FILE := $(SCAN_CHAIN_DIR)/hge_slice.json
 TOP_CHAIN_FILE := $(SCAN_CHAIN_DIR)/hge_top.json
-SCAN_REPORTS := signoff/reports
+SCAN_REPORTS := build/reports
 SCAN_CHECKER := rtl/pkg/hge_pkg.sv tb/hge_tb_exceptions.sv
 
 # Run a simulation, keep its log, and write its summary and result lines, with the inputs it read, into a report
