@@ -9,6 +9,7 @@ HGE_ROOT := $(CURDIR)
 
 include tools/tools.mk
 include flow/hge_slice/config.mk
+include flow/common/spares.mk
 
 # Settings of the slice flow go to its scripts as environment variables
 SLICE_VARS := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *[:?]\{0,1\}=.*/\1/p' flow/hge_slice/config.mk)
@@ -24,6 +25,7 @@ SLICE_LAYOUT := $(SLICE)/layout
 SLICE_PLACED_DEF := $(SLICE_LAYOUT)/3_place.def
 SLICE_VIEWS := $(SLICE)/views
 SLICE_IMAGE := doc/images/hge_slice_placed.png
+SLICE_SPARES_IMAGE := doc/images/hge_slice_spares.png
 SLICE_LOGS := $(SLICE)/logs
 SLICE_REPORTS := $(SLICE)/reports
 SLICE_FINAL := $(SLICE)/final
@@ -44,7 +46,9 @@ FLOORPLAN_VARS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS CORE
   TAP_CELL_NAME TAP_DISTANCE SCAN_CHAINS MAKE_TRACKS
 PDN_VARS := PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH
 PLACE_VARS := SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS PLACE_DENSITY \
-  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SETUP_SLACK_MARGIN SCAN_LOCKUP_CELL SCAN_PORT_BUFFER PORT_STRIP PORT_REACH
+  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SETUP_SLACK_MARGIN SCAN_LOCKUP_CELL SCAN_PORT_BUFFER PORT_STRIP PORT_REACH \
+  SPARE_MIX SPARE_SHARE SPARE_REACH SPARE_GROWTH SPARE_REACH_MARGIN SPARE_SPREAD SPARE_CLEARANCE SPARE_AVOID \
+  SPARE_AVOID_DISTANCE SPARE_AVOID_MARGIN
 TIMING_VARS := FAST_LIB_FILES SDC_DIR TIMING_MODES HOLD_SLACK_MARGIN
 CTS_VARS := $(TIMING_VARS) CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_MAX_SLEW CTS_ARGS
 ROUTE_VARS := $(TIMING_VARS) ROUTING_LAYER_ADJUSTMENT PNR_HOOKS
@@ -139,13 +143,15 @@ hge_slice-pdn: $(SLICE_LAYOUT)/2_pdn.odb
 # Placement with the scan chains
 $(SLICE)/place.sha: $(SLICE)/pdn.sha FORCE
 	$(call stamp,$< $(SLICE_FLOW)/place.tcl flow/common/scan_stitch.tcl $(SLICE_FLOW)/scan_out_buffers.tcl \
-	  $(SLICE_FLOW)/port_region.tcl $(SLICE_FLOW)/port_pull.tcl $(SLICE_SDC),$(call settings,$(PLACE_VARS)))
+	  $(SLICE_FLOW)/port_region.tcl $(SLICE_FLOW)/port_pull.tcl flow/common/spares.tcl flow/common/spares_plan.py \
+	  $(SLICE_SDC),$(call settings,$(PLACE_VARS)))
 
 $(SLICE_PLACED_DEF): $(SLICE)/place.sha $(SLICE_LAYOUT)/2_pdn.odb
 	@echo "hge_slice: placement"
-	@$(LAYOUT_ENV) SCAN_JSON=$(SLICE_PLACED_SCAN) $(PNR_RUN) $(SLICE_FLOW)/place.tcl > $(SLICE_LOGS)/3_place.log 2>&1 \
-	  || { tail -20 $(SLICE_LOGS)/3_place.log; exit 1; }
-	@grep -E '^scan_stitch:|^scan_out_buffers:|^place:' $(SLICE_LOGS)/3_place.log
+	@$(LAYOUT_ENV) SCAN_JSON=$(SLICE_PLACED_SCAN) $(call settings,$(filter-out SPARE_MIX,$(filter SPARE_%,$(PLACE_VARS)))) \
+	  SPARE_MIX='$(SPARE_MIX)' SPARE_WORK=$(SLICE_LAYOUT)/spares $(PNR_RUN) $(SLICE_FLOW)/place.tcl \
+	  > $(SLICE_LOGS)/3_place.log 2>&1 || { tail -20 $(SLICE_LOGS)/3_place.log; exit 1; }
+	@grep -E '^scan_stitch:|^scan_out_buffers:|^place:|^spares' $(SLICE_LOGS)/3_place.log
 
 hge_slice-place: $(SLICE_PLACED_DEF)
 
@@ -252,10 +258,11 @@ hge_slice-equiv: $(SLICE_PLACED_DEF)
 hge_slice-early: $(SLICE_PLACED_DEF)
 	signoff run signoff/hge_slice.toml --early $(SLICE_PLACED_DEF)
 
-# Floorplan and scan targets on the placed slice
+# Floorplan, scan and spare-cell targets on the placed slice
 hge_slice-check: $(SLICE_PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(SLICE_PLACED_DEF) --geometry $(SLICE)/floorplan/geometry.json \
 	  --config $(SLICE_FLOW)/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(CHECK_SPARES) --def $(SLICE_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # Abstract and timing views of the routed slice, one session a corner
 $(SLICE)/views.sha: $(SLICE)/final.sha FORCE
@@ -272,9 +279,10 @@ $(SLICE_VIEWS)/hge_slice.lef: $(SLICE)/views.sha $(SLICE_FINAL)/hge_slice.def
 hge_slice-views: $(SLICE_VIEWS)/hge_slice.lef
 
 # Pictures of the placed and the routed slice
-$(SLICE_IMAGE): $(SLICE_PLACED_DEF) $(SLICE_FLOW)/image.tcl
+$(SLICE_IMAGE) $(SLICE_SPARES_IMAGE) &: $(SLICE_PLACED_DEF) $(SLICE_FLOW)/image.tcl flow/common/spares_image.tcl
 	@mkdir -p $(@D)
-	@$(LAYOUT_ENV) LAYOUT_DEF=$(SLICE_PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	@$(LAYOUT_ENV) LAYOUT_DEF=$(SLICE_PLACED_DEF) IMAGE=$(SLICE_IMAGE) SPARES_IMAGE=$(SLICE_SPARES_IMAGE) SPARES_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	  $(SLICE_FLOW)/image.tcl > $(SLICE_LOGS)/image.log 2>&1 || { tail -20 $(SLICE_LOGS)/image.log; exit 1; }
 
 $(SLICE_ROUTED_IMAGE): $(SLICE_FINAL)/hge_slice.def $(SLICE_FLOW)/image.tcl
@@ -282,7 +290,7 @@ $(SLICE_ROUTED_IMAGE): $(SLICE_FINAL)/hge_slice.def $(SLICE_FLOW)/image.tcl
 	@$(LAYOUT_ENV) LAYOUT_DEF=$(SLICE_FINAL)/hge_slice.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	  $(SLICE_FLOW)/image.tcl > $(SLICE_LOGS)/image_routed.log 2>&1 || { tail -20 $(SLICE_LOGS)/image_routed.log; exit 1; }
 
-hge_slice-image: $(SLICE_IMAGE) $(SLICE_ROUTED_IMAGE)
+hge_slice-image: $(SLICE_IMAGE) $(SLICE_SPARES_IMAGE) $(SLICE_ROUTED_IMAGE)
 
 # Sign-off of the routed slice, and its timing alone between layouts
 hge_slice-signoff: $(SLICE_FINAL)/hge_slice.gds

@@ -7,8 +7,11 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_spares import PHYSICAL_ONLY, spare_clusters  # noqa: E402
+
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "common" / "spares.mk"
 
 
 def parse_arguments():
@@ -22,7 +25,19 @@ def parse_arguments():
     parser.add_argument("--hold-limit", type=float, default=8.0, help="percent of cell area")
     parser.add_argument("--hold-pattern", default=r"^hold\d+$",
                         help="regular expression for the instance names that the hold repair gives its buffers")
+    parser.add_argument("--spare-mix", nargs="+",
+                        help=f"master of each cell of a spare cluster; default SPARE_MIX of {SPARE_SETTINGS}")
     return parser.parse_args()
+
+
+def spare_mix_setting():
+    if not SPARE_SETTINGS.is_file():
+        raise SystemExit(f"check_cells: {SPARE_SETTINGS} is missing, so no spare mix")
+    text = SPARE_SETTINGS.read_text().replace("\\\n", " ")
+    match = re.search(r"^SPARE_MIX\s*[:?]?=\s*(.+)$", text, re.MULTILINE)
+    if not match:
+        raise SystemExit(f"check_cells: {SPARE_SETTINGS} sets no SPARE_MIX")
+    return match.group(1).split()
 
 
 def read_areas(paths):
@@ -70,11 +85,17 @@ def main():
     source = args.def_file or args.netlist
     hold_name = re.compile(args.hold_pattern)
 
+    # Set the spare clusters apart from the logic
+    mix = args.spare_mix or spare_mix_setting()
+    clusters, spare_problems = spare_clusters(((name.lstrip("\\"), master) for name, master in instances), mix)
+    spares = {name for members in clusters.values() for name, _ in members}
+
     # Count standard cells by flavour, and hold buffers by name
     counts = {"R": 0, "L": 0, "SL": 0}
     total_area = 0.0
     hold_area = 0.0
     hold_count = 0
+    spare_area = 0.0
     macros = set()
     unknown = set()
     for name, master in instances:
@@ -86,6 +107,9 @@ def main():
             continue
         if master not in areas:
             unknown.add(master)
+            continue
+        if name.lstrip("\\") in spares:
+            spare_area += areas[master]
             continue
         counts[flavour.group(1)] += 1
         total_area += areas[master]
@@ -105,11 +129,14 @@ def main():
     print(f"check_cells: {source}")
     print(f"  standard cells {cells} (LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}), "
           f"area {total_area:.2f} um2; taps, fillers, decaps and macros ({', '.join(sorted(macros)) or 'none'}) left out")
+    print(f"  spare cells {len(spares)} in {len(clusters)} clusters of {len(mix)} (spare_cNN_<kind><i>), "
+          f"{spare_area:.2f} um2, {100.0 * len(spares) / cells:.2f}% of the standard cells above; "
+          "left out of both shares")
     print(f"  SLVT share of cells {slvt_share:.2f}% against {args.slvt_limit}%")
     print(f"  hold buffers (instance names matching {args.hold_pattern}) {hold_count}, {hold_area:.2f} um2, "
           f"{hold_share:.2f}% of cell area against {args.hold_limit}%")
 
-    failures = []
+    failures = [f"spare cells: {problem}" for problem in spare_problems]
     if slvt_share > args.slvt_limit:
         failures.append(f"SLVT share {slvt_share:.2f}% is over {args.slvt_limit}%")
     if hold_share >= args.hold_limit:

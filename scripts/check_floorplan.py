@@ -7,6 +7,7 @@ import math
 import re
 import sys
 
+SPARE_NAME = re.compile(r"^spare_c\d+_dff\d+$")
 PORT_REGISTER_REACH_UM = 20.0
 LOCKUP_REACH_UM = 20.0
 CHAIN_BALANCE = 0.02
@@ -330,8 +331,9 @@ def main():
                        f"chain {k}: {length} flops, lockup latch {end} {reach:.1f} um from scan_out[{k}]")
         lengths.append(length)
     flops = sum(1 for item in components.values() if item["master"].startswith("SDFH"))
-    plain = sum(1 for item in components.values() if re.match(r"(DFF|DHL)", item["master"]))
-    failures.check(plain == 0, f"{plain} flops without scan")
+    plain = sum(1 for name, item in components.items()
+                if re.match(r"(DFF|DHL)", item["master"]) and not SPARE_NAME.match(name))
+    failures.check(plain == 0, f"{plain} flops without scan, spare flops aside")
     if lengths:
         spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
         failures.check(spread <= CHAIN_BALANCE, f"chains of {min(lengths)} to {max(lengths)} flops, "

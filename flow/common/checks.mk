@@ -16,7 +16,7 @@ CHECKS_TOP_DEF ?= $(firstword $(wildcard build/hge_top/final/hge_top.def) build/
 CHECKS_SLICE_LEF ?= $(if $(HGE_SLICE_LEF),$(HGE_SLICE_LEF),build/hge_slice/views/hge_slice.lef)
 CHECKS_FAULT := u_slice2/g_bank[3].sram.macro=$(CHECKS_CASES)/fakeram_256x64_stuck.sv
 
-CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utilization lanes-build exception-cases
+CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utilization spare-cells lanes-build exception-cases
 
 .PHONY: own-checks checks-failures doc-tables $(CHECK_TARGETS)
 
@@ -60,6 +60,22 @@ ir-drop:
 spine-utilization:
 	python3 scripts/check_utilization.py --def $(CHECKS_TOP_DEF) \
 	  --lef $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeregfile_64x64.lef $(CHECKS_SLICE_LEF)
+
+# Spare-cell check with the limits of the spares' settings, also run on each level's placed DEF in CI
+CHECK_SPARES = python3 $(CHECKS_ROOT)/scripts/check_spares.py --mix $(SPARE_MIX) --share $(SPARE_SHARE) \
+  --reach $(SPARE_REACH) --clearance $(SPARE_CLEARANCE) \
+  $(if $(SPARE_AVOID),--avoid $(foreach pattern,$(SPARE_AVOID),'$(pattern)') --avoid-distance $(SPARE_AVOID_DISTANCE))
+
+# Spare cells of both levels' final layouts, the top also after the slice has failed
+CHECKS_SLICE_DEF ?= build/hge_slice/final/hge_slice.def
+CHECKS_TOP_FINAL_DEF ?= build/hge_top/final/hge_top.def
+
+spare-cells:
+	@status=0; \
+	$(CHECK_SPARES) --def $(CHECKS_SLICE_DEF) --lef $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeram_256x64.lef || status=1; \
+	$(CHECK_SPARES) --def $(CHECKS_TOP_FINAL_DEF) \
+	  --lef $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeregfile_64x64.lef $(CHECKS_SLICE_LEF) || status=1; \
+	exit $$status
 
 # Bench builds at LANES 4 to 8, outside the signed-off configuration
 lanes-build:
@@ -144,5 +160,7 @@ checks-failures:
 	  --top-spef SS=$(CHECKS_CASES)/flat/hge_top.spef --sdc-dir $(CHECKS_CASES)/flat \
 	  --slice-sdc-dir $(CHECKS_CASES)/flat/slice_unmatched --modes func --corners SS \
 	  --work $(CHECKS_WORK)/failures/flat_timing_unmatched)
+	$(call expect_failure,spares_taken_out,no spare cells;spares are 0.00% of the logic cells;no logic cell has a spare,\
+	  $(CHECK_SPARES) --def $(CHECKS_CASES)/slice_no_spares.def --lef $(CHECKS_CELL_LEFS))
 	bash scripts/show_doc_failures.sh
 	@echo "checks-failures: every check failed on its bad input"

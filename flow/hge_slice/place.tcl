@@ -42,6 +42,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Spare clusters on the free sites that are left
+source [file dirname $::env(FLOW_DIR)]/common/spares.tcl
 check_placement -verbose
 global_connect
 

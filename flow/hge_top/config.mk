@@ -64,5 +64,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
 
+# spare cells, placed once the cells are legal
+include $(HGE_ROOT)/flow/common/spares.mk
+export SPARE_MIX SPARE_SHARE SPARE_REACH SPARE_GROWTH SPARE_REACH_MARGIN SPARE_SPREAD SPARE_CLEARANCE SPARE_AVOID \
+  SPARE_AVOID_DISTANCE SPARE_AVOID_MARGIN
+export SPARE_WORK = $(TOP_BUILD)/spares
+
 # M8 and M9 carry no resistance in the platform, which stops the final drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -21,3 +21,8 @@ if {[info exists ::env(HGE_IMAGE_RESOLUTION)]} {
   set resolution $::env(HGE_IMAGE_RESOLUTION)
 }
 save_image -resolution $resolution $::env(HGE_TOP_IMAGE)
+
+# Draw the spare clusters alone when asked
+if {[info exists ::env(SPARES_IMAGE)]} {
+  source $::env(HGE_ROOT)/flow/common/spares_image.tcl
+}

@@ -37,9 +37,11 @@ TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/hge_top/base
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 TOP_PLACED_DEF := $(TOP_BUILD)/hge_top_placed.def
 TOP_IMAGE := $(HGE_ROOT)/doc/images/hge_top_placed.png
+TOP_SPARES_IMAGE := $(HGE_ROOT)/doc/images/hge_top_spares.png
 TOP_ROUTED_IMAGE := $(HGE_ROOT)/doc/images/hge_top_routed.png
-TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl spine.tcl pins.tcl pdn.tcl scan_swap.tcl place_report.tcl) \
-  $(HGE_ROOT)/flow/common/scan_stitch.tcl
+TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl spine.tcl pins.tcl pdn.tcl scan_swap.tcl scan_heads.tcl \
+  place_report.tcl) \
+  $(HGE_ROOT)/flow/common/scan_stitch.tcl $(addprefix $(HGE_ROOT)/flow/common/,spares.tcl spares_plan.py spares.mk)
 TOP_CI_TARGETS := hge_top-ci
 
 # The stock flow, from the floorplan on, on the netlist that synthesis wrote
@@ -109,7 +111,7 @@ define top_stage
 endef
 
 .PHONY: hge_top-synth hge_top-floorplan hge_top-place hge_top-def hge_top-image hge_top-timing hge_top-congestion
-.PHONY: hge_top-bumps hge_top-early hge_top-ci hge_top-cts hge_top-grt hge_top-route hge_top-eco hge_top-final hge_top-gds
+.PHONY: hge_top-bumps hge_top-early hge_top-check hge_top-ci hge_top-cts hge_top-grt hge_top-route hge_top-eco hge_top-final hge_top-gds
 .PHONY: hge_top-signoff hge_top-signoff-timing hge_top-netlist hge_top-cells
 
 FORCE_TOP:
@@ -156,7 +158,7 @@ hge_top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 $(TOP_PLACED): $(TOP_RESULTS)/1_2_yosys.v
 	@echo "hge_top: floorplan, power grid, scan and placement"
 	$(TOP_ORFS) place > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
-	@grep -E '^floorplan:|^spine:|^scan_stitch:' $(TOP_BUILD)/place.log
+	@grep -E '^floorplan:|^spine:|^scan_stitch:|^scan_heads:|^spares' $(TOP_BUILD)/place.log
 
 hge_top-place: $(TOP_PLACED)
 
@@ -243,9 +245,10 @@ $(TOP_PLACED_DEF): $(TOP_PLACED) $(TOP_FLOW)/write_def.tcl
 	HGE_TOP_ODB=$< HGE_TOP_DEF=$@ $(TOP_PNR) -exit $(TOP_FLOW)/write_def.tcl > $(TOP_BUILD)/def.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/def.log; exit 1; }
 
-$(TOP_IMAGE): $(TOP_PLACED_DEF) $(TOP_FLOW)/image.tcl
+$(TOP_IMAGE) $(TOP_SPARES_IMAGE) &: $(TOP_PLACED_DEF) $(TOP_FLOW)/image.tcl $(HGE_ROOT)/flow/common/spares_image.tcl
 	@mkdir -p $(@D)
-	HGE_TOP_DEF=$< HGE_SLICE_LEF=$(HGE_SLICE_LEF) HGE_TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	HGE_ROOT=$(HGE_ROOT) HGE_TOP_DEF=$< HGE_SLICE_LEF=$(HGE_SLICE_LEF) HGE_TOP_IMAGE=$(TOP_IMAGE) \
+	  SPARES_IMAGE=$(TOP_SPARES_IMAGE) SPARES_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
 $(TOP_ROUTED_IMAGE): $(TOP_FINAL)/hge_top.def $(TOP_FLOW)/image.tcl
@@ -254,7 +257,7 @@ $(TOP_ROUTED_IMAGE): $(TOP_FINAL)/hge_top.def $(TOP_FLOW)/image.tcl
 	  openroad -exit -no_init $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/image_routed.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/image_routed.log; exit 1; }
 
-hge_top-image: $(TOP_IMAGE) $(TOP_ROUTED_IMAGE)
+hge_top-image: $(TOP_IMAGE) $(TOP_SPARES_IMAGE) $(TOP_ROUTED_IMAGE)
 
 # Slow-corner timing of the placed top in every mode, one session a mode
 hge_top-timing: $(TOP_PLACED)
@@ -282,7 +285,11 @@ hge_top-bumps: $(TOP_GEOMETRY)
 hge_top-early: $(TOP_PLACED_DEF)
 	cd $(HGE_ROOT) && signoff run signoff/hge_top.toml --early $(TOP_PLACED_DEF)
 
-hge_top-ci: hge_top-early
+# Spare cells on the placed top
+hge_top-check: $(TOP_PLACED_DEF)
+	$(CHECK_SPARES) --def $(TOP_PLACED_DEF) --lef $(TOP_LEFS)
+
+hge_top-ci: hge_top-early hge_top-check
 
 # Sign-off of the routed top, and its timing alone between layouts
 hge_top-signoff: $(TOP_FINAL)/hge_top.gds
