@@ -331,9 +331,13 @@ def main():
                        f"chain {k}: {length} flops, lockup latch {end} {reach:.1f} um from scan_out[{k}]")
         lengths.append(length)
     flops = sum(1 for item in components.values() if item["master"].startswith("SDFH"))
+    def unused_spare(name):
+        tie = f"{name.split('_dff')[0]}_tie0"
+        return SPARE_NAME.match(name) and all(inst_nets.get(name, {}).get(pin) == tie for pin in ("CLK", "D"))
+
     plain = sum(1 for name, item in components.items()
-                if re.match(r"(DFF|DHL)", item["master"]) and not SPARE_NAME.match(name))
-    failures.check(plain == 0, f"{plain} flops without scan, spare flops aside")
+                if re.match(r"(DFF|DHL)", item["master"]) and not unused_spare(name))
+    failures.check(plain == 0, f"{plain} flops without scan, spare flops with their clock and data tied aside")
     if lengths:
         spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
         failures.check(spread <= CHAIN_BALANCE, f"chains of {min(lengths)} to {max(lengths)} flops, "

@@ -25,7 +25,8 @@ def parse_arguments():
     parser.add_argument("--reach", type=float, required=True, help="largest distance from a logic cell to a spare, um")
     parser.add_argument("--clearance", type=float, required=True, help="halo around macros kept free of spares, um")
     parser.add_argument("--avoid", nargs="*", default=[], help="instance patterns that spares keep away from")
-    parser.add_argument("--avoid-distance", type=float, default=0.0, help="distance kept from those instances, um")
+    parser.add_argument("--avoid-distance", type=float, default=0.0,
+                        help="distance kept from those instances and from hard blockages, um")
     return parser.parse_args()
 
 
@@ -283,15 +284,19 @@ def main():
                      and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.avoid))
     halos = [(name, "macro", args.clearance) for name in macros]
     halos += [(name, "avoided instance", args.avoid_distance) for name in avoided]
-    print(f"  {len(blocked)} hard placement and M1 to M4 routing blockages, {len(macros)} macros with a "
+    print(f"  {len(blocked)} hard placement and M1 to M4 routing blockages kept {args.avoid_distance} um away, "
+          f"{len(macros)} macros with a "
           f"{args.clearance} um halo" + (f", {len(avoided)} instances named {' '.join(args.avoid)} kept "
                                          f"{args.avoid_distance} um away" if args.avoid else ""))
     placement = []
+    reach = round(args.avoid_distance * units)
     for name in sorted(spares):
-        hits = [(kind, area) for kind, area in blocked if overlaps(boxes[name], area)]
+        hits = [(kind, area) for kind, area in blocked
+                if overlaps(boxes[name], (area[0] - reach, area[1] - reach, area[2] + reach, area[3] + reach))]
         if hits:
             corner = f"({hits[0][1][0] / units:.3f}, {hits[0][1][1] / units:.3f})"
-            placement.append(f"{name} lies in blockages from {corner}: {', '.join(kind for kind, _ in hits)}")
+            placement.append(f"{name} lies in or within {args.avoid_distance} um of blockages from {corner}: "
+                             f"{', '.join(kind for kind, _ in hits)}")
         for other, kind, distance in halos:
             margin = round(distance * units)
             x0, y0, x1, y1 = boxes[other]

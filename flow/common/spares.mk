@@ -26,5 +26,5 @@ SPARE_CLEARANCE = 2
 SPARE_AVOID = scan_lockup_*
 SPARE_AVOID_DISTANCE = 5
 
-# Repair moves the lockup latches up to 6 um after placement, so the clusters are placed twice as far.
-SPARE_AVOID_MARGIN = 5
+# Repair moves the lockup latches up to 12.3 um after placement, so the clusters are placed 10 um farther.
+SPARE_AVOID_MARGIN = 10

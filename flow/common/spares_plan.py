@@ -133,6 +133,12 @@ class Nearest:
         self.points[(int(x // self.bucket), int(y // self.bucket))].append((x, y))
         self.count += 1
 
+    def count_within(self, x, y, limit):
+        gx, gy = int(x // self.bucket), int(y // self.bucket)
+        reach = max(1, int(math.ceil(limit / self.bucket)))
+        return sum(1 for dx in range(-reach, reach + 1) for dy in range(-reach, reach + 1)
+                   for px, py in self.points.get((gx + dx, gy + dy), ()) if math.hypot(px - x, py - y) <= limit)
+
     def distance(self, x, y, limit):
         gx, gy = int(x // self.bucket), int(y // self.bucket)
         reach = max(1, int(math.ceil(limit / self.bucket)))
@@ -226,10 +232,18 @@ def main():
         uncovered -= {index for index in uncovered if nearest.distance(*targets[index], args.reach) <= radius}
         candidates.remove(point)
 
-    # Spread further clusters to the farthest logic cells until the share is reached
+    # Add clusters where the most logic cells share the fewest spares until the share is reached
+    cells_near = Nearest(args.reach)
+    for x, y in logic:
+        cells_near.add(x, y)
+
+    def crowding(point):
+        return cells_near.count_within(*point, args.reach) / (1 + nearest.count_within(*point, args.reach))
+
     while len(plan) < wanted:
-        index = max(range(len(logic)), key=lambda item: (nearest.distance(*logic[item], 4 * args.reach), -item))
-        add_cluster(*logic[index])
+        point = max(candidates, key=crowding)
+        add_cluster(*point)
+        candidates.remove(point)
 
     worst = max(nearest.distance(x, y, 4 * args.reach) for x, y in targets)
     spares = sum(len(members) for members in plan)

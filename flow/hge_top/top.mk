@@ -248,7 +248,7 @@ $(TOP_PLACED_DEF): $(TOP_PLACED) $(TOP_FLOW)/write_def.tcl
 $(TOP_IMAGE) $(TOP_SPARES_IMAGE) &: $(TOP_PLACED_DEF) $(TOP_FLOW)/image.tcl $(HGE_ROOT)/flow/common/spares_image.tcl
 	@mkdir -p $(@D)
 	HGE_ROOT=$(HGE_ROOT) HGE_TOP_DEF=$< HGE_SLICE_LEF=$(HGE_SLICE_LEF) HGE_TOP_IMAGE=$(TOP_IMAGE) \
-	  SPARES_IMAGE=$(TOP_SPARES_IMAGE) SPARES_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  SPARES_IMAGE=$(TOP_SPARES_IMAGE) SPARES_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
 $(TOP_ROUTED_IMAGE): $(TOP_FINAL)/hge_top.def $(TOP_FLOW)/image.tcl
