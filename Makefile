@@ -61,7 +61,8 @@ include tools/scan.mk
 include flow/common/scan.mk
 include flow/common/checks.mk
 
-.PHONY: help FORCE ci ci-bench ci-bench-slice ci-bench-top ci-flow ci-layout signoff signoff-levels versions
+.PHONY: help FORCE ci ci-bench ci-bench-slice ci-bench-top ci-flow ci-layout signoff signoff-levels signoff-runs release
+.PHONY: versions
 .PHONY: hge_slice-synth hge_slice-floorplan hge_slice-pdn hge_slice-place hge_slice-views hge_slice-image
 .PHONY: hge_slice-cts hge_slice-grt hge_slice-route hge_slice-eco hge_slice-final hge_slice-gds hge_slice-signoff
 .PHONY: hge_slice-timing
@@ -89,6 +90,7 @@ help:
 	@echo "own-checks-all      scan, cell-share, four-state reset and the other own checks"
 	@echo "signoff             every level to GDS, its sign-off run, then own-checks-all"
 	@echo "handoff             GDS, LEF, Liberty, netlists, SPEF, SDC and chain file of each level in build/handoff"
+	@echo "release             sign-off runs that record their figures, own checks, hand-off views, release runs"
 	@echo "versions            versions of the tools"
 
 FORCE:
@@ -356,9 +358,38 @@ signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.g
 
 signoff-levels:
 	status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory own-checks-all || status=1; \
+	exit $$status
+
+signoff-runs:
+	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  if [ ! -f $$config ]; then echo "signoff: $$config is missing"; status=1; continue; fi; \
 	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks-all || status=1; \
+	exit $$status
+
+# Release from a checkout equal to its commit. The sign-off runs record their figures in runs/signoff.csv, which is
+# set aside while the own checks and the hand-off views are built, so that every result file and manifest names
+# the clean commit. The release runs then judge the recorded figures.
+RELEASE_RECORD := build/release/signoff.csv
+
+release: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds
+	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+	  echo "release: the checkout differs from its commit"; git status --short --untracked-files=no; exit 1; fi
+	$(MAKE) --no-print-directory signoff-runs SIGNOFF_ARGS=--record
+	mkdir -p $(dir $(RELEASE_RECORD))
+	cp runs/signoff.csv $(RELEASE_RECORD)
+	git checkout -- runs/signoff.csv
+	$(MAKE) --no-print-directory own-checks-all
+	$(MAKE) --no-print-directory handoff
+	cp $(RELEASE_RECORD) runs/signoff.csv
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config --release -j $(SIGNOFF_JOBS) --out build/signoff/$$(basename $$config .toml)_release \
+	    > build/release/$$(basename $$config .toml).log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do tail -1 build/release/$$(basename $$config .toml).log; done; \
 	exit $$status
