@@ -16,7 +16,8 @@ CHECKS_TOP_DEF ?= $(firstword $(wildcard build/hge_top/final/hge_top.def) build/
 CHECKS_SLICE_LEF ?= $(if $(HGE_SLICE_LEF),$(HGE_SLICE_LEF),build/hge_slice/views/hge_slice.lef)
 CHECKS_FAULT := u_slice2/g_bank[3].sram.macro=$(CHECKS_CASES)/fakeram_256x64_stuck.sv
 
-CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utilization spare-cells lanes-build exception-cases
+CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utilization spare-cells spare-netlists lanes-build \
+  exception-cases
 
 .PHONY: own-checks checks-failures doc-tables $(CHECK_TARGETS)
 
@@ -76,6 +77,12 @@ spare-cells:
 	$(CHECK_SPARES) --def $(CHECKS_TOP_FINAL_DEF) \
 	  --lef $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeregfile_64x64.lef $(CHECKS_SLICE_LEF) || status=1; \
 	exit $$status
+
+# A register with a load enable and a 2-bit compare from one cluster's cells, simulated on their Liberty functions
+CHECKS_SPARE_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_*)
+
+spare-netlists:
+	python3 scripts/check_spare_netlists.py --netlist tests/cases/spares/cluster.txt --lib $(CHECKS_SPARE_LIBS)
 
 # Bench builds at LANES 4 to 8, outside the signed-off configuration
 lanes-build:
@@ -162,5 +169,8 @@ checks-failures:
 	  --work $(CHECKS_WORK)/failures/flat_timing_unmatched)
 	$(call expect_failure,spares_taken_out,no spare cells;spares are 0.00% of the logic cells;no logic cell has a spare,\
 	  $(CHECK_SPARES) --def $(CHECKS_CASES)/slice_no_spares.def --lef $(CHECKS_CELL_LEFS))
+	$(call expect_failure,spare_register_select_inverted,the register is wrong in,\
+	  python3 scripts/check_spare_netlists.py --netlist tests/cases/spares/cluster_select_inverted.txt \
+	  --lib $(CHECKS_SPARE_LIBS))
 	bash scripts/show_doc_failures.sh
 	@echo "checks-failures: every check failed on its bad input"
