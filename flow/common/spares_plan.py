@@ -26,7 +26,7 @@ def parse_arguments():
     parser.add_argument("--avoid-distance", type=float, default=0.0,
                         help="distance kept from those instances and from hard placement blockages, um")
     parser.add_argument("--avoid-margin", type=float, default=0.0,
-                        help="distance added at placement, for the moves of those instances later, um")
+                        help="distance added at placement for the moves of those instances later, not of blockages, um")
     parser.add_argument("--plan", required=True, help="output: one line per spare cell")
     return parser.parse_args()
 
@@ -159,11 +159,13 @@ def main():
 
     clearance = round(args.clearance * dbu)
     obstacles = [(x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance) for _, _, (x0, y0, x1, y1) in macros]
+    distance = round(args.avoid_distance * dbu)
+    obstacles += [(x0 - distance, y0 - distance, x1 + distance, y1 + distance) for (x0, y0, x1, y1) in blockages]
     distance = round((args.avoid_distance + args.avoid_margin) * dbu)
     avoided = [box for name, master, box in cells if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.avoid)]
-    obstacles += [(x0 - distance, y0 - distance, x1 + distance, y1 + distance) for (x0, y0, x1, y1) in avoided + blockages]
-    print(f"spares_plan: keeping {distance / dbu} um from {len(blockages)} blockages and {len(avoided)} instances "
-          f"named {' '.join(args.avoid)}")
+    obstacles += [(x0 - distance, y0 - distance, x1 + distance, y1 + distance) for (x0, y0, x1, y1) in avoided]
+    print(f"spares_plan: keeping {args.avoid_distance} um from {len(blockages)} blockages and {distance / dbu} um "
+          f"from {len(avoided)} instances named {' '.join(args.avoid)}")
     sites = Sites(rows, free_intervals(rows, cells, obstacles))
 
     logic = [((box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)
