@@ -293,9 +293,10 @@ completion add 24 cycles to the 2,560.
      - 2,587.5 ns
 
 These figures come from ``scripts/mbist_cycles.py``, which counts the cycles in the MBIST
-simulation of the final netlists of the layouts of commit 855b015. The same simulation
-(``scripts/mbist_netlist_sim.py``) passed on those netlists, with done and all 40 fail bits
-clear through both the TAP and AHB. Samples in flight lengthen the run by their drain, which
+simulation of the final netlists of the layouts of commit 855b015. In the clean case of the
+same simulation (``scripts/mbist_netlist_sim.py``) on those netlists, done rose with all 40
+fail bits clear through both the TAP and AHB. Faults in the macros do not change the run
+length. Samples in flight lengthen the run by their drain, which
 is at most the 20-cycle latency plus the time that the feature port needs to send the
 vectors that the reorder buffer holds.
 
@@ -337,6 +338,99 @@ macro k of slice s. Slice instances are ``u_slice0`` (south-west) to ``u_slice3`
 given in the top's coordinates, from its south-west corner.
 
 .. include:: generated/mbist_map.rst
+
+Faulty macros
+~~~~~~~~~~~~~
+
+A macro's fail bit is set when any read of the run returns a word that differs from the
+background in any bit. March C- reads every cell as 0 and as 1, so a cell stuck at either
+value is found. Its final element reads every word after the last write of the run, so a
+cell that a write to another word sets is found as well. A fault sets the fail bit of its
+own macro and no other.
+
+This was shown in simulation, with faults planted into the macro models from the
+testbench side. On the RTL, the fault runs of the testbench (``+test=faults``, described in
+``tb/README.rst``) plant a fixed list, two coupled cells and cells drawn from the seed, and
+read exactly the expected fail bits through the TAP and AHB. On the final netlists of the
+layouts of commit 855b015, the faults case of ``scripts/mbist_netlist_sim.py`` planted the
+cells below in one run. A coupled cell is set when the same bit of its aggressor word falls
+from 1 to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 32 16
+
+   * - macro
+     - word
+     - bit
+     - fault
+     - fail bit
+   * - bank 0 of slice 0
+     - 0
+     - 0
+     - stuck at 1
+     - 0
+   * - bank 2 of slice 0
+     - 255
+     - 63
+     - stuck at 0
+     - 2
+   * - bank 3 of slice 1
+     - 128
+     - 31
+     - stuck at 1
+     - 11
+   * - bank 3 of slice 1
+     - 77
+     - 32
+     - stuck at 0
+     - 11
+   * - bank 6 of slice 1
+     - 255
+     - 40
+     - coupled, aggressor word 100
+     - 14
+   * - bank 5 of slice 2
+     - 200
+     - 17
+     - stuck at 0
+     - 21
+   * - bank 1 of slice 3
+     - 255
+     - 40
+     - stuck at 1
+     - 25
+   * - bank 7 of slice 3
+     - 93
+     - 4
+     - stuck at 1
+     - 31
+   * - reorder macro 0 of slice 0
+     - 0
+     - 45
+     - stuck at 0
+     - 32
+   * - reorder macro 1 of slice 1
+     - 63
+     - 58
+     - stuck at 1
+     - 35
+   * - reorder macro 1 of slice 2
+     - 63
+     - 22
+     - coupled, aggressor word 10
+     - 37
+   * - reorder macro 0 of slice 3
+     - 31
+     - 9
+     - stuck at 1
+     - 38
+
+The status poll saw done at 3,873.8 ns, as in the clean case, and the TAP, MBIST_FAIL0 and
+MBIST_FAIL1 read fail bits 0, 2, 11, 14, 21, 25, 31, 32, 35, 37 and 38 and no other
+(0x6982204805 for bits 39 to 0). Bank 1 of slice 0 and reorder macro 1 of slice 3, which
+stand beside faulty macros, read as passed. ``make mbist-netlist-sim`` runs the clean case and the faults case
+and fails when either fails.
 
 Core reset and after the run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -65,9 +65,14 @@ def build(args, lanes, folder, cell_files):
     package_copy = folder / "hge_pkg.sv"
     write_package(ROOT / args.package, package_copy, lanes)
     top, files = source_files(args.design, package_copy)
+    return verilate(args, folder, top, [*cell_files, *files])
+
+
+def verilate(args, folder, top, files, options=()):
+    """Build a bench into folder/obj/bench, or give the reason why not."""
     command = [args.verilator, "--binary", "--timing", "-j", str(args.jobs), "--top-module", top,
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-               "--Mdir", str(folder / "obj"), "-o", "bench", *cell_files, *files]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", *options,
+               "--Mdir", str(folder / "obj"), "-o", "bench", *files]
     (folder / "build.cmd").write_text(" ".join(command) + "\n")
     log = folder / "build.log"
     try:

@@ -35,6 +35,26 @@ OUTPUTS = {
 }
 CLOCKS = {"core_clk": 1.0, "fabric_clk": 2.5, "tck": 20.0}
 
+# Cells planted into the macro models of the faults case: kind, fail bit, word, bit, and the aggressor word of a
+# coupled cell, which is set when the same bit of the aggressor falls. Bank 1 of slice 0 and reorder macro 1 of
+# slice 3 stay clean beside faulty macros, and the coupled cells sit in the last word, where only the final read
+# sees them.
+PLANTED_FAULTS = [
+    ("stuck-at-1", 0, 0, 0, None),
+    ("stuck-at-0", 2, 255, 63, None),
+    ("stuck-at-1", 11, 128, 31, None),
+    ("stuck-at-0", 11, 77, 32, None),
+    ("coupled", 14, 255, 40, 100),
+    ("stuck-at-0", 21, 200, 17, None),
+    ("stuck-at-1", 25, 255, 40, None),
+    ("stuck-at-1", 31, 93, 4, None),
+    ("stuck-at-0", 32, 0, 45, None),
+    ("stuck-at-1", 35, 63, 58, None),
+    ("coupled", 37, 63, 22, 10),
+    ("stuck-at-1", 38, 31, 9, None),
+]
+CASES = ("clean", "faults")
+
 # TAP instruction and data register, AHB offsets
 IR_MBIST = 0b1000
 MBIST_DR_BITS = 2 + MACROS
@@ -61,6 +81,7 @@ module mbist_netlist_tb;
   assign ahb_hready = ahb_hreadyout;
 
 {clocks}
+{planted}
 
   // step the TAP once, reading tdo at the rising edge
   task automatic tap_step(input logic mode, input logic data, output logic out);
@@ -192,6 +213,8 @@ def parse_arguments():
     parser.add_argument("--cells", help="folder of the kit's cell models")
     parser.add_argument("--work", default="build/checks/mbist_sim")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--case", action="append", choices=CASES,
+                        help="run only this case (default: the clean case, then the faults case)")
     parser.add_argument("--simulator", default=os.environ.get("CHECKS_SIMULATOR"),
                         help="simulator command, with {files}, {top} and {seed} in its words")
     return parser.parse_args()
@@ -204,7 +227,43 @@ def macro_name(bit):
     return f"reorder macro {macro} of slice {slice_index}"
 
 
-def write_bench(path):
+def macro_instance(bit):
+    """Level and instance name of a macro in the netlists, and its path from the bench."""
+    if bit < SLICES * BANKS:
+        slice_index, bank = divmod(bit, BANKS)
+        name = f"g_bank[{bank}].sram.macro"
+        return "hge_slice", name, f"dut.u_slice{slice_index}.\\{name} "
+    name = f"u_reorder.g_ram[{bit - SLICES * BANKS}].u_ram.u_ram"
+    return "hge_top", name, f"dut.\\{name} "
+
+
+def fault_text(fault):
+    kind, bit, word, index, aggressor = fault
+    what = f"set when word {aggressor} bit {index} falls" if kind == "coupled" else kind.replace("-", " ")
+    return f"{macro_name(bit)} word {word} bit {index} {what} (fail bit {bit})"
+
+
+def planted_blocks(faults):
+    """Bench lines that hold each planted cell. They act on the falling core_clk edge, between the model's write at
+    the rising edge and its next read."""
+    lines = []
+    for number, fault in enumerate(faults):
+        kind, bit, word, index, aggressor = fault
+        cell = f"{macro_instance(bit)[2]}.memory[{word}][{index}]"
+        lines.append(f"  initial $display(\"MBIST planted {fault_text(fault)}\");")
+        if kind == "coupled":
+            source = f"{macro_instance(bit)[2]}.memory[{aggressor}][{index}]"
+            lines += [f"  logic aggressor_before_{number} = 1'bx;",
+                      "  always @(negedge core_clk) begin",
+                      f"    if (aggressor_before_{number} === 1'b1 && {source} === 1'b0) {cell} = 1'b1;",
+                      f"    aggressor_before_{number} = {source};",
+                      "  end"]
+        else:
+            lines.append(f"  always @(negedge core_clk) {cell} = 1'b{kind[-1]};")
+    return "\n".join(lines)
+
+
+def write_bench(path, faults=()):
     declarations = "\n".join(f"  logic [{width - 1}:0] {name};" for name, width in {**INPUTS, **OUTPUTS}.items())
     clocks = "\n".join(f"  initial begin {name} = 1'b0; forever #{period / 2} {name} = ~{name}; end"
                        for name, period in CLOCKS.items())
@@ -212,9 +271,21 @@ def write_bench(path):
     idle = "\n".join(f"    {name} = {width}'d{idle_values.get(name, 0)};" for name, width in INPUTS.items()
                      if name not in CLOCKS and not name.endswith("rst_n"))
     Path(path).write_text(BENCH.format(
-        declarations=declarations, clocks=clocks, idle=idle, dr_bits=MBIST_DR_BITS, dr_top=MBIST_DR_BITS - 1,
-        ir=IR_MBIST, status=REG_STATUS, mbist_status=REG_MBIST_STATUS, fail0=REG_MBIST_FAIL0,
-        fail1=REG_MBIST_FAIL1, timeout=TIMEOUT_NS))
+        declarations=declarations, clocks=clocks, planted=planted_blocks(faults), idle=idle, dr_bits=MBIST_DR_BITS,
+        dr_top=MBIST_DR_BITS - 1, ir=IR_MBIST, status=REG_STATUS, mbist_status=REG_MBIST_STATUS,
+        fail0=REG_MBIST_FAIL0, fail1=REG_MBIST_FAIL1, timeout=TIMEOUT_NS))
+
+
+def missing_instances(faults, netlists):
+    """Faulty macros whose instance is not in its netlist exactly once."""
+    texts = {level: Path(path).read_text() for level, path in netlists.items()}
+    missing = []
+    for bit in sorted({fault[1] for fault in faults}):
+        level, name, _ = macro_instance(bit)
+        count = len(re.findall(rf"\s\\{re.escape(name)}\s", texts[level]))
+        if count != 1:
+            missing.append(f"{name} appears {count} times in the {level} netlist")
+    return missing
 
 
 def module_of(path):
@@ -268,8 +339,8 @@ def plant_faults(faults, top_netlist, slice_netlist, work):
     return [str(top_copy), str(Path(slice_netlist).resolve())] + netlists, models
 
 
-def judge(output):
-    """Failures from the bench's lines."""
+def judge(output, expected=0):
+    """Failures from the bench's lines, against the fail bits expected from the planted cells."""
     failures = []
     if "MBIST end" not in output:
         return ["the bench did not finish"]
@@ -333,14 +404,56 @@ def judge(output):
     for bit in range(MACROS):
         through_tap = tap_fail[bit]
         through_ahb = str(ahb_fail >> bit & 1)
-        if through_tap != "0" or through_ahb != "0":
+        wanted = str(expected >> bit & 1)
+        if through_tap != wanted or through_ahb != wanted:
             failures.append(f"fail bit {bit} ({macro_name(bit)}) reads {through_tap} through the TAP "
-                            f"and {through_ahb} through AHB")
+                            f"and {through_ahb} through AHB, expected {wanted}")
+    return failures
+
+
+def run_case(case, args, netlists, files, work):
+    """Simulate one case from reset to the result reads; return its failures."""
+    faults = PLANTED_FAULTS if case == "faults" else []
+    expected = 0
+    for fault in faults:
+        expected |= 1 << fault[1]
+    folder = work / case
+    folder.mkdir(parents=True, exist_ok=True)
+    write_bench(folder / "mbist_netlist_tb.sv", faults)
+    (folder / "files.f").write_text("\n".join(files + [str(folder / "mbist_netlist_tb.sv")]) + "\n")
+    print(f"mbist_netlist_sim: {case} case on {' '.join(netlists)}, log in {folder / 'sim.log'}", flush=True)
+    for fault in faults:
+        print(f"  planted {fault_text(fault)}")
+    if faults:
+        print(f"  expected fail[39:0] {expected:040b}", flush=True)
+
+    # Simulate
+    command = [word.format(files=folder / "files.f", top="mbist_netlist_tb", seed=args.seed)
+               for word in shlex.split(args.simulator)]
+    try:
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=SIM_MINUTES * 60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return [f"the simulator did not run: {error}"]
+    output = result.stdout + result.stderr
+    (folder / "sim.log").write_text(output)
+    for line in output.splitlines():
+        if re.match(r"MBIST (out of reset|started|finished)", line):
+            print(f"  {line}")
+
+    # Judge the run
+    failures = judge(result.stdout, expected)
+    if result.returncode != 0:
+        failures.insert(0, f"the simulator exited with {result.returncode}")
+    if len(re.findall(r"^MBIST planted ", result.stdout, re.MULTILINE)) != len(faults):
+        failures.append(f"the bench did not report {len(faults)} planted cells")
+    if failures and "MBIST end" not in result.stdout:
+        print("\n".join(output.splitlines()[-20:]))
     return failures
 
 
 def main():
     args = parse_arguments()
+    cases = args.case or list(CASES)
     work = (ROOT / args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     if not args.simulator:
@@ -351,6 +464,13 @@ def main():
         print(f"mbist_netlist_sim: FAIL, missing {', '.join(missing)}")
         return 1
 
+    # Find every macro that the faults case plants cells into
+    if "faults" in cases:
+        absent = missing_instances(PLANTED_FAULTS, {"hge_top": args.top_netlist, "hge_slice": args.slice_netlist})
+        if absent:
+            print(f"mbist_netlist_sim: FAIL, {'; '.join(absent)}")
+            return 1
+
     # Gather the netlists, the macro models and the kit's cells
     netlists = [str(Path(args.top_netlist).resolve()), str(Path(args.slice_netlist).resolve())]
     models = [str(Path(path).resolve()) for path in args.models]
@@ -358,36 +478,25 @@ def main():
         netlists, planted = plant_faults(args.fault, args.top_netlist, args.slice_netlist, work)
         models += planted
     cells = [str(path) for path in kit_models.prepare(work / "cells", args.cells)]
-    write_bench(work / "mbist_netlist_tb.sv")
-    (work / "files.f").write_text("\n".join(cells + models + netlists + [str(work / "mbist_netlist_tb.sv")]) + "\n")
 
-    # Simulate
-    command = [word.format(files=work / "files.f", top="mbist_netlist_tb", seed=args.seed)
-               for word in shlex.split(args.simulator)]
-    print(f"mbist_netlist_sim: {' '.join(netlists)}, log in {work / 'sim.log'}", flush=True)
-    try:
-        result = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=SIM_MINUTES * 60)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"mbist_netlist_sim: FAIL, the simulator did not run: {error}")
-        return 1
-    output = result.stdout + result.stderr
-    (work / "sim.log").write_text(output)
-    for line in output.splitlines():
-        if re.match(r"MBIST (out of reset|started|finished)", line):
-            print(f"  {line}")
-
-    # Judge the run
-    failures = judge(result.stdout)
-    if result.returncode != 0:
-        failures.insert(0, f"the simulator exited with {result.returncode}")
-    if failures:
+    # Run each case, also after one has failed
+    failed = []
+    for case in cases:
+        failures = run_case(case, args, netlists, cells + models + netlists, work)
         for failure in failures:
-            print(f"mbist_netlist_sim: {failure}")
-        if "MBIST end" not in result.stdout:
-            print("\n".join(output.splitlines()[-20:]))
-        print("mbist_netlist_sim: FAIL")
+            print(f"mbist_netlist_sim: {case} case: {failure}")
+        print(f"mbist_netlist_sim: {case} case {'FAIL' if failures else 'PASS'}", flush=True)
+        if failures:
+            failed.append(case)
+    if failed:
+        print(f"mbist_netlist_sim: FAIL in the {' and '.join(failed)} case{'s' if len(failed) > 1 else ''}")
         return 1
-    print(f"mbist_netlist_sim: PASS, done with all {MACROS} fail bits clear through the TAP and AHB")
+    planted_bits = sorted({fault[1] for fault in PLANTED_FAULTS})
+    summary = {"clean": f"all {MACROS} fail bits clear with no planted cell",
+               "faults": f"exactly fail bits {', '.join(map(str, planted_bits))} set by {len(PLANTED_FAULTS)} planted "
+                         f"cells"}
+    print(f"mbist_netlist_sim: PASS, done with {' and '.join(summary[case] for case in cases)}, "
+          f"through the TAP and AHB")
     return 0
 
 

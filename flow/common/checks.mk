@@ -16,8 +16,8 @@ CHECKS_TOP_DEF ?= $(firstword $(wildcard build/hge_top/final/hge_top.def) build/
 CHECKS_SLICE_LEF ?= $(if $(HGE_SLICE_LEF),$(HGE_SLICE_LEF),build/hge_slice/views/hge_slice.lef)
 CHECKS_FAULT := u_slice2/g_bank[3].sram.macro=$(CHECKS_CASES)/fakeram_256x64_stuck.sv
 
-CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utilization spare-cells spare-netlists lanes-build \
-  exception-cases
+CHECK_TARGETS := flat-timing mbist-netlist-sim mbist-faults macro-power ir-drop spine-utilization spare-cells spare-netlists \
+  lanes-build exception-cases
 
 .PHONY: own-checks checks-failures doc-tables $(CHECK_TARGETS)
 
@@ -25,23 +25,28 @@ CHECK_TARGETS := flat-timing mbist-netlist-sim macro-power ir-drop spine-utiliza
 flat-timing:
 	python3 scripts/flat_timing.py --work $(CHECKS_WORK)/flat_timing
 
-# MBIST through the TAP and AHB on the final netlists, with the result lines and the netlists read in a report.
+# MBIST through the TAP and AHB on the final netlists, clean and with faults planted in the macro models, with the
+# result lines and the netlists read in a report.
 # Result files go to the build, so that no step of a release run changes a committed file.
 CHECKS_REPORTS := build/reports
 
 mbist-netlist-sim:
 	@mkdir -p $(CHECKS_WORK)/mbist_sim $(CHECKS_REPORTS)
 	@status=0; python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) \
-	  --slice-netlist $(CHECKS_SLICE_NETLIST) --work $(CHECKS_WORK)/mbist_sim > $(CHECKS_WORK)/mbist_sim/run.log 2>&1 \
-	  || status=$$?; \
+	  --slice-netlist $(CHECKS_SLICE_NETLIST) --case clean --case faults --work $(CHECKS_WORK)/mbist_sim \
+	  > $(CHECKS_WORK)/mbist_sim/run.log 2>&1 || status=$$?; \
 	cat $(CHECKS_WORK)/mbist_sim/run.log; \
-	{ echo "hge_top: MBIST through the TAP and AHB on the final netlists of both levels"; \
+	{ echo "hge_top: MBIST through the TAP and AHB on the final netlists of both levels, clean and with planted faults"; \
 	  echo "commit $$(git describe --always --dirty)"; \
 	  for file in $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST); do echo "$$(sha256sum $$file | cut -c1-16)  $$file"; done; \
-	  grep -E '^  |^mbist_netlist_sim: ' $(CHECKS_WORK)/mbist_sim/run.log | grep -v ', log in '; } \
+	  grep -E '^  |^mbist_netlist_sim: ' $(CHECKS_WORK)/mbist_sim/run.log | sed 's/ on .*, log in .*//'; } \
 	  > $(CHECKS_REPORTS)/hge_top.mbist.txt; \
 	echo "mbist-netlist-sim: result lines in $(CHECKS_REPORTS)/hge_top.mbist.txt"; \
 	exit $$status
+
+# MBIST on the RTL with stuck and coupled cells planted in the macro models, which sign-off's bench cannot hold
+mbist-faults:
+	python3 scripts/mbist_fault_runs.py --work $(CHECKS_WORK)/mbist_faults
 
 # Power of every macro in the power reports of the sign-off runs that make signoff starts
 CHECKS_SLICE_RUN ?= build/signoff/hge_slice
@@ -169,6 +174,8 @@ checks-failures:
 	  --work $(CHECKS_WORK)/failures/flat_timing_unmatched)
 	$(call expect_failure,spares_taken_out,no spare cells;spares are 0.00% of the logic cells;no logic cell has a spare,\
 	  $(CHECK_SPARES) --def $(CHECKS_CASES)/slice_no_spares.def --lef $(CHECKS_CELL_LEFS))
+	$(call expect_failure,mbist_fault_unlisted,case fixed read 4982280805 and 4982280805$(comma) expected 4982200805,\
+	  python3 scripts/mbist_fault_runs.py --seeds 13 --extra-fault --work $(CHECKS_WORK)/failures/mbist_faults)
 	$(call expect_failure,spare_register_select_inverted,the register is wrong in,\
 	  python3 scripts/check_spare_netlists.py --netlist tests/cases/spares/cluster_select_inverted.txt \
 	  --lib $(CHECKS_SPARE_LIBS))
