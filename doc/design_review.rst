@@ -7,7 +7,10 @@ O3 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 
 budgets. Rows S1 to S5 come from a second reading of the plan. Rows P1 to P6 come from a
 reading of the changed power plan, after the reorder macros' clocks were gated and the top's
 grid was derived from the bump sites. Each fix is in the specification and the interface
-page.
+page. Rows E1 to E12 come from a reading of the floorplan and spare-cell sections and of
+both levels' placement with spares, on the layouts of the first spare placement that met
+every spare check. Their fixes are in the spare-cell scripts, the checks and the
+specification's section on spare cells.
 
 The last column names the testbench run (``hge_tb`` with its plusargs), the sign-off check
 or the project script that covers the finding, and its result in the runs of the last
@@ -220,3 +223,145 @@ landing (see the README).
      - minor
      - Figures corrected in the plan.
      - reading of the plan, and signoff power on the routed top for the macro figures
+   * - E1
+     - ``DFFHQNx1`` has only QN. The plan's register with a load enable (AO22 as the mux,
+       the INVx2 on its select, and the flop) can only feed QN back, so D is QN while en is
+       low and the register inverts itself on every clock instead of holding.
+     - minor
+     - The mix suffices, and the specification now gives the netlist. NOR2(en, QN) is the
+       hold term (en low and q high) and goes to both B inputs of the AO22, with en and d on
+       A1 and A2, and the INVx2 turns QN into q. The compare is two XOR2 into the AOI21 with A2
+       on the TIEHI, which is NOR(x0, x1).
+     - ``scripts/check_spare_netlists.py`` (own check ``spare-netlists``) simulates both
+       netlists on the cells' Liberty functions: 16 of 16 compares and 1,999 of 1,999
+       register cycles right, and it fails on the netlist with the inverter on the select
+   * - E2
+     - The spare flop has no scan input. A register that a metal-only change builds from it
+       is on no chain, against full scan, unless a second cluster's AO22 and INVx2 form a scan
+       mux in front of it. ``scripts/check_floorplan.py`` leaves every ``spare_cNN_dff`` name
+       out of its count of flops without scan, so a used spare flop would pass unscanned.
+     - serious
+     - The mix is kept, because the specification prescribes a flip-flop without scan. The
+       specification now says that a register built from it is on no chain and that the
+       sign-off of such a change must count it as a flop without scan. The floorplan check
+       exempts a spare flop only while its D and CLK are on its tie net.
+     - ``scripts/check_floorplan.py`` (CI), which failed on a placed slice with one spare
+       clock pin freed
+   * - E3
+     - Each cluster ties its 22 inputs, the flop's CLK and D among them, to one net
+       (``spare_cNN_tie0``) from its TIELO and leaves the TIEHI output open. A change that
+       uses a gate must free its inputs without touching the base layers.
+     - none
+     - None. No input is tied inside a cell or by abutment, and the tie nets are routed on M2
+       and M3 alone (85.8 and 46.5 um for the slice's 23 clusters, 142.3, 66.4 and 1.3 um of
+       M4 for the top's 40), so a change cuts one branch in metal and via layers. The TIEHI
+       stays free for a constant 1.
+     - ``scripts/check_spares.py`` holds every input on its tie net and every output open
+       (passes on the placed and final DEFs of both levels)
+   * - E4
+     - In the slice, 7 of the 23 clusters stand in the port-register fence (x = 1.03 to
+       11.03 um) and ``spare_c17``, ``c18`` and ``c19`` against the halo of the pin-side
+       bank column. ``spare_c05`` (x = 8.86 to 11.23 um, y = 71.0 to 73.4 um) lies amid the
+       86 sample and table-load pins between y = 67.1 and 78.0 um, and ``spare_c21``
+       (x = 38.88 to 40.93 um, y = 94.0 to 96.9 um) at the pin face of ``g_bank[4]``, where
+       the bank's pins and the routes that cross the column above M4 enter the channel.
+     - none
+     - None. A cluster adds about 5.7 um of M2 and M3. After routing, the 5 um window around
+       ``spare_c21`` uses 50% of its M3 and 59% of its M5 tracks (the channel's busiest
+       window 53% and 64%), the one around ``spare_c05`` 19% of M2 and 25% of M4, and the
+       fence is 11% full. The ends of the bank columns lie inside the 2 um macro halo, so no
+       spare stands in the channel's mouths.
+     - detailed route of the slice (0 router markers on the current layout), and
+       ``scripts/check_spares.py`` for the halo
+   * - E5
+     - In the top, ``spare_c21``, ``c24`` and ``c39`` stand in the west channel (y = 173.07 to
+       182.78 um) at x = 17.3, 55.2 and 57.2 um. ``spare_c18``, ``c28`` and ``c33`` stand at
+       x = 89.64 um and ``spare_c35`` at 147.64 um, 2.16 um from the slices' pin edges, and
+       only ``spare_c28`` (y = 59.1 to 61.0 um) faces slice pins (the sample and table-load
+       pins of ``u_slice0``). ``spare_c25``, ``c38`` and ``c23`` stand in the pin band of the
+       west reorder column (x = 100.0 to 103.6 um), and ``spare_c22`` and ``c19`` in that of
+       the east column.
+     - none
+     - None. 36 M4 and 18 M6 wires cross the west channel at x = 56 um, against 202 and 151
+       tracks. The busiest 5 um window around a top cluster (``spare_c18``) uses 44% of its M5
+       tracks, and around the pin-band clusters at most 35% of M3 and 42% of M5
+       (``spare_c23``). The bands beside the keep-out (y = 224.3 to 274.3 um) hold no spare.
+     - detailed route of the top (0 router markers on the current layout)
+   * - E6
+     - The slice's M5 straps (VDD and VSS every 5.4 um, the first pair at x = 1.326 and
+       1.518 um) carry M2 to M4 via stacks on every row, and ``spare_c08``, ``c10``, ``c11``
+       and ``c15`` at the pin edge stand across the first pair.
+     - none
+     - None. A spare cell lies under a via stack no more often than a logic cell (30% of the
+       spare cells against 32% of the logic cells in the slice, 12% against 17% in the top),
+       its pins are on M1 between the stacks, and the top's 0.312 um M5 straps lie over the
+       reorder macros, where no spare can stand.
+     - detailed route of both levels, and signoff drc
+   * - E7
+     - ``scan_lockup_12_0`` of the slice moves from (1.404, 87.480) in the placed DEF to
+       (10.206, 96.120) in the final one, 12.3 um, and ``scan_lockup_0_0`` moves 6.0 um.
+       ``flow/common/spares.mk`` assumes at most 6 um. The moved latch stands 5.78 um in x
+       from ``spare_c17_oai210`` (16.794, 90.720), so only 0.78 um is left of the 10 um kept
+       at placement over the 5 um that the plan states.
+     - minor
+     - The placement now keeps 15 um from the latches (5 um and a margin of 10 um for the move
+       seen), and the comment gives the move.
+     - own check ``spare-cells`` (``scripts/check_spares.py`` on the final DEFs). The CI run on
+       the placed DEF cannot see the move.
+   * - E8
+     - The plan and the integration notes say that no spare stands within 5 um of the
+       keep-out, and ``spares_plan.py`` keeps 10 um from it, but ``scripts/check_spares.py``
+       applies its distance to the lockup latches alone and checks only overlap with the
+       blockage. A spare 1 um from the keep-out would pass.
+     - minor
+     - ``scripts/check_spares.py`` now keeps 5 um from hard placement and M1 to M4 routing
+       blockages too. The layout read was clear, its nearest spare being ``spare_c15_dff0``
+       at (135.702, 223.830), 10.19 um from the keep-out's corner.
+     - own check ``spare-cells`` and the CI check of the placed top
+   * - E9
+     - The slice carries 23 clusters (276 cells, 1.67% of its 16,508 final logic cells), set by
+       the share. The top carries 40 (480 cells, 2.90% of 16,528), set by the reach, yet 32 of
+       them keep every final logic cell within 20 um of a spare. Five pairs stand 2.0 to 5.7 um
+       apart (``spare_c24`` and ``c39`` in the west channel, ``c08`` and ``c31``, ``c09`` and
+       ``c36``, ``c25`` and ``c38``, ``c06`` and ``c29``), because the cover loop adds a
+       cluster beside an earlier one for targets at the rim of its 19 um radius.
+     - minor
+     - None in this release. The cover also reaches the free sites within 12 um of the logic,
+       where repair later placed a buffer 27 um from the nearest spare in the first top
+       placement, and the extra clusters cost about 11 um2 of a spine at 20% utilization.
+       Dropping the clusters that the cover does not need is left to a later release.
+     - none
+   * - E10
+     - The clusters that the slice adds to reach the share go to the logic cells farthest from
+       a spare, at the edges. ``spare_c11`` (2.0, 6.0) is the nearest cluster of no logic cell,
+       ``spare_c14`` (50.0, 8.0) of 4 and ``spare_c09`` (52.0, 160.0) of 28, while 4,108 logic
+       cells lie within 20 um of ``spare_c00`` (54.0, 105.9). In the top, ``spare_c24`` and
+       ``c39`` are the nearest of 6 logic cells together. 985 logic cells of the slice and
+       2,390 of the top have exactly one cluster, and so one spare flop, within 20 um.
+     - minor
+     - The clusters that bring the count to the share now go to the free sites with the most
+       logic cells and the fewest spares within 20 um.
+     - the spare placement's log in the release build (clusters and distances in the run
+       record "Spare cells" of the slice)
+   * - E11
+     - ``scripts/check_spares.py`` measures from a logic cell's centre to the nearest spare of
+       any kind, 18.1 um in the final slice and 18.6 um in the final top. To the farthest cell
+       of the nearest cluster, 6 top cells are over 20 um (``rebuffer4469`` at 89.8, 169.2 um
+       is 20.5 um away), and the nearest NOR2 is 20.1 um from one cell. As a route along
+       x and y, the nearest whole cluster is up to 26.7 um away in the slice (``hold3505`` at
+       67.4, 170.5 um) and 27.7 um in the top (``rebuffer4460`` at 146.6, 239.9 um).
+     - minor
+     - The specification now states the measure, between cell centres from a logic cell to
+       the nearest spare cell of any kind, because a change takes its gates from any nearby
+       cluster. A measure to a whole cluster is not used.
+     - ``scripts/check_spares.py`` with that measure
+   * - E12
+     - A spare that the legalization after the clock tree, the repairs or the hold step after
+       routing moved would leave its cluster and its reach.
+     - none
+     - None. All 756 spare cells are FIXED in both final DEFs and stand where the placed DEFs
+       have them, after the tree, both repairs and the hold step after routing, which adds 465
+       cells to the slice and 81 to the top. The placement step also marks them dont_touch,
+       and every cluster holds the mix.
+     - ``scripts/check_spares.py`` fails on a spare that is not FIXED or FIRM and on a cluster
+       off the mix (passes on the placed and final DEFs of both levels)

@@ -542,6 +542,75 @@ sign-off. The frozen outlines are 87.48 x 173.07 um for the slice (core 85.43 x 
 54% utilization at the outline) and 237.276 x 356.130 um for the top, whose core is its die. After the freeze, an
 RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 both levels carry spare cells, so that a later fix can be made in the metal
+layers alone. They stand in clusters of one fixed mix of twelve cells, all in the kit's
+regular threshold. The mix covers the two changes that a small control fix most often
+needs, and one cluster can build both at once. The kit has no MUX2, so AO22 stands in for it,
+and its flip-flop has only an inverted output (QN).
+
+* A register ``q`` with a load enable ``en`` and data ``d``: NOR2(``en``, QN) gives the hold
+  term, AO22(``en``, ``d``, hold, hold) drives D, and the inverter turns QN into ``q``.
+* An equality compare of two 2-bit fields: two XOR2 into the AOI21, used as a NOR2 with one
+  AND input on the TIEHI.
+
+The NAND2, OAI21 and buffer are left for the condition that drives such a change, or for a
+synchronous clear. The spare flip-flop has no scan, as the mix prescribes, so a register that
+a change builds from it is on no chain. The sign-off of such a change must count it as a flop
+without scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - use
+   * - ``INVx2``
+     - 1
+     - the register's output from QN, or a polarity
+   * - ``BUFx2``
+     - 1
+     - repeater or hold delay on a rewired net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - gating, and the NOR2 gives a register's hold term
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - conditions of two or three terms, and the AOI21 ends a 2-bit compare
+   * - ``XOR2x1``
+     - 2
+     - bit compares
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux
+   * - ``DFFHQNx1``
+     - 1
+     - a register bit, without scan
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants. The TIELO also ties the cluster's own inputs.
+
+The clusters are placed after detailed placement, on free sites that a script finds by
+query. Distances are between cell centres, from a logic cell to the nearest spare cell of any
+kind. The script sets cluster centres so that every logic cell, and every free site within
+12 um of one, has a spare within 19 um, because the clock tree and repair later add about 15%
+more cells, some where no logic stood. It then adds clusters where the most logic cells share
+the fewest spares, until the spares reach 1.5% of 1.2 times the placed logic cells. Each cell
+of a cluster takes the free slot nearest its centre. No spare stands within 2 um of a macro
+(the macro halo), and none within 5 um of the keep-out or of a lockup latch, whose
+neighbourhood at the pin edge is left to the scan-out and hold buffers. At placement the
+script keeps 15 um from the latches, because repair moved one of them 12.3 um. Every input of a
+cluster is on its TIELO output and every other output is open. The cells are dont_touch and
+fixed against later legalization. The chains are stitched before the spares are placed, and
+the spare flip-flop's clock is tied, so it is on no clock tree and no chain.
+
+A slice's logic lies in the channel and the pin strip, which a few clusters cover at 20 um,
+so there the share sets the count. The top's logic runs along a spine of 62 x 356 um, around
+the keep-out, and into the west channel, so there the reach sets the count and the share
+comes out higher. The run record "Spare cells" gives the counts and distances of each level.
+
 Power
 -----
 
