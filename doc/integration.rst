@@ -15,9 +15,9 @@ The ports, registers and the rules that a testbench checks are specified in
 *Andermatt-HGE interface*. The derivations behind the sizes are in *Andermatt-HGE
 specification*, and scan and MBIST are described in *Andermatt-HGE test description*.
 
-The figures on this page come from the layouts of commit 855b015 and from the sign-off runs
-on them, which are the release builds of both levels (run records "Release build at
-855b015"). Both levels are signed off on those layouts. The tables marked as generated are
+The figures on this page come from the layouts of commit 560e4dc and from the sign-off runs
+on them, which are the release builds of both levels (run records "Release 1.1"). Both
+levels are signed off on those layouts. The tables marked as generated are
 written by the project's scripts, as the last section explains.
 
 Outline and pins
@@ -240,7 +240,7 @@ Test
 ----
 
 The block has 76 scan chains, all reached from its own scan ports, and a load, capture and
-unload take 631 cycles on the layouts of commit 855b015. MBIST is started through the TAP
+unload take 631 cycles on the layouts of commit 560e4dc. MBIST is started through the TAP
 and takes about 2,600 core_clk cycles. Keep core_clk at 1.0 GHz and core_rst_n high during a
 run, and reload the tables afterwards, because every word reads 0 after it. The test
 description gives the chains, the clocking, the fail-bit map and the machine-readable chain
@@ -298,22 +298,22 @@ between the levels because their drops add.
      - run
    * - ``hge_slice``, each
      - 0.3%
-     - 31.45 mW over the full-rate phase
-     - 0.219% / 0.233%
+     - 31.53 mW over the full-rate phase
+     - 0.185% / 0.176%
      - slice release build
    * - ``hge_top``, with the slices
      - 2.1%
-     - 143.6 mW over the full-rate phase
-     - 0.849% / 0.868%
+     - 144.0 mW over the full-rate phase
+     - 0.851% / 0.870%
      - top release build
    * - both levels added, worst rails
      - 2.4%
      -
-     - 1.101%, which is 1.376% at 1.25 times peak
+     - 1.055%, which is 1.319% at 1.25 times peak
      - ``scripts/add_ir_drop.py`` on both runs
 
 Both runs take power at TT over the workload's full-rate phase (4,361.5 to 7,321.5 ns of the
-workload run), with every bank active. Of the top's 143.6 mW, 125.8 mW is counted in the four
+workload run), with every bank active. Of the top's 144.0 mW, 126.1 mW is counted in the four
 slices, each with the figure of the slice's own run, and 13.5 mW in the eight reorder-buffer
 macros, whose clocks are gated by their enables. Each reorder-buffer macro counts 1.49 mW from
 its Liberty clock energy and 0.2 mW added in the top's sign-off configuration, so that it meets
@@ -324,7 +324,52 @@ The top's worst drop on both rails falls at the supply pins of ``u_slice2`` (43.
 268.1 to 268.5 um). On the same grid, run record "Power grid at peak" of the top found most of
 it in the M8 and M9 mesh between the slices' pin line and the bump columns, and less than
 1 mV in the M6 pins, the M7 straps and V6. The slice's own
-worst drop falls at core_clk tree buffers (``clkbuf_0_core_clk`` at 14.85, 86.4 um on VSS).
+worst drop falls at core_clk tree buffers (``clkbuf_leaf_20_core_clk`` at 14.63, 91.53 um on
+VDD, and ``clkbuf_leaf_64_core_clk`` at 66.91, 121.5 um on VSS).
+
+Spare cells
+-----------
+
+Each level carries spare cells for a change in the metal layers alone, in clusters of twelve
+(one ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+``DFFHQNx1``, ``TIEHIx1`` and ``TIELOx1``, and two ``XOR2x1``, all of regular threshold). The
+specification's section on spare cells gives the reasons for the mix. Every instance is named
+``spare_cNN_KIND`` with its cluster's number, and every input of a cluster is on the net
+``spare_cNN_tie0``, which the cluster's ``TIELO`` drives. The other outputs are open, and the
+cells are dont_touch. The spare flip-flop is on no clock tree and no scan chain, so it takes no
+part in the chain files, the timing views or MBIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - share of the logic cells
+     - largest distance from a logic cell to a spare
+   * - ``hge_slice``, each of four
+     - 23
+     - 276
+     - 1.67%
+     - 19.0 um
+   * - ``hge_top``, own layout
+     - 38
+     - 456
+     - 2.75%
+     - 19.0 um
+
+The figures are those of ``scripts/check_spares.py`` on the final layouts of the release
+build of commit 560e4dc, with distances between cell centres. With four slices, the block
+carries 1,560 spare cells, 1.89% of its 82,514 logic cells. The top's share is higher than
+the slice's because its logic is spread along the spine and into the west channel, so the
+reach of 20 um rather than the share of 1.5% sets its count. No spare stands in the keep-out,
+within 5 um of it or of a lockup latch, or within a macro's 2 um halo. The pictures
+``doc/images/hge_slice_spares.png`` and ``doc/images/hge_top_spares.png`` show the clusters
+with the macros.
+
+The spare flip-flop has no scan, so a register that a metal-only change builds from it is on
+no chain. The specification's section on spare cells gives the netlists of a register with a
+load enable and of a 2-bit compare from one cluster.
 
 Hand-off views
 --------------

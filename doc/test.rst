@@ -9,8 +9,8 @@ in the top for the eight reorder-buffer macros. An IEEE 1149.1 TAP starts MBIST,
 result and holds the scan configuration. This page gives what you need to build scan and
 MBIST patterns at the block's ports, which are specified in *Andermatt-HGE interface*.
 
-The tables marked as generated come from the layouts of commit 855b015, which are the
-signed-off layouts of release 1.0. Regenerate them, as the last section explains, from any
+The tables marked as generated come from the layouts of commit 560e4dc, which are the
+signed-off layouts of release 1.1. Regenerate them, as the last section explains, from any
 later layout before you build patterns for it.
 
 Test modes
@@ -145,7 +145,7 @@ Clocking
      - stopped, or running with tms low
 
 In shift, the constraints time core_clk and fabric_clk as one clock, and the top chain that
-holds the fabric_clk flops (chain 69 on the layouts of commit 855b015) passes from them to
+holds the fabric_clk flops (chain 75 on the layouts of commit 560e4dc) passes from them to
 core_clk flops through a lockup latch. In capture, paths between core_clk and fabric_clk are
 bounded at 1 ns but not timed as synchronous paths. Pulse only one of the two domains in a
 capture, or mask the flops that receive a crossing (the first stage of each
@@ -191,8 +191,8 @@ cycles.
 
 At 100 MHz a load of 315 cycles takes 3.15 us. The scan shift simulation of the final
 netlists (``scripts/scan_shift_sim.py``) shifted a random pattern through every chain with
-no mismatch and no unknown bit on the layouts of commit 855b015 (run records "Release build
-at 855b015").
+no mismatch and no unknown bit on the layouts of commit 560e4dc (run records "Release
+1.1").
 
 Chain file
 ~~~~~~~~~~
@@ -293,7 +293,7 @@ completion add 24 cycles to the 2,560.
      - 2,587.5 ns
 
 These figures come from ``scripts/mbist_cycles.py``, which counts the cycles in the MBIST
-simulation of the final netlists of the layouts of commit 855b015. In the clean case of the
+simulation of the final netlists of the layouts of commit 560e4dc. In the clean case of the
 same simulation (``scripts/mbist_netlist_sim.py``) on those netlists, done rose with all 40
 fail bits clear through both the TAP and AHB. Faults in the macros do not change the run
 length. Samples in flight lengthen the run by their drain, which
@@ -352,7 +352,7 @@ This was shown in simulation, with faults planted into the macro models from the
 testbench side. On the RTL, the fault runs of the testbench (``+test=faults``, described in
 ``tb/README.rst``) plant a fixed list, two coupled cells and cells drawn from the seed, and
 read exactly the expected fail bits through the TAP and AHB. On the final netlists of the
-layouts of commit 855b015, the faults case of ``scripts/mbist_netlist_sim.py`` planted the
+layouts of commit 560e4dc, the faults case of ``scripts/mbist_netlist_sim.py`` planted the
 cells below in one run. A coupled cell is set when the same bit of its aggressor word falls
 from 1 to 0.
 
