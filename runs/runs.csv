@@ -33,3 +33,8 @@ hge_top,18-first-clean-build,signoff,105.8,0.0,-1.6,0,0,2492.5,16189,SIGNOFF FAI
 hge_slice,14-clean-build,signoff,22.7,0.0,9.4,,0,2529.5,16570,SIGNOFF PASS from a clean clone of c406f4d; IR 0.233%; power 31.45 mW; mutants 27 of 30
 hge_slice,15-release-build,signoff,22.7,0.0,9.4,,0,2529.5,16570,SIGNOFF PASS from a clean clone of 855b015 in make signoff and in the release run (29 passed with record); IR 0.233%; 31.45 mW; SLVT 7.40%; hold buffers 5.44%; mutants 27 of 30
 hge_top,19-release-build,signoff,180.6,0.0,9.5,0,0,2502.5,16418,SIGNOFF PASS from a clean clone of 855b015 in make signoff; IR 0.849% VDD 0.868% VSS; 143.6 mW; hold buffers 5.89%; LVS wells 0; own checks flat timing IR sum scan MBIST pass
+hge_slice,16-spare-cells,signoff,25.2,0.0,9.4,,,2562.6,16869,19 then 23 spare clusters; first layout left spare flop clocks open (structure); share 1.37% at final before planning for growth; a hold buffer 27.5 um from a spare and latches within 5 um before the cover of nearby free sites and the latch margin
+hge_top,20-spare-cells,signoff,167.8,0.0,12.7,0,,2557.4,16933,32 then 35 and 40 spare clusters; repair buffers 21.0 and 27.2 um from a spare in the west channel and the head latch near cluster 25 before the head latch moved to placement and the cover of nearby free sites
+hge_top,21-mbist-faults,bench,,,,,,,,MBIST fault runs on the RTL (seeds 13 and 14) and the netlist faults case read the exact fail vectors through the TAP and AHB; slice mutants 1 and 17 caught by hand; they survive sign-off's draw
+hge_slice,17-release-1.1,signoff,34.1,0.0,9.5,,0,2566.2,16762,SIGNOFF PASS in make release from a fresh clone of 560e4dc; IR 0.185%; 31.53 mW; SLVT 10.72%; hold buffers 5.37%; 276 spares in 23 clusters 1.67% 19.0 um; mutants 27 of 30
+hge_top,22-release-1.1,signoff,166.6,0.0,13.7,0,0,2566.3,17026,SIGNOFF PASS in make release from a fresh clone of 560e4dc; IR 0.851% VDD 0.870% VSS; 144.0 mW; hold buffers 6.25%; 456 spares in 38 clusters 2.75% 19.0 um; own checks pass; manifests name 560e4dc

@@ -3,34 +3,34 @@ hge_slice,bench_latency_cycles,20
 hge_slice,bench_peak_end_ns,7321.5
 hge_slice,bench_peak_start_ns,4361.5
 hge_slice,bench_throughput_pct,99.2
-hge_slice,cell_area_um2,2529.46
+hge_slice,cell_area_um2,2566.2
 hge_slice,core_area_um2,11388.8
 hge_slice,die_area_um2,15140.2
 hge_slice,excepted_endpoints,192
 hge_slice,exceptions,7
-hge_slice,hold_slack_ns,0.009366
+hge_slice,hold_slack_ns,0.009537
 hge_slice,multicycles,19
 hge_slice,period_ns,1
-hge_slice,power_mw,31.4507
-hge_slice,setup_slack_ns,0.022735
+hge_slice,power_mw,31.5262
+hge_slice,setup_slack_ns,0.034107
 hge_slice,synth_cells,13423
 hge_slice,timed_endpoints,29458
-hge_slice,wire_length_um,120643
+hge_slice,wire_length_um,120946
 hge_top,bench_latency_cycles,20
 hge_top,bench_peak_end_ns,7321.5
 hge_top,bench_peak_start_ns,4361.5
 hge_top,bench_throughput_pct,99.2
-hge_top,cell_area_um2,2502.48
+hge_top,cell_area_um2,2566.28
 hge_top,core_area_um2,84437
 hge_top,die_area_um2,84437
 hge_top,excepted_endpoints,2064
 hge_top,exceptions,63
-hge_top,hold_slack_ns,0.009508
+hge_top,hold_slack_ns,0.013665
 hge_top,max_delays_ns,1
 hge_top,multicycles,26
 hge_top,period_ns,1
-hge_top,power_mw,143.624
-hge_top,setup_slack_ns,0.180643
-hge_top,synth_cells,10697
-hge_top,timed_endpoints,41828
-hge_top,wire_length_um,289103
+hge_top,power_mw,144.004
+hge_top,setup_slack_ns,0.166573
+hge_top,synth_cells,10702
+hge_top,timed_endpoints,41850
+hge_top,wire_length_um,287803
