@@ -196,8 +196,9 @@ AHB-Lite registers
 ------------------
 
 The slave decodes ``ahb_haddr[11:0]`` on fabric_clk. Every register is 32 bits and must be
-accessed as a word (``ahb_hsize = 2``, ``ahb_haddr[1:0] = 0``). Bits not listed read as 0
-and ignore writes.
+written as a word (``ahb_hsize = 2``, ``ahb_haddr[1:0] = 0``). In revision 1 it must also be
+read as a word. Revision 2 also takes narrow reads, as the next section states. Bits not
+listed read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +211,8 @@ and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x48470001
-     - block identifier
+     - 0x48470001 (revision 1), 0x48470002 (revision 2)
+     - block identifier, revision in [15:0]
    * - 0x004
      - STATUS
      - RO
@@ -245,7 +246,10 @@ side alone.
 The slave gives the two-cycle ERROR response, and changes nothing, for:
 
 * an address that is not in the map, or any write to a read-only register
-* ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0
+* in revision 1, ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0
+* in revision 2, a write with ``ahb_hsize`` other than 2, a misaligned transfer
+  (``ahb_hsize = 2`` with ``ahb_haddr[1:0]`` not 0, or ``ahb_hsize = 1`` with
+  ``ahb_haddr[0] = 1``), and ``ahb_hsize`` above 2
 * a LEVEL_CFG write with t outside 3 to 11, or with dense set and s above 3
 * an access to a core register while core_ready is low
 * any access whose address phase falls while the slave's own synchronized fabric reset is
@@ -258,6 +262,39 @@ until every accepted sample has been written into the reorder buffer, applies th
 and then completes the transfer with OKAY. Samples accepted before the write use the old
 configuration and samples accepted after it use the new one. Table loads go on during the
 drain. A LEVEL_CFG write made while MBIST is pending or running completes in the same way.
+
+Narrow reads in revision 2
+--------------------------
+
+In revision 2 a byte read (``ahb_hsize = 0``, any ``ahb_haddr[1:0]``) or a halfword read
+(``ahb_hsize = 1``, ``ahb_haddr[0] = 0``) of a register in the map completes with OKAY and
+returns the whole 32-bit register on ``ahb_hrdata``, exactly as a word read of
+``{ahb_haddr[11:2], 2'b00}`` would. The master takes its own byte lanes from that word. A
+narrow read of a core register takes the same request and acknowledge handshake as a word
+read, and gets the ERROR response while core_ready is low. Every case of the ERROR list above
+still gives the two-cycle ERROR response.
+
+The two revisions share one layout. Revision 2 differs from revision 1 only in the ID value,
+the IDCODE value and the narrow reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1
+     - revision 2
+   * - ID register
+     - 0x48470001
+     - 0x48470002
+   * - TAP IDCODE
+     - 0x14847001
+     - 0x24847001 (version field 2)
+   * - read with ``ahb_hsize`` 0, or 1 with ``ahb_haddr[0] = 0``
+     - ERROR
+     - OKAY, the whole register
+   * - write with ``ahb_hsize`` other than 2, misaligned read, ``ahb_hsize`` above 2
+     - ERROR
+     - ERROR
 
 Resets
 ------
@@ -312,7 +349,7 @@ TAPs of a daisy chain from the first tck edge after trst_n rises.
      - length
    * - 0001
      - IDCODE
-     - 0x14847001
+     - 0x14847001 (revision 1), 0x24847001 (revision 2)
      - 32
    * - 1000
      - MBIST
