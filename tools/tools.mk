@@ -30,3 +30,12 @@ EQUIV_RUN = eqcheck --config
 SIM_RUN = poppy sim
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Comparison of two synthesized netlists in the real folder $(1) (inputs in/before.v and in/after.v), register by
+# register, with libraries $(3) and clocks $(4). Exit 1 with a full list of differences is the expected outcome.
+define netlist_compare
+cd $$(realpath $(1)) && status=0; eqcheck in/before.v in/after.v --top $(2) $(addprefix --lib ,$(3)) --paired \
+  $(addprefix --clock ,$(4)) --report report.json --log compare.log --threads $(THREADS) --wall 600 > run.log 2>&1 \
+  || status=$$?; \
+if [ $$status -ne 1 ]; then tail -20 run.log; echo "netlist comparison: exit $$status, not a list of differences"; exit 1; fi
+endef
