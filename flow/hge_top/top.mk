@@ -122,15 +122,20 @@ $(TOP_BUILD)/synth.sha: FORCE_TOP
 
 hge_top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_BUILD)/synth.sha
+# Synthesize the files of $(1) into the target's folder.
+define top_synth
 	@mkdir -p $(@D)
-	@echo "hge_top: synthesis of $(words $(TOP_RTL)) files, hge_slice from $(HGE_SLICE_LIB)"
+	@echo "$(notdir $(patsubst %/synth/,%,$(dir $@))): synthesis of $(words $(1)) files, hge_slice from $(HGE_SLICE_LIB)"
 	rm -rf $(@D)/stages
 	cd $(HGE_ROOT) && SYNTH_TOP=hge_top SYNTH_OUT=$(@D) SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_LIBS='$(TOP_LIBS) $(TOP_ROB_LIB) $(abspath $(HGE_SLICE_LIB))' \
-	  SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_RTL='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_RTL='$(1)' SYNTH_SDC=$(TOP_SDC) \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^Note: \[FLOW-04[02]\]' $(@D)/synth.log || true
+endef
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth.sha
+	$(call top_synth,$(TOP_RTL))
 
 # Floorplan geometry from the slice's abstract, written again only when the hashes of the placement's inputs change
 $(TOP_GEOMETRY): $(TOP_BUILD)/place.sha
@@ -223,18 +228,23 @@ TOP_CELL_GDS := $(foreach vt,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121
 TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TOP_ROB_LEF) $(HGE_SLICE_LEF)
 
-$(TOP_FINAL)/hge_top.gds: $(TOP_FINAL)/hge_top.def $(HGE_SLICE_GDS)
-	@echo "hge_top: GDS merge"
+# Merge the GDS of the DEF beside the target, logging into $(1).
+define top_gds
+	@echo "$(notdir $(patsubst %/final/,%,$(dir $@))): GDS merge"
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(@D) \
-	  --map-files $(wildcard $(TOP_PLATFORM)/*map) > $(TOP_LOGS)/gds.log 2>&1
+	  --map-files $(wildcard $(TOP_PLATFORM)/*map) > $(1)/gds.log 2>&1
 	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hge_top -rd in_def=hge_top.def \
 	  -rd in_files='$(TOP_CELL_GDS) $(HGE_SLICE_GDS)' -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt \
-	  -rd out_file=hge_top.gds -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_LOGS)/gds.log 2>&1 \
-	  || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
-	@if grep -E '^\[ERROR\]|creating dummy macro' $(TOP_LOGS)/gds.log; then rm -f $@; exit 1; fi
-	@grep -E 'WARNING|Merging' $(TOP_LOGS)/gds.log | head -20
+	  -rd out_file=hge_top.gds -r $(FLOW_HOME)/util/def2stream.py >> $(1)/gds.log 2>&1 \
+	  || { tail -20 $(1)/gds.log; exit 1; }
+	@if grep -E '^\[ERROR\]|creating dummy macro' $(1)/gds.log; then rm -f $@; exit 1; fi
+	@grep -E 'WARNING|Merging' $(1)/gds.log | head -20
 	@ls -l $@
+endef
+
+$(TOP_FINAL)/hge_top.gds: $(TOP_FINAL)/hge_top.def $(HGE_SLICE_GDS)
+	$(call top_gds,$(TOP_LOGS))
 
 hge_top-gds: $(TOP_FINAL)/hge_top.gds
 
