@@ -18,6 +18,8 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", dest="slice_report", required=True, help="report.json of a sign-off run of the slice")
     parser.add_argument("--top", dest="top_report", required=True, help="report.json of a sign-off run of the top")
+    parser.add_argument("--top-name", default="hge_top",
+                        help="name of the top's sign-off configuration, such as that of an ECO of the top")
     return parser.parse_args()
 
 
@@ -45,7 +47,7 @@ def main():
     args = parse_arguments()
     print("add_ir_drop: reading the static drop of each level")
     slice_drop = read_drop(args.slice_report, "hge_slice")
-    top_drop = read_drop(args.top_report, "hge_top")
+    top_drop = read_drop(args.top_report, args.top_name)
 
     # Add the levels and scale to 1.25 times peak
     total = slice_drop + top_drop

@@ -25,7 +25,9 @@ RUN_MINUTES = 40
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice-run", help="sign-off output of the slice; default the newest one of build/hge_slice/final")
-    parser.add_argument("--top-run", help="sign-off output of the top; default the newest one of build/hge_top/final")
+    parser.add_argument("--top-run", help="sign-off output of the top; default the newest one of --top-layout")
+    parser.add_argument("--top-layout", default="build/hge_top/final/hge_top.def",
+                        help="final DEF of the top, as its sign-off configuration names it, whose newest run is taken")
     parser.add_argument("--slice-netlist", help="final netlist of the slice, in place of the run's")
     parser.add_argument("--top-netlist", help="final netlist of the top, in place of the run's")
     parser.add_argument("--slice-spef", action="append", default=[], help="CORNER=FILE in place of the run's")
@@ -41,9 +43,9 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def newest_run(level, corners):
+def newest_run(level, corners, layout=None):
     """The newest finished sign-off output of the level's final layout, with its netlist and parasitics."""
-    layout = f"build/{level}/final/{level}.def"
+    layout = layout or f"build/{level}/final/{level}.def"
     if not (ROOT / layout).is_file():
         raise SystemExit(f"flat_timing: no final layout {layout}")
     digest = hashlib.sha256((ROOT / layout).read_bytes()).hexdigest()
@@ -174,7 +176,7 @@ def main():
     if not (args.slice_netlist and len(args.slice_spef) >= len(args.corners)) and slice_run is None:
         slice_run = newest_run("hge_slice", args.corners)
     if not (args.top_netlist and len(args.top_spef) >= len(args.corners)) and top_run is None:
-        top_run = newest_run("hge_top", args.corners)
+        top_run = newest_run("hge_top", args.corners, args.top_layout)
     inputs = {
         "slice_netlist": Path(args.slice_netlist).resolve() if args.slice_netlist else slice_run / "layout/final.v",
         "top_netlist": Path(args.top_netlist).resolve() if args.top_netlist else top_run / "layout/final.v",

@@ -12,9 +12,7 @@ import kit_models  # noqa: E402
 import simulation  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-RTL = ([ROOT / "rtl/pkg/hge_pkg.sv"] + sorted((ROOT / "rtl/common").glob("*.sv")) + sorted((ROOT / "rtl/slice").glob("*.sv"))
-       + sorted((ROOT / "rtl/top").glob("*.sv")))
-MODELS = sorted((ROOT / "rtl/models").glob("*.sv"))
+RTL_FOLDERS = ["common", "slice", "top"]
 
 # Ports of hge_top, as the interface specification gives them
 INPUTS = {
@@ -43,11 +41,21 @@ SAMPLE_OFFSET_NS = 0.2
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", nargs="+", help="netlists or other sources of hge_top; the project RTL when left out")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"),
+                        help="RTL folder with pkg, common, slice, top and models, such as a patched copy")
     parser.add_argument("--cells", help="folder of the kit's cell models")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulator", default=os.environ.get("SCAN_SIMULATOR", str(ROOT / "tools/scan_sim.sh")))
     return parser.parse_args()
+
+
+def sources(folder, name):
+    """Sources of one subfolder of an RTL folder laid out as rtl/; a missing or empty subfolder ends the run."""
+    files = sorted((Path(folder).resolve() / name).glob("*.sv"))
+    if not files:
+        raise SystemExit(f"fourstate_reset: no sources in {Path(folder) / name}")
+    return files
 
 
 def phases():
@@ -136,13 +144,16 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # Gather the design, with the kit's cells also for the RTL, which instantiates clock gates and TAP flops
-    files = [str(p) for p in kit_models.prepare(work / "cells", args.cells)] + [str(p) for p in MODELS]
+    files = [str(p) for p in kit_models.prepare(work / "cells", args.cells)]
+    files += [str(p) for p in sources(args.rtl, "models")]
     if args.design:
         files += [str(Path(p).resolve()) for p in args.design]
         kind = " ".join(args.design)
     else:
-        files += [str(p) for p in RTL]
-        kind = "RTL"
+        files.append(str(Path(args.rtl).resolve() / "pkg/hge_pkg.sv"))
+        for name in RTL_FOLDERS:
+            files += [str(p) for p in sources(args.rtl, name)]
+        kind = "RTL" if Path(args.rtl).resolve() == ROOT / "rtl" else f"RTL of {args.rtl}"
     missing = [name for name in files if not Path(name).is_file()]
     if missing:
         print(f"fourstate_reset: FAIL, missing {', '.join(missing)}")

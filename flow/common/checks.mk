@@ -29,6 +29,7 @@ flat-timing:
 # result lines and the netlists read in a report.
 # Result files go to the build, so that no step of a release run changes a committed file.
 CHECKS_REPORTS := build/reports
+CHECKS_MBIST_REPORT ?= $(CHECKS_REPORTS)/hge_top.mbist.txt
 
 mbist-netlist-sim:
 	@mkdir -p $(CHECKS_WORK)/mbist_sim $(CHECKS_REPORTS)
@@ -40,8 +41,8 @@ mbist-netlist-sim:
 	  echo "commit $$(git describe --always --dirty)"; \
 	  for file in $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST); do echo "$$(sha256sum $$file | cut -c1-16)  $$file"; done; \
 	  grep -E '^  |^mbist_netlist_sim: ' $(CHECKS_WORK)/mbist_sim/run.log | sed 's/ on .*, log in .*//'; } \
-	  > $(CHECKS_REPORTS)/hge_top.mbist.txt; \
-	echo "mbist-netlist-sim: result lines in $(CHECKS_REPORTS)/hge_top.mbist.txt"; \
+	  > $(CHECKS_MBIST_REPORT); \
+	echo "mbist-netlist-sim: result lines in $(CHECKS_MBIST_REPORT)"; \
 	exit $$status
 
 # MBIST on the RTL with stuck and coupled cells planted in the macro models, which sign-off's bench cannot hold

@@ -13,6 +13,8 @@ SCAN_CHAIN_DIR := build/scan/chains
 SLICE_CHAIN_FILE := $(SCAN_CHAIN_DIR)/hge_slice.json
 TOP_CHAIN_FILE := $(SCAN_CHAIN_DIR)/hge_top.json
 SCAN_REPORTS := build/reports
+TOP_SCAN_WORK ?= build/scan/hge_top
+TOP_SCAN_REPORT ?= $(SCAN_REPORTS)/hge_top.scan.txt
 SCAN_CHECKER := rtl/pkg/hge_pkg.sv tb/hge_tb_exceptions.sv
 
 # Run a simulation, keep its log, and write its summary and result lines, with the inputs it read, into a report
@@ -64,9 +66,9 @@ hge_top-scan: $(TOP_SCAN_JSON)
 	  --sync-first-stage '$(SCAN_SYNC_FIRST_STAGE)'
 
 hge_top-scan-sim: $(TOP_CHAIN_FILE)
-	$(call scan_report,hge_top,$(SCAN_REPORTS)/hge_top.scan.txt,build/scan/hge_top,\
+	$(call scan_report,hge_top,$(TOP_SCAN_REPORT),$(TOP_SCAN_WORK),\
 	  python3 scripts/scan_shift_sim.py --netlist $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) --top hge_top --chains 76 \
-	  --json $(TOP_CHAIN_FILE) --hold core_rst_n=1 --hold fabric_rst_n=1 --work build/scan/hge_top \
+	  --json $(TOP_CHAIN_FILE) --hold core_rst_n=1 --hold fabric_rst_n=1 --work $(TOP_SCAN_WORK) \
 	  --checker $(SCAN_CHECKER) tb/hge_tb_exceptions_bind_top.sv tb/hge_tb_exceptions_bind_slice.sv,\
 	  $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_CHAIN_FILE))
 
