@@ -2,12 +2,12 @@
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_LEVELS := hge_slice hge_top
+HANDOFF_LEVELS := hge_slice hge_top hge_top_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_PHYSICAL_CELLS := FILLER* TAPCELL* DECAP*
 handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
-handoff_view = $(HANDOFF)/$(1)/$(1)_$(call handoff_lower,$(2))
+handoff_view = $(HANDOFF)/$(1)/$(call handoff_design,$(1))_$(call handoff_lower,$(2))
 
 # Final layout, GDS, LEFs and a corner's libraries of each level. The top reads the slice's own hand-off views.
 HANDOFF_DB_hge_slice := $(SLICE_LAYOUT)/6_final.odb
@@ -27,6 +27,20 @@ handoff_needs_hge_top = $(HANDOFF)/hge_slice/hge_slice.lef $(call handoff_view,h
 HANDOFF_CHAINS_hge_slice := $(SLICE_CHAIN_FILE)
 HANDOFF_CHAINS_hge_top := $(TOP_CHAIN_FILE)
 
+# Revision 2 of the top: its views under the design's own name, with the changed masks and the LEF held to 1.1's
+handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
+HANDOFF_DESIGN_hge_top_eco := hge_top
+HANDOFF_DB_hge_top_eco := $(ECO_LAYOUT)/6_final.odb
+HANDOFF_FINAL_hge_top_eco := $(ECO_FINAL)/hge_top.def
+HANDOFF_GDS_hge_top_eco := $(ECO_FINAL)/hge_top.gds
+HANDOFF_LEFS_hge_top_eco := $(HANDOFF_LEFS_hge_top)
+handoff_libs_hge_top_eco = $(call handoff_libs_hge_top,$(1))
+handoff_needs_hge_top_eco = $(call handoff_needs_hge_top,$(1))
+HANDOFF_CHAINS_hge_top_eco := $(CHECKS_ECO_SCAN_WORK)/chains/hge_top.json
+HANDOFF_EXTRA_hge_top_eco := $(addprefix $(HANDOFF)/hge_top_eco/,changed_masks.txt changed_masks.json lef_unchanged.txt)
+HANDOFF_EXTRA_STAGES_hge_top_eco := --stage 'changed_masks.*=layer-by-layer XOR of the 1.1 and revision-2 GDS' \
+  --stage 'lef_unchanged.txt=comparison of the revision-2 abstract with the 1.1 abstract'
+
 # Stage of each file, for the manifest
 HANDOFF_STAGES = --stage '$(1).gds=GDS merge of the final layout' --stage '$(1).lef=abstract of the final layout' \
   --stage '$(1)_*.lib=timing model, one session a corner' \
@@ -44,18 +58,18 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.json)
 handoff_session = HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' \
   HANDOFF_LIBS='$(call handoff_libs_$(1),$(2))'
 handoff_arrivals = $(HANDOFF_WORK)/$(1)/arrival_$(3)_$(2).txt
-handoff_sdc = $(HANDOFF)/$(1)/sdc/$(1)_$(3)_$(call handoff_lower,$(2)).sdc
+handoff_sdc = $(HANDOFF)/$(1)/sdc/$(call handoff_design,$(1))_$(3)_$(call handoff_lower,$(2)).sdc
 
 # One corner's session: parasitics and timing model, with the abstract and the netlists at SS
 define handoff_corner
 HANDOFF_VIEWS_$(1)_$(2) := $(call handoff_view,$(1),$(2)).lib $(call handoff_view,$(1),$(2)).spef \
-  $(if $(filter SS,$(2)),$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v)
+  $(if $(filter SS,$(2)),$(addprefix $(HANDOFF)/$(1)/$(call handoff_design,$(1)),.lef .v _physical.v))
 
 $$(HANDOFF_VIEWS_$(1)_$(2)) &: $(HANDOFF_FINAL_$(1)) $(HANDOFF_WORK)/$(1)/model_sdc/func.sdc \
   flow/common/handoff_views.tcl $(call handoff_needs_$(1),$(2))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)/logs
 	@echo "handoff: $(1) views at $(2)"
-	@$(call handoff_session,$(1),$(2)) HANDOFF_DESIGN=$(1) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	@$(call handoff_session,$(1),$(2)) HANDOFF_DESIGN=$(call handoff_design,$(1)) HANDOFF_OUT=$(HANDOFF)/$(1) \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)/model_sdc/func.sdc HANDOFF_PHYSICAL_CELLS='$(HANDOFF_PHYSICAL_CELLS)' \
 	  SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) $(PNR_RUN) flow/common/handoff_views.tcl \
 	  > $(HANDOFF_WORK)/$(1)/logs/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/logs/views_$(2).log; exit 1; }
@@ -70,16 +84,16 @@ define handoff_mode
 $(call handoff_arrivals,$(1),$(2),$(3)): $(call handoff_view,$(1),$(2)).spef $$(HANDOFF_SDC_$(1)) \
   flow/common/handoff_arrival.tcl flow/common/handoff_read.tcl
 	@$(call handoff_session,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(call handoff_view,$(1),$(2)).spef \
-	  HANDOFF_SDC=constraints/$(1)/$(3).sdc HANDOFF_ARRIVALS=$$@ $(PNR_RUN) flow/common/handoff_arrival.tcl \
+	  HANDOFF_SDC=constraints/$(call handoff_design,$(1))/$(3).sdc HANDOFF_ARRIVALS=$$@ $(PNR_RUN) flow/common/handoff_arrival.tcl \
 	  > $$(@D)/logs/arrival_$(3)_$(2).log 2>&1 || { tail -20 $$(@D)/logs/arrival_$(3)_$(2).log; exit 1; }
 
 $(call handoff_sdc,$(1),$(2),$(3)): $(call handoff_arrivals,$(1),$(2),$(3)) $$(HANDOFF_SDC_$(1)) scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_sdc.py --sdc constraints/$(1)/$(3).sdc --arrivals $$< --mode $(3) --corner $(2) --out $$@
+	python3 scripts/handoff_sdc.py --sdc constraints/$(call handoff_design,$(1))/$(3).sdc --arrivals $$< --mode $(3) --corner $(2) --out $$@
 
 $(HANDOFF_WORK)/$(1)/slack_$(3)_$(2).ok: $(call handoff_sdc,$(1),$(2),$(3)) flow/common/handoff_check_sdc.tcl flow/common/handoff_read.tcl \
   scripts/handoff_slack.py
-	@for sdc in constraints/$(1)/$(3).sdc $$<; do \
+	@for sdc in constraints/$(call handoff_design,$(1))/$(3).sdc $$<; do \
 	  side=$$$$([ $$$$sdc = $$< ] && echo handoff || echo committed); \
 	  $(call handoff_session,$(1),$(2)) HANDOFF_SPEF=$(call handoff_view,$(1),$(2)).spef HANDOFF_SDC=$$$$sdc \
 	    HANDOFF_SLACK=$$(@D)/slack_$(3)_$(2)_$$$$side.txt $(PNR_RUN) flow/common/handoff_check_sdc.tcl \
@@ -94,7 +108,7 @@ endef
 
 # Everything of one level, listed in its manifest
 define handoff_level
-HANDOFF_SDC_$(1) := $(wildcard constraints/$(1)/*.sdc)
+HANDOFF_SDC_$(1) := $(wildcard constraints/$(call handoff_design,$(1))/*.sdc)
 
 # Take the clock ports' driving cell out of the model's constraints, because a timing model can count it into
 # every arc
@@ -108,24 +122,36 @@ $(HANDOFF_WORK)/$(1)/model_sdc/func.sdc: $$(HANDOFF_SDC_$(1))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(corner)))
 
-$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))
+$(HANDOFF)/$(1)/$(call handoff_design,$(1)).gds: $(HANDOFF_GDS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_scan_chains.json: $(HANDOFF_CHAINS_$(1))
+$(HANDOFF)/$(1)/$(call handoff_design,$(1))_scan_chains.json: $(HANDOFF_CHAINS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1)_scan_chains.json \
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF)/$(1)/$(call handoff_design,$(1)),.gds _scan_chains.json) $(HANDOFF_EXTRA_$(1)) \
   $(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_VIEWS_$(1)_$(corner)) \
   $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(corner),$(mode)) \
   $(HANDOFF_WORK)/$(1)/slack_$(mode)_$(corner).ok))
 
 $(HANDOFF)/$(1)/MANIFEST.json: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF)/$(1) --design $(1) $(call HANDOFF_STAGES,$(1)) --out $$@
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF)/$(1) --design $(call handoff_design,$(1)) \
+	  $(call HANDOFF_STAGES,$(call handoff_design,$(1))) $(HANDOFF_EXTRA_STAGES_$(1)) --out $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Changed masks of revision 2, and its abstract against 1.1's, which the SoC keeps
+$(HANDOFF)/hge_top_eco/changed_masks.txt $(HANDOFF)/hge_top_eco/changed_masks.json &: $(TOP_FINAL)/hge_top.gds \
+  $(ECO_FINAL)/hge_top.gds scripts/changed_masks.py
+	$(call changed_masks,$(TOP_FINAL)/hge_top.gds,$(ECO_FINAL)/hge_top.gds,$(HANDOFF)/hge_top_eco)
+
+$(HANDOFF)/hge_top_eco/lef_unchanged.txt: $(HANDOFF)/hge_top/hge_top.lef $(HANDOFF)/hge_top_eco/hge_top.lef
+	@if ! cmp -s $^; then diff $^ | head -20; echo "handoff: the revision-2 abstract differs from 1.1's"; exit 1; fi
+	@{ echo "The revision-2 abstract equals the 1.1 abstract byte for byte, so the 1.1 LEF stands for both."; \
+	  sha256sum $^; } > $@
+	@cat $@
 
 # Each hand-off script on a bad input
 HANDOFF_CASES := tests/cases/handoff
