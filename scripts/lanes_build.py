@@ -10,6 +10,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from fractions import Fraction
 from pathlib import Path
 
@@ -31,7 +32,8 @@ def parse_arguments():
     parser.add_argument("--design", default="design.json", help="design description with the bench's files")
     parser.add_argument("--package", default=PACKAGE, help="package whose LANES is changed")
     parser.add_argument("--cells", help="folder of the kit's cell models")
-    parser.add_argument("--jobs", type=int, default=2, help="compile jobs")
+    parser.add_argument("--jobs", type=int, default=2, help="compile jobs of each build")
+    parser.add_argument("--parallel", type=int, default=5, help="builds side by side")
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
     return parser.parse_args()
 
@@ -188,11 +190,11 @@ def main():
         print("lanes_build: FAIL, no sequential cell models in the kit")
         return 1
 
-    results = []
+    # Build the LANES values side by side, each with its own compile jobs
+    with ThreadPoolExecutor(max_workers=args.parallel) as pool:
+        results = list(pool.map(lambda lanes: check(args, lanes, cell_files), args.lanes))
     failed = 0
-    for lanes in args.lanes:
-        result, failures = check(args, lanes, cell_files)
-        results.append((result, failures))
+    for lanes, (result, failures) in zip(args.lanes, results):
         for failure in failures:
             print(f"lanes_build: LANES = {lanes}: {failure}", flush=True)
         failed += bool(failures)
