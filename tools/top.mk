@@ -16,3 +16,7 @@ TOP_HOLD_REPAIR_ARGS := -hold_missed_only
 
 # Tree builder's own limits: skew in ps across each clock's sinks, slew in ps at the register clock pins
 TOP_CTS_ARGS := -max_skew 30 -max_slew 45
+
+# ECO hooks: the router's session that follows edits, which keeps the unchanged parts of the changed nets' wires
+ECO_PNR_HOOK_FILES := tools/hooks/eco_start.tcl tools/hooks/eco_route.tcl
+ECO_PNR_HOOKS := ECO_START_TCL=tools/hooks/eco_start.tcl ECO_ROUTE_TCL=tools/hooks/eco_route.tcl
