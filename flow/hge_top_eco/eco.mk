@@ -57,13 +57,13 @@ hge_top_eco-patch: $(ECO_PATCH)/edits.txt
 # The patch on the final 1.1 database: spares rewired and the changed nets routed again, every cell and fill in place
 $(ECO_BUILD)/route.sha: FORCE_TOP
 	$(call top_stamp,$(ECO_PATCH)/edits.txt $(TOP_LAYOUT)/6_final.odb $(ECO_FLOW)/route.tcl $(TOP_TIMING_TCL) \
-	  $(addprefix $(HGE_ROOT)/,$(PNR_HOOK_FILES)),$(TOP_THREADS) $(ECO_LAYERS))
+	  $(addprefix $(HGE_ROOT)/,$(PNR_HOOK_FILES) $(ECO_PNR_HOOK_FILES)),$(TOP_THREADS) $(ECO_LAYERS) $(ECO_PNR_HOOKS))
 
 $(ECO_FINAL)/hge_top.def: $(ECO_BUILD)/route.sha $(ECO_PATCH)/edits.txt
 	@mkdir -p $(ECO_LAYOUT) $(ECO_FINAL) $(ECO_REPORTS) $(ECO_LOGS)
 	@echo "hge_top_eco: spares rewired and changed nets routed on the 1.1 top"
 	@$(TOP_ENV) RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_REPORTS) STAGE_INPUT=$(TOP_LAYOUT)/6_final.odb \
-	  ECO_EDITS=$(ECO_PATCH)/edits.txt ECO_LAYERS=$(ECO_LAYERS) ECO_FINAL=$(ECO_FINAL) $(TOP_PNR) -threads $(TOP_THREADS) -exit $(ECO_FLOW)/route.tcl \
+	  ECO_EDITS=$(ECO_PATCH)/edits.txt ECO_LAYERS=$(ECO_LAYERS) $(ECO_PNR_HOOKS) ECO_FINAL=$(ECO_FINAL) $(TOP_PNR) -threads $(TOP_THREADS) -exit $(ECO_FLOW)/route.tcl \
 	  > $(ECO_LOGS)/route.log 2>&1 || { tail -20 $(ECO_LOGS)/route.log; exit 1; }
 	@grep -E '^eco:' $(ECO_LOGS)/route.log
 

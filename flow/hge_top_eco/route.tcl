@@ -17,8 +17,12 @@ proc find_object {kind name} {
     error "eco: no [string tolower $kind] $name in the layout"
 }
 
-# Open the router's session before the edits, so that it sees what they change
-follow_edits
+# Open the incremental route before the edits, so that it sees what they change
+if {[info exists ::env(ECO_START_TCL)]} {
+    source $::env(HGE_ROOT)/$::env(ECO_START_TCL)
+} else {
+    global_route -start_incremental
+}
 
 # Apply the patch: new nets, and pins moved onto their nets
 set edits [open $::env(ECO_EDITS)]
@@ -65,13 +69,19 @@ foreach line [split [read $edits] "\n"] {
 close $edits
 puts "eco: $count pins moved"
 
-# Keep the changed nets on the lower metal, so that the change touches as few masks as it can
-set_net_routing -layers $::env(ECO_LAYERS) [get_nets [lmap name [dict keys $changed] {string map {[ \\[ ] \\]} $name}]]
-puts "eco: [dict size $changed] nets changed, routed on $::env(ECO_LAYERS)"
+puts "eco: [dict size $changed] nets changed"
 
-# Route the changed nets and time the result
-set result [follow_edits -detailed]
-puts "eco: router [dict get $result violations] violations, overflow [dict get $result overflow]"
+# Route the changed nets, by the hook where the router keeps the unchanged parts of their wires, else afresh
+if {[info exists ::env(ECO_ROUTE_TCL)]} {
+    source $::env(HGE_ROOT)/$::env(ECO_ROUTE_TCL)
+} else {
+    foreach name [dict keys $changed] {
+        set wire [[find_object Net $name] getWire]
+        if {$wire != "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 global_route -end_incremental
 set markers [route_and_count $::env(REPORTS_DIR)/eco_drc.rpt $::env(REPORTS_DIR)/eco_antenna.rpt]
 puts "eco: $markers router markers"
