@@ -1,6 +1,7 @@
 # Tool commands
 
-THREADS ?= 4
+# Threads of every step, pinned to those of the released layouts so that they rebuild exactly
+THREADS ?= 8
 
 # synthesis, with the script that holds its own commands
 SYNTH_RUN = gatesyn tools/synth.tcl
