@@ -7,7 +7,7 @@ TOP_FLOW := $(HGE_ROOT)/flow/hge_top
 
 include $(HGE_ROOT)/tools/top.mk
 
-TOP_THREADS ?= 4
+TOP_THREADS ?= $(THREADS)
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 top_libs = $(foreach vt,LVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,\
