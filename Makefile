@@ -374,11 +374,27 @@ signoff-levels:
 	$(MAKE) --no-print-directory own-checks-all || status=1; \
 	exit $$status
 
+# The slice runs first, because the tops' level check reads its run. The tops then run side by side, unless the
+# runs record their figures, since two runs would write runs/signoff.csv at once.
 signoff-runs:
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  if [ ! -f $$config ]; then echo "signoff: $$config is missing"; status=1; continue; fi; \
-	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  if [ ! -f $$config ]; then echo "signoff: $$config is missing"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	signoff run $(firstword $(SIGNOFF_CONFIGS)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p build/signoff; \
+	for config in $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
+	  log=build/signoff/$$(basename $$config .toml).log; \
+	  if echo '$(SIGNOFF_ARGS)' | grep -q -- --record; then \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $$log || status=1; \
+	  else \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $$log 2>&1 & \
+	  fi; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for config in $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
+	  echo "signoff: $$config"; grep -v '^ *note:' build/signoff/$$(basename $$config .toml).log; \
 	done; \
 	exit $$status
 
