@@ -35,7 +35,7 @@
       "+test=mbist +seed=8",
       "+test=resets +seed=9",
       "+test=tables +seed=10",
-      "+test=config +seed=11",
+      "+test=narrow +seed=11",
       "+test=resets +seed=12"
     ]
   },
