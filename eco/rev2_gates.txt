@@ -1,6 +1,7 @@
 # Revision 2 on the 1.1 top: gate changes from spare cells
 #   gate LABEL KIND PIN=NET ...   a spare of KIND nearest to its nets; inputs left out stay on the cluster's tie-low
-#   connect INSTANCE PIN NET      an existing pin moved to NET, or to tie0 or tie1
+#   connect INSTANCE PIN NET      an existing pin moved to NET, or to tie0 (a cluster's tie-low net) or
+#                                 tie1 (the nearest tie-high net of the logic)
 # Nets are those of the 1.1 final netlist; eco_* nets are new.
 
 # Narrow reads: the size error (_09753_, hsize other than 2 or haddr[1:0] not 0) falls for a byte read at any

@@ -156,12 +156,16 @@ class Patch:
             self.edits.append(f"net {net}")
 
     def tie_high(self, instance):
-        name, cluster, distance = self.nearest_spare("TIEHIx1", [self.position(instance)])
-        net = f"eco_tie1_{len([edit for edit in self.edits if edit.startswith('net eco_tie1_')])}"
-        self.new_net(net)
-        self.pins[name] = {}
-        self.move_pin(name, "H", net)
-        self.lines.append(f"tie high     {name:24} {distance:6.1f} um  for {instance}")
+        """Net of the nearest tie-high cell that already drives one, so that no spare tie cell is taken"""
+        x, y = self.position(instance)
+        ties = [(inst, net) for net, members in self.nets.items() for inst, pin in members
+                if pin == "H" and self.places.get(inst, ("",))[0].startswith("TIEHI") and not SPARE_NAME.match(inst)]
+        if not ties:
+            fail(f"no tie-high net lies in the layout for {instance}")
+        tie, net = min(ties, key=lambda item: (abs(self.places[item[0]][1] - x) + abs(self.places[item[0]][2] - y),
+                                               item[0]))
+        distance = math.hypot(self.places[tie][1] - x, self.places[tie][2] - y) / DBU
+        self.lines.append(f"tie high     {tie} ({net}) {distance:.1f} um  for {instance}")
         return net
 
     def tie_low(self, instance):

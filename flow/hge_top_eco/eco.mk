@@ -40,8 +40,9 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports
 
-# Metal that the rewired nets may take
-ECO_LAYERS := M2-M4
+# Metal that the rewired nets may take; empty for any. Kept to M2 to M4, the router rerouted three neighbouring
+# nets for room and still tapped the hwrite net on its M6 trunk, so the range is left free.
+ECO_LAYERS :=
 
 .PHONY: hge_top_eco-patch hge_top_eco-route hge_top_eco-gds
 
