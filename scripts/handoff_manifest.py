@@ -17,6 +17,7 @@ def parse_arguments():
     parser.add_argument("--stage", action="append", required=True,
                         help="GLOB=STAGE: the stage that built the files that match, the first match counts")
     parser.add_argument("--out", required=True, help="manifest, written into the folder")
+    parser.add_argument("--changed-masks", help="mask list of a metal-only revision, whose changed masks are named")
     return parser.parse_args()
 
 
@@ -60,6 +61,14 @@ def main():
 
     manifest = {"design": args.design, "commit": commit.stdout.strip(), "written_by": "scripts/handoff_manifest.py",
                 "files": files}
+
+    # Name the masks that a metal-only revision changes
+    if args.changed_masks:
+        masks = json.loads(Path(args.changed_masks).read_text()).get("changed_masks")
+        if not isinstance(masks, list):
+            raise SystemExit(f"handoff_manifest: {args.changed_masks} lists no changed masks")
+        manifest["changed_masks"] = masks
+        print(f"handoff_manifest: changed masks {', '.join(masks)}")
     out.write_text(json.dumps(manifest, indent=1) + "\n")
     print(f"handoff_manifest: {len(files)} files of {args.design} at {manifest['commit']}, listed in {out}")
     return 0

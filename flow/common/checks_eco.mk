@@ -106,6 +106,9 @@ own-checks-eco:
 # file is read, so the list is extended for that target alone.
 own-checks-all: OWN_CHECKS += $(CHECKS_ECO_TARGETS)
 
-# Chain file of the ECO netlist for the hand-off, traced by the scan check
+# Chain file of the ECO netlist for the hand-off, traced by the scan check. The scan check's own sub-make
+# builds it by the rule of the 1.1 top, so the rule here is left out there.
+ifneq ($(TOP_CHAIN_FILE),$(CHECKS_ECO_SCAN_WORK)/chains/hge_top.json)
 $(CHECKS_ECO_SCAN_WORK)/chains/hge_top.json: $(CHECKS_ECO_NETLIST) $(CHECKS_ECO_DEF)
 	$(MAKE) --no-print-directory hge_top_eco-scan
+endif

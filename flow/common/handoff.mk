@@ -39,7 +39,8 @@ handoff_needs_hge_top_eco = $(call handoff_needs_hge_top,$(1))
 HANDOFF_CHAINS_hge_top_eco := $(CHECKS_ECO_SCAN_WORK)/chains/hge_top.json
 HANDOFF_EXTRA_hge_top_eco := $(addprefix $(HANDOFF)/hge_top_eco/,changed_masks.txt changed_masks.json lef_unchanged.txt)
 HANDOFF_EXTRA_STAGES_hge_top_eco := --stage 'changed_masks.*=layer-by-layer XOR of the 1.1 and revision-2 GDS' \
-  --stage 'lef_unchanged.txt=comparison of the revision-2 abstract with the 1.1 abstract'
+  --stage 'lef_unchanged.txt=comparison of the revision-2 abstract with the 1.1 abstract' \
+  --changed-masks $(HANDOFF)/hge_top_eco/changed_masks.json
 
 # Stage of each file, for the manifest
 HANDOFF_STAGES = --stage '$(1).gds=GDS merge of the final layout' --stage '$(1).lef=abstract of the final layout' \
