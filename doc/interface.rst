@@ -320,8 +320,10 @@ Resets
      - TAP state (Test-Logic-Reset), instruction register (IDCODE), SCAN_CFG
      - everything in the core and fabric domains
 
-A configuration write cut by a fabric reset can take effect or not, so software must
-read LEVEL_CFG back. A core reset during a transfer makes the slave answer ERROR. A core
+The slave's fabric reset is released through a two-flop synchronizer, so address phases at
+the first two rising fabric_clk edges after fabric_rst_n rises are answered ERROR, and one at
+the third edge can be. A configuration write cut by a fabric reset can take effect or not, so
+software must read LEVEL_CFG back. A core reset during a transfer makes the slave answer ERROR. A core
 reset leaves the table contents as they were, so the tables need no reload after it. A table
 beat accepted shortly before a core reset is written whole or not at all. After MBIST the
 tables must be reloaded.
@@ -460,6 +462,14 @@ that checks it.
      - The transfer gets the two-cycle ERROR response. A cut LEVEL_CFG write may or may not
        take effect, so you read it back. Samples, beats and MBIST are not affected.
      - ``test=resets``
+   * - a narrow read just after fabric_rst_n rises (revision 2)
+     - It is answered as a word read would be: ERROR while the slave's synchronized reset is
+       still asserted, then OKAY with the whole register.
+     - ``test=narrow`` of revision 2
+   * - a narrow read of a core register behind a LEVEL_CFG write that drains samples
+     - The read waits until the write is answered OKAY, then takes the request and
+       acknowledge handshake of a word read and returns the whole register.
+     - ``test=narrow`` of revision 2
    * - trst_n in a TAP scan
      - The TAP goes to Test-Logic-Reset with IDCODE selected and SCAN_CFG cleared, and the scan
        in progress is lost. AHB, samples and beats are not affected.
