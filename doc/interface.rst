@@ -269,7 +269,9 @@ Narrow reads in revision 2
 In revision 2 a byte read (``ahb_hsize = 0``, any ``ahb_haddr[1:0]``) or a halfword read
 (``ahb_hsize = 1``, ``ahb_haddr[0] = 0``) of a register in the map completes with OKAY and
 returns the whole 32-bit register on ``ahb_hrdata``, exactly as a word read of
-``{ahb_haddr[11:2], 2'b00}`` would. The master takes its own byte lanes from that word. A
+``{ahb_haddr[11:2], 2'b00}`` would. The master takes its own byte lanes from that word. The
+slave is little-endian: the byte at offset k of a register is its bits [8k+7:8k], on
+``ahb_hrdata[8k+7:8k]``, and the halfword at offset 2 is bits [31:16]. A
 narrow read of a core register takes the same request and acknowledge handshake as a word
 read, and gets the ERROR response while core_ready is low. Every case of the ERROR list above
 still gives the two-cycle ERROR response.
