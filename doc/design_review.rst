@@ -10,7 +10,8 @@ grid was derived from the bump sites. Each fix is in the specification and the i
 page. Rows E1 to E12 come from a reading of the floorplan and spare-cell sections and of
 both levels' placement with spares, on the layouts of the first spare placement that met
 every spare check. Their fixes are in the spare-cell scripts, the checks and the
-specification's section on spare cells.
+specification's section on spare cells. Rows R1 onward come from a reading of the interface
+changes, the RTL patch and the gate patch of revision 2.
 
 The last column names the testbench run (``hge_tb`` with its plusargs), the sign-off check
 or the project script that covers the finding, and its result in the runs of the last
@@ -365,3 +366,153 @@ landing (see the README).
        and every cluster holds the mix.
      - ``scripts/check_spares.py`` fails on a spare that is not FIXED or FIRM and on a cluster
        off the mix (passes on the placed and final DEFs of both levels)
+   * - R1
+     - A byte read of MBIST_STATUS at 0x012 and a halfword read of LEVEL_CFG[5] at 0x116 take
+       the request and acknowledge handshake of a word read, because the slave decodes
+       ``ahb_haddr[11:2]`` alone and keeps no size past the address phase. Each waits 4
+       fabric cycles on its own, as a word read of 0x010 does, and 6 or 7 right behind
+       another core access, whose acknowledge has still to fall. Both return the whole
+       register (0x000B0005 for LEVEL_CFG[5] at reset). A narrow read of LEVEL_CFG drains no
+       samples, because only a write does.
+     - none
+     - None.
+     - ``test=narrow +seed=11`` reads each register in all six forms at reset values and
+       after writes (passes on the RTL and on the final netlist of revision 2). The bench
+       judges response and data but not the count of wait states, which the interface does
+       not give.
+   * - R2
+     - During a core reset a byte read of 0x011 or a halfword read of 0x102 gets the
+       two-cycle ERROR, and a byte read of STATUS returns 0 with no wait state. After
+       core_rst_n rises, a byte read of LEVEL_CFG[4] whose address phase meets the edge at
+       which the synchronized core_ready rises still gets ERROR, and the byte read of STATUS
+       one cycle earlier returns 0. Both come from the same synchronizer flop, so no core
+       access is refused once STATUS has read 1.
+     - none
+     - None.
+     - ``test=narrow +seed=11``, narrow reads of every register while core_ready is low and
+       byte reads of STATUS after the reset until it reads 1 (passes, 1 after 3 reads)
+   * - R3
+     - With fabric_rst_n released just after an edge, a narrow read whose address phase is on
+       the first or second fabric_clk edge after the release gets ERROR, because the
+       synchronized reset is still asserted, and one on the third edge or later is served
+       (``EEOOOOOOO`` for delays 0 to 8). A release that meets an edge can add one edge. The
+       interface gives no such figure, and the bench accepts ERROR for 8 cycles, which would
+       pass a slave that refused all accesses for 7 cycles after the reset.
+     - minor
+     - The Resets section now states that address phases at the first two fabric_clk edges
+       after fabric_rst_n rises are answered ERROR, and one at the third edge can be. The
+       bench still accepts ERROR for 8 cycles. Tightening it to 3 is left open.
+     - ``test=narrow +seed=11`` prints the first response at each delay but judges only
+       delay 8
+   * - R4
+     - When fabric_rst_n falls in the first data-phase cycle of a halfword read of 0x112, the
+       read gets ERROR after 3 wait states, and so does the byte read of ID behind it.
+       Falling two cycles in, the read ends OKAY with 0x000B0004 before the synchronized
+       reset rises, and the next address phase, which falls in the reset, gets ERROR. A core
+       reset of 20 ns that begins with a byte read of 0x013 gives ERROR after 5 wait states.
+       One that begins a fabric cycle later finds the acknowledge already crossing, and the
+       read ends OKAY with the value taken before the reset, which ``core_rdata`` holds
+       through it.
+     - none
+     - None. After its address phase a narrow read takes the same states as a word read.
+     - not covered by a run for narrow reads. ``test=resets +seed=9`` and ``+seed=12`` cut
+       word reads and LEVEL_CFG writes with each reset in every fabric cycle (pass)
+   * - R5
+     - A byte read of 0x012 that waits on the bus while another slave holds ``ahb_hready``
+       low for 3 cycles is taken at the first edge with ``ahb_hready`` high, and its request
+       starts only then. Through the other slave's data phase the slave keeps
+       ``ahb_hreadyout`` high and ``ahb_hresp`` low. Because a read of ID or STATUS loads
+       ``ahb_hrdata`` only at an edge with ``ahb_hready`` high, wait states of another slave
+       before or after it change nothing.
+     - none
+     - None.
+     - ``test=narrow +seed=11``, with ``ahb_hready`` held low for 1 to 4 cycles before
+       narrow reads and transfers to other slaves with 0 to 3 wait states between them
+       (passes)
+   * - R6
+     - A LEVEL_CFG write with 9 to 11 samples in flight holds the bus until the slices
+       drain, and a narrow read of the same register waiting behind it is taken at the OKAY
+       and returns the new value, after the write's acknowledge has fallen. A fabric reset
+       that cuts a LEVEL_CFG write can leave it in effect (0x00080001 read back after the
+       ERROR), and the halfword read behind it gets ERROR, as the Resets section allows. Back
+       to back, a byte read of ID right after a core read is taken at the edge that ends the
+       core read, and its load of ``ahb_hrdata`` at that edge leaves the word that the master
+       samples there.
+     - none
+     - None.
+     - ``test=narrow +seed=11``, six LEVEL_CFG writes against samples in flight with narrow
+       and word reads behind them (responses ``OOOOOO``), and a random mix of 40 transfers in
+       three rounds of traffic (passes). A fabric reset in a LEVEL_CFG write with a narrow
+       read behind it is not covered by a run.
+   * - R7
+     - A halfword read at offset 1 or 3, a word read at offsets 1 to 3, ``ahb_hsize`` 3 to 7,
+       and byte or halfword writes at each offset, also to LEVEL_CFG with a legal value, get
+       the two-cycle ERROR and change nothing. So do byte reads of unmapped words (0x008 to
+       0x00F, 0x01C, 0x0FF, 0x140). In the gates the narrow term is NOR(hsize[2], hsize[1])
+       and NOT(hsize[0]·haddr[0] + hwrite), which clears the size error for reads alone.
+     - none
+     - None.
+     - ``test=narrow +seed=11``, all sizes and offsets of writes and misaligned reads with
+       read-back, and ``test=config +seed=6`` (pass)
+   * - R8
+     - ID 0x48470002 carries revision 2 in [15:0], and IDCODE 0x24847001 carries version 2 in
+       [31:28], part 0x4847 and bit 0 set. Only ID bits 0 and 1 and IDCODE bits 28 and 29
+       change, and STATUS bit 0 is still core_ready. The TAP takes ``IDCODE_VALUE`` from
+       ``hge_pkg``, and its source is unchanged.
+     - none
+     - None.
+     - ``test=narrow +seed=11`` reads both after trst_n and ID in all six forms,
+       ``test=tap +seed=7`` and ``test=config +seed=6`` (pass on the RTL and on the final
+       netlist). The narrow run on the 1.1 netlist fails with 644 errors, the first
+       ``IDCODE read 14847001 after trst_n``.
+   * - R9
+     - The interface says that the master takes its own byte lanes, but not which byte of a
+       register is on which lane. On a little-endian bus a byte read at 0x000 takes
+       ``ahb_hrdata[7:0]``, 0x02. On a word-invariant big-endian bus it takes [31:24], 0x48,
+       so software that reads the revision byte gets part of the block identifier.
+     - minor
+     - The section on narrow reads now states that the slave is little-endian. The byte at
+       offset k is bits [8k+7:8k] of the register, on lanes [8k+7:8k], and the halfword at
+       offset 2 is bits [31:16].
+     - not covered by a run. The bench checks the whole word on all 32 lanes.
+   * - R10
+     - Four byte reads of MBIST_FAIL0 are four transfers, and bytes read while a run ends can
+       come from before and after its end. MBIST_STATUS and STATUS are the only registers
+       that change without a write, and each holds its fields in byte 0, which no narrow
+       read can split. As with word reads, you read done as 1 before the fail bits.
+     - none
+     - None.
+     - ``test=narrow +seed=11`` polls MBIST_STATUS with narrow reads during a run in RAM
+       bypass and reads all fail bytes after it (passes, 39 of 40 polls while running)
+   * - R11
+     - The gate patch drops three terms. The hit_id term leaves ``_12946_``, whose output
+       reaches ``ahb_hrdata[0]`` only through ``_12989_`` under the local-read decode
+       ``_06132_`` (``ahb_haddr[11:3]`` = 0 and a read), where hit_id equals NOT haddr[2].
+       On ``_12998_`` the term of REQUEST and acknowledge moves from A3 into the new AO22
+       beside ``core_rdata[1]``, and a local read of ID then loads 1 and a core read
+       ``core_rdata[1]``. ``_09950_`` (Capture-DR with IDCODE) leaves ``_16785_``, where in
+       the 1.1 netlist it only set bit 28 in that state. All input rows of the ten points
+       that the patch reaches were enumerated on the final netlist: 2^32 rows for each of the
+       state, ready, error and request flops in the six state codes, all rows of
+       ``ahb_hrdata[1:0]`` in all eight codes, and the 4,096 rows of ``dr_shift[28]`` and
+       ``[29]``. No row differs from the revision 2 RTL, and the 1.1 netlist meets revision
+       1 in the same enumeration.
+     - none
+     - None.
+     - the twelve runs of the revision 2 list on its final netlist in the four-state
+       simulator (pass), which sign-off's gatesim repeats, and ``hge_top_eco-cones``
+   * - R12
+     - ``hge_top_eco-cones`` holds the patched netlist to the resynthesized one on 1,048,576
+       random rows a point, while six of the ten points have cones of 32 inputs
+       (4.3·10^9 rows). Before the patch, ``state[0]`` and ``request`` differed in only 12
+       of those rows, so a wrong term confined to part of the narrow reads, such as halfword
+       reads at offset 2 of one register, would most likely pass. An equivalence run of the
+       patched netlist against the RTL ended INCONCLUSIVE (no relation between the registers
+       was found).
+     - minor
+     - None in the flow. The cone check stays a quick random check before the layout. The
+       proof is sign-off's equiv check, which proves the routed revision-2 netlist equal to
+       the resynthesized one register by register, and its rtl check against the revision-2
+       RTL. The INCONCLUSIVE run was a stand-alone run with the scan latches and spare flops
+       unpaired. Enumerating every cone of at most 32 inputs is left open.
+     - sign-off's equiv and rtl checks on ``signoff/hge_top_eco.toml``
