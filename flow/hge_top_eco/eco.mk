@@ -48,7 +48,7 @@ ECO_LAYERS :=
 
 $(ECO_PATCH)/edits.txt $(ECO_PATCH)/hge_top.v $(ECO_PATCH)/report.txt &: $(ECO_PLAN) $(TOP_FINAL)/hge_top.def \
   $(HGE_ROOT)/scripts/eco_patch.py
-	@mkdir -p $(ECO_PATCH)
+	@mkdir -p $(ECO_PATCH) $(ECO_LOGS)
 	python3 $(HGE_ROOT)/scripts/eco_patch.py --plan $(ECO_PLAN) --def $(TOP_FINAL)/hge_top.def \
 	  --netlist $(TOP_FINAL)/hge_top.v --edits $(ECO_PATCH)/edits.txt --out-netlist $(ECO_PATCH)/hge_top.v \
 	  --report $(ECO_PATCH)/report.txt > $(ECO_LOGS)/patch.log 2>&1 || { cat $(ECO_LOGS)/patch.log; exit 1; }
