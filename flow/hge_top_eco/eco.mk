@@ -56,7 +56,7 @@ $(ECO_PATCH)/edits.txt $(ECO_PATCH)/hge_top.v $(ECO_PATCH)/report.txt &: $(ECO_P
 hge_top_eco-patch: $(ECO_PATCH)/edits.txt
 
 # The patch on the final 1.1 database: spares rewired and the changed nets routed again, every cell and fill in place
-$(ECO_BUILD)/route.sha: FORCE_TOP
+$(ECO_BUILD)/route.sha: $(ECO_PATCH)/edits.txt FORCE_TOP
 	$(call top_stamp,$(ECO_PATCH)/edits.txt $(TOP_LAYOUT)/6_final.odb $(ECO_FLOW)/route.tcl $(TOP_TIMING_TCL) \
 	  $(addprefix $(HGE_ROOT)/,$(PNR_HOOK_FILES) $(ECO_PNR_HOOK_FILES)),$(TOP_THREADS) $(ECO_LAYERS) $(ECO_PNR_HOOKS))
 
