@@ -34,3 +34,21 @@ hge_top,setup_slack_ns,0.166573
 hge_top,synth_cells,10702
 hge_top,timed_endpoints,41850
 hge_top,wire_length_um,287803
+hge_top_eco,bench_latency_cycles,20
+hge_top_eco,bench_peak_end_ns,7321.5
+hge_top_eco,bench_peak_start_ns,4361.5
+hge_top_eco,bench_throughput_pct,99.2
+hge_top_eco,cell_area_um2,2566.28
+hge_top_eco,core_area_um2,84437
+hge_top_eco,die_area_um2,84437
+hge_top_eco,excepted_endpoints,2064
+hge_top_eco,exceptions,63
+hge_top_eco,hold_slack_ns,0.013665
+hge_top_eco,max_delays_ns,1
+hge_top_eco,multicycles,26
+hge_top_eco,period_ns,1
+hge_top_eco,power_mw,144.004
+hge_top_eco,setup_slack_ns,0.166573
+hge_top_eco,synth_cells,10708
+hge_top_eco,timed_endpoints,41850
+hge_top_eco,wire_length_um,287973
