@@ -371,13 +371,32 @@ The spare flip-flop has no scan, so a register that a metal-only change builds f
 no chain. The specification's section on spare cells gives the netlists of a register with a
 load enable and of a 2-bit compare from one cluster.
 
+Revision 2
+----------
+
+Revision 2 is a metal-only change of the 1.1 top for the SoC's second tape-out. It reads the
+ID register as 0x48470002 and the IDCODE as 0x24847001, and answers byte and halfword reads
+with the whole register (*Andermatt-HGE interface*, section "Narrow reads in revision 2").
+The change rewires six of the top's spare cells (NOR2, AOI21, NAND2 and AO22 of cluster
+``spare_c20`` by the AHB slave's decode, AO22 and NAND2 of ``spare_c16`` by the read data and
+the TAP) and moves 28 pins of 26 nets. Every cell, the fill, the pins and their order, the
+outline, the clock trees and the four slices are those of 1.1, so you keep the 1.1 LEF, pin
+map and slice views. The revision's own abstract is equal to the 1.1 abstract byte for byte.
+No register is added, so the 76 chains, their lengths and their order are those of 1.1.
+
+The masks that differ from 1.1 are M2 to M5 and V1 to V5, from a layer-by-layer XOR of the two
+GDS files (``changed_masks.txt`` of the revision's hand-off folder). M1, M6 to M9, V6 to V8
+and every base layer are unchanged.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final layouts into
-``build/handoff/hge_slice/`` and ``build/handoff/hge_top/``. The four slices share one set of
-``hge_slice`` views, and the top's views are built against them. A manifest in each folder
-lists every file with the stage that made it.
+``build/handoff/hge_slice/`` and ``build/handoff/hge_top/``, and those of revision 2 into
+``build/handoff/hge_top_eco/`` under the design name ``hge_top``. The four slices share one set
+of ``hge_slice`` views, and the top's views are built against them. A manifest in each folder
+lists every file with the stage that made it. Revision 2's manifest also names its changed
+masks, and its folder holds the mask list and the comparison of its abstract with 1.1's.
 
 .. list-table::
    :header-rows: 1
