@@ -103,3 +103,14 @@ hge_top_eco-failures: $(ECO_CONES)/report.txt
 	  --netlist $(TOP_FINAL)/hge_top.v --edits $(CHECKS_WORK)/failures/eco_edits.txt \
 	  --out-netlist $(CHECKS_WORK)/failures/eco_patched.v --report $(CHECKS_WORK)/failures/eco_patch.txt)
 	@echo "hge_top_eco-failures: both patch scripts failed on their bad inputs"
+
+# Picture of the patch: the changed nets and the cells on them, over the west channel and the AHB slave
+ECO_IMAGE := $(HGE_ROOT)/doc/images/hge_top_eco_patch.png
+
+.PHONY: hge_top_eco-image
+
+$(ECO_IMAGE): $(ECO_FINAL)/hge_top.def $(ECO_PATCH)/report.txt $(ECO_FLOW)/image.tcl
+	HGE_SLICE_LEF=$(HGE_SLICE_LEF) ECO_DEF=$< ECO_REPORT=$(ECO_PATCH)/report.txt ECO_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init $(ECO_FLOW)/image.tcl > $(ECO_LOGS)/image.log 2>&1 || { tail -20 $(ECO_LOGS)/image.log; exit 1; }
+
+hge_top_eco-image: $(ECO_IMAGE)
