@@ -611,6 +611,12 @@ so there the share sets the count. The top's logic runs along a spine of 62 x 35
 the keep-out, and into the west channel, so there the reach sets the count and the share
 comes out higher. The run record "Spare cells" gives the counts and distances of each level.
 
+A metal-only change is written as a list of gate changes against the release's final
+netlist. The patch script takes each gate from the nearest free spare of its kind, ties a
+constant input to the nearest tie net of the logic rather than to a spare tie cell, and the
+router routes again only the nets whose pins change. Revision 2 took six cells of two of the
+top's clusters this way (*Andermatt-HGE integration notes*, section Revision 2).
+
 Power
 -----
 
