@@ -38,3 +38,4 @@ hge_top,20-spare-cells,signoff,167.8,0.0,12.7,0,,2557.4,16933,32 then 35 and 40 
 hge_top,21-mbist-faults,bench,,,,,,,,MBIST fault runs on the RTL (seeds 13 and 14) and the netlist faults case read the exact fail vectors through the TAP and AHB; slice mutants 1 and 17 caught by hand; they survive sign-off's draw
 hge_slice,17-release-1.1,signoff,34.1,0.0,9.5,,0,2566.2,16762,SIGNOFF PASS in make release from a fresh clone of 560e4dc; IR 0.185%; 31.53 mW; SLVT 10.72%; hold buffers 5.37%; 276 spares in 23 clusters 1.67% 19.0 um; mutants 27 of 30
 hge_top,22-release-1.1,signoff,166.6,0.0,13.7,0,0,2566.3,17026,SIGNOFF PASS in make release from a fresh clone of 560e4dc; IR 0.851% VDD 0.870% VSS; 144.0 mW; hold buffers 6.25%; 456 spares in 38 clusters 2.75% 19.0 um; own checks pass; manifests name 560e4dc
+hge_top,23-revision-2,signoff,166.6,0.0,13.7,0,0,2566.3,17026,revision 2 by six spare cells on the routed 1.1 top; SIGNOFF PASS 30 checks; 0 cells added moved or removed; 26 nets rerouted; masks M2 to M5 and V1 to V5; own checks pass

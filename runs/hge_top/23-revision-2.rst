@@ -166,6 +166,33 @@ revision-2 netlist clean and with planted faults, the macro power and the spine.
      - none
      - M2 to M5, V1 to V5
 
+Clean checkout
+--------------
+
+``make signoff`` ran in a fresh clone with ``build/`` empty, from commit 373161d. It built
+both 1.1 levels equal byte for byte to those of the 1.1 release build, then stopped at the
+patch step, whose log folder did not exist in an empty build. With that fixed (7bec064) it
+went on in the same build, and the checkout took 2af8382, which adds only the recorded
+figures, before the tops' runs. The slice's run, then the two tops' side by side, gave::
+
+    SIGNOFF PASS hge_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS hge_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Revision 2's record check passed, so the clone reproduced the figures of the first run. Every
+own check of both tops then passed (``signoff/reports/own_checks_eco.txt``), and ``make
+handoff`` built the three sets of views. Revision 2's abstract equals 1.1's byte for byte, and
+its manifest names the changed masks M2, V1, V2, M3, V3, M4, V4, M5 and V5.
+
+The new checks failed on their bad inputs (``make masks-failures hge_top_eco-failures``)::
+
+    move_one_cell: moved scan_out_buffer_685056 (BUFx2_ASAP7_75t_R) from (89.640, 0.540) to (89.694, 0.540) um
+      failed as expected: base layer changed: Active drawing 11/0
+      failed as expected: cannot read after tests/cases/masks/not_a_gds.gds as GDS
+      failed as expected: has no cell hge_nothing
+      failed as expected: the patched netlist differs from the changed
+      failed as expected: no net no_such_net in the layout
+
 What was not run: the bench does not tighten the settling time after a fabric reset to the
 two cycles that the interface now states (design review row R3), and the cone check is a
 random one (row R12), whose proof is left to sign-off's equiv and rtl checks.
