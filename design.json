@@ -9,7 +9,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5},
     {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
   ],
@@ -35,7 +35,7 @@
       "+test=mbist +seed=8",
       "+test=resets +seed=9",
       "+test=tables +seed=10",
-      "+test=config +seed=11",
+      "+test=narrow +seed=11",
       "+test=resets +seed=12"
     ]
   },

@@ -8,7 +8,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}
   ],
   "reset": {"port": "core_rst", "active": "high", "sync": true},
   "bench": {
@@ -29,7 +29,7 @@
       "+test=mbist +seed=8",
       "+test=resets +seed=9",
       "+test=tables +seed=10",
-      "+test=config +seed=11",
+      "+test=narrow +seed=11",
       "+test=resets +seed=12"
     ]
   },

@@ -19,8 +19,8 @@ REG_MBIST_STATUS = 0x010
 REG_MBIST_FAIL0 = 0x014
 REG_MBIST_FAIL1 = 0x018
 REG_LEVEL_CFG = 0x100
-ID_VALUE = 0x48470001
-IDCODE_VALUE = 0x14847001
+ID_VALUE = 0x48470002
+IDCODE_VALUE = 0x24847001
 
 OKAY = 0
 ERROR = 1
@@ -152,8 +152,12 @@ class Registers:
         return None
 
     def read(self, address, size=2):
-        if size != 2 or address & 3:
+        aligned = size == 0 or (size == 1 and not address & 1) or (size == 2 and not address & 3)
+        if not aligned:
             return ERROR, 0
+
+        # Answer a byte or halfword read with the whole word
+        address &= ~3
         if address == REG_ID:
             return OKAY, ID_VALUE
         if address == REG_STATUS:

@@ -104,7 +104,7 @@ class RegisterMap(unittest.TestCase):
     def test_reset_values(self):
         self.assertEqual(self.registers.read(REG_LEVEL_CFG), (OKAY, 0x0B0100))
         self.assertEqual(self.registers.read(REG_LEVEL_CFG + 4 * 9), (OKAY, 0x0B0009))
-        self.assertEqual(self.registers.read(0x000), (OKAY, 0x48470001))
+        self.assertEqual(self.registers.read(0x000), (OKAY, 0x48470002))
 
     def test_range_checks(self):
         address = REG_LEVEL_CFG + 8
@@ -117,12 +117,24 @@ class RegisterMap(unittest.TestCase):
 
     def test_access_errors(self):
         self.assertEqual(self.registers.read(0x102), (ERROR, 0))
-        self.assertEqual(self.registers.read(0x100, size=1), (ERROR, 0))
+        self.assertEqual(self.registers.read(0x101, size=1), (ERROR, 0))
+        self.assertEqual(self.registers.read(0x100, size=3), (ERROR, 0))
+        self.assertEqual(self.registers.write(0x100, 0x0B0100, size=1), ERROR)
         self.assertEqual(self.registers.write(0x000, 0), ERROR)
         self.assertEqual(self.registers.read(0x200), (ERROR, 0))
         self.registers.core_ready = False
         self.assertEqual(self.registers.read(0x004), (OKAY, 0))
         self.assertEqual(self.registers.read(0x010), (ERROR, 0))
+        self.assertEqual(self.registers.read(0x012, size=1), (ERROR, 0))
+
+    def test_narrow_reads(self):
+        self.registers.mbist_fail = 0x12_3456789A
+        for base, word in ((0x000, 0x48470002), (0x004, 1), (0x014, 0x3456789A), (0x018, 0x12),
+                           (REG_LEVEL_CFG + 4 * 5, 0x0B0005)):
+            for offset in range(4):
+                self.assertEqual(self.registers.read(base + offset, size=0), (OKAY, word))
+            for offset in (0, 2):
+                self.assertEqual(self.registers.read(base + offset, size=1), (OKAY, word))
 
 
 if __name__ == "__main__":

@@ -57,7 +57,7 @@ package hge_pkg;
   localparam logic [IR_W-1:0] IR_MBIST = 4'b1000;
   localparam logic [IR_W-1:0] IR_SCAN_CFG = 4'b1001;
   localparam logic [IR_W-1:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1484_7001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2484_7001;
   localparam int MBIST_DR_W = 2 + MBIST_MACROS;
 
   // AHB register map
@@ -67,6 +67,6 @@ package hge_pkg;
   localparam logic [11:0] REG_MBIST_FAIL0 = 12'h014;
   localparam logic [11:0] REG_MBIST_FAIL1 = 12'h018;
   localparam logic [11:0] REG_LEVEL_CFG = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4847_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4847_0002;
 
 endpackage

@@ -46,6 +46,7 @@ module hge_ahb_slave
   logic core_ready_sync;
 
   logic address_phase;
+  logic narrow_read;
   logic size_ok;
   logic hit_id;
   logic hit_status;
@@ -80,9 +81,12 @@ module hge_ahb_slave
     .q  (core_ready_sync)
   );
 
+  // Take byte and aligned halfword reads as word reads
+  assign narrow_read = !ahb_hwrite && ((ahb_hsize == 3'd0) || ((ahb_hsize == 3'd1) && !ahb_haddr[0]));
+
   // Decode the address phase
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
-  assign size_ok = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00);
+  assign size_ok = ((ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00)) || narrow_read;
   assign hit_id = (ahb_haddr[11:2] == REG_ID[11:2]);
   assign hit_status = (ahb_haddr[11:2] == REG_STATUS[11:2]);
   assign hit_mbist = (ahb_haddr[11:2] == REG_MBIST_STATUS[11:2])
