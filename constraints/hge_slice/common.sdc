@@ -30,9 +30,9 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
-# Registered ports, 600 ps outside and 400 ps inside
+# Registered ports, 545 ps outside and 364 ps inside the 909 ps period
 set outside [at_mean_arrival core_clk]
-set port_budget 600
+set port_budget 545
 
 # samples and credit
 set_input_delay {*}$outside -max $port_budget [get_ports {smp_valid smp_x* smp_y* smp_z* smp_slot*}]
@@ -70,7 +70,7 @@ set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 if {$core_period < 10000} {
-    # Give scan data ten core cycles in the 1 GHz modes, because the tester moves it only in shift at 100 MHz and every chain ends in a lockup latch that changes on the falling edge.
+    # Give scan data ten core cycles in the 1.1 GHz modes, because the tester moves it only in shift at 100 MHz and every chain ends in a lockup latch that changes on the falling edge.
     set_multicycle_path -setup 10 -from [get_ports scan_in*]
     # Keep the hold check of the scan inputs at the launch edge.
     set_multicycle_path -hold 9 -from [get_ports scan_in*]

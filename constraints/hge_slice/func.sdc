@@ -1,6 +1,6 @@
 # Slice constraints, functional mode
 
-set core_period 1000
+set core_period 909
 set scan_mode_value 0
 set scan_en_value 0
 set ram_bypass_value 0

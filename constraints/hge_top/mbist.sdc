@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 909 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -82,26 +82,26 @@ set_output_delay {*}$core_outside -max 4000 $scan_data_out
 set_output_delay {*}$core_outside -min 0 $scan_data_out
 
 # Scan data moves only in shift at 100 MHz, and the chains end in lockup latches that change after the
-# falling edge, so at 1 GHz the scan ports keep the shift window of ten core_clk cycles.
+# falling edge, so at 1.1 GHz the scan ports keep the shift window of ten core_clk cycles.
 set_multicycle_path -setup 10 -from $scan_data_in
 set_multicycle_path -hold 9 -from $scan_data_in
 set_multicycle_path -setup 10 -to $scan_data_out
 set_multicycle_path -hold 9 -to $scan_data_out
 
 # core_rst_n and fabric_rst_n are asynchronous here and reach only their synchronizers, bounded at one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # trst_n clears the TAP asynchronously and has no clock of its own, so it is bounded at one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # The three clocks are asynchronous. Every crossing runs between core_clk and one of the others, through a
 # synchronizer or a handshake, so its data path is bounded at one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 
 # Drop hold on the same crossings, whose receiving flops sample at an unrelated edge anyway.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -88,13 +88,13 @@ set_input_delay {*}$fabric_outside -max 4000 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 
 # trst_n clears the TAP asynchronously and has no clock of its own, so it is bounded at one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # tck is asynchronous to the tester clock. Every crossing passes a synchronizer, so its data path is bounded at
 # one core_clk period of the functional modes.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 
 # Drop hold on the same crossings, whose receiving flops sample at an unrelated edge anyway.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
