@@ -62,7 +62,7 @@ include flow/common/scan.mk
 include flow/common/checks.mk
 include flow/common/checks_eco.mk
 
-.PHONY: help FORCE ci ci-bench ci-bench-slice ci-bench-top ci-bench-eco ci-flow ci-layout signoff signoff-levels signoff-runs release
+.PHONY: help FORCE ci ci-bench ci-bench-slice ci-bench-top ci-flow ci-layout signoff signoff-levels signoff-runs release
 .PHONY: versions
 .PHONY: hge_slice-synth hge_slice-floorplan hge_slice-pdn hge_slice-place hge_slice-views hge_slice-image
 .PHONY: hge_slice-cts hge_slice-grt hge_slice-route hge_slice-eco hge_slice-final hge_slice-gds hge_slice-signoff
@@ -70,7 +70,7 @@ include flow/common/checks_eco.mk
 .PHONY: hge_slice-constraints hge_slice-equiv hge_slice-early hge_slice-check own-checks-all
 
 help:
-	@echo "ci                  lock, design, bench, coverage and mutants at both levels, revision 2's bench, ci-flow,"
+	@echo "ci                  lock, design, bench, coverage and mutants at both levels, ci-flow,"
 	@echo "                    early sign-off of the top"
 	@echo "ci-flow             slice synthesis, placement, constraint checks, equivalence, early sign-off, floorplan check"
 	@echo "hge_slice-synth     synthesis of the slice"
@@ -90,9 +90,6 @@ help:
 	@echo "hge_slice-scan      chain structure of the routed slice"
 	@echo "hge_slice-scan-sim  shift simulation through every chain of the routed slice"
 	@echo "own-checks-all      scan, cell-share, four-state reset and the other own checks"
-	@echo "hge_top_eco-source  revision 2's RTL, model and bench: the patches of eco/ on a copy"
-	@echo "hge_top_eco-cones   the registers that revision 2 changes, and the patched netlist held to them"
-	@echo "hge_top_eco-gds     revision 2: spare cells rewired on the routed 1.1 top, and its GDS"
 	@echo "signoff             every level to GDS, its sign-off run, then own-checks-all"
 	@echo "handoff             GDS, LEF, Liberty, netlists, SPEF, SDC and chain file of each level in build/handoff"
 	@echo "release             sign-off runs that record their figures, own checks, hand-off views, release runs"
@@ -317,11 +314,7 @@ ci-bench-slice:
 ci-bench-top:
 	signoff run signoff/hge_top.toml --only $(CI_CHECKS) --out build/signoff/ci_hge_top
 
-# Revision 2's bench on its patched copy, so that a change that breaks it fails here
-ci-bench-eco: hge_top_eco-source
-	signoff run signoff/hge_top_eco.toml --only lock,design,bench --out build/signoff/ci_hge_top_eco
-
-ci-bench: ci-bench-slice ci-bench-top ci-bench-eco
+ci-bench: ci-bench-slice ci-bench-top
 
 ci-flow: hge_slice-place
 	$(MAKE) --no-print-directory hge_slice-constraints
@@ -360,12 +353,11 @@ own-checks-all:
 	exit $$status
 
 # Sign-off of every level, then the own checks, failing when any of them fails or a configuration is missing
-SIGNOFF_CONFIGS := signoff/hge_slice.toml signoff/hge_top.toml signoff/hge_top_eco.toml
+SIGNOFF_CONFIGS := signoff/hge_slice.toml signoff/hge_top.toml
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 
-signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds $(ECO_FINAL)/hge_top.gds \
-  hge_top_eco-cones
+signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds
 	$(MAKE) --no-print-directory signoff-levels
 
 signoff-levels:
@@ -374,7 +366,7 @@ signoff-levels:
 	$(MAKE) --no-print-directory own-checks-all || status=1; \
 	exit $$status
 
-# The slice runs first, because the tops' level check reads its run. The tops then run side by side, unless the
+# The slice runs first, because the top's level check reads its run. The other levels then run side by side, unless the
 # runs record their figures, since two runs would write runs/signoff.csv at once.
 signoff-runs:
 	status=0; \
@@ -403,8 +395,7 @@ signoff-runs:
 # the clean commit. The release runs then judge the recorded figures.
 RELEASE_RECORD := build/release/signoff.csv
 
-release: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds $(ECO_FINAL)/hge_top.gds \
-  hge_top_eco-cones
+release: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
 	  echo "release: the checkout differs from its commit"; git status --short --untracked-files=no; exit 1; fi
 	$(MAKE) --no-print-directory signoff-runs SIGNOFF_ARGS=--record

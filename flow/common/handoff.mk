@@ -2,7 +2,7 @@
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_LEVELS := hge_slice hge_top hge_top_eco
+HANDOFF_LEVELS := hge_slice hge_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_PHYSICAL_CELLS := FILLER* TAPCELL* DECAP*

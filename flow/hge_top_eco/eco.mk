@@ -3,7 +3,7 @@
 ECO_BUILD := $(HGE_ROOT)/build/hge_top_eco
 ECO_FLOW := $(HGE_ROOT)/flow/hge_top_eco
 ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(addprefix $(HGE_ROOT)/eco/,rtl.patch model.patch tb.patch)
+ECO_PATCHES := $(wildcard $(HGE_ROOT)/eco/*.patch)
 ECO_COPIED := rtl tb model
 ECO_NETLIST := $(ECO_BUILD)/synth/hge_top.v
 ECO_RTL = $(ECO_SOURCE)/rtl/pkg/hge_pkg.sv $(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv $(ECO_SOURCE)/rtl/top/*.sv))
@@ -33,7 +33,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.sha $(ECO_SOURCE)/.applied
 hge_top_eco-synth: $(ECO_NETLIST)
 
 # Gate changes: spares chosen next to their nets in the 1.1 layout, an edit list for the router and a patched netlist
-ECO_PLAN := $(HGE_ROOT)/eco/rev2_gates.txt
+ECO_PLAN := $(HGE_ROOT)/eco/gates.txt
 ECO_PATCH := $(ECO_BUILD)/patch
 ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_FINAL := $(ECO_BUILD)/final
