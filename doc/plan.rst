@@ -6,7 +6,10 @@ stream of 3-D sample positions from the ray marcher, looks each sample up in 16 
 and sends one 512-bit feature vector per sample to the neural-rendering MLP engine, in
 sample order. At each level the eight corners of the cell that holds the sample are read
 from SRAM tables and blended by trilinear interpolation into two 16-bit features. The block
-is implemented in ASAP7 and closed at 1.0 GHz.
+is implemented in ASAP7. Release 2.0, which this page specifies, is closed at 1.1 GHz
+(core_clk at 0.909 ns) for the SoC's faster bin. It is a new tape-out of every mask and
+replaces the 1.0 GHz layouts of releases 1.1 and 1.2, which stay buildable from their own
+commits.
 
 The design has two levels. ``hge_slice`` is a hardened partition, placed four times as
 ``u_slice0`` to ``u_slice3``. ``hge_top`` is the top, and its logic outside the slices sits in
@@ -30,6 +33,8 @@ Targets
 
    * - target
      - limit
+   * - core_clk
+     - 0.909 ns (1.1 GHz) in func, capture and mbist
    * - throughput on the scene workload
      - at least 88% of LANES/32 samples per cycle
    * - sample-to-vector latency without bank conflicts
@@ -46,6 +51,34 @@ Targets
      - balanced within 2% at each level, full load and unload under 50,000 cycles
    * - MBIST
      - passes on the final netlist
+
+Compatibility with release 1.2
+------------------------------
+
+Release 2.0 is a drop-in for release 1.2 in the SoC. Its function is revision 2's, which is
+now in the RTL and the reference model rather than a patch, and within core_clk it is the
+same as release 1.2 cycle for cycle at the ports:
+
+* a conflict-free latency of 20 core_clk cycles
+* LANES at 8 and a peak of LANES/32 samples per cycle, 275 Msample/s at 1.1 GHz
+* the same ports, registers and identifiers (AHB ID 0x48470002, TAP IDCODE 0x24847001),
+  with byte and aligned halfword reads answered OKAY with the whole register
+
+The equivalence holds within core_clk only. fabric_clk and tck keep their frequencies, so a
+fabric_clk cycle is now 2.75 core_clk cycles instead of 2.5. AHB and TAP response counts,
+and the sample from which a configuration write applies, therefore depend on the clock
+ratio and can differ from release 1.2 within what *Andermatt-HGE interface* allows (section
+"Clock ratio at the crossings").
+
+The top's outline, its signal pins (names, positions, layers, sizes and order) and its
+supply pins are those of release 1.2. The flow reads them from a committed pin placement,
+so the SoC keeps its floorplan and the 1.2 abstract's pins. The slice keeps its outline,
+and its pins and macros may move inside it.
+
+The scan chains are placed and ordered anew, so the patterns of release 1.2 do not serve
+2.0, and the hand-off carries a new chain description. Because the block keeps revision 2's
+identifiers, a 2.0 part is told apart from a 1.2 part by the SoC's own identification, not
+by IDCODE or the ID register.
 
 Function
 --------
@@ -127,7 +160,8 @@ Per-level configuration lives in the core_clk domain. A LEVEL_CFG write stops th
 input, drains the slices, applies the value and then completes the AHB transfer. The
 AHB-Lite slave runs on fabric_clk and reaches the core registers through a request and
 acknowledge handshake. A synchronized core-ready flag tells it whether the core is out of
-reset.
+reset. Writes must be whole words. A byte or aligned halfword read is served as a word read
+of the same register and returns the whole register with OKAY.
 
 The TAP (IEEE 1149.1, on tck) has the IDCODE, BYPASS, MBIST and SCAN_CFG instructions. MBIST
 control starts the five engines, waits for the samples in flight and collects the 40 fail
@@ -192,8 +226,8 @@ Throughput
 A sample needs 16 levels times 8 corners, which is 32 corner reads in each slice. The four
 slices work on the same sample in parallel, and each interpolates LANES corners per cycle,
 so a sample leaves every 32/LANES cycles and the peak is LANES/32 samples per cycle. At
-LANES = 8 that is one sample every four cycles, 250 Msample/s at 1.0 GHz, which is the rate
-at which the MLP engine consumes vectors. The eight banks deliver eight reads per cycle, so
+LANES = 8 that is one sample every four cycles, 275 Msample/s at 1.1 GHz, which is the rate
+at which the MLP engine of the SoC's faster bin consumes vectors. The eight banks deliver eight reads per cycle, so
 the banks do not limit the peak.
 
 Because the eight corners of any cell sit in eight different banks, two corners of one
@@ -289,7 +323,7 @@ Clocks and modes
      - shift
      - setup / hold uncertainty
    * - core_clk
-     - 1.000 ns
+     - 0.909 ns
      - 10 ns
      - 30 / 10 ps
    * - fabric_clk
@@ -323,12 +357,62 @@ Clocks and modes
    * - mbist
      - 0
      - 0
-     - BIST engines driving the SRAMs at 1.0 GHz
+     - BIST engines driving the SRAMs at 1.1 GHz
 
 Each mode is closed at SS (0.63 V, 100 C) and FF, with 5% OCV. In func, capture and mbist
-the three clocks are asynchronous to each other. In shift the tester drives core_clk and
-fabric_clk from one source, so the constraints time them together, and the lockup latches
-carry the hold margin where a chain changes domain.
+the three clocks are asynchronous to each other, and scan capture and MBIST run at the full
+1.1 GHz. In shift the tester drives core_clk and fabric_clk from one source, so the
+constraints time them together, and the lockup latches carry the hold margin where a chain
+changes domain.
+
+Every path between core_clk and fabric_clk or tck, and every asynchronous reset input, is
+bounded at one core_clk period, 0.909 ns, with no hold check. That covers core_rst_n and
+fabric_rst_n in func and mbist and trst_n in every mode.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the input or output delay left outside the block, counted from the mean clock
+arrival at the port registers. The top's external budgets stay as they were at 1.0 GHz,
+because they are the neighbours' logic and wires, so the block's own share of every core_clk
+port shrinks by 91 ps. The share below is the period less the budget and the 30 ps setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget outside
+     - share inside at 0.909 ns
+     - share inside at 1.0 ns (release 1.2)
+   * - samples in, ``smp_ready``
+     - core_clk
+     - 400 ps
+     - 479 ps
+     - 570 ps
+   * - table load, ``tbl_ready``
+     - core_clk
+     - 500 ps
+     - 379 ps
+     - 470 ps
+   * - features out, ``feat_ready``
+     - core_clk
+     - 550 ps
+     - 329 ps
+     - 420 ps
+
+The AHB-Lite ports (1.0 ns on fabric_clk), the TAP pins (8 ns on tck) and the scan ports
+(4 ns in shift at 100 MHz) are timed on clocks that keep their periods, so their shares do
+not change.
+
+The slice's registered ports are re-split inside the new period as 545 ps outside and 364 ps
+inside the slice, 60% and 40% of the period as 600 and 400 ps were of 1 ns. The slice's own
+constraints set 545 ps as the input and output delay of every registered port, so a path
+from a pin to its port register, or from a port register to its pin, has 364 ps less the
+30 ps uncertainty. The top's route between a slice pin and its own registers has the 545 ps.
+The reset and BIST control pins take the same 545 ps, although they are not registered at
+the pin. The slice's scan ports are budgeted at 4 ns in shift, as the top's are.
 
 Signals cross between the domains by the schemes below. Each synchronizer is a two-flop
 synchronizer inside a wrapper.
@@ -415,16 +499,17 @@ edges of the resetting clock).
      - clearing time
    * - fabric_rst_n
      - 6 x 2.5 ns
-     - 4 x 1.0 ns
-     - 19 ns
+     - 4 x 0.909 ns
+     - 18.6 ns
    * - core_rst_n
-     - 6 x 1.0 ns
+     - 6 x 0.909 ns
      - 4 x 2.5 ns
-     - 16 ns
+     - 15.5 ns
 
 Both resets are held for the longer time rounded up to whole fabric_clk periods:
-**20 ns, which is 8 fabric_clk periods and 20 core_clk periods**, with both clocks running.
-One figure for both keeps the testbench and the SoC's reset controller simple. trst_n is
+**20 ns, which is 8 fabric_clk periods and 22 core_clk periods**, with both clocks running.
+This is the same 20 ns as in release 1.2, where it was 20 core_clk periods. One figure for
+both keeps the testbench and the SoC's reset controller simple. trst_n is
 asynchronous and needs no clock, and 20 ns (one tck period) is given as its minimum for the
 SoC's reset controller.
 
@@ -542,6 +627,13 @@ sign-off. The frozen outlines are 87.48 x 173.07 um for the slice (core 85.43 x 
 54% utilization at the outline) and 237.276 x 356.130 um for the top, whose core is its die. After the freeze, an
 RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
+Release 2.0 keeps both outlines, the slice's frozen one and the top's die of 237.276 x
+355.860 um with release 1.2's pins. Its RTL takes revision 2's change, and it may move logic
+between existing pipeline stages to close timing at 1.1 GHz, but it never adds a cycle.
+Each such change cites the path report that calls for it and gets one independent reading,
+which the design review records. No stage has moved so far, so the pipeline table above
+stands as it is.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -611,11 +703,16 @@ so there the share sets the count. The top's logic runs along a spine of 62 x 35
 the keep-out, and into the west channel, so there the reach sets the count and the share
 comes out higher. The run record "Spare cells" gives the counts and distances of each level.
 
+Release 2.0 keeps the spares at about 1.5% with a reach of 20 um at both levels. The top
+leaves out the clusters that stand closer together than the reach needs, which raised its
+share to 2.75% in release 1.2.
+
 A metal-only change is written as a list of gate changes against the release's final
 netlist. The patch script takes each gate from the nearest free spare of its kind, ties a
 constant input to the nearest tie net of the logic rather than to a spare tie cell, and the
-router routes again only the nets whose pins change. Revision 2 took six cells of two of the
-top's clusters this way (*Andermatt-HGE integration notes*, section Revision 2).
+router routes again only the nets whose pins change. Release 1.2 made revision 2 this way
+from six cells of two of the top's clusters (*Andermatt-HGE integration notes*, section
+"Revision 2 in release 1.2").
 
 Power
 -----
@@ -631,21 +728,30 @@ Static IR drop is limited to 3% per rail at 1.25 times peak power. Drop scales w
 so the limit at peak power is 3% / 1.25 = 2.4%. Because the drops of the two levels add, the
 budget is split as 0.3% inside a slice and 2.1% in the top, which is 14.7 mV of the 0.7 V
 supply. The top takes the larger share because its mesh carries the whole block's current from
-the bumps.
+the bumps. The shares are the same at 1.1 GHz. Release 1.2's measured drops at peak (0.185%
+in the slice and 0.870% in the top), scaled by 1.1, give about 0.20% and 0.96% (estimate).
 
 Peak power
 ~~~~~~~~~~
 
 Peak is the sustained full-rate encode with every bank active, so both levels take their power
-over the workload's full-rate phase (``peak_start_ns`` to ``peak_end_ns``). By the macros' Liberty
-clock energy, a 256x64 macro clocked every cycle draws 2.7 mW, and each port of a 64x64 macro
-2.69 mW. Each reorder macro's write and read clocks are gated to the cycles that use them. At the
-full rate a slice writes its pair once per sample and the top reads every macro once per sample,
-one cycle in four, so a reorder macro draws 1.35 mW of clock power and 0.13 mW of leakage.
-Every macro must count at least 2.5 mW (256x64) or 1.5 mW (64x64), so
-``power.macro_mw`` in the top's sign-off configuration adds 0.2 mW to each reorder macro, and a
-project script checks each macro's figure in the power report. The budget below is an estimate
-before layout, from the slice's own run at peak and the top's cells of its earlier runs.
+over the workload's full-rate phase (``peak_start_ns`` to ``peak_end_ns``). By the macros'
+Liberty clock energy, a 256x64 macro clocked every cycle draws 2.97 mW at 1.1 GHz (2.7 mW at
+1.0 GHz), and each port of a 64x64 macro 2.96 mW (2.69 mW). Each reorder macro's write and read
+clocks are gated to the cycles that use them. At the full rate a slice writes its pair once per
+sample and the top reads every macro once per sample, one cycle in four, so a reorder macro
+draws 1.48 mW of clock power (1.35 mW at 1.0 GHz) and 0.13 mW of leakage.
+
+Every macro must count at least 2.75 mW (256x64) or 1.65 mW (64x64), the requirements'
+2.5 mW and 1.5 mW at 1.0 GHz scaled with the frequency. A reorder macro's 1.61 mW falls
+short of its floor, so ``power.macro_mw`` in the top's sign-off configuration adds to each
+reorder macro (0.2 mW in release 1.2, which covers the new floor too), and a project script
+checks each macro's figure in the power report against the floor.
+
+The budget below is release 1.2's estimate before layout at 1.0 GHz, from the slice's own
+run at peak and the top's cells of its earlier runs. At 1.1 GHz the switching power rises
+with the clock and the leakage does not, so the peak rises by at most a tenth, to about
+159 mW and 227 mA per rail (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -663,9 +769,10 @@ before layout, from the slice's own run at peak and the top's cells of its earli
 
 The bumps form one array on a 50 um pitch over the whole block, with VDD and VSS in a
 checkerboard, so the nearest bumps of one rail are 71 um apart. The 84,501 um² die holds
-5 x 7 bumps, 18 for VDD and 17 for VSS, and each bump feeds a site of 5,000 um² of its rail. The
-mean current is 11.3 mA per VDD and 12.0 mA per VSS bump. Over a slice the power density is
-2.08 uW per um² (2.97 uA per um²), so a site there draws 14.9 mA, and the mesh is sized for that.
+5 x 7 bumps, 18 for VDD and 17 for VSS, and each bump feeds a site of 5,000 um² of its rail. At
+release 1.2's peak the mean current is 11.3 mA per VDD and 12.0 mA per VSS bump. Over a slice the
+power density is 2.08 uW per um² (2.97 uA per um²), so a site there draws 14.9 mA, and the mesh
+is sized for that. At 1.1 GHz these currents rise by at most a tenth.
 
 Sheet and via resistance
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -753,7 +860,11 @@ square for one net. The drop is worked out at peak, over a slice, where a site d
 The reorder macros draw 2.4 mA each, about 0.11 mA at each rail midpoint, so their own M4, V4
 and M5 path adds under 1 mV to the mesh drop at the spine's north end. Both stay under the
 2.1% share, with at least 2 mV in hand at the edge pins. The slice's own drop adds inside it, under its 0.3%
-share. Measured figures are in the run records of the top.
+share. Release 1.2's measured figures are in the run records of the top.
+
+The table takes release 1.2's currents at 1.0 GHz. With every current a tenth higher at
+1.1 GHz, the total at the slices' pins becomes about 11.3 mV (1.6%), and 13.8 mV (1.96%) at
+the edge pins, still under the 14.7 mV of the top's share (estimate).
 
 Test
 ----
@@ -768,7 +879,9 @@ chains are 64 to 75, with a lockup latch wherever a chain changes clock domain a
 of each chain. The TAP is not on the chains, because it sets up test and must keep its state
 through shift. No chain ends on the first stage of a synchronizer. Clock gates are ICGx1 cells
 behind a wrapper, with their test enable on scan_en. Note that SDFHx1 has only a QN output,
-so data inverts at each flop, and the chain test must follow the inversion.
+so data inverts at each flop, and the chain test must follow the inversion. The chains follow
+the placement, so release 2.0's chains are new, as the section on compatibility with release
+1.2 states.
 
 Chains at one level differ in length by at most 2% of the longest. A full load of one
 pattern takes as many shift cycles as the longest chain L has flops, and the unload of the
@@ -781,11 +894,11 @@ flops, 375 per chain, and the top about 3,500, 292 per chain. The longest chain 
 MBIST
 ~~~~~
 
-MBIST runs March C- on all 40 macros in parallel at 1.0 GHz: one engine per slice for its
+MBIST runs March C- on all 40 macros in parallel at 1.1 GHz: one engine per slice for its
 eight banks and one in the top for the eight reorder-buffer macros. March C- makes 10
 operations per word with a solid data background (all bits of a word 0, or all 1).
 The banks take 10 x 256 = 2,560 cycles and the reorder macros 10 x 64 = 640 cycles, so a run
-takes about 2,600 cycles after the drain, about 2.6 us. The status register's running, done
+takes about 2,600 cycles after the drain, about 2.4 us. The status register's running, done
 and 40 fail bits, the start rules and the reload of the tables afterwards are on the
 interface page.
 
@@ -801,7 +914,7 @@ Timing risks
 ------------
 
 The SRAM read path must close in the access cycle. The budget below uses the SS Liberty of
-the LVT cells (flop setup about 40 ps, AO222 about 46 ps) and is an estimate.
+the LVT cells (flop setup about 40 ps, AO222 about 46 ps) and is an estimate before layout.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +923,7 @@ the LVT cells (flop setup about 40 ps, AO222 about 46 ps) and is an estimate.
    * - item
      - ps
    * - core_clk period
-     - 1000
+     - 909
    * - setup uncertainty
      - -30
    * - macro access, 218 ps derated by 10%
@@ -828,7 +941,7 @@ the LVT cells (flop setup about 40 ps, AO222 about 46 ps) and is an estimate.
    * - 5% OCV on the data path
      - -35
    * - margin
-     - 235
+     - 144
 
 To keep that margin, the crossbar sits in the channel between the bank columns, the BIST
 multiplexers stay on the SRAM side of the grant register, and the BIST comparators tap the
@@ -837,7 +950,7 @@ selects, so it is registered and duplicated per bank column before it steers the
 
 The four 128-bit results converge on a spine narrowed by the keep-out. They cross it in
 a cycle of their own, registered at the slice pins and written straight into the reorder buffer,
-within the 600 ps that a slice output has outside the slice.
+within the 545 ps that a slice output has outside the slice.
 
 The fakeram inputs need about 50 ps of hold at each corner. About 600 inputs per slice with
 up to five buffers each would take roughly 8% of the cell area, which is the hold-buffer
@@ -847,6 +960,38 @@ and the channel and strip leave room for the buffers that remain.
 
 The chains run through the logic channel and end at the pin edge, so their lockup latches
 sit at the boundary without detours.
+
+Closure at 1.1 GHz
+~~~~~~~~~~~~~~~~~~
+
+The layouts at 1.0 GHz left far less margin than the estimate above. The bank reads through the
+return crossbar into the interpolator's input register (``return_path.corner_xy_step``) were
+the slice's worst paths at +22.7 to +28.7 ps (run record "M5 straps over the logic
+channel"), so what follows the 240 ps access took about 707 ps. The access does not shrink
+with the period. At 0.909 ns these paths stand at about -68 to -62 ps, and everything after
+the access must fit in about 630 ps.
+
+A target taken from the slice's headline slack of release 1.2 (+34.1 ps) would ask its worst
+paths to gain 91 - 34.1 = 57 ps, which leaves the bank reads about 11 ps short. Each path
+group therefore takes its own target: 91 ps less its own worst slack at 1.0 GHz over every
+mode and both corners, plus margin. The bank reads need at least 75 ps. The interpolator's
+final sum and rounding, and the scheduler's grant into the crossbar selects, take their
+targets the same way from their own path reports. The top's +166.6 ps of release 1.2 comes
+to about +75 ps at 0.909 ns.
+
+The groups are closed by these means, in this order:
+
+1. synthesis at 0.909 ns, with these paths in groups of their own
+2. SLVT cells on them, within the cap of 25% (the slice had 10.72% in release 1.2)
+3. duplication and placement of the grant and select drivers
+4. macro and channel placement that shortens the crossbar's wires
+5. useful skew on the bank clocks
+
+Useful skew is counted only after the grant-to-select path is closed by its own means. An
+early bank clock also captures the table load's write data and enables, and in mbist the
+address, data and enables of the slice's one BIST engine, which fans out to all eight
+macros. The skew that a bank clock may take is therefore bounded by the worst setup slack
+over every input pin of that macro, in func, capture and mbist at SS and FF.
 
 Constraints
 -----------
@@ -885,9 +1030,9 @@ same mode on the pins of every slice copy, so that the slice's interior is timed
    * - ``set_multicycle_path`` of 10 (setup) and 9 (hold) from scan_in and to scan_out
      - both, func, capture, mbist
      - Scan data move only in shift at 100 MHz, and every chain ends in a lockup latch that changes after the
-       falling edge, so at 1 GHz the scan ports keep the shift window of ten core_clk cycles.
+       falling edge, so at 1.1 GHz the scan ports keep the shift window of ten core_clk cycles.
      - ``scan_in_held`` and ``scan_out_held`` in ``hge_tb_exceptions``: at every core_clk edge with scan_en
-       high, each bit was launched at least 10 ns before. They were checked at 394 shift edges of the slice and
+       high, each bit was launched at least ten core_clk periods before. They were checked at 394 shift edges of the slice and
        630 of the top in the scan shift simulations of the final netlists. No bench run raises scan_en.
        The equivalence of the placed slice with the RTL, with scan_en held at 0 and scan_mode free, shows
        that scan_in reaches no slice register while scan_en is low.
@@ -895,40 +1040,43 @@ same mode on the pins of every slice copy, so that the slice's interior is timed
      - top, capture
      - In scan_mode the reset feeds the last stage of its synchronizer, and the tester changes it only
        between capture pulses at the shift rate.
-     - ``core_reset_held``: at every core_clk edge in scan_mode, core_rst_n was launched at least 10 ns before.
+     - ``core_reset_held``: at every core_clk edge in scan_mode, core_rst_n was launched at least ten core_clk
+       periods before.
        It was checked at 8,260 edges in the TAP and MBIST runs of ``hge_tb`` and 630 in the top's scan shift
        simulation.
    * - ``set_multicycle_path`` of 4 and 3 from fabric_rst_n
      - top, capture
-     - The same as for core_rst_n, four fabric_clk cycles being the same 10 ns.
+     - The same as for core_rst_n, over four fabric_clk cycles (10 ns).
      - ``fabric_reset_held``, the same check on fabric_clk edges, at 3,304 edges in the TAP and MBIST runs and
        630 in the scan shift simulation.
-   * - ``set_max_delay`` 1000 ps with ``-ignore_clock_latency`` and ``set_false_path -hold`` from core_rst_n
+   * - ``set_max_delay`` 909 ps with ``-ignore_clock_latency`` and ``set_false_path -hold`` from core_rst_n
        and fabric_rst_n
      - top, func, mbist
      - The resets are asynchronous here and reach only the reset synchronizers of their own domains.
      - Sign-off's crossing check (reset scheme) and the resets run of ``hge_tb``, which holds each reset
        alone and together for 20 ns in every fabric cycle of a configuration transfer.
-   * - ``set_max_delay`` 1000 ps and ``set_false_path -hold`` from trst_n
+   * - ``set_max_delay`` 909 ps and ``set_false_path -hold`` from trst_n
      - top, every mode
      - trst_n clears the TAP asynchronously and has no clock of its own, so its recovery is bounded at one
        core period.
      - Sign-off's crossing check and the TAP run of ``hge_tb``, which asserts trst_n with TCK stopped and
        releases a daisy chain 1 ns before a TCK edge.
-   * - ``set_max_delay`` 1000 ps and ``set_false_path -hold`` between core_clk and fabric_clk, both ways
+   * - ``set_max_delay`` 909 ps and ``set_false_path -hold`` between core_clk and fabric_clk, both ways
      - top, func, capture, mbist
      - The clocks are asynchronous, and each crossing passes a synchronizer or the request and acknowledge
        handshake with its data held.
      - Sign-off's crossing check (synchronizer and qualified entries) and the config and resets runs of
        ``hge_tb``.
-   * - ``set_max_delay`` 1000 ps and ``set_false_path -hold`` between core_clk and tck, both ways
+   * - ``set_max_delay`` 909 ps and ``set_false_path -hold`` between core_clk and tck, both ways
      - top, every mode
      - The MBIST start, the MBIST status and the bypass bit pass synchronizers, and the fail bits are static
        while the TAP reads them.
      - Sign-off's crossing check (synchronizer and static entries) and the TAP and MBIST runs of ``hge_tb``.
 
+The edge counts in the last column are those of release 1.2's runs at 1.0 GHz.
+
 The windows of the four multicycle assertions are the multicycle counts in periods of the constrained clocks,
-1.0 ns for core_clk and 2.5 ns for fabric_clk, whatever period the bench runs at. A change counts from the last
+0.909 ns for core_clk and 2.5 ns for fabric_clk, whatever period the bench runs at. A change counts from the last
 rising edge before it, which is the edge that launched it. ``tb/hge_tb_exceptions.sv`` holds the checker, and
 the testbench instantiates it on the top's ports, where the reset and the top's scan-port windows are
 checked in every bench run. The scan shift simulations of both levels bind it into ``hge_top`` and
@@ -936,9 +1084,9 @@ checked in every bench run. The scan shift simulations of both levels bind it in
 is high and the slices' own scan ports and bypass bit are seen, because sign-off's bench may not reach inside
 the design. At the end of a run it prints how many edges each assertion was checked at, so a run
 that never reaches a mode shows it. ``scripts/exception_cases.py`` runs the checker on a good input and on one
-bad input for each assertion (a shift at 1 GHz, an unload strobe one cycle after a capture pulse, each reset
-released in scan_mode just before an edge, and the bypass switched with a sample in the slice), and each bad
-input fails on its own assertion alone (run record "Exception assertions").
+bad input for each assertion (a shift at the functional core_clk rate, an unload strobe one cycle after a
+capture pulse, each reset released in scan_mode just before an edge, and the bypass switched with a sample in
+the slice), and each bad input fails on its own assertion alone (run record "Exception assertions").
 
 No exception needs a formal proof, because every mode is reached by a simulation. Func, capture and mbist run
 in ``hge_tb``, and shift runs in the scan shift simulations. Neither shows the first unload strobe after a
@@ -983,6 +1131,9 @@ either the old or the new word is accepted for each corner that the beat touched
    * - test=config
      - LEVEL_CFG writes between samples, s = 0, 3, 4 and 15 with dense set, t = 0 to 12,
        the drain, a write during a table load
+   * - test=narrow
+     - byte and halfword reads of every register at every offset, the size and alignment
+       errors, narrow reads around each reset and behind LEVEL_CFG writes that drain samples
    * - test=ahb
      - every ERROR case, sizes and alignment, back-to-back transfers
    * - test=tap
@@ -1000,6 +1151,12 @@ full-rate phase, which sets the power window, and then ``FIGURE throughput_pct``
 per cycle as a share of LANES/32 in the scene) and ``FIGURE latency_cycles`` (conflict-free
 latency). The locked limits hold these as ``bench_throughput_pct`` of at least 88 and
 ``bench_latency_cycles`` of at most 24.
+
+The testbench of release 2.0 is revision 2's, held as it stands. It takes its core_clk
+period from the run's period setting, 0.909 ns, so the workload's activity and its power
+window come at 1.1 GHz. The project's own simulations (the scan shift, the four-state reset
+run, MBIST on the final netlists clean and with planted faults, and the exception cases)
+run at the same period, taken from one setting, and their result files name it.
 
 Sign-off
 ~~~~~~~~
