@@ -2,8 +2,9 @@ Andermatt-HGE interface
 =======================
 
 This page specifies what you see at the ports and registers of ``hge_top`` and of its
-hardened slice ``hge_slice``. It is written so that a testbench can be built from it alone.
-The constants named here are in the package ``hge_pkg``.
+hardened slice ``hge_slice`` in release 2.0, whose core_clk runs at 1.1 GHz. It is written so
+that a testbench can be built from it alone. The constants named here are in the package
+``hge_pkg``.
 
 Top-level ports
 ---------------
@@ -24,7 +25,7 @@ is low.
      - in
      - 1
      -
-     - datapath, MBIST and table clock, 1.0 GHz
+     - datapath, MBIST and table clock, 1.1 GHz (0.909 ns)
    * - core_rst_n
      - in
      - 1
@@ -153,7 +154,8 @@ which is a signed Q8.8 result that always fits in 16 bits.
 Latency is counted in core_clk cycles from the edge that accepts a sample to the first
 edge at which its vector is valid on ``feat_valid``. Without bank conflicts and with
 ``feat_ready`` high it is 20 cycles (24 with LANES = 4), against the limit of 24. Peak
-throughput is LANES/32 samples per cycle, one sample every four cycles with LANES = 8.
+throughput is LANES/32 samples per cycle, one sample every four cycles with LANES = 8, which
+is 275 Msample/s at 1.1 GHz.
 
 ``smp_ready`` comes from a register. It is low during a core reset, until every slice has
 returned at least one queue credit after it, while a configuration write drains the
@@ -196,9 +198,9 @@ AHB-Lite registers
 ------------------
 
 The slave decodes ``ahb_haddr[11:0]`` on fabric_clk. Every register is 32 bits and must be
-written as a word (``ahb_hsize = 2``, ``ahb_haddr[1:0] = 0``). In revision 1 it must also be
-read as a word. Revision 2 also takes narrow reads, as the next section states. Bits not
-listed read as 0 and ignore writes.
+written as a word (``ahb_hsize = 2``, ``ahb_haddr[1:0] = 0``). It can be read as a word, as a
+byte at any offset (``ahb_hsize = 0``) or as a halfword at offset 0 or 2 (``ahb_hsize = 1``,
+``ahb_haddr[0] = 0``). Bits not listed read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,7 @@ listed read as 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x48470001 (revision 1), 0x48470002 (revision 2)
+     - 0x48470002
      - block identifier, revision in [15:0]
    * - 0x004
      - STATUS
@@ -246,10 +248,9 @@ side alone.
 The slave gives the two-cycle ERROR response, and changes nothing, for:
 
 * an address that is not in the map, or any write to a read-only register
-* in revision 1, ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0
-* in revision 2, a write with ``ahb_hsize`` other than 2, a misaligned transfer
-  (``ahb_hsize = 2`` with ``ahb_haddr[1:0]`` not 0, or ``ahb_hsize = 1`` with
-  ``ahb_haddr[0] = 1``), and ``ahb_hsize`` above 2
+* a write with ``ahb_hsize`` other than 2, a misaligned transfer (``ahb_hsize = 2`` with
+  ``ahb_haddr[1:0]`` not 0, or ``ahb_hsize = 1`` with ``ahb_haddr[0] = 1``), and
+  ``ahb_hsize`` above 2
 * a LEVEL_CFG write with t outside 3 to 11, or with dense set and s above 3
 * an access to a core register while core_ready is low
 * any access whose address phase falls while the slave's own synchronized fabric reset is
@@ -263,28 +264,29 @@ and then completes the transfer with OKAY. Samples accepted before the write use
 configuration and samples accepted after it use the new one. Table loads go on during the
 drain. A LEVEL_CFG write made while MBIST is pending or running completes in the same way.
 
+A byte or halfword read of a register in the map completes with OKAY and returns the whole
+32-bit register on ``ahb_hrdata``, exactly as a word read of ``{ahb_haddr[11:2], 2'b00}``
+would. The master takes its own byte lanes from that word. The slave is little-endian: the
+byte at offset k of a register is its bits [8k+7:8k], on ``ahb_hrdata[8k+7:8k]``, and the
+halfword at offset 2 is bits [31:16]. A narrow read of a core register takes the same
+request and acknowledge handshake as a word read, and gets the ERROR response while
+core_ready is low.
+
 Narrow reads in revision 2
 --------------------------
 
-In revision 2 a byte read (``ahb_hsize = 0``, any ``ahb_haddr[1:0]``) or a halfword read
-(``ahb_hsize = 1``, ``ahb_haddr[0] = 0``) of a register in the map completes with OKAY and
-returns the whole 32-bit register on ``ahb_hrdata``, exactly as a word read of
-``{ahb_haddr[11:2], 2'b00}`` would. The master takes its own byte lanes from that word. The
-slave is little-endian: the byte at offset k of a register is its bits [8k+7:8k], on
-``ahb_hrdata[8k+7:8k]``, and the halfword at offset 2 is bits [31:16]. A
-narrow read of a core register takes the same request and acknowledge handshake as a word
-read, and gets the ERROR response while core_ready is low. Every case of the ERROR list above
-still gives the two-cycle ERROR response.
-
-The two revisions share one layout. Revision 2 differs from revision 1 only in the ID value,
-the IDCODE value and the narrow reads:
+The narrow reads and the present identifiers came with revision 2, the metal-only change of
+the top in release 1.2, and release 2.0 has them in its RTL. Release 1.1 (revision 1)
+answered every narrow read with ERROR and reads other identifiers. Releases 1.2 and 2.0 read
+the same ID and IDCODE, so software and the SoC's test controller tell them apart by the
+SoC's own identification.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - revision 1
-     - revision 2
+     - release 1.1 (revision 1)
+     - releases 1.2 (revision 2) and 2.0
    * - ID register
      - 0x48470001
      - 0x48470002
@@ -353,7 +355,7 @@ TAPs of a daisy chain from the first tck edge after trst_n rises.
      - length
    * - 0001
      - IDCODE
-     - 0x14847001 (revision 1), 0x24847001 (revision 2)
+     - 0x24847001
      - 32
    * - 1000
      - MBIST
@@ -464,14 +466,14 @@ that checks it.
      - The transfer gets the two-cycle ERROR response. A cut LEVEL_CFG write may or may not
        take effect, so you read it back. Samples, beats and MBIST are not affected.
      - ``test=resets``
-   * - a narrow read just after fabric_rst_n rises (revision 2)
+   * - a narrow read just after fabric_rst_n rises
      - It is answered as a word read would be: ERROR while the slave's synchronized reset is
        still asserted, then OKAY with the whole register.
-     - ``test=narrow`` of revision 2
+     - ``test=narrow``
    * - a narrow read of a core register behind a LEVEL_CFG write that drains samples
      - The read waits until the write is answered OKAY, then takes the request and
        acknowledge handshake of a word read and returns the whole register.
-     - ``test=narrow`` of revision 2
+     - ``test=narrow``
    * - trst_n in a TAP scan
      - The TAP goes to Test-Logic-Reset with IDCODE selected and SCAN_CFG cleared, and the scan
        in progress is lost. AHB, samples and beats are not affected.
@@ -480,6 +482,36 @@ that checks it.
      - The run goes on and ends normally. Its status is readable through AHB at once and
        through the TAP after the MBIST instruction is loaded again.
      - ``test=mbist``
+
+Clock ratio at the crossings
+----------------------------
+
+core_clk runs at 1.1 GHz in release 2.0 and ran at 1.0 GHz in releases 1.1 and 1.2, while
+fabric_clk stays at 400 MHz and tck at 50 MHz at most. Within core_clk the block is release
+1.2 cycle for cycle: at the sample, feature and table-load ports, the same transfers in the
+same core_clk cycles give the same vectors, tags, ready signals and latencies, and the
+registers and identifiers are the same.
+
+Where fabric_clk or tck meets the core, the equivalence does not hold cycle for cycle. A
+fabric_clk cycle is 2.75 core_clk cycles instead of 2.5, so a request reaches the core at
+another core_clk edge, and its answer reaches the AHB slave or the TAP at another edge of
+their clocks. For example, a request that reaches the core's synchronizer at 10.3 ns is
+taken at core_clk edge 12 at 1.0 GHz and at edge 13 at 1.1 GHz, and a drain of 24 core_clk
+cycles ends after 9 fabric_clk edges instead of 10. These counts depend on the clock ratio,
+and this page gives no fixed figure for them:
+
+* the wait states of an AHB transfer to a core register, and of a LEVEL_CFG write while it
+  drains the slices
+* the first sample that a LEVEL_CFG write applies to, within the window that the table of
+  requests that meet leaves free
+* the core_clk cycle at which an MBIST start from the TAP takes effect, and the tck cycle at
+  which the TAP reads running and done
+* the fabric_clk cycle at which STATUS reads core_ready as 1 after a core reset, and the
+  overlap at which a core reset turns an AHB transfer's response to ERROR
+
+Every rule of this page holds at any ratio, so a driver or testbench that keeps to them
+works on both releases. One that expects release 1.2's counts of fabric_clk or tck cycles
+across the core can fail on release 2.0.
 
 Slice ports
 -----------
