@@ -9,9 +9,16 @@ in the top for the eight reorder-buffer macros. An IEEE 1149.1 TAP starts MBIST,
 result and holds the scan configuration. This page gives what you need to build scan and
 MBIST patterns at the block's ports, which are specified in *Andermatt-HGE interface*.
 
-The tables marked as generated come from the layouts of commit 560e4dc, which are the
-signed-off layouts of release 1.1. Regenerate them, as the last section explains, from any
-later layout before you build patterns for it.
+This page describes release 2.0, whose core_clk runs at 1.1 GHz in scan capture and MBIST.
+Its chains are placed and ordered anew on its own layouts, so the patterns of release 1.2 do
+not serve it, and you build its patterns from the chain file of its hand-off views. Releases
+1.2 and 2.0 read the same IDCODE, so the test program tells the parts apart by the SoC's own
+identification.
+
+The tables marked as generated, and the figures below that were measured on netlists, are
+release 1.2's. They come from the layouts of commit 560e4dc, which release 1.1 signed off and
+release 1.2 changed only in the metal of the top, so its chains are those of 1.1. Regenerate
+the tables from the 2.0 layouts, as the last section explains, before you build patterns.
 
 Test modes
 ----------
@@ -44,7 +51,7 @@ Test modes
      - 0
      - 0
      - any
-     - March C- on all 40 SRAMs at 1.0 GHz, started through the TAP
+     - March C- on all 40 SRAMs at 1.1 GHz, started through the TAP
 
 scan_mode selects the test position of the block. It feeds core_rst_n and fabric_rst_n to
 the last stage of their reset synchronizers, so the resets become synchronous inputs of
@@ -75,7 +82,7 @@ Shift-DR.
      - IDCODE
      - device identification
      - 32
-     - 0x14847001
+     - 0x24847001
    * - 1000
      - MBIST
      - MBIST control and status
@@ -136,7 +143,7 @@ Clocking
      - capture
    * - core_clk
      - 100 MHz, from one tester source with fabric_clk
-     - 1.0 GHz
+     - 1.1 GHz
    * - fabric_clk
      - 100 MHz, the same source and phase as core_clk
      - 400 MHz, asynchronous to core_clk
@@ -145,12 +152,12 @@ Clocking
      - stopped, or running with tms low
 
 In shift, the constraints time core_clk and fabric_clk as one clock, and the top chain that
-holds the fabric_clk flops (chain 75 on the layouts of commit 560e4dc) passes from them to
-core_clk flops through a lockup latch. In capture, paths between core_clk and fabric_clk are
-bounded at 1 ns but not timed as synchronous paths. Pulse only one of the two domains in a
-capture, or mask the flops that receive a crossing (the first stage of each
-synchronizer, and the registers that copy the AHB request into the core and the core's
-read data into the AHB slave).
+holds the fabric_clk flops (chain 75 in release 1.2, and named in the chain file of each
+release) passes from them to core_clk flops through a lockup latch. In capture, paths between
+core_clk and fabric_clk are bounded at one core_clk period, 0.909 ns, but not timed as
+synchronous paths. Pulse only one of the two domains in a capture, or mask the flops that
+receive a crossing (the first stage of each synchronizer, and the registers that copy the AHB
+request into the core and the core's read data into the AHB slave).
 
 Every scan flop captures on the rising edge of its clock. Every chain ends in a DLLx1 lockup
 latch, which is transparent while its clock is low, so scan_out changes after the falling
@@ -176,6 +183,9 @@ lockup latch holds no bit and adds no shift cycle. The column "scan_out inverted
 whether a bit leaves the chain inverted against the way it entered, because SDFH flops have
 only a QN output.
 
+The table lists the chains of release 1.2. It serves release 1.2 parts only, and the chains
+of a 2.0 part are those of the chain file in its hand-off.
+
 .. include:: generated/scan_chains.rst
 
 Load and unload
@@ -189,10 +199,11 @@ cycles.
 
 .. include:: generated/scan_summary.rst
 
-At 100 MHz a load of 315 cycles takes 3.15 us. The scan shift simulation of the final
-netlists (``scripts/scan_shift_sim.py``) shifted a random pattern through every chain with
-no mismatch and no unknown bit on the layouts of commit 560e4dc (run records "Release
-1.1").
+The counts above are release 1.2's, whose load of 315 cycles takes 3.15 us at 100 MHz. On
+its layouts the scan shift simulation of the final netlists (``scripts/scan_shift_sim.py``)
+shifted a random pattern through every chain with no mismatch and no unknown bit (run
+records "Release 1.1"). The chains of release 2.0 must pass the same simulation on its own
+final netlists.
 
 Chain file
 ~~~~~~~~~~
@@ -203,7 +214,9 @@ slice's file describes chains 0 to 15 of one slice, with cell names inside ``hge
 serves all four copies: chain k of ``u_slice<s>`` is block chain 16s+k, and its cells are
 ``u_slice<s>/`` followed by the name in the file. The top's file describes chains 64 to 75.
 A file that lists a chain 16s+k with names that begin with ``u_slice<s>/`` was traced through
-the slices and needs no such mapping. Fields not listed below can be ignored.
+the slices and needs no such mapping. Fields not listed below can be ignored. The chain files
+of release 2.0 come from its own placement, and their cells and order differ from release
+1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +258,7 @@ differ.
 
 The top's chain description is written by the stitch during placement. It does not list the
 lockup latch that the clock tree step puts at the head of a chain that starts off core_clk
-(chain 73 in the table above), because that latch holds no bit, but a chain file traced
+(chain 73 in release 1.2), because that latch holds no bit, but a chain file traced
 through the final netlist does. The library cell of a flop can differ from the final netlist
 where repair resized it after the stitch. The order, the clocks and the inversions are those
 of the final netlist, which the table above was traced through.
@@ -256,7 +269,7 @@ MBIST
 Starting a run
 ~~~~~~~~~~~~~~
 
-1. Keep scan_mode and scan_en at 0, core_rst_n high and core_clk at 1.0 GHz. Keep feat_ready
+1. Keep scan_mode and scan_en at 0, core_rst_n high and core_clk at 1.1 GHz. Keep feat_ready
    high until the run has started, because the run waits for the samples in flight to leave.
 2. Load the MBIST instruction (1000).
 3. Shift the 42-bit register with bit 0 set and pass Update-DR. The TAP raises a start
@@ -275,16 +288,20 @@ Run length
 
 March C- makes 10 operations per word with a solid background, one per cycle, so the slice
 engines take 2,560 cycles on their 256-word banks. The reorder-buffer engine takes about 390
-cycles (six elements of 64 words with one idle cycle after each) and finishes first. Between
-the start pulse and done, the drain of an empty pipeline, the engine start and the
-completion add 24 cycles to the 2,560.
+cycles (six elements of 64 words with one idle cycle after each) and finishes first. In
+release 1.2 the drain of an empty pipeline, the engine start and the completion added 24
+cycles to the 2,560 between the start pulse and done.
+
+The table gives release 1.2's figures at 1.0 GHz. In release 2.0 the time from Update-DR to
+the start pulse depends on the ratio of tck to core_clk (*Andermatt-HGE interface*, section
+"Clock ratio at the crossings").
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - interval, no sample in flight
-     - measured
+     - release 1.2, measured
    * - tck edge leaving Update-DR to the start pulse on core_clk
      - 3.5 ns
    * - start pulse to done
@@ -293,9 +310,9 @@ completion add 24 cycles to the 2,560.
      - 2,587.5 ns
 
 These figures come from ``scripts/mbist_cycles.py``, which counts the cycles in the MBIST
-simulation of the final netlists of the layouts of commit 560e4dc. In the clean case of the
-same simulation (``scripts/mbist_netlist_sim.py``) on those netlists, done rose with all 40
-fail bits clear through both the TAP and AHB. Faults in the macros do not change the run
+simulation of the final netlists of the layouts of commit 560e4dc (release 1.2's). In the
+clean case of the same simulation (``scripts/mbist_netlist_sim.py``) on those netlists, done
+rose with all 40 fail bits clear through both the TAP and AHB. Faults in the macros do not change the run
 length. Samples in flight lengthen the run by their drain, which
 is at most the 20-cycle latency plus the time that the feature port needs to send the
 vectors that the reorder buffer holds.
@@ -334,8 +351,9 @@ Fail-bit map
 
 Fail bit 8s+b belongs to table bank b of slice s, and fail bit 32+2s+k to reorder-buffer
 macro k of slice s. Slice instances are ``u_slice0`` (south-west) to ``u_slice3``
-(north-east), and a bank's name inside its slice is ``g_bank[b].sram.macro``. Centres are
-given in the top's coordinates, from its south-west corner.
+(north-east), and a bank's name inside its slice is ``g_bank[b].sram.macro``. The centres are
+release 1.2's, in the top's coordinates from its south-west corner, and the macros of a 2.0
+part can stand elsewhere. Each fail bit belongs to the same macro in both releases.
 
 .. include:: generated/mbist_map.rst
 
@@ -352,8 +370,8 @@ This was shown in simulation, with faults planted into the macro models from the
 testbench side. On the RTL, the fault runs of the testbench (``+test=faults``, described in
 ``tb/README.rst``) plant a fixed list, two coupled cells and cells drawn from the seed, and
 read exactly the expected fail bits through the TAP and AHB. On the final netlists of the
-layouts of commit 560e4dc, the faults case of ``scripts/mbist_netlist_sim.py`` planted the
-cells below in one run. A coupled cell is set when the same bit of its aggressor word falls
+layouts of commit 560e4dc (release 1.2's, at 1.0 GHz), the faults case of
+``scripts/mbist_netlist_sim.py`` planted the cells below in one run. A coupled cell is set when the same bit of its aggressor word falls
 from 1 to 0.
 
 .. list-table::
