@@ -15,17 +15,25 @@ The ports, registers and the rules that a testbench checks are specified in
 *Andermatt-HGE interface*. The derivations behind the sizes are in *Andermatt-HGE
 specification*, and scan and MBIST are described in *Andermatt-HGE test description*.
 
-The figures on this page come from the layouts of commit 560e4dc and from the sign-off runs
-on them, which are the release builds of both levels (run records "Release 1.1"). Both
-levels are signed off on those layouts. The tables marked as generated are
-written by the project's scripts, as the last section explains.
+This page describes release 2.0, the block at 1.1 GHz for the SoC's faster bin. It is a new
+tape-out of every mask, and it keeps the outline, signal pins and supply pins of release 1.2,
+so you place it as you placed release 1.2 and keep the pins of the 1.2 abstract. Within
+core_clk it behaves as release 1.2 cycle for cycle, and it has the same registers and
+identifiers.
+
+The figures measured on layouts come from the layouts of commit 560e4dc and the sign-off runs
+on them (run records "Release 1.1"), which release 1.2 keeps but for the metal of revision 2.
+Release 2.0 measures them anew on its own layouts, so each is marked as release 1.2's. The
+tables marked as generated are written by the project's scripts, as the last section
+explains.
 
 Outline and pins
 ----------------
 
 The top is the die. It is two slices tall with a 9.72 um channel between them, and slice,
 spine and slice wide. The west slices are mirrored about the Y axis, so that every slice has
-its pin edge towards the spine.
+its pin edge towards the spine. The tables below come from release 1.2's layouts. The top's
+outline, pins and supply pins are the same in release 2.0.
 
 .. include:: generated/pin_map.rst
    :end-before: .. slice-placement
@@ -40,7 +48,8 @@ The top's signal pins, by bus, with the span that each bus takes along its edge:
    :start-after: .. pin-table-hge_top
    :end-before: .. pin-table-hge_slice
 
-The slice's pins, in its own coordinates, are needed only if you read the slice abstract:
+The slice's pins, in its own coordinates, are needed only if you read the slice abstract.
+This table is release 1.2's, and the slice's pins can move along its edge in release 2.0:
 
 .. include:: generated/pin_map.rst
    :start-after: .. pin-table-hge_slice
@@ -49,7 +58,9 @@ Ports
 -----
 
 A budget is the input or output delay left to the SoC, counted from the mean clock arrival at
-the block's port registers. The block closes the rest of the period inside. Each port is
+the block's port registers. The block closes the rest of the period inside. The budgets are
+those of release 1.2, so at 1.1 GHz the block's own share of each core_clk port is 91 ps
+smaller (*Andermatt-HGE specification*, section "Port budgets"). Each port is
 characterized with a BUFx2_ASAP7_75t_R driver and a 5 fF load, so your driver must be no
 weaker and your load no heavier.
 
@@ -101,7 +112,7 @@ weaker and your load no heavier.
 
 The sample, feature and table ports are valid/ready interfaces. ``feat_ready`` loads one flop
 through a skid buffer, and ``smp_ready`` comes straight from a register. Scan ports carry data
-only in shift. Their timing is relaxed in the 1 GHz modes, so hold scan_en and scan_mode at
+only in shift. Their timing is relaxed in the 1.1 GHz modes, so hold scan_en and scan_mode at
 0 in functional use. The slave reads only ``ahb_htrans[1]`` and the LEVEL_CFG fields of
 ``ahb_hwdata``, so the other bits of these two buses reach no register.
 
@@ -115,7 +126,7 @@ Clocks
      - frequency
      - relation
    * - core_clk
-     - 1.0 GHz, 100 MHz in shift
+     - 1.1 GHz (0.909 ns), 100 MHz in shift
      - asynchronous to the others, except in shift
    * - fabric_clk
      - 400 MHz, 100 MHz in shift
@@ -127,6 +138,11 @@ Clocks
 In shift, drive core_clk and fabric_clk from one tester source, because the chains cross
 between the two domains and their lockup latches rely on a common edge.
 
+A fabric_clk cycle is 2.75 core_clk cycles, against 2.5 in release 1.2. The wait states of
+AHB transfers to core registers, the TAP's view of MBIST and the first sample that a
+LEVEL_CFG write applies to can therefore differ from release 1.2 (*Andermatt-HGE
+interface*, section "Clock ratio at the crossings").
+
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -137,14 +153,18 @@ it. The scan registers include the first flop of every chain, inside the slices 
 to 63, and the lockup latch at its end. The arrivals are taken with the extracted parasitics
 and without the 5% OCV derate, at the active edge of each register. You need them to
 balance your clock tree against the block, and the budgets above count from their mean.
-The sign-off command's own skew figure (15.7 ps for core_clk at SS at the top) counts the
-top's registers alone and is not this one.
+
+The table below is release 1.2's. Release 2.0 builds its clock trees anew, so its arrivals
+are measured on its own layouts, and you balance your tree against those. Use this table for
+release 1.2 alone.
 
 .. include:: generated/port_clock.rst
 
-At SS the core_clk registers of the samples, features and table load each spread over at
-most 11 ps. The wider spread of core_clk as a whole (29.2 ps) comes from the scan registers,
-which include the first flops of the slice chains and the lockup latches.
+In release 1.2, at SS, the core_clk registers of the samples, features and table load each
+spread over at most 11 ps. The wider spread of core_clk as a whole (29.2 ps) comes from the
+scan registers, which include the first flops of the slice chains and the lockup latches.
+The sign-off command's own skew figure (15.7 ps for core_clk at SS at the top in release 1.2)
+counts the top's registers alone and is not this one.
 
 Resets
 ------
@@ -161,11 +181,11 @@ between them, and each may be asserted alone.
      - clocks during the reset
      - what it clears
    * - core_rst_n
-     - 20 ns (20 core_clk, 8 fabric_clk periods)
+     - 20 ns (22 core_clk, 8 fabric_clk periods)
      - core_clk and fabric_clk running
      - encoding, reorder buffer, level configuration, MBIST
    * - fabric_rst_n
-     - 20 ns (20 core_clk, 8 fabric_clk periods)
+     - 20 ns (22 core_clk, 8 fabric_clk periods)
      - core_clk and fabric_clk running
      - AHB slave
    * - trst_n
@@ -195,7 +215,9 @@ Registers
 ---------
 
 The AHB-Lite slave decodes 12 address bits on fabric_clk, and each register is a 32-bit word.
-Fields, reset values and the ERROR cases are on the interface page.
+You write a register as a word. You can read it as a word, a byte or an aligned halfword,
+and a narrow read returns the whole register. Fields, reset values and the ERROR cases are
+on the interface page.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +251,10 @@ flight have drained, which takes a few tens of core cycles.
 TAP in a daisy chain
 --------------------
 
-The TAP has a 4-bit instruction register and the IDCODE 0x14847001, selected in
+The TAP has a 4-bit instruction register and the IDCODE 0x24847001, selected in
 Test-Logic-Reset. Its instructions and data registers are listed in the test description.
-trst_n clears the TAP directly, without a release synchronizer, so the TAP steps with the
+Release 1.2 reads the same IDCODE, so the chain's identification cannot tell the two releases
+apart. trst_n clears the TAP directly, without a release synchronizer, so the TAP steps with the
 other TAPs of the chain from the first tck edge after trst_n rises. ``tdo`` changes on the
 falling edge of tck. It is driven low outside Shift-IR and Shift-DR and never released, so
 connect it to the next TAP's tdi or to a multiplexer, not to a bus with other TDO outputs.
@@ -239,12 +262,16 @@ connect it to the next TAP's tdi or to a multiplexer, not to a bus with other TD
 Test
 ----
 
-The block has 76 scan chains, all reached from its own scan ports, and a load, capture and
-unload take 631 cycles on the layouts of commit 560e4dc. MBIST is started through the TAP
-and takes about 2,600 core_clk cycles. Keep core_clk at 1.0 GHz and core_rst_n high during a
-run, and reload the tables afterwards, because every word reads 0 after it. The test
-description gives the chains, the clocking, the fail-bit map and the machine-readable chain
-file.
+The block has 76 scan chains, all reached from its own scan ports. Scan capture and MBIST
+run at 1.1 GHz. The chains of release 2.0 are placed and ordered anew, so the patterns of
+release 1.2 do not serve it, and its hand-off carries a new chain file to build them from.
+Because both releases read the same IDCODE and ID, the SoC's own identification tells a 2.0
+part from a 1.2 part. In release 1.2 a load, capture and unload took 631 cycles.
+
+MBIST is started through the TAP and takes about 2,600 core_clk cycles. Keep core_clk at
+1.1 GHz and core_rst_n high during a run, and reload the tables afterwards, because every
+word reads 0 after it. The test description gives the chains, the clocking, the fail-bit map
+and the machine-readable chain file.
 
 Power
 -----
@@ -286,15 +313,19 @@ Peak power and IR drop
 
 Peak power is the sustained full-rate encode with every bank active. The specification limits
 static drop to 3% per rail at 1.25 times peak power, which is 2.4% at peak, and shares it out
-between the levels because their drops add.
+between the levels because their drops add. The shares are the same at 1.1 GHz. Release 2.0
+takes its power and drop at 1.1 GHz on its own layouts, with the macro power floors of the
+specification's section "Peak power", which scale those of release 1.2 with the frequency.
+
+The figures below are release 1.2's, at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - share at peak
-     - power in the run
-     - drop VDD / VSS
+     - power in release 1.2
+     - drop VDD / VSS in release 1.2
      - run
    * - ``hge_slice``, each
      - 0.3%
@@ -312,19 +343,19 @@ between the levels because their drops add.
      - 1.055%, which is 1.319% at 1.25 times peak
      - ``scripts/add_ir_drop.py`` on both runs
 
-Both runs take power at TT over the workload's full-rate phase (4,361.5 to 7,321.5 ns of the
-workload run), with every bank active. Of the top's 144.0 mW, 126.1 mW is counted in the four
-slices, each with the figure of the slice's own run, and 13.5 mW in the eight reorder-buffer
-macros, whose clocks are gated by their enables. Each reorder-buffer macro counts 1.49 mW from
+Both runs of release 1.2 took power at TT over the workload's full-rate phase (4,361.5 to
+7,321.5 ns of the workload run at 1.0 GHz), with every bank active. Of the top's 144.0 mW,
+126.1 mW is counted in the four slices, each with the figure of the slice's own run, and
+13.5 mW in the eight reorder-buffer macros, whose clocks are gated by their enables. Each reorder-buffer macro counts 1.49 mW from
 its Liberty clock energy and 0.2 mW added in the top's sign-off configuration, so that it meets
 the specification's 1.5 mW for a 64x64 macro at 1.0 GHz. Each table bank counts 2.83 to 2.85 mW
 (``scripts/check_macro_power.py`` on the power reports of both runs).
 
-The top's worst drop on both rails falls at the supply pins of ``u_slice2`` (43.74 um,
-268.1 to 268.5 um). On the same grid, run record "Power grid at peak" of the top found most of
-it in the M8 and M9 mesh between the slices' pin line and the bump columns, and less than
-1 mV in the M6 pins, the M7 straps and V6. The slice's own
-worst drop falls at core_clk tree buffers (``clkbuf_leaf_20_core_clk`` at 14.63, 91.53 um on
+In release 1.2 the top's worst drop on both rails fell at the supply pins of ``u_slice2``
+(43.74 um, 268.1 to 268.5 um). On the same grid, run record "Power grid at peak" of the top
+found most of it in the M8 and M9 mesh between the slices' pin line and the bump columns, and
+less than 1 mV in the M6 pins, the M7 straps and V6. The slice's own worst drop fell at
+core_clk tree buffers (``clkbuf_leaf_20_core_clk`` at 14.63, 91.53 um on
 VDD, and ``clkbuf_leaf_64_core_clk`` at 66.91, 121.5 um on VSS).
 
 Spare cells
@@ -358,8 +389,8 @@ part in the chain files, the timing views or MBIST.
      - 2.75%
      - 19.0 um
 
-The figures are those of ``scripts/check_spares.py`` on the final layouts of the release
-build of commit 560e4dc, with distances between cell centres. With four slices, the block
+The figures are release 1.2's, from ``scripts/check_spares.py`` on the final layouts of the
+release build of commit 560e4dc, with distances between cell centres. With four slices, the block
 carries 1,560 spare cells, 1.89% of its 82,514 logic cells. The top's share is higher than
 the slice's because its logic is spread along the spine and into the west channel, so the
 reach of 20 um rather than the share of 1.5% sets its count. No spare stands in the keep-out,
@@ -367,17 +398,24 @@ within 5 um of it or of a lockup latch, or within a macro's 2 um halo. The pictu
 ``doc/images/hge_slice_spares.png`` and ``doc/images/hge_top_spares.png`` show the clusters
 with the macros.
 
+Release 2.0 places its spares anew, at about 1.5% with a reach of 20 um at both levels, and
+the top leaves out the clusters that stand closer together than the reach needs. Its counts
+and distances come from its own layouts.
+
 The spare flip-flop has no scan, so a register that a metal-only change builds from it is on
 no chain. The specification's section on spare cells gives the netlists of a register with a
 load enable and of a 2-bit compare from one cluster.
 
-Revision 2
-----------
+Revision 2 in release 1.2
+-------------------------
 
-Revision 2 is a metal-only change of the 1.1 top for the SoC's second tape-out. It reads the
-ID register as 0x48470002 and the IDCODE as 0x24847001, and answers byte and halfword reads
-with the whole register (*Andermatt-HGE interface*, section "Narrow reads in revision 2").
-The change rewires six of the top's spare cells (NOR2, AOI21, NAND2 and AO22 of cluster
+Revision 2 is the metal-only change of the 1.1 top that release 1.2 carries, for the SoC's
+second tape-out. Release 2.0 has its function in the RTL and makes every mask anew, so
+nothing of the patch below carries over to it, and its cells, chains and masks are its own.
+
+Revision 2 reads the ID register as 0x48470002 and the IDCODE as 0x24847001, and answers
+byte and halfword reads with the whole register (*Andermatt-HGE interface*, section "Narrow
+reads in revision 2"). The change rewires six of the top's spare cells (NOR2, AOI21, NAND2 and AO22 of cluster
 ``spare_c20`` by the AHB slave's decode, AO22 and NAND2 of ``spare_c16`` by the read data and
 the TAP) and moves 28 pins of 26 nets. Every cell, the fill, the pins and their order, the
 outline, the clock trees and the four slices are those of 1.1, so you keep the 1.1 LEF, pin
@@ -392,11 +430,12 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final layouts into
-``build/handoff/hge_slice/`` and ``build/handoff/hge_top/``, and those of revision 2 into
-``build/handoff/hge_top_eco/`` under the design name ``hge_top``. The four slices share one set
-of ``hge_slice`` views, and the top's views are built against them. A manifest in each folder
-lists every file with the stage that made it. Revision 2's manifest also names its changed
-masks, and its folder holds the mask list and the comparison of its abstract with 1.1's.
+``build/handoff/hge_slice/`` and ``build/handoff/hge_top/``. The four slices share one set of
+``hge_slice`` views, and the top's views are built against them. A manifest in each folder
+lists every file with the stage that made it. The views of release 2.0 replace those of
+release 1.2 in full, and its chain files describe the new chains. The views of revision 2
+(``build/handoff/hge_top_eco/``, with its mask list and the comparison of its abstract with
+1.1's) belong to release 1.2 and are built from that release's commit, as the README says.
 
 .. list-table::
    :header-rows: 1
@@ -447,9 +486,9 @@ The outline, pins, bump sites, chains and MBIST run length do not depend on the 
 Open items
 ----------
 
-Both levels are signed off, and the pending list in ``signoff/`` is empty. The route by which
-the process monitor and thermal sensor connect through the block's M5 to M7 over the keep-out
-is not yet agreed with the SoC team.
+Release 1.2 is signed off at both levels. The route by which the process monitor and thermal
+sensor connect through the block's M5 to M7 over the keep-out is not yet agreed with the SoC
+team.
 
 Regenerating the tables
 -----------------------
