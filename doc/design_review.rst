@@ -11,7 +11,11 @@ page. Rows E1 to E12 come from a reading of the floorplan and spare-cell section
 both levels' placement with spares, on the layouts of the first spare placement that met
 every spare check. Their fixes are in the spare-cell scripts, the checks and the
 specification's section on spare cells. Rows R1 onward come from a reading of the interface
-changes, the RTL patch and the gate patch of revision 2.
+changes, the RTL patch and the gate patch of revision 2. Rows G1 to G5 come from a reading of
+the plan of release 2.0, the speed grade at 1.1 GHz, before the work on it began. Their fixes
+are in the specification, the interface page, the test description and the integration
+notes. The runs that cover them are runs of release 2.0, and none has been made yet, so
+their last column names the run without a result.
 
 The last column names the testbench run (``hge_tb`` with its plusargs), the sign-off check
 or the project script that covers the finding, and its result in the runs of the last
@@ -516,3 +520,66 @@ landing (see the README).
        RTL. The INCONCLUSIVE run was a stand-alone run with the scan latches and spare flops
        unpaired. Enumerating every cone of at most 32 inputs is left open.
      - sign-off's equiv and rtl checks on ``signoff/hge_top_eco.toml``
+   * - G1
+     - A closure target taken from the slice's headline slack of release 1.2 (+34.1 ps) asks
+       its worst paths to gain 91 - 34.1 = 57 ps. The bank reads through the return crossbar
+       into ``return_path.corner_xy_step`` were worst at +22.7 to +28.7 ps at 1.0 GHz (run
+       record "M5 straps over the logic channel"), so at 0.909 ns they stand at -68 to
+       -62 ps, and a gain of 57 ps leaves them about 11 ps short. The 240 ps derated access
+       does not shrink, so what follows it must fit in about 630 ps instead of 707 ps.
+     - serious
+     - Each path group takes its own target, 91 ps less its own worst slack over every mode
+       and both corners, plus margin, which is at least 75 ps for the bank reads. The groups
+       are closed in the order of means that the specification's section "Closure at
+       1.1 GHz" gives.
+     - a placed-timing run at 0.909 ns that reports each group's worst slack before and after
+       each means, then signoff slack at both levels
+   * - G2
+     - The testbench is held as revision 2's and takes its core_clk period from the run
+       (``+period_ns``, 1 ns by default), but the project's own simulations set their own
+       clocks. ``scripts/fourstate_reset.py`` and ``scripts/mbist_netlist_sim.py`` drive
+       core_clk at 1.0 ns, ``scripts/mbist_fault_runs.py`` passes ``+period_ns=1``, and the
+       exception checker's windows count 1.0 ns periods. Left so, MBIST on the final netlists,
+       the fault runs and the exception cases would be shown at 1.0 GHz, and a power window
+       taken at 1.0 ns would leave the macro power and IR drop about a tenth low.
+     - minor
+     - The scan shift, four-state reset, MBIST on the final netlists clean and with planted
+       faults, and the exception cases run at 0.909 ns from one setting. Each macro's power
+       figure is checked against the floors at 1.1 GHz (2.75 mW and 1.65 mW).
+     - the result files of the own checks, which name the period, and the power report's
+       macro figures, about 1.1 times release 1.2's
+   * - G3
+     - The plan called release 2.0 the same as release 1.2 cycle for cycle at every port. A
+       fabric_clk cycle of 2.5 ns is 2.75 core_clk cycles instead of 2.5, so a request that
+       reaches the core's synchronizer at 10.3 ns is taken at core_clk edge 12 at 1.0 GHz and
+       at edge 13 at 1.1 GHz, and a drain of 24 core_clk cycles ends after 9 fabric_clk edges
+       instead of 10.
+     - minor
+     - The equivalence is stated within core_clk only. The interface's section "Clock ratio at
+       the crossings" lists the AHB and TAP counts, and the sample from which a LEVEL_CFG
+       write applies, as depending on the clock ratio.
+     - the bench runs at 0.909 ns, whose reference takes the boundary of a LEVEL_CFG write
+       from the sample that the design accepts, not from a cycle count
+   * - G4
+     - The plan bounded the useful skew of a bank clock by the slack of the address path
+       alone. The same clock captures the table load's write data and enables, and in mbist
+       the address, data and enables of the slice's one BIST engine, which fans out to all
+       eight macros, so an early clock takes its skew from all of these.
+     - minor
+     - The skew that a bank clock may take is bounded by the worst setup slack over every
+       input pin of that macro in func, capture and mbist at SS and FF. It is counted only
+       after the grant-to-select path is closed by duplication and placement.
+     - signoff slack in every mode, and a run record of each macro's input slack before and
+       after the skew
+   * - G5
+     - The chains of release 2.0 are placed and ordered anew, so a pattern set of release 1.2
+       fails on every chain of a 2.0 part, while IDCODE and the ID register read the same on
+       both.
+     - minor
+     - The specification and the test description state that the chains are new and that
+       release 1.2's patterns do not serve 2.0, and the hand-off carries a new chain file.
+       Parts are told apart by the SoC's own identification. The block keeps revision 2's
+       identifiers, which the held testbench checks.
+     - the chain file of the 2.0 hand-off, the chain table that ``scripts/test_tables.py``
+       traces through the 2.0 netlists, and the scan shift simulation through every chain on
+       them
