@@ -53,7 +53,8 @@ TIMING_VARS := FAST_LIB_FILES SDC_DIR TIMING_MODES HOLD_SLACK_MARGIN
 CTS_VARS := $(TIMING_VARS) CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_MAX_SLEW CTS_ARGS
 ROUTE_VARS := $(TIMING_VARS) ROUTING_LAYER_ADJUSTMENT PNR_HOOKS
 FINAL_VARS := FILL_CELLS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY
-SLICE_TIMING_TCL := $(SLICE_FLOW)/scenes.tcl $(SLICE_FLOW)/report.tcl flow/common/report.tcl $(SLICE_SDC)
+SLICE_TIMING_TCL := $(SLICE_FLOW)/scenes.tcl $(SLICE_FLOW)/report.tcl flow/common/report.tcl $(SLICE_FLOW)/path_groups.tcl \
+  flow/common/path_groups.tcl $(SLICE_SDC)
 SLICE_PLACED_SCAN := $(SLICE_LAYOUT)/scan_chains.json
 
 # Scan, cell-share and the project's own checks beside sign-off
@@ -338,6 +339,7 @@ include flow/hge_top/top.mk
 include flow/hge_top_eco/eco.mk
 include flow/common/handoff.mk
 include flow/common/masks.mk
+include flow/common/groups.mk
 
 # Scan, cell-share and reset checks of both levels and the own checks, each run also after one has failed
 OWN_CHECKS := hge_slice-scan hge_slice-scan-sim hge_slice-cells hge_top-scan hge_top-scan-sim hge_top-cells \

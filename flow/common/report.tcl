@@ -30,6 +30,7 @@ proc report_stage {stage} {
     }
     puts [format "%s: %d cells, %.1f um2, hold buffers %.1f um2 (%.2f%%)" $stage $cells $area $hold_area \
         [expr {100 * $hold_area / $area}]]
+    report_path_groups $stage
 }
 
 # Count the markers in a router report

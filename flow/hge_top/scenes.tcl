@@ -27,3 +27,6 @@ foreach mode [lrange $timing_modes 1 end] {
 source $::env(SET_RC_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Path groups of the stage reports
+source $::env(TOP_FLOW)/path_groups.tcl

@@ -1,0 +1,26 @@
+# Path group report
+
+# Print the worst setup slack of each path group in every scene. Each entry of ::path_groups is a name and
+# two Tcl queries, from and to, either of which may be empty.
+proc report_path_groups {stage} {
+    foreach group $::path_groups {
+        lassign $group name from to
+        set ends {}
+        if {$from ne ""} {
+            lappend ends -from [uplevel #0 $from]
+        }
+        if {$to ne ""} {
+            lappend ends -to [uplevel #0 $to]
+        }
+        set columns {}
+        foreach scene [sta::scenes] {
+            set paths [find_timing_paths {*}$ends -path_delay max -group_path_count 1 -scenes [$scene name]]
+            if {[llength $paths] == 0} {
+                lappend columns [format "%s %7s" [$scene name] none]
+                continue
+            }
+            lappend columns [format "%s %7.1f" [$scene name] [expr {[[lindex $paths 0] slack] * 1e12}]]
+        }
+        puts [format "%s: group %-13s %s" $stage $name [join $columns "  "]]
+    }
+}
