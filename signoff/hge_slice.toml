@@ -30,12 +30,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Registered ports in every other case, 600 ps outside and 400 ps inside. The scan ports take their drive and
-# load from here.
+# Registered ports in every other case, 545 ps outside and 364 ps inside the 909 ps period. The scan ports take
+# their drive and load from here.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.545]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
