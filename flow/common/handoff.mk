@@ -27,6 +27,12 @@ handoff_needs_hge_top = $(HANDOFF)/hge_slice/hge_slice.lef $(call handoff_view,h
 HANDOFF_CHAINS_hge_slice := $(SLICE_CHAIN_FILE)
 HANDOFF_CHAINS_hge_top := $(TOP_CHAIN_FILE)
 
+# The top's pins, outline and supply pins stay those of release 1.2, which the SoC's floorplan keeps.
+TOP_PIN_PLACEMENT := flow/hge_top/pin_placement.txt
+TOP_PINS_CHECK = python3 scripts/check_top_pins.py --placement $(TOP_PIN_PLACEMENT) --lef
+HANDOFF_EXTRA_hge_top := $(HANDOFF)/hge_top/pins_unchanged.txt
+HANDOFF_EXTRA_STAGES_hge_top := --stage 'pins_unchanged.txt=comparison of the abstract with the pin placement of release 1.2'
+
 # Revision 2 of the top: its views under the design's own name, with the changed masks and the LEF held to 1.1's
 handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
 HANDOFF_DESIGN_hge_top_eco := hge_top
@@ -153,6 +159,37 @@ $(HANDOFF)/hge_top_eco/lef_unchanged.txt: $(HANDOFF)/hge_top/hge_top.lef $(HANDO
 	@{ echo "The revision-2 abstract equals the 1.1 abstract byte for byte, so the 1.1 LEF stands for both."; \
 	  sha256sum $^; } > $@
 	@cat $@
+
+# Pins and outline of the top's abstract against release 1.2, kept in the hand-off and run alone
+TOP_PINS_LEF ?= $(HANDOFF)/hge_top/hge_top.lef
+
+$(HANDOFF)/hge_top/pins_unchanged.txt: $(HANDOFF)/hge_top/hge_top.lef $(TOP_PIN_PLACEMENT) scripts/check_top_pins.py
+	$(TOP_PINS_CHECK) $< | tee $@
+
+.PHONY: hge_top-pins pins-failures
+
+hge_top-pins: $(TOP_PINS_LEF)
+	$(TOP_PINS_CHECK) $(TOP_PINS_LEF)
+
+# The pin check on bad inputs: copies of the abstract with a pin or a supply moved, and abstracts that lack a
+# section or hold a shape that it does not read
+PINS_CASES := tests/cases/pins
+PINS_FAILURES = $(CHECKS_WORK)/failures/pins
+
+pins-failures: $(TOP_PINS_LEF)
+	python3 scripts/move_one_pin.py --lef $(TOP_PINS_LEF) --out $(PINS_FAILURES)/moved_pin.lef
+	python3 scripts/move_one_pin.py --lef $(TOP_PINS_LEF) --pin VSS --dx 0 --dy 0.27 --out $(PINS_FAILURES)/moved_vss.lef
+	$(call expect_failure,pins_moved,pin smp_valid: M7 140.032 0.000 140.064 0.069 here;south edge: position 226 holds smp_valid,\
+	  $(TOP_PINS_CHECK) $(PINS_FAILURES)/moved_pin.lef)
+	$(call expect_failure,pins_moved_against_abstract,pin smp_valid: M7 140.032 0.000 140.064 0.069 here,\
+	  python3 scripts/check_top_pins.py --lef $(PINS_FAILURES)/moved_pin.lef --reference-lef $(TOP_PINS_LEF))
+	$(call expect_failure,pins_moved_vss,VSS: M8 0.000 353.431 0.040 355.331 of the reference is missing here,\
+	  $(TOP_PINS_CHECK) $(PINS_FAILURES)/moved_vss.lef)
+	$(call expect_failure,pins_no_size,MACRO hge_top has no SIZE,$(TOP_PINS_CHECK) $(PINS_CASES)/no_size.lef)
+	$(call expect_failure,pins_no_vss,has no supply pin VSS,$(TOP_PINS_CHECK) $(PINS_CASES)/no_vss.lef)
+	$(call expect_failure,pins_polygon,polygon.lef:17: unexpected line,$(TOP_PINS_CHECK) $(PINS_CASES)/polygon.lef)
+	$(call expect_failure,pins_unreadable,cannot read $(PINS_CASES)/absent.lef,$(TOP_PINS_CHECK) $(PINS_CASES)/absent.lef)
+	@echo "pins-failures: the pin check failed on every bad input"
 
 # Each hand-off script on a bad input
 HANDOFF_CASES := tests/cases/handoff
