@@ -39,8 +39,8 @@ TOP_PLACED_DEF := $(TOP_BUILD)/hge_top_placed.def
 TOP_IMAGE := $(HGE_ROOT)/doc/images/hge_top_placed.png
 TOP_SPARES_IMAGE := $(HGE_ROOT)/doc/images/hge_top_spares.png
 TOP_ROUTED_IMAGE := $(HGE_ROOT)/doc/images/hge_top_routed.png
-TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl spine.tcl pins.tcl pdn.tcl scan_swap.tcl scan_heads.tcl \
-  place_report.tcl) \
+TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl spine.tcl pins.tcl pin_placement.txt pdn.tcl scan_swap.tcl \
+  scan_heads.tcl place_report.tcl) \
   $(HGE_ROOT)/flow/common/scan_stitch.tcl $(addprefix $(HGE_ROOT)/flow/common/,spares.tcl spares_plan.py spares.mk)
 TOP_CI_TARGETS := hge_top-ci
 
