@@ -21,7 +21,10 @@ RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # synthesis
 SDC_FILE = constraints/hge_slice/func.sdc
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFL* DHL* DLL* DFFASR* SDFL*
+# The router's timer reads a third of sign-off's slew where a small driver feeds these large inverters, so
+# repair could build such trees unseen.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFL* DHL* DLL* DFFASR* SDFL* \
+  INVx11_* INVx13_* CKINVDC*
 # Scan flops are swapped in after the floorplan, so synthesis maps to DFFHQN only.
 SYNTH_DONT_USE = $(DONT_USE_CELLS) SDFH*
 
