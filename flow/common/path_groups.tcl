@@ -19,7 +19,9 @@ proc report_path_groups {stage} {
                 lappend columns [format "%s %7s" [$scene name] none]
                 continue
             }
-            lappend columns [format "%s %7.1f" [$scene name] [expr {[[lindex $paths 0] slack] * 1e12}]]
+            # One path comes for each capturing clock, so take the least.
+            set slack [tcl::mathfunc::min {*}[lmap path $paths { $path slack }]]
+            lappend columns [format "%s %7.1f" [$scene name] [expr {$slack * 1e12}]]
         }
         puts [format "%s: group %-13s %s" $stage $name [join $columns "  "]]
     }
