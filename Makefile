@@ -41,7 +41,7 @@ define stamp
 endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-FLOORPLAN_VARS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS CORE_UTILIZATION CORE_ASPECT_RATIO \
+FLOORPLAN_VARS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
   CORE_MARGIN PLACE_SITE BANK_MACRO BANK_STRIP PIN_EDGE IO_PLACER_H IO_PLACER_V MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
   TAP_CELL_NAME TAP_DISTANCE SCAN_CHAINS MAKE_TRACKS
 PDN_VARS := PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH
@@ -125,7 +125,7 @@ $(SLICE_LAYOUT)/2_floorplan.odb: $(SLICE)/floorplan.sha
 	@mkdir -p $(SLICE_LOGS) $(@D) $(SLICE)/floorplan
 	python3 $(SLICE_FLOW)/floorplan.py --netlist $(SLICE_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --utilization 0.$(CORE_UTILIZATION) --aspect $(CORE_ASPECT_RATIO) --margin $(CORE_MARGIN) --strip $(BANK_STRIP) \
-	  --chains $(SCAN_CHAINS) --tcl $(SLICE)/floorplan/geometry.tcl --json $(SLICE)/floorplan/geometry.json
+	  --chains $(SCAN_CHAINS) --core-size $(CORE_SIZE) --tcl $(SLICE)/floorplan/geometry.tcl --json $(SLICE)/floorplan/geometry.json
 	@echo "hge_slice: floorplan"
 	@$(LAYOUT_ENV) $(PNR_RUN) $(SLICE_FLOW)/floorplan.tcl > $(SLICE_LOGS)/2_1_floorplan.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/2_1_floorplan.log; exit 1; }

@@ -31,6 +31,8 @@ SYNTH_DONT_USE = $(DONT_USE_CELLS) SDFH*
 # floorplan
 CORE_UTILIZATION = 54
 CORE_ASPECT_RATIO = 2
+# Core of the outline frozen with the RTL, 87.48 x 173.07 um die, which the top's outline and pins follow
+CORE_SIZE = 85.428 170.91
 CORE_MARGIN = 1
 PLACE_SITE = asap7sc7p5t
 BANK_MACRO = fakeram_256x64

@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="die edge to core, um")
     parser.add_argument("--strip", type=float, required=True, help="pin edge to the pin-side bank column, um")
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--core-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen core in um; the utilization then follows from it")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -85,10 +87,16 @@ def main():
     if macro_count != 8:
         sys.exit(f"floorplan: expected 8 {args.macro}, found {macro_count}")
 
-    # Size the core from the utilization at the given aspect ratio
+    # Size the core from the utilization at the given aspect ratio, unless the outline is frozen
     core_area = (std_area + macro_area) / args.utilization
     core_width = snap_up(math.sqrt(core_area / args.aspect), SITE_WIDTH)
     core_height = snap_up(core_width * args.aspect, ROW_HEIGHT)
+    if args.core_size:
+        core_width, core_height = args.core_size
+        if abs(core_width / SITE_WIDTH - round(core_width / SITE_WIDTH)) > 1e-6 or \
+                abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6:
+            sys.exit(f"floorplan: frozen core {core_width} x {core_height} um is off the site grid")
+        print(f"floorplan: core frozen at {core_width:.3f} x {core_height:.3f} um")
 
     # Stack four banks a column at least one row apart. Each bank sits on the M4 track grid, because its pins are
     # on M4 tracks of its own and the router finds no access to pins between tracks.
