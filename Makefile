@@ -58,6 +58,7 @@ SLICE_TIMING_TCL := $(SLICE_FLOW)/scenes.tcl $(SLICE_FLOW)/report.tcl flow/commo
 SLICE_PLACED_SCAN := $(SLICE_LAYOUT)/scan_chains.json
 
 # Scan, cell-share and the project's own checks beside sign-off
+include flow/common/clock.mk
 include tools/scan.mk
 include flow/common/scan.mk
 include flow/common/checks.mk
