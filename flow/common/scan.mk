@@ -40,7 +40,8 @@ hge_slice-scan: $(SLICE_SCAN_JSON) $(SLICE_FINAL_DEF)
 hge_slice-scan-sim: $(SLICE_CHAIN_FILE)
 	$(call scan_report,hge_slice,$(SCAN_REPORTS)/hge_slice.scan.txt,build/scan/hge_slice,\
 	  python3 scripts/scan_shift_sim.py --netlist $(SLICE_FINAL_NETLIST) --top hge_slice --json $(SLICE_CHAIN_FILE) \
-	  --chains $(SCAN_CHAINS) --checker $(SCAN_CHECKER) tb/hge_tb_exceptions_bind_slice.sv --work build/scan/hge_slice,\
+	  --chains $(SCAN_CHAINS) --checker $(SCAN_CHECKER) tb/hge_tb_exceptions_bind_slice.sv --work build/scan/hge_slice \
+	  --core-period-ns $(CORE_PERIOD_NS),\
 	  $(SLICE_FINAL_NETLIST) $(SLICE_CHAIN_FILE))
 
 # Chains of each level, traced through its final netlist and held to the stitched order
@@ -69,12 +70,13 @@ hge_top-scan-sim: $(TOP_CHAIN_FILE)
 	$(call scan_report,hge_top,$(TOP_SCAN_REPORT),$(TOP_SCAN_WORK),\
 	  python3 scripts/scan_shift_sim.py --netlist $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) --top hge_top --chains 76 \
 	  --json $(TOP_CHAIN_FILE) --hold core_rst_n=1 --hold fabric_rst_n=1 --work $(TOP_SCAN_WORK) \
-	  --checker $(SCAN_CHECKER) tb/hge_tb_exceptions_bind_top.sv tb/hge_tb_exceptions_bind_slice.sv,\
+	  --checker $(SCAN_CHECKER) tb/hge_tb_exceptions_bind_top.sv tb/hge_tb_exceptions_bind_slice.sv \
+	  --core-period-ns $(CORE_PERIOD_NS),\
 	  $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_CHAIN_FILE))
 
 # Control outputs after each reset, on the RTL
 hge_top-fourstate:
-	python3 scripts/fourstate_reset.py --work build/scan/fourstate_rtl
+	python3 scripts/fourstate_reset.py --work build/scan/fourstate_rtl --core-period-ns $(CORE_PERIOD_NS)
 
 # Every check above on its bad input
 scan-failures:
