@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
 import mbist_netlist_sim  # noqa: E402
 
@@ -48,6 +49,7 @@ def parse_arguments():
     parser.add_argument("--slice-netlist", default="build/hge_slice/final/hge_slice.v")
     parser.add_argument("--work", default="build/docs/mbist_cycles")
     parser.add_argument("--seed", type=int, default=1)
+    clock_periods.add_argument(parser)
     parser.add_argument("--simulator", default=os.environ.get("CHECKS_SIMULATOR"),
                         help="simulator command, with {files}, {top} and {seed} in its words")
     return parser.parse_args()
@@ -81,10 +83,11 @@ def main():
         return 1
 
     # Write the MBIST bench with the probe in it
+    core_period_ns = clock_periods.core_from(args)
     text = Path(args.top_netlist).read_text()
     expressions = {key: probe_expression(text, prefix) for key, prefix in PROBES.items()}
     bench = work / "mbist_netlist_tb.sv"
-    mbist_netlist_sim.write_bench(bench)
+    mbist_netlist_sim.write_bench(bench, core_period_ns)
     source = bench.read_text()
     if "  hge_top dut (.*);" not in source:
         raise SystemExit("mbist_cycles: the MBIST bench has no hge_top instance line")
@@ -97,7 +100,7 @@ def main():
     # Simulate
     command = [word.format(files=work / "files.f", top="mbist_netlist_tb", seed=args.seed)
                for word in shlex.split(args.simulator)]
-    print(f"mbist_cycles: {' '.join(netlists)}, log in {work / 'sim.log'}", flush=True)
+    print(f"mbist_cycles: {' '.join(netlists)} at core_clk {core_period_ns:g} ns, log in {work / 'sim.log'}", flush=True)
     try:
         result = subprocess.run(command, cwd=work, capture_output=True, text=True,
                                 timeout=mbist_netlist_sim.SIM_MINUTES * 60)
@@ -111,7 +114,7 @@ def main():
     start = re.search(r"^CYCLES start pulse at ([\d.]+) ns$", output, re.MULTILINE)
     request = re.search(r"^CYCLES request seen at (-?[\d.]+) ns$", output, re.MULTILINE)
     done = re.search(r"^CYCLES done at ([\d.]+) ns, (\d+) cycles after the start pulse$", output, re.MULTILINE)
-    failures = mbist_netlist_sim.judge(result.stdout)
+    failures = mbist_netlist_sim.judge(result.stdout, core_period_ns)
     if result.returncode != 0:
         failures.insert(0, f"the simulator exited with {result.returncode}")
     if not start or not done or not request or float(request.group(1)) < 0:
@@ -121,11 +124,11 @@ def main():
             print(f"mbist_cycles: {failure}")
         print("mbist_cycles: FAIL")
         return 1
-    request_ns = float(request.group(1)) - mbist_netlist_sim.CLOCKS["tck"]
+    request_ns = float(request.group(1)) - clock_periods.TCK_PERIOD_NS
     print(f"  start request rose by the tck edge at {request_ns:.1f} ns")
     print(f"  start pulse at {float(start.group(1)):.1f} ns, done at {float(done.group(1)):.1f} ns")
     print(f"mbist_cycles: PASS, {done.group(2)} core_clk cycles from the start pulse to done, "
-          f"{float(done.group(1)) - request_ns:.1f} ns from the start request")
+          f"{float(done.group(1)) - request_ns:.1f} ns from the start request, core_clk at {core_period_ns:g} ns")
     return 0
 
 

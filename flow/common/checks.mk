@@ -35,7 +35,7 @@ mbist-netlist-sim:
 	@mkdir -p $(CHECKS_WORK)/mbist_sim $(CHECKS_REPORTS)
 	@status=0; python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) \
 	  --slice-netlist $(CHECKS_SLICE_NETLIST) --case clean --case faults --work $(CHECKS_WORK)/mbist_sim \
-	  > $(CHECKS_WORK)/mbist_sim/run.log 2>&1 || status=$$?; \
+	  --core-period-ns $(CORE_PERIOD_NS) > $(CHECKS_WORK)/mbist_sim/run.log 2>&1 || status=$$?; \
 	cat $(CHECKS_WORK)/mbist_sim/run.log; \
 	{ echo "hge_top: MBIST through the TAP and AHB on the final netlists of both levels, clean and with planted faults"; \
 	  echo "commit $$(git describe --always --dirty)"; \
@@ -105,7 +105,7 @@ doc-tables:
 	python3 scripts/test_tables.py --layout '$(DOC_LAYOUT)'
 	python3 scripts/pin_map.py --layout '$(DOC_LAYOUT)'
 	python3 scripts/port_clock.py --top-run build/signoff/hge_top --slice-run build/signoff/hge_slice --layout '$(DOC_LAYOUT)'
-	python3 scripts/mbist_cycles.py --work $(CHECKS_WORK)/mbist_cycles
+	python3 scripts/mbist_cycles.py --work $(CHECKS_WORK)/mbist_cycles --core-period-ns $(CORE_PERIOD_NS)
 
 # Run every check, also after one has failed
 own-checks:
@@ -145,7 +145,7 @@ checks-failures:
 	  --work $(CHECKS_WORK)/failures/flat_timing_missing)
 	$(call expect_failure,mbist_planted_fault,fail bit 19 (u_slice2 bank 3) reads 1 through the TAP and 1 through AHB,\
 	  python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
-	  --fault '$(CHECKS_FAULT)' --work $(CHECKS_WORK)/failures/mbist_planted_fault)
+	  --fault '$(CHECKS_FAULT)' --work $(CHECKS_WORK)/failures/mbist_planted_fault --core-period-ns $(CORE_PERIOD_NS))
 	$(call expect_failure,macro_power_low,g_bank[5].sram.macro counts 2.100 mW$(comma) under 2.5 mW,\
 	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_low.tsv --expect fakeram_256x64=8)
 	$(call expect_failure,macro_power_unparsed,line 2 is not an instance row,\
