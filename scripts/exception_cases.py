@@ -9,6 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import clock_periods  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 CHECKER = ROOT / "tb/hge_tb_exceptions.sv"
 BENCH = ROOT / "tests/cases/checks/exceptions/exceptions_tb.sv"
@@ -34,13 +37,17 @@ def parse_arguments():
     parser.add_argument("--cases", nargs="+", default=list(CASES), choices=list(CASES))
     parser.add_argument("--simulator", default=os.environ.get("CHECKS_SIMULATOR"),
                         help="command with {files}, {top} and {seed}")
+    clock_periods.add_argument(parser)
     return parser.parse_args()
 
 
-def judge(name, expected, output, returncode):
+def judge(name, expected, output, returncode, period_ns):
     failures = []
-    if f"case {name}" not in output:
+    started = re.search(rf"^case {re.escape(name)} at core_clk ([\d.]+) ns$", output, re.MULTILINE)
+    if not started:
         return [f"the bench did not start (exit {returncode})"]
+    if abs(float(started.group(1)) - period_ns) > 5e-4:
+        failures.append(f"the bench ran core_clk at {started.group(1)} ns, not {period_ns:g} ns")
     found = {label for label in LABELS if f"{label}:" in output}
     if expected is None:
         if returncode != 0 or found:
@@ -65,15 +72,17 @@ def main():
     if not args.simulator:
         print("exception_cases: FAIL, no simulator command given (--simulator or CHECKS_SIMULATOR)")
         return 1
+    period_ns = clock_periods.core_from(args)
     work = (ROOT / args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    print(f"exception_cases: core_clk at {period_ns:g} ns, windows in its periods", flush=True)
 
     # Run each case in its own simulation
     failed = 0
     for name in args.cases:
         expected = CASES[name]
         files = work / f"{name}.f"
-        files.write_text(f"{CHECKER}\n{BENCH}\n+case={name}\n")
+        files.write_text(f"+define+HGE_CORE_PERIOD_NS={period_ns:g}\n{CHECKER}\n{BENCH}\n+case={name}\n")
         log = work / f"{name}.log"
         print(f"exception_cases: {name}, log in {log}", flush=True)
         command = [word.format(files=files, top="exceptions_tb", seed=1) for word in shlex.split(args.simulator)]
@@ -86,7 +95,7 @@ def main():
             continue
         output = done.stdout + done.stderr
         log.write_text(output)
-        failures = judge(name, expected, output, done.returncode)
+        failures = judge(name, expected, output, done.returncode, period_ns)
         for failure in failures:
             print(f"exception_cases: {name}: {failure}")
         wanted = "pass" if expected is None else f"fail on {expected}"
@@ -96,7 +105,7 @@ def main():
     if failed:
         print(f"exception_cases: FAIL, {failed} of {len(args.cases)} cases")
         return 1
-    print(f"exception_cases: PASS, {len(args.cases)} cases")
+    print(f"exception_cases: PASS, {len(args.cases)} cases at core_clk {period_ns:g} ns")
     return 0
 
 

@@ -15,6 +15,7 @@ from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -23,6 +24,7 @@ LANES_LINE = re.compile(r"^(\s*localparam\s+int\s+LANES\s*=\s*)\d+(\s*;)", re.MU
 LATENCY_LIMIT = 24
 HASHED_SAMPLES = 256
 RUN_MINUTES = 30
+PERIOD_LINE = re.compile(r"^test \S+, seed \d+, core_clk ([\d.]+) ns$", re.MULTILINE)
 
 
 def parse_arguments():
@@ -35,6 +37,7 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs of each build")
     parser.add_argument("--parallel", type=int, default=5, help="builds side by side")
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
+    clock_periods.add_argument(parser)
     return parser.parse_args()
 
 
@@ -91,11 +94,11 @@ def verilate(args, folder, top, files, options=()):
     return program, None
 
 
-def run(program, folder, name, plusargs):
+def run(program, folder, name, plusargs, period_ns):
     log = folder / f"{name}.log"
     try:
-        done = subprocess.run([str(program), *plusargs], cwd=ROOT, capture_output=True, text=True,
-                              timeout=RUN_MINUTES * 60)
+        done = subprocess.run([str(program), *plusargs, f"+period_ns={period_ns:g}"], cwd=ROOT, capture_output=True,
+                              text=True, timeout=RUN_MINUTES * 60)
     except (OSError, subprocess.TimeoutExpired) as error:
         log.write_text(str(error))
         return None, f"the {name} run did not finish: {error}"
@@ -104,14 +107,17 @@ def run(program, folder, name, plusargs):
     return output, None
 
 
-def verdict(output, name, log):
-    """The bench's last verdict line, or a failure text."""
+def verdict(output, name, log, period_ns):
+    """The bench's last verdict line, or a failure text. A run must also say that it ran at the core period."""
     lines = re.findall(r"^BENCH (PASS|FAIL.*)$", output, re.MULTILINE)
     if not lines:
         return f"the {name} run gave no verdict, see {log}"
     if lines[-1] != "PASS":
         errors = re.findall(r"^ERROR.*$", output, re.MULTILINE)
         return f"the {name} run ended BENCH {lines[-1]}" + (f" ({errors[0]})" if errors else "") + f", see {log}"
+    periods = PERIOD_LINE.findall(output)
+    if not periods or any(abs(float(period) - period_ns) > 5e-4 for period in periods):
+        return f"the {name} run gave core_clk {', '.join(periods) or 'no period'}, not {period_ns:g} ns, see {log}"
     return None
 
 
@@ -131,7 +137,7 @@ def check(args, lanes, cell_files):
 
     # Measure the rate of hashed cells with even x and y
     print(f"lanes_build: LANES = {lanes}, hashed run", flush=True)
-    output, problem = run(program, folder, "hashed", ["+test=hashed", "+seed=2"])
+    output, problem = run(program, folder, "hashed", ["+test=hashed", "+seed=2"], args.core_period_ns)
     if problem:
         failures.append(problem)
     else:
@@ -148,13 +154,13 @@ def check(args, lanes, cell_files):
             if not math.floor(exact) <= result["cycles"] <= math.ceil(exact):
                 failures.append(f"{HASHED_SAMPLES} hashed samples took {result['cycles']} cycles, "
                                 f"not {float(exact):.2f} as at LANES/32")
-        problem = verdict(output, "hashed", folder / "hashed.log")
+        problem = verdict(output, "hashed", folder / "hashed.log", args.core_period_ns)
         if problem:
             failures.append(problem)
 
     # Measure latency in the workload run
     print(f"lanes_build: LANES = {lanes}, workload run", flush=True)
-    output, problem = run(program, folder, "workload", ["+test=workload", "+seed=1"])
+    output, problem = run(program, folder, "workload", ["+test=workload", "+seed=1"], args.core_period_ns)
     if problem:
         failures.append(problem)
     else:
@@ -165,7 +171,7 @@ def check(args, lanes, cell_files):
             result["latency"] = int(match.group(1))
             if result["latency"] > LATENCY_LIMIT:
                 failures.append(f"latency {result['latency']} cycles is over {LATENCY_LIMIT}")
-        problem = verdict(output, "workload", folder / "workload.log")
+        problem = verdict(output, "workload", folder / "workload.log", args.core_period_ns)
         if problem:
             failures.append(problem)
     return result, failures
@@ -178,6 +184,7 @@ def main():
     if not shutil.which(args.verilator):
         print(f"lanes_build: FAIL, {args.verilator} is not installed")
         return 1
+    args.core_period_ns = clock_periods.core_from(args)
     unplanned = [lanes for lanes in args.lanes if not 4 <= lanes <= 8]
     if unplanned:
         print(f"lanes_build: FAIL, LANES {unplanned} lie outside 4 to 8")
@@ -211,7 +218,7 @@ def main():
         print(f"lanes_build: FAIL, {failed} of {len(results)} builds")
         return 1
     print(f"lanes_build: PASS, LANES {', '.join(str(lanes) for lanes in args.lanes)} reach LANES/32 "
-          f"within {LATENCY_LIMIT} cycles")
+          f"within {LATENCY_LIMIT} cycles, core_clk at {args.core_period_ns:g} ns")
     return 0
 
 

@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
 from lanes_build import PACKAGE, ROOT, run, source_files, verdict, verilate  # noqa: E402
 
@@ -32,13 +33,14 @@ def parse_arguments():
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
     parser.add_argument("--extra-fault", action="store_true",
                         help="plant one fault that the bench leaves out of its list, which must fail every run")
+    clock_periods.add_argument(parser)
     return parser.parse_args()
 
 
-def judge(output, name, log):
+def judge(output, name, log, period_ns):
     """Failures of one run: its verdict, and every case read exactly as expected through both ports"""
     failures = []
-    problem = verdict(output, name, log)
+    problem = verdict(output, name, log, period_ns)
     if problem:
         failures.append(problem)
     results = {match[0]: match[1:] for match in RESULT.findall(output)}
@@ -58,6 +60,7 @@ def judge(output, name, log):
 
 def main():
     args = parse_arguments()
+    period_ns = clock_periods.core_from(args)
     folder = (ROOT / args.work).resolve()
     if folder.exists():
         shutil.rmtree(folder)
@@ -70,7 +73,7 @@ def main():
         print("mbist_fault_runs: FAIL, no sequential cell models in the kit")
         return 1
     _, files = source_files(args.design, ROOT / PACKAGE)
-    print(f"mbist_fault_runs: building {TOP} in {folder}", flush=True)
+    print(f"mbist_fault_runs: building {TOP} in {folder}, to run at core_clk {period_ns:g} ns", flush=True)
     program, problem = verilate(args, folder, TOP, [*cell_files, *files, str(ROOT / WRAPPER)], QUICK_BUILD)
     if problem:
         print(f"mbist_fault_runs: FAIL, {problem}")
@@ -80,9 +83,9 @@ def main():
     failed = 0
     for seed in args.seeds:
         name = f"seed {seed}"
-        plusargs = ["+test=faults", f"+seed={seed}"] + (["+extra_fault"] if args.extra_fault else []) + ["+period_ns=1"]
-        output, problem = run(program, folder, f"seed_{seed}", plusargs)
-        failures = [problem] if problem else judge(output, name, folder / f"seed_{seed}.log")
+        plusargs = ["+test=faults", f"+seed={seed}"] + (["+extra_fault"] if args.extra_fault else [])
+        output, problem = run(program, folder, f"seed_{seed}", plusargs, period_ns)
+        failures = [problem] if problem else judge(output, name, folder / f"seed_{seed}.log", period_ns)
         for failure in failures:
             print(f"mbist_fault_runs: {failure}")
         failed += bool(failures)
@@ -91,7 +94,7 @@ def main():
         print(f"mbist_fault_runs: FAIL, {failed} of {len(args.seeds)} runs")
         return 1
     print(f"mbist_fault_runs: PASS, {len(args.seeds)} runs of {len(CASES)} cases, every fail vector exact through "
-          "the TAP and AHB")
+          f"the TAP and AHB, core_clk at {period_ns:g} ns")
     return 0
 
 

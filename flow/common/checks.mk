@@ -47,7 +47,7 @@ mbist-netlist-sim:
 
 # MBIST on the RTL with stuck and coupled cells planted in the macro models, which sign-off's bench cannot hold
 mbist-faults:
-	python3 scripts/mbist_fault_runs.py --work $(CHECKS_WORK)/mbist_faults
+	python3 scripts/mbist_fault_runs.py --work $(CHECKS_WORK)/mbist_faults --core-period-ns $(CORE_PERIOD_NS)
 
 # Power of every macro in the power reports of the sign-off runs that make signoff starts
 CHECKS_SLICE_RUN ?= build/signoff/hge_slice
@@ -92,11 +92,11 @@ spare-netlists:
 
 # Bench builds at LANES 4 to 8, outside the signed-off configuration
 lanes-build:
-	python3 scripts/lanes_build.py --work $(CHECKS_WORK)/lanes
+	python3 scripts/lanes_build.py --work $(CHECKS_WORK)/lanes --core-period-ns $(CORE_PERIOD_NS)
 
 # Exception assertions on good and bad port activity
 exception-cases:
-	python3 scripts/exception_cases.py --work $(CHECKS_WORK)/exception_cases
+	python3 scripts/exception_cases.py --work $(CHECKS_WORK)/exception_cases --core-period-ns $(CORE_PERIOD_NS)
 
 # Generated tables of the test description and the integration notes, from the final layouts and sign-off runs
 DOC_LAYOUT ?= the layouts of commit $(shell git describe --always --dirty)
@@ -163,7 +163,7 @@ checks-failures:
 	  --lef $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeregfile_64x64.lef $(CHECKS_CASES)/slice_abstract.lef)
 	$(call expect_failure,lanes_build,not 1365.33 as at LANES/32;latency 26 cycles is over 24,\
 	  python3 scripts/lanes_build.py --lanes 6 --design $(CHECKS_CASES)/lanes/design.json \
-	  --work $(CHECKS_WORK)/failures/lanes)
+	  --work $(CHECKS_WORK)/failures/lanes --core-period-ns $(CORE_PERIOD_NS))
 	$(call expect_failure,flat_timing_bypass_free,capture SS: setup slack -,\
 	  python3 scripts/flat_timing.py --slice-sdc-dir $(CHECKS_CASES)/flat/slice_bypass_free --modes capture \
 	  --corners SS --work $(CHECKS_WORK)/failures/flat_timing_bypass_free)
@@ -176,7 +176,8 @@ checks-failures:
 	$(call expect_failure,spares_taken_out,no spare cells;spares are 0.00% of the logic cells;no logic cell has a spare,\
 	  $(CHECK_SPARES) --def $(CHECKS_CASES)/slice_no_spares.def --lef $(CHECKS_CELL_LEFS))
 	$(call expect_failure,mbist_fault_unlisted,case fixed read 4982280805 and 4982280805$(comma) expected 4982200805,\
-	  python3 scripts/mbist_fault_runs.py --seeds 13 --extra-fault --work $(CHECKS_WORK)/failures/mbist_faults)
+	  python3 scripts/mbist_fault_runs.py --seeds 13 --extra-fault --work $(CHECKS_WORK)/failures/mbist_faults \
+	  --core-period-ns $(CORE_PERIOD_NS))
 	$(call expect_failure,spare_register_select_inverted,the register is wrong in,\
 	  python3 scripts/check_spare_netlists.py --netlist tests/cases/spares/cluster_select_inverted.txt \
 	  --lib $(CHECKS_SPARE_LIBS))
