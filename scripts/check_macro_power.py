@@ -2,16 +2,21 @@
 """Macro power in the sign-off power report"""
 
 import argparse
+import json
 import re
 import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import clock_periods  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
-# Least power that each macro must count at 1.0 GHz, in mW
-FLOOR_MW = {"fakeram_256x64": 2.5, "fakeregfile_64x64": 1.5}
+# Least power that each macro must count at 1.0 GHz, in mW, as the specification gives it for IR. The floors scale
+# with the core clock's frequency, to the µW.
+FLOOR_1GHZ_MW = {"fakeram_256x64": 2.5, "fakeregfile_64x64": 1.5}
 
 
 def parse_arguments():
@@ -22,16 +27,25 @@ def parse_arguments():
     parser.add_argument("--level", help="level that the run's final netlist must hold")
     parser.add_argument("--config", help="sign-off configuration whose power.macro_mw is added to each macro")
     parser.add_argument("--expect", action="append", default=[], help="MACRO=COUNT of copies that the report must hold")
+    clock_periods.add_argument(parser)
     return parser.parse_args()
 
 
-def run_report(run, level):
-    """The power report of a sign-off run, whose final netlist must be of the level."""
+def run_report(run, level, period_ns):
+    """The power report of a sign-off run, whose final netlist must be of the level and whose core_clk must have
+    run at the period of the floors."""
     report = Path(run) / "power/instances.tsv"
     netlist = Path(run) / "layout/final.v"
-    for path in (report, netlist):
+    summary = Path(run) / "report.json"
+    for path in (report, netlist, summary):
         if not path.is_file():
             raise SystemExit(f"check_macro_power: {path} is missing")
+    try:
+        applied = float(json.loads(summary.read_text())["figures"]["period_core_clk_ns"])
+    except (ValueError, KeyError, TypeError) as error:
+        raise SystemExit(f"check_macro_power: {summary} gives no period_core_clk_ns ({error})")
+    if abs(applied - period_ns) > 5e-4:
+        raise SystemExit(f"check_macro_power: the run applied core_clk at {applied:g} ns, not {period_ns:g} ns")
     if level:
         with open(netlist, errors="replace") as stream:
             head = stream.read(4096)
@@ -76,32 +90,36 @@ def read_report(path):
 
 def main():
     args = parse_arguments()
-    report = Path(args.report) if args.report else run_report(args.run, args.level)
+    period_ns = clock_periods.core_from(args)
+    floors = {cell: round(milliwatts / period_ns, 3) for cell, milliwatts in FLOOR_1GHZ_MW.items()}
+    report = Path(args.report) if args.report else run_report(args.run, args.level, period_ns)
     if not report.is_file():
         raise SystemExit(f"check_macro_power: {report} is missing")
     added = top_ups(args.config) if args.config else {}
     rows = read_report(report)
     print(f"check_macro_power: {report}, {len(rows)} instances"
           + (f", macro_mw {added} from {args.config}" if added else ""))
+    print(f"check_macro_power: floors at core_clk {period_ns:g} ns, "
+          + ", ".join(f"{cell} {milliwatts:.3f} mW" for cell, milliwatts in floors.items()))
 
     # Judge each macro
     failures = []
     counts = {}
     print(f"  {'instance':44s}  {'macro':18s}  {'report mW':>9s}  {'added':>6s}  {'counts':>6s}  {'floor':>5s}")
     for name, cell, watts in rows:
-        if cell not in FLOOR_MW:
+        if cell not in floors:
             continue
         counts[cell] = counts.get(cell, 0) + 1
         milliwatts = watts * 1e3 + added.get(cell, 0.0)
-        passed = milliwatts >= FLOOR_MW[cell]
+        passed = milliwatts >= floors[cell]
         print(f"  {name:44s}  {cell:18s}  {watts * 1e3:9.3f}  {added.get(cell, 0.0):6.3f}  {milliwatts:6.3f}  "
-              f"{FLOOR_MW[cell]:5.2f}  {'pass' if passed else 'FAIL'}")
+              f"{floors[cell]:5.3f}  {'pass' if passed else 'FAIL'}")
         if not passed:
-            failures.append(f"{name} counts {milliwatts:.3f} mW, under {FLOOR_MW[cell]} mW")
+            failures.append(f"{name} counts {milliwatts:.3f} mW, under {floors[cell]:.3f} mW")
 
     # Count the copies of each macro
     if not counts:
-        failures.append(f"the report holds none of {', '.join(FLOOR_MW)}")
+        failures.append(f"the report holds none of {', '.join(floors)}")
     for expect in args.expect:
         cell, _, count = expect.partition("=")
         if counts.get(cell, 0) != int(count):
@@ -112,7 +130,7 @@ def main():
             print(f"check_macro_power: {failure}")
         print("check_macro_power: FAIL")
         return 1
-    print(f"check_macro_power: PASS, {sum(counts.values())} macros at or above their floor")
+    print(f"check_macro_power: PASS, {sum(counts.values())} macros at or above their floor at core_clk {period_ns:g} ns")
     return 0
 
 

@@ -39,10 +39,11 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
 # Each reorder macro's clocks are gated to the cycles that write or read it, so at the full rate its Liberty
-# clock energy gives 1.35 mW and leakage 0.13 mW, under the 1.5 mW that the specification counts for IR. The
-# 0.2 mW added here covers that difference with room for a phase that accesses the macro slightly less.
+# clock energy gave 1.36 mW at 1.0 GHz, about 1.49 mW at 1.1 GHz, and leakage 0.13 mW. That is under the 1.65 mW
+# that the specification's 1.5 mW at 1.0 GHz, scaled with frequency, counts for IR. The 0.22 mW added here covers
+# that difference with room for a phase that accesses the macro slightly less.
 [power.macro_mw]
-fakeregfile_64x64 = 0.2
+fakeregfile_64x64 = 0.22
 
 [[macro]]
 name = "hge_slice"

@@ -49,15 +49,16 @@ mbist-netlist-sim:
 mbist-faults:
 	python3 scripts/mbist_fault_runs.py --work $(CHECKS_WORK)/mbist_faults --core-period-ns $(CORE_PERIOD_NS)
 
-# Power of every macro in the power reports of the sign-off runs that make signoff starts
+# Power of every macro in the power reports of the sign-off runs that make signoff starts, against floors at the
+# core period, which the runs must have applied
 CHECKS_SLICE_RUN ?= build/signoff/hge_slice
 CHECKS_TOP_RUN ?= build/signoff/hge_top
 
 macro-power:
 	python3 scripts/check_macro_power.py --run $(CHECKS_SLICE_RUN) --level hge_slice --config signoff/hge_slice.toml \
-	  --expect fakeram_256x64=8
+	  --expect fakeram_256x64=8 --core-period-ns $(CORE_PERIOD_NS)
 	python3 scripts/check_macro_power.py --run $(CHECKS_TOP_RUN) --level hge_top --config signoff/hge_top.toml \
-	  --expect fakeregfile_64x64=8
+	  --expect fakeregfile_64x64=8 --core-period-ns $(CORE_PERIOD_NS)
 
 # Static drop of both levels together
 ir-drop:
@@ -146,12 +147,16 @@ checks-failures:
 	$(call expect_failure,mbist_planted_fault,fail bit 19 (u_slice2 bank 3) reads 1 through the TAP and 1 through AHB,\
 	  python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
 	  --fault '$(CHECKS_FAULT)' --work $(CHECKS_WORK)/failures/mbist_planted_fault --core-period-ns $(CORE_PERIOD_NS))
-	$(call expect_failure,macro_power_low,g_bank[5].sram.macro counts 2.100 mW$(comma) under 2.5 mW,\
-	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_low.tsv --expect fakeram_256x64=8)
+	$(call expect_failure,macro_power_low,g_bank[5].sram.macro counts 2.100 mW$(comma) under 2.750 mW;g_bank[0].sram.macro counts 2.700 mW,\
+	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_low.tsv --expect fakeram_256x64=8 \
+	  --core-period-ns $(CORE_PERIOD_NS))
 	$(call expect_failure,macro_power_unparsed,line 2 is not an instance row,\
-	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_short_row.tsv)
+	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_short_row.tsv --core-period-ns $(CORE_PERIOD_NS))
 	$(call expect_failure,macro_power_run_missing,$(CHECKS_CASES)/no_run/power/instances.tsv is missing,\
-	  python3 scripts/check_macro_power.py --run $(CHECKS_CASES)/no_run --level hge_slice)
+	  python3 scripts/check_macro_power.py --run $(CHECKS_CASES)/no_run --level hge_slice --core-period-ns $(CORE_PERIOD_NS))
+	$(call expect_failure,macro_power_run_period,the run applied core_clk at 1 ns$(comma) not $(CORE_PERIOD_NS) ns,\
+	  python3 scripts/check_macro_power.py --run $(CHECKS_CASES)/power_run_1ghz --level hge_slice \
+	  --core-period-ns $(CORE_PERIOD_NS))
 	$(call expect_failure,ir_drop_run_missing,$(CHECKS_CASES)/no_run/report.json is missing,\
 	  python3 scripts/add_ir_drop.py --slice $(CHECKS_CASES)/no_run/report.json --top $(CHECKS_CASES)/ir_top_over.json)
 	$(call expect_failure,ir_drop_over,2.450% is over 2.4% at peak,\
