@@ -6,7 +6,7 @@ module hge_tb_exceptions #(
   parameter int  CHAINS              = 76,
   parameter bit  RESETS              = 1'b1,
   parameter bit  BYPASS              = 1'b0,
-  parameter real CORE_PERIOD_NS      = 1.0,
+  parameter real CORE_PERIOD_NS      = 0.909,
   parameter real FABRIC_PERIOD_NS    = 2.5,
   parameter int  SCAN_CYCLES         = 10,
   parameter int  CORE_RESET_CYCLES   = 10,
