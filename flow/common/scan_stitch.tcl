@@ -34,6 +34,21 @@ proc scan_stitch::driver {net} {
     return NULL
 }
 
+# Walk a clock net back through clock gates to the net that feeds the first of them
+proc scan_stitch::ungated {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set source [driver $net]
+        if {$source eq "NULL" || ![regexp {^ICG} [[[$source getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$source getInst] findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            error "scan_stitch: clock gate [[$source getInst] getName] has no clock"
+        }
+    }
+    error "scan_stitch: more than 8 clock gates in a row"
+}
+
 # Walk a net back to its input port through buffers, inverters and, for clocks, clock gates. The result is the
 # port's name, with a trailing ! where an odd number of inverters stands between.
 proc scan_stitch::source_port {net {through_gates 0}} {
@@ -341,12 +356,13 @@ foreach chain_entry $chain_order band_entry $band_order {
             set net [scan_stitch::output_net $inst [expr {$inverting ? "QN" : "Q"}]]
         }
 
-        # Clock the latch like the run's last flop. Place it beside scan_out at the chain's end, and halfway to the
-        # next flop at a domain change.
+        # Clock the latch like the run's last flop, but ahead of its clock gate. A gate that a mode holds shut,
+        # such as a bank's RAM bypass gate in func, would leave the latch and its scan_out untimed in that mode.
+        # Place the latch beside scan_out at the chain's end, and halfway to the next flop at a domain change.
         set last_inst [lindex $run end 0]
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$r"]
         [$latch findITerm D] connect $net
-        [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
+        [$latch findITerm CLK] connect [scan_stitch::ungated [[$last_inst findITerm CLK] getNet]]
         if {$r == $run_count - 1} {
             lassign [scan_stitch::pin_centre $scan_out] x y
         } else {
