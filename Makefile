@@ -268,7 +268,7 @@ hge_slice-early: $(SLICE_PLACED_DEF)
 hge_slice-check: $(SLICE_PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(SLICE_PLACED_DEF) --geometry $(SLICE)/floorplan/geometry.json \
 	  --config $(SLICE_FLOW)/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-	$(CHECK_SPARES) --def $(SLICE_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(CHECK_SPARES_PLACED) --def $(SLICE_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # Abstract and timing views of the routed slice, one session a corner
 $(SLICE)/views.sha: $(SLICE)/final.sha FORCE

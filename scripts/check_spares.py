@@ -9,6 +9,9 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "common"))
+from spares_plan import Targets, cover_targets, redundant, union  # noqa: E402
+
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE_PREFIX = "spare_"
 ROTATED = ("E", "W", "FE", "FW")
@@ -27,7 +30,16 @@ def parse_arguments():
     parser.add_argument("--avoid", nargs="*", default=[], help="instance patterns that spares keep away from")
     parser.add_argument("--avoid-distance", type=float, default=0.0,
                         help="distance kept from those instances and from hard blockages, um")
-    return parser.parse_args()
+    parser.add_argument("--growth", type=float,
+                        help="logic cells at the end of the flow over those placed; with --spread and --margin, "
+                             "the clusters of a placed layout are judged for redundancy")
+    parser.add_argument("--spread", type=float, help="free sites this near a logic cell need a spare too, um")
+    parser.add_argument("--margin", type=float, help="reach kept in hand at placement, um")
+    args = parser.parse_args()
+    given = [args.growth is not None, args.spread is not None, args.margin is not None]
+    if any(given) and not all(given):
+        parser.error("--growth, --spread and --margin go together")
+    return args
 
 
 def spare_kind(master):
@@ -67,12 +79,16 @@ def spare_clusters(instances, mix):
 
 
 def read_lefs(paths):
-    """{master: (class words, width, height, {pin: (direction, use)})}, sizes in um"""
-    masters = {}
+    """{master: (class words, width, height, {pin: (direction, use)})} and {site: (width, height)}, in um"""
+    masters, sites = {}, {}
     for path in paths:
         if not Path(path).is_file():
             raise SystemExit(f"check_spares: LEF {path} is missing")
         text = Path(path).read_text()
+        for match in re.finditer(r"^\s*SITE\s+(\S+)[ \t]*\n(.*?)^\s*END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", match.group(2), re.MULTILINE)
+            if size:
+                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
         for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
             body = match.group(2)
             kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.MULTILINE)
@@ -87,7 +103,7 @@ def read_lefs(paths):
             masters[match.group(1)] = (kind.group(1).split(), float(size.group(1)), float(size.group(2)), pins)
     if not masters:
         raise SystemExit("check_spares: the LEFs hold no MACRO")
-    return masters
+    return masters, sites
 
 
 def def_section(text, name, path, required=True):
@@ -112,7 +128,7 @@ def rectangles(text):
 
 
 def read_def(path):
-    """Units, components, hard placement and keep-out blockages, and nets of a DEF"""
+    """Units, components, hard placement and keep-out blockages, nets and row lines of a DEF"""
     if not Path(path).is_file():
         raise SystemExit(f"check_spares: DEF {path} is missing")
     text = Path(path).read_text()
@@ -147,7 +163,9 @@ def read_def(path):
         use = re.search(r"\+\s*USE\s+(\w+)", entry)
         members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
         nets[entry.split()[1]] = (members, use.group(1) if use else "SIGNAL")
-    return int(units.group(1)), components, blocked, nets
+
+    row_lines = re.findall(r"^\s*ROW\s.*$", text, re.MULTILINE)
+    return int(units.group(1)), components, blocked, nets, row_lines
 
 
 def box_of(location, master, masters, units):
@@ -205,10 +223,50 @@ def describe_net(net, nets, components, masters, spares):
     return f"{net}, {role}"
 
 
+def row_boxes(lines, sites, units, path):
+    """Rows one site high as the spare plan takes them: box, site width and orientation"""
+    pattern = re.compile(r"\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)\s+BY\s+1\s+"
+                         r"STEP\s+(\d+)\s+0\s*;")
+    rows = []
+    for line in lines:
+        match = pattern.match(line)
+        if not match or match.group(1) not in sites:
+            raise SystemExit(f"check_spares: unparsed row, or one on a site that no LEF gives, in {path}: "
+                             f"{line.strip()[:80]}")
+        x, y, count, step = (int(match.group(number)) for number in (2, 3, 5, 6))
+        rows.append((x, y, x + count * step, y + round(sites[match.group(1)][1] * units), step, match.group(4)))
+    if not rows:
+        raise SystemExit(f"check_spares: {path} has no rows")
+    return rows
+
+
+def redundant_clusters(args, units, components, boxes, masters, sites, row_lines, logic, spares, clusters):
+    """One failure for each cluster that can be taken out with every target still in reach"""
+    wanted = math.ceil(len(logic) * args.growth * args.share / 100 / len(args.mix))
+    if len(clusters) <= wanted:
+        print(f"  {len(clusters)} clusters, {wanted} for {args.share}% of {args.growth} times the logic cells: the "
+              "share sets the count, so no cluster is redundant")
+        return []
+    placed = [(name, master, boxes[name]) for name, (master, _, _) in components.items()
+              if name not in spares and masters[master][0][0] != "BLOCK"]
+    points = [tuple(value / units for value in centre(boxes[name])) for name in logic]
+    radius = args.reach - args.margin
+    rows = row_boxes(row_lines, sites, units, args.def_file)
+    targets = Targets(cover_targets(rows, placed, points, args.spread, units), radius / 4)
+    masks = {number: targets.around([tuple(value / units for value in centre(boxes[name])) for name, _ in members],
+                                    radius)
+             for number, members in clusters.items()}
+    covered = union(masks, masks).bit_count()
+    print(f"  {len(clusters)} clusters, {wanted} for the share; {covered} of {len(targets.points)} logic cells and "
+          f"free sites within {args.spread} um of one have a spare within {radius} um")
+    return [f"cluster {number:02d} is redundant: the other clusters reach every logic cell and free site near one "
+            f"that it reaches within {radius} um" for number in redundant(masks, sorted(masks))]
+
+
 def main():
     args = parse_arguments()
-    masters = read_lefs(args.lef)
-    units, components, blocked, nets = read_def(args.def_file)
+    masters, sites = read_lefs(args.lef)
+    units, components, blocked, nets, row_lines = read_def(args.def_file)
     print(f"check_spares: {args.def_file}, {len(components)} components, {len(nets)} nets")
     unknown = sorted({master for master, _, _ in components.values() if master not in masters})
     if unknown:
@@ -322,6 +380,12 @@ def main():
               f"{where[0] / units:.1f}, {where[1] / units:.1f}) against {args.reach} um")
         if worst > args.reach:
             failures.append(f"{farthest} is {worst:.1f} um from the nearest spare, over {args.reach} um")
+
+    # Judge every cluster of a placed layout for redundancy against what placement covers: the logic cells and the
+    # free sites near them, with the margin kept in hand. A count that the share sets has no cluster to spare.
+    if args.growth is not None:
+        failures += redundant_clusters(args, units, components, boxes, masters, sites, row_lines, logic, spares,
+                                       clusters)
 
     for failure in failures:
         print(f"check_spares: {failure}")

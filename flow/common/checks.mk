@@ -74,6 +74,9 @@ CHECK_SPARES = python3 $(CHECKS_ROOT)/scripts/check_spares.py --mix $(SPARE_MIX)
   --reach $(SPARE_REACH) --clearance $(SPARE_CLEARANCE) \
   $(if $(SPARE_AVOID),--avoid $(foreach pattern,$(SPARE_AVOID),'$(pattern)') --avoid-distance $(SPARE_AVOID_DISTANCE))
 
+# On a placed layout the clusters are also judged for redundancy, against what placement covers
+CHECK_SPARES_PLACED = $(CHECK_SPARES) --growth $(SPARE_GROWTH) --spread $(SPARE_SPREAD) --margin $(SPARE_REACH_MARGIN)
+
 # Spare cells of both levels' final layouts, the top also after the slice has failed
 CHECKS_SLICE_DEF ?= build/hge_slice/final/hge_slice.def
 CHECKS_TOP_FINAL_DEF ?= build/hge_top/final/hge_top.def
@@ -180,6 +183,8 @@ checks-failures:
 	  --work $(CHECKS_WORK)/failures/flat_timing_unmatched)
 	$(call expect_failure,spares_taken_out,no spare cells;spares are 0.00% of the logic cells;no logic cell has a spare,\
 	  $(CHECK_SPARES) --def $(CHECKS_CASES)/slice_no_spares.def --lef $(CHECKS_CELL_LEFS))
+	$(call expect_failure,spares_redundant_cluster,cluster 02 is redundant,\
+	  $(CHECK_SPARES_PLACED) --def $(CHECKS_CASES)/spares_redundant_cluster.def --lef $(CHECKS_CELL_LEFS))
 	$(call expect_failure,mbist_fault_unlisted,case fixed read 4982280805 and 4982280805$(comma) expected 4982200805,\
 	  python3 scripts/mbist_fault_runs.py --seeds 13 --extra-fault --work $(CHECKS_WORK)/failures/mbist_faults \
 	  --core-period-ns $(CORE_PERIOD_NS))

@@ -298,7 +298,7 @@ hge_top-early: $(TOP_PLACED_DEF)
 
 # Spare cells on the placed top
 hge_top-check: $(TOP_PLACED_DEF)
-	$(CHECK_SPARES) --def $(TOP_PLACED_DEF) --lef $(TOP_LEFS)
+	$(CHECK_SPARES_PLACED) --def $(TOP_PLACED_DEF) --lef $(TOP_LEFS)
 
 hge_top-ci: hge_top-early hge_top-check
 
