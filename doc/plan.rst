@@ -684,19 +684,24 @@ without scan.
      - 1 each
      - constants. The TIELO also ties the cluster's own inputs.
 
-The clusters are placed after detailed placement, on free sites that a script finds by
-query. Distances are between cell centres, from a logic cell to the nearest spare cell of any
-kind. The script sets cluster centres so that every logic cell, and every free site within
-12 um of one, has a spare within 19 um, because the clock tree and repair later add about 15%
-more cells, some where no logic stood. It then adds clusters where the most logic cells share
-the fewest spares, until the spares reach 1.5% of 1.2 times the placed logic cells. Each cell
-of a cluster takes the free slot nearest its centre. No spare stands within 2 um of a macro
-(the macro halo), and none within 5 um of the keep-out or of a lockup latch, whose
-neighbourhood at the pin edge is left to the scan-out and hold buffers. At placement the
-script keeps 15 um from the latches, because repair moved one of them 12.3 um. Every input of a
-cluster is on its TIELO output and every other output is open. The cells are dont_touch and
-fixed against later legalization. The chains are stitched before the spares are placed, and
-the spare flip-flop's clock is tied, so it is on no clock tree and no chain.
+The clusters are placed after detailed placement, on free sites that a script finds by query.
+Distances are between cell centres, from a logic cell to the nearest spare cell of any kind.
+Every logic cell, and every free site within 12 um of one, must have a spare within 19 um,
+because the clock tree and repair later add about 15% more cells, some where no logic stood.
+The script covers these points with as few clusters as it finds: a greedy cover, then every
+cluster dropped whose points the others reach, then two clusters replaced by one wherever a
+single site reaches all that the rest leave out. It then adds clusters where the most logic
+cells share the fewest spares, until the spares reach 1.5% of 1.2 times the placed logic
+cells. The twelve cells of a cluster stand side by side in one row where a free run is wide
+enough. Where the logic is too dense for that, the flip-flop takes a free site and the other
+cells the free slots nearest it, and only the flip-flop's own reach is counted for the cover.
+No spare stands within 2 um of a macro (the macro halo), and none within 5 um of the keep-out
+or of a lockup latch, whose neighbourhood at the pin edge is left to the scan-out and hold
+buffers. At placement the script keeps 15 um from the latches, because repair moved one of
+them 12.3 um. Every input of a cluster is on its TIELO output and every other output is open.
+The cells are dont_touch and fixed against later legalization. The chains are stitched before
+the spares are placed, and the spare flip-flop's clock is tied, so it is on no clock tree and
+no chain.
 
 A slice's logic lies in the channel and the pin strip, which a few clusters cover at 20 um,
 so there the share sets the count. The top's logic runs along a spine of 62 x 356 um, around
