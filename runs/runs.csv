@@ -39,3 +39,5 @@ hge_top,21-mbist-faults,bench,,,,,,,,MBIST fault runs on the RTL (seeds 13 and 1
 hge_slice,17-release-1.1,signoff,34.1,0.0,9.5,,0,2566.2,16762,SIGNOFF PASS in make release from a fresh clone of 560e4dc; IR 0.185%; 31.53 mW; SLVT 10.72%; hold buffers 5.37%; 276 spares in 23 clusters 1.67% 19.0 um; mutants 27 of 30
 hge_top,22-release-1.1,signoff,166.6,0.0,13.7,0,0,2566.3,17026,SIGNOFF PASS in make release from a fresh clone of 560e4dc; IR 0.851% VDD 0.870% VSS; 144.0 mW; hold buffers 6.25%; 456 spares in 38 clusters 2.75% 19.0 um; own checks pass; manifests name 560e4dc
 hge_top,23-revision-2,signoff,166.6,0.0,13.7,0,0,2566.3,17026,revision 2 by six spare cells on the routed 1.1 top; SIGNOFF PASS 30 checks; 0 cells added moved or removed; 26 nets rerouted; masks M2 to M5 and V1 to V5; own checks pass
+hge_slice,18-speed-grade,signoff,33.8,0.0,11.5,,0,2596.7,17025,third layout at 0.909 ns; every check passes but record against the 1.0 GHz figures; IR 0.216%; 34.74 mW; SLVT 8.93%; groups meet their targets after synthesis at the new period
+hge_top,24-speed-grade,signoff,92.6,0.0,14.4,0,0,2531.7,16685,second layout at 0.909 ns with the pins of release 1.2; 158.18 mW; crossings and constrained fail on slice scan_out[12] with no timing arc; levels and record fail
