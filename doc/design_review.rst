@@ -331,11 +331,14 @@ landing (see the README).
        ``c36``, ``c25`` and ``c38``, ``c06`` and ``c29``), because the cover loop adds a
        cluster beside an earlier one for targets at the rim of its 19 um radius.
      - minor
-     - None in this release. The cover also reaches the free sites within 12 um of the logic,
-       where repair later placed a buffer 27 um from the nearest spare in the first top
-       placement, and the extra clusters cost about 11 um2 of a spine at 20% utilization.
-       Dropping the clusters that the cover does not need is left to a later release.
-     - none
+     - None in release 1.1. From release 2.0 the plan covers the logic cells and the free sites
+       within 12 um of them greedily, drops every cluster that the others make redundant,
+       merges pairs and slides clusters to drop more, and stands a cluster's cells side by
+       side in one row where a run is free, so that the cover it counts is the one it places.
+       On release 1.2's placement the top needs 26 clusters instead of 38.
+     - ``scripts/check_spares.py`` on both placed levels in CI, which fails on a cluster that
+       the others make redundant (bad input ``tests/cases/checks/spares_redundant_cluster.def``),
+       and on both final layouts in the own checks
    * - E10
      - The clusters that the slice adds to reach the share go to the logic cells farthest from
        a spare, at the edges. ``spare_c11`` (2.0, 6.0) is the nearest cluster of no logic cell,
