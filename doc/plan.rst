@@ -998,6 +998,17 @@ address, data and enables of the slice's one BIST engine, which fans out to all 
 macros. The skew that a bank clock may take is therefore bounded by the worst setup slack
 over every input pin of that macro, in func, capture and mbist at SS and FF.
 
+The first means met every target. Measured per group on the release 1.2 layout with its
+sign-off parasitics, the bank reads had +40.5 ps at 1.0 GHz, the return register into the
+interpolator +40.4 ps and the interpolator's sum +34.1 ps. Synthesized at 0.909 ns and laid
+out with the flow of release 1.2, the slice's final layout gave +31.1, +31.9 and +37.4 ps,
+gains of 81.6, 82.5 and 94.3 ps against targets of 75, 60.6 and 66.9 ps (run record "Speed
+grade at 1.1 GHz" of the slice). The SLVT share fell, so no SLVT was spent on these paths,
+and the grant drivers, the macro placement and the bank clocks are those of release 1.2,
+with no skew. No pipeline stage moved. ``make hge_slice-groups`` and ``make hge_top-groups``
+report each group in every mode and corner on a final layout, and every stage report of the
+flow prints them.
+
 Constraints
 -----------
 
