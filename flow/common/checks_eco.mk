@@ -102,10 +102,6 @@ own-checks-eco:
 	if [ $$status -eq 0 ]; then echo "own-checks-eco: PASS"; else echo "own-checks-eco: FAIL"; fi; \
 	exit $$status
 
-# The ECO's checks run in own-checks-all, each with a line of its own. The Makefile sets OWN_CHECKS after this
-# file is read, so the list is extended for that target alone.
-own-checks-all: OWN_CHECKS += $(CHECKS_ECO_TARGETS)
-
 # Chain file of the ECO netlist for the hand-off, traced by the scan check. The scan check's own sub-make
 # builds it by the rule of the 1.1 top, so the rule here is left out there.
 ifneq ($(TOP_CHAIN_FILE),$(CHECKS_ECO_SCAN_WORK)/chains/hge_top.json)
