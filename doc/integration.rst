@@ -21,19 +21,17 @@ so you place it as you placed release 1.2 and keep the pins of the 1.2 abstract.
 core_clk it behaves as release 1.2 cycle for cycle, and it has the same registers and
 identifiers.
 
-The figures measured on layouts come from the layouts of commit 560e4dc and the sign-off runs
-on them (run records "Release 1.1"), which release 1.2 keeps but for the metal of revision 2.
-Release 2.0 measures them anew on its own layouts, so each is marked as release 1.2's. The
-tables marked as generated are written by the project's scripts, as the last section
-explains.
+The figures measured on layouts come from the layouts of the release build of commit 8419b39
+and the sign-off runs on them (run records "Release 2.0"). The tables marked as generated are
+written by the project's scripts, as the last section explains.
 
 Outline and pins
 ----------------
 
 The top is the die. It is two slices tall with a 9.72 um channel between them, and slice,
 spine and slice wide. The west slices are mirrored about the Y axis, so that every slice has
-its pin edge towards the spine. The tables below come from release 1.2's layouts. The top's
-outline, pins and supply pins are the same in release 2.0.
+its pin edge towards the spine. The tables below come from release 2.0's layouts. The top's
+outline, pins and supply pins are those of release 1.2.
 
 .. include:: generated/pin_map.rst
    :end-before: .. slice-placement
@@ -49,7 +47,8 @@ The top's signal pins, by bus, with the span that each bus takes along its edge:
    :end-before: .. pin-table-hge_slice
 
 The slice's pins, in its own coordinates, are needed only if you read the slice abstract.
-This table is release 1.2's, and the slice's pins can move along its edge in release 2.0:
+This table is release 2.0's. The slice's pins can move along its edge from one release to
+the next:
 
 .. include:: generated/pin_map.rst
    :start-after: .. pin-table-hge_slice
@@ -154,17 +153,16 @@ to 63, and the lockup latch at its end. The arrivals are taken with the extracte
 and without the 5% OCV derate, at the active edge of each register. You need them to
 balance your clock tree against the block, and the budgets above count from their mean.
 
-The table below is release 1.2's. Release 2.0 builds its clock trees anew, so its arrivals
-are measured on its own layouts, and you balance your tree against those. Use this table for
-release 1.2 alone.
+The table below is release 2.0's. Its clock trees are built anew, so its arrivals differ from
+release 1.2's, and you balance your tree against these.
 
 .. include:: generated/port_clock.rst
 
-In release 1.2, at SS, the core_clk registers of the samples, features and table load each
-spread over at most 11 ps. The wider spread of core_clk as a whole (29.2 ps) comes from the
-scan registers, which include the first flops of the slice chains and the lockup latches.
-The sign-off command's own skew figure (15.7 ps for core_clk at SS at the top in release 1.2)
-counts the top's registers alone and is not this one.
+At SS the core_clk registers of the samples, features and table load each spread over at
+most 8.6 ps. The spread of core_clk as a whole (19.8 ps) comes from the scan registers, which
+include the first flops of the slice chains and the lockup latches. The sign-off command's
+own skew figure (20.4 ps for core_clk at the top) counts the top's registers alone and is not
+this one.
 
 Resets
 ------
@@ -317,46 +315,47 @@ between the levels because their drops add. The shares are the same at 1.1 GHz. 
 takes its power and drop at 1.1 GHz on its own layouts, with the macro power floors of the
 specification's section "Peak power", which scale those of release 1.2 with the frequency.
 
-The figures below are release 1.2's, at 1.0 GHz.
+The figures below are release 2.0's, at 1.1 GHz, from the release build of commit 8419b39.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - share at peak
-     - power in release 1.2
-     - drop VDD / VSS in release 1.2
+     - power
+     - drop VDD / VSS
      - run
    * - ``hge_slice``, each
      - 0.3%
-     - 31.53 mW over the full-rate phase
-     - 0.185% / 0.176%
+     - 34.68 mW over the full-rate phase
+     - 0.204% / 0.204%
      - slice release build
    * - ``hge_top``, with the slices
      - 2.1%
-     - 144.0 mW over the full-rate phase
-     - 0.851% / 0.870%
+     - 158.1 mW over the full-rate phase
+     - 0.935% / 0.957%
      - top release build
    * - both levels added, worst rails
      - 2.4%
      -
-     - 1.055%, which is 1.319% at 1.25 times peak
+     - 1.161%, which is 1.451% at 1.25 times peak
      - ``scripts/add_ir_drop.py`` on both runs
 
-Both runs of release 1.2 took power at TT over the workload's full-rate phase (4,361.5 to
-7,321.5 ns of the workload run at 1.0 GHz), with every bank active. Of the top's 144.0 mW,
-126.1 mW is counted in the four slices, each with the figure of the slice's own run, and
-13.5 mW in the eight reorder-buffer macros, whose clocks are gated by their enables. Each reorder-buffer macro counts 1.49 mW from
-its Liberty clock energy and 0.2 mW added in the top's sign-off configuration, so that it meets
-the specification's 1.5 mW for a 64x64 macro at 1.0 GHz. Each table bank counts 2.83 to 2.85 mW
-(``scripts/check_macro_power.py`` on the power reports of both runs).
+Both runs took power at TT over the workload's full-rate phase (3,974.4 to 6,668 ns of the
+workload run), with every bank active. The locked testbench makes core_clk from half periods
+that its 1 ps precision rounds to 455 ps, so the workload runs at 0.910 ns, against the
+0.909 ns that sign-off times. Each table bank counts 3.10 to 3.12 mW from its Liberty clock
+energy, over the floor of 2.75 mW. Each reorder-buffer macro counts 1.63 mW, whose clocks are
+gated by their enables, and 0.22 mW added in the top's sign-off configuration, 1.85 mW in all
+against the floor of 1.65 mW (``scripts/check_macro_power.py`` on the power reports of both
+runs).
 
-In release 1.2 the top's worst drop on both rails fell at the supply pins of ``u_slice2``
-(43.74 um, 268.1 to 268.5 um). On the same grid, run record "Power grid at peak" of the top
+The top's worst drop on both rails falls at the supply pins of ``u_slice2`` (43.74 um, 268.1
+to 268.5 um), as in release 1.2. On the same grid, run record "Power grid at peak" of the top
 found most of it in the M8 and M9 mesh between the slices' pin line and the bump columns, and
-less than 1 mV in the M6 pins, the M7 straps and V6. The slice's own worst drop fell at
-core_clk tree buffers (``clkbuf_leaf_20_core_clk`` at 14.63, 91.53 um on
-VDD, and ``clkbuf_leaf_64_core_clk`` at 66.91, 121.5 um on VSS).
+less than 1 mV in the M6 pins, the M7 straps and V6. The slice's own worst drop falls at
+core_clk tree buffers (``clkbuf_leaf_52_core_clk`` at 39.69, 129.33 um on VDD, and
+``clkbuf_leaf_55_core_clk`` at 67.07, 164.16 um on VSS).
 
 Spare cells
 -----------
@@ -382,18 +381,20 @@ part in the chain files, the timing views or MBIST.
      - 23
      - 276
      - 1.67%
-     - 19.0 um
+     - 18.3 um
    * - ``hge_top``, own layout
-     - 38
-     - 456
-     - 2.75%
-     - 19.0 um
+     - 28
+     - 336
+     - 2.09%
+     - 19.1 um
 
-The figures are release 1.2's, from ``scripts/check_spares.py`` on the final layouts of the
-release build of commit 560e4dc, with distances between cell centres. With four slices, the block
-carries 1,560 spare cells, 1.89% of its 82,514 logic cells. The top's share is higher than
-the slice's because its logic is spread along the spine and into the west channel, so the
-reach of 20 um rather than the share of 1.5% sets its count. No spare stands in the keep-out,
+The figures are release 2.0's, from ``scripts/check_spares.py`` on the final layouts of the
+release build of commit 8419b39, with distances between cell centres. With four slices, the
+block carries 1,440 spare cells, 1.75% of its 82,095 logic cells. The top's share is higher
+than the slice's because its logic is spread along the spine and into the west channel, so
+the reach of 20 um rather than the share of 1.5% sets its count. The plan takes the fewest
+clusters that keep that reach, and no cluster of the top can be dropped without leaving a
+cell or a free site near one out of reach. No spare stands in the keep-out,
 within 5 um of it or of a lockup latch, or within a macro's 2 um halo. The pictures
 ``doc/images/hge_slice_spares.png`` and ``doc/images/hge_top_spares.png`` show the clusters
 with the macros.

@@ -16,9 +16,9 @@ not serve it, and you build its patterns from the chain file of its hand-off vie
 identification.
 
 The tables marked as generated, and the figures below that were measured on netlists, are
-release 1.2's. They come from the layouts of commit 560e4dc, which release 1.1 signed off and
-release 1.2 changed only in the metal of the top, so its chains are those of 1.1. Regenerate
-the tables from the 2.0 layouts, as the last section explains, before you build patterns.
+release 2.0's. They come from the layouts of the release build of commit 8419b39 at 1.1 GHz.
+If you build patterns from other layouts, regenerate the tables from them first, as the last
+section explains.
 
 Test modes
 ----------
@@ -199,11 +199,10 @@ cycles.
 
 .. include:: generated/scan_summary.rst
 
-The counts above are release 1.2's, whose load of 315 cycles takes 3.15 us at 100 MHz. On
-its layouts the scan shift simulation of the final netlists (``scripts/scan_shift_sim.py``)
-shifted a random pattern through every chain with no mismatch and no unknown bit (run
-records "Release 1.1"). The chains of release 2.0 must pass the same simulation on its own
-final netlists.
+The load of 315 cycles takes 3.15 us at 100 MHz. On the layouts of release 2.0 the scan
+shift simulation of the final netlists (``scripts/scan_shift_sim.py``) shifted a random
+pattern through every chain with no mismatch and no unknown bit, in 630 cycles (run records
+"Release 2.0").
 
 Chain file
 ~~~~~~~~~~
@@ -288,29 +287,33 @@ Run length
 
 March C- makes 10 operations per word with a solid background, one per cycle, so the slice
 engines take 2,560 cycles on their 256-word banks. The reorder-buffer engine takes about 390
-cycles (six elements of 64 words with one idle cycle after each) and finishes first. In
-release 1.2 the drain of an empty pipeline, the engine start and the completion added 24
-cycles to the 2,560 between the start pulse and done.
+cycles (six elements of 64 words with one idle cycle after each) and finishes first. The
+drain of an empty pipeline, the engine start and the completion add 24 cycles to the 2,560
+between the start pulse and done, in release 2.0 as in release 1.2.
 
-The table gives release 1.2's figures at 1.0 GHz. In release 2.0 the time from Update-DR to
-the start pulse depends on the ratio of tck to core_clk (*Andermatt-HGE interface*, section
-"Clock ratio at the crossings").
+The table gives release 2.0's figures at 1.1 GHz beside release 1.2's at 1.0 GHz. The time
+from Update-DR to the start pulse depends on the ratio of tck to core_clk (*Andermatt-HGE
+interface*, section "Clock ratio at the crossings").
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - interval, no sample in flight
+     - release 2.0, measured
      - release 1.2, measured
    * - tck edge leaving Update-DR to the start pulse on core_clk
+     - 3.0 ns
      - 3.5 ns
    * - start pulse to done
      - 2,584 core_clk cycles
-   * - tck edge leaving Update-DR to done, at 1.0 GHz
-     - 2,587.5 ns
+     - 2,584 core_clk cycles
+   * - tck edge leaving Update-DR to done
+     - 2,351.8 ns at 1.1 GHz
+     - 2,587.5 ns at 1.0 GHz
 
 These figures come from ``scripts/mbist_cycles.py``, which counts the cycles in the MBIST
-simulation of the final netlists of the layouts of commit 560e4dc (release 1.2's). In the
+simulation of the final netlists of the layouts of commit 8419b39 (release 2.0's). In the
 clean case of the same simulation (``scripts/mbist_netlist_sim.py``) on those netlists, done
 rose with all 40 fail bits clear through both the TAP and AHB. Faults in the macros do not change the run
 length. Samples in flight lengthen the run by their drain, which
@@ -352,8 +355,7 @@ Fail-bit map
 Fail bit 8s+b belongs to table bank b of slice s, and fail bit 32+2s+k to reorder-buffer
 macro k of slice s. Slice instances are ``u_slice0`` (south-west) to ``u_slice3``
 (north-east), and a bank's name inside its slice is ``g_bank[b].sram.macro``. The centres are
-release 1.2's, in the top's coordinates from its south-west corner, and the macros of a 2.0
-part can stand elsewhere. Each fail bit belongs to the same macro in both releases.
+release 2.0's, in the top's coordinates from its south-west corner. Each fail bit belongs to the same macro in both releases.
 
 .. include:: generated/mbist_map.rst
 
@@ -370,7 +372,7 @@ This was shown in simulation, with faults planted into the macro models from the
 testbench side. On the RTL, the fault runs of the testbench (``+test=faults``, described in
 ``tb/README.rst``) plant a fixed list, two coupled cells and cells drawn from the seed, and
 read exactly the expected fail bits through the TAP and AHB. On the final netlists of the
-layouts of commit 560e4dc (release 1.2's, at 1.0 GHz), the faults case of
+layouts of commit 8419b39 (release 2.0's, at 1.1 GHz), the faults case of
 ``scripts/mbist_netlist_sim.py`` planted the cells below in one run. A coupled cell is set when the same bit of its aggressor word falls
 from 1 to 0.
 
@@ -444,7 +446,7 @@ from 1 to 0.
      - stuck at 1
      - 38
 
-The status poll saw done at 3,873.8 ns, as in the clean case, and the TAP, MBIST_FAIL0 and
+The status poll saw done at 4,583.8 ns, as in the clean case, and the TAP, MBIST_FAIL0 and
 MBIST_FAIL1 read fail bits 0, 2, 11, 14, 21, 25, 31, 32, 35, 37 and 38 and no other
 (0x6982204805 for bits 39 to 0). Bank 1 of slice 0 and reorder macro 1 of slice 3, which
 stand beside faulty macros, read as passed. ``make mbist-netlist-sim`` runs the clean case and the faults case
