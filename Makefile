@@ -406,6 +406,7 @@ release: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.g
 	cp runs/signoff.csv $(RELEASE_RECORD)
 	git checkout -- runs/signoff.csv
 	$(MAKE) --no-print-directory own-checks-all
+	$(MAKE) --no-print-directory groups-reports
 	$(MAKE) --no-print-directory handoff
 	cp $(RELEASE_RECORD) runs/signoff.csv
 	status=0; \

@@ -14,12 +14,13 @@ GROUPS_TOP_SDC ?= constraints/hge_top
 
 groups_libs = $(if $(filter SS,$(1)),$(2),$(3))
 
-# Time level $(1) in every mode and corner: LEFs $(2), slow and fast libraries $(3) and $(4), DEF, run, SDC folder
+# Time level $(1) in every mode and corner: LEFs $(2), slow and fast libraries $(3) and $(4), DEF, run, SDC folder,
+# group file, report name and modes
 define groups_level
-	@mkdir -p $(GROUPS_WORK)/$(1)
+	@mkdir -p $(GROUPS_WORK)/$(1)/$(9)
 	@status=0; \
-	for mode in $(GROUPS_MODES); do for corner in $(GROUPS_CORNERS); do \
-	  log=$(GROUPS_WORK)/$(1)/$${mode}_$$corner.log; \
+	for mode in $(10); do for corner in $(GROUPS_CORNERS); do \
+	  log=$(GROUPS_WORK)/$(1)/$(9)/$${mode}_$$corner.log; \
 	  spef=$(6)/parasitics/$$corner.spef; \
 	  if [ ! -f $$spef ]; then echo "$(1): $$spef is missing"; status=1; continue; fi; \
 	  if [ $$corner = SS ]; then libs='$(3)'; else libs='$(4)'; fi; \
@@ -31,12 +32,38 @@ define groups_level
 	done; done; exit $$status
 endef
 
-.PHONY: hge_slice-groups hge_top-groups
+# The modes in which the macros' clocks run at the core period
+MACRO_INPUT_MODES := func capture mbist
+
+slice_groups = $(call groups_level,hge_slice,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(LIB_FILES) $(ADDITIONAL_LIBS),\
+  $(FAST_LIB_FILES) $(ADDITIONAL_LIBS),$(GROUPS_SLICE_DEF),$(GROUPS_SLICE_RUN),$(GROUPS_SLICE_SDC),$(1),$(2),$(3))
+top_groups = $(call groups_level,hge_top,$(TOP_LEFS),$(TOP_LIBS) $(TOP_ROB_LIB) $(HGE_SLICE_LIB),\
+  $(call top_libs,FF) $(TOP_ROB_LIB) $(HGE_SLICE_FAST_LIB),$(GROUPS_TOP_DEF),$(GROUPS_TOP_RUN),$(GROUPS_TOP_SDC),$(1),$(2),$(3))
+
+.PHONY: hge_slice-groups hge_top-groups hge_slice-macro-inputs hge_top-macro-inputs
 
 hge_slice-groups:
-	$(call groups_level,hge_slice,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(LIB_FILES) $(ADDITIONAL_LIBS),\
-	  $(FAST_LIB_FILES) $(ADDITIONAL_LIBS),$(GROUPS_SLICE_DEF),$(GROUPS_SLICE_RUN),$(GROUPS_SLICE_SDC),flow/hge_slice/path_groups.tcl)
+	$(call slice_groups,flow/hge_slice/path_groups.tcl,groups,$(GROUPS_MODES))
 
 hge_top-groups:
-	$(call groups_level,hge_top,$(TOP_LEFS),$(TOP_LIBS) $(TOP_ROB_LIB) $(HGE_SLICE_LIB),\
-	  $(call top_libs,FF) $(TOP_ROB_LIB) $(HGE_SLICE_FAST_LIB),$(GROUPS_TOP_DEF),$(GROUPS_TOP_RUN),$(GROUPS_TOP_SDC),flow/hge_top/path_groups.tcl)
+	$(call top_groups,flow/hge_top/path_groups.tcl,groups,$(GROUPS_MODES))
+
+# Worst setup slack into each macro's inputs by class, which bounds the skew that its clock may take
+hge_slice-macro-inputs:
+	$(call slice_groups,flow/hge_slice/macro_inputs.tcl,macro_inputs,$(MACRO_INPUT_MODES))
+
+hge_top-macro-inputs:
+	$(call top_groups,flow/hge_top/macro_inputs.tcl,macro_inputs,$(MACRO_INPUT_MODES))
+
+# Every report above in one file that names the commit, for a release
+GROUPS_TARGETS := hge_slice-groups hge_top-groups hge_slice-macro-inputs hge_top-macro-inputs
+
+.PHONY: groups-reports
+groups-reports:
+	@mkdir -p $(GROUPS_WORK)
+	@{ echo "# Worst setup slack in ps of the path groups and macro inputs, commit $$(git rev-parse --short HEAD)"; \
+	  for target in $(GROUPS_TARGETS); do \
+	    echo "## $$target"; $(MAKE) --no-print-directory $$target || exit 1; \
+	  done; } > $(GROUPS_WORK)/summary.txt.part || { tail -5 $(GROUPS_WORK)/summary.txt.part; exit 1; }
+	@mv $(GROUPS_WORK)/summary.txt.part $(GROUPS_WORK)/summary.txt
+	@grep -c ': group ' $(GROUPS_WORK)/summary.txt

@@ -1,0 +1,35 @@
+# Macro input groups
+
+# Build one path group for each macro instance and class of input pin, and one over every macro input, so that the
+# worst setup slack into a macro bounds the skew that its clock may take. ::macro_pin_classes holds, for each
+# master, pairs of a class name and the pin name patterns of that class.
+set ::path_groups {}
+set ::macro_input_pins {}
+foreach {master classes} $::macro_pin_classes {
+    set instances [get_cells -quiet -filter "ref_name == $master" *]
+    if {[llength $instances] == 0} {
+        error "macro_inputs: no instance of $master"
+    }
+    foreach instance $instances {
+        set name [get_full_name $instance]
+        foreach {class patterns} $classes {
+            set pins {}
+            foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+                foreach pattern $patterns {
+                    if {[string match $pattern [get_property $pin lib_pin_name]]} {
+                        lappend pins $pin
+                        break
+                    }
+                }
+            }
+            if {[llength $pins] == 0} {
+                error "macro_inputs: $name has no input pin of class $class ($patterns)"
+            }
+            set key [llength $::macro_input_pins]
+            lappend ::macro_input_pins $pins
+            lappend ::path_groups [list "$name/$class" {} "lindex \$::macro_input_pins $key"]
+        }
+    }
+}
+lappend ::path_groups [list every_macro_input {} {concat {*}$::macro_input_pins}]
+source [file join [file dirname [info script]] path_groups.tcl]
