@@ -32,4 +32,14 @@ foreach {master classes} $::macro_pin_classes {
     }
 }
 lappend ::path_groups [list every_macro_input {} {concat {*}$::macro_input_pins}]
+
+# The same over every macro input from each named source, a pair of a name and a cell query in ::macro_input_sources
+if {[info exists ::macro_input_sources]} {
+    foreach {source query} $::macro_input_sources {
+        if {[llength [uplevel #0 $query]] == 0} {
+            error "macro_inputs: source $source ($query) matches no cell"
+        }
+        lappend ::path_groups [list from_$source $query {concat {*}$::macro_input_pins}]
+    }
+}
 source [file join [file dirname [info script]] path_groups.tcl]

@@ -5,4 +5,11 @@
 set ::macro_pin_classes {
     fakeram_256x64 {address {addr_in*} enables {ce_in we_in} write_data {wd_in*}}
 }
+# Each source of the banks' inputs is reported on its own: the BIST engine, which drives all eight banks in mbist,
+# the scheduler's grants and addresses, and the table load's write data register.
+set ::macro_input_sources {
+    bist {get_cells bist.*}
+    scheduler {get_cells scheduler.*}
+    table_load {get_cells write_data*}
+}
 source [file join [file dirname [info script]] .. common macro_inputs.tcl]
