@@ -577,7 +577,10 @@ landing (see the README).
        input pin of that macro in func, capture and mbist at SS and FF. It is counted only
        after the grant-to-select path is closed by duplication and placement.
      - signoff slack in every mode, which passes with no skew on the bank clocks; no skew was
-       needed, so the macros' input slack was not measured
+       needed. ``make hge_slice-macro-inputs`` on the release 2.0 layouts gives the bound:
+       the worst input of any bank is +269.2 ps at SS and +562.2 ps at FF in func, capture
+       and mbist, from the BIST engine's address select into bank 7 (run record "Macro input
+       slack at 1.1 GHz")
    * - G5
      - The chains of release 2.0 are placed and ordered anew, so a pattern set of release 1.2
        fails on every chain of a 2.0 part, while IDCODE and the ID register read the same on
