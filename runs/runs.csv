@@ -43,3 +43,5 @@ hge_slice,18-speed-grade,signoff,33.8,0.0,11.5,,0,2596.7,17025,third layout at 0
 hge_top,24-speed-grade,signoff,92.6,0.0,14.4,0,0,2531.7,16685,second layout at 0.909 ns with the pins of release 1.2; 158.18 mW; crossings and constrained fail on slice scan_out[12] with no timing arc; levels and record fail
 hge_slice,19-release-2.0,signoff,28.9,0.0,7.2,,0,2583.0,16780,SIGNOFF PASS at 1.1 GHz in make release from a fresh clone of 8419b39; IR 0.204%; 34.68 mW; SLVT 9.89%; hold buffers 4.89%; 276 spares in 23 clusters 1.67% 18.3 um; mutants 27 of 30
 hge_top,25-release-2.0,signoff,82.7,0.0,11.8,0,0,2510.2,16415,SIGNOFF PASS at 1.1 GHz in make release from a fresh clone of 8419b39; IR 0.935% VDD 0.957% VSS; 158.1 mW; hold buffers 5.23%; 336 spares in 28 clusters 2.09% 19.1 um; flat +28.5/+10.3 ps; own checks pass at 3fcdb60; LEF equal to 1.2's
+hge_slice,21-release-2.0-one-commit,signoff,28.9,0.0,7.2,,0,2583.0,16780,make release from start to end in a fresh clone of 7dac922; SIGNOFF PASS 27 and release 28; layouts equal to the build of 8419b39 but GDS time stamps; own checks pass
+hge_top,26-release-2.0-one-commit,signoff,82.7,0.0,11.8,0,0,2510.2,16415,make release from start to end in a fresh clone of 7dac922; SIGNOFF PASS 28 and release 29; layouts equal to the build of 8419b39 but GDS time stamps; own checks pass
