@@ -16,7 +16,8 @@ mbist. Each reorder macro's inputs at the top are taken as its read side (``radd
 
 The figures below come from those targets, with the report files of commit 7dac922, run on
 the release build of commit 8419b39 (the layouts of the Status of release 2.0 in the README).
-``make release`` now writes them to ``build/groups/summary.txt`` as well.
+``make release`` now writes them to ``build/groups/summary.txt`` as well, and its run at
+commit 7dac922 gave the same figures (``signoff/reports/release-2.0/groups.txt``).
 
 The slice's three mode constraints differ only in their title, so func, capture and mbist give
 the same figure for every pin: every path into a bank, the BIST engine's included, is timed in
