@@ -22,6 +22,7 @@ module hge_sram_256x64 (
   logic [7:0]  macro_addr;
   logic [63:0] macro_write_data;
   logic [63:0] macro_read_data;
+  logic        macro_clk;
   logic        bypass;
   logic        bypass_clk;
   logic [63:0] bypass_data;
@@ -32,8 +33,16 @@ module hge_sram_256x64 (
   assign macro_addr = bist_enable ? bist_addr : addr;
   assign macro_write_data = bist_enable ? {64{bist_background}} : write_data;
 
+  // Clock the macro only in cycles that enable it, since its clock power is drawn on every edge
+  hge_macro_clock_gate macro_gate (
+    .clk        (clk),
+    .enable     (macro_ce),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram_256x64 macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (macro_ce),
     .we_in  (macro_we),
     .addr_in(macro_addr),
