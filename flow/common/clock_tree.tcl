@@ -10,6 +10,11 @@ report_stage place
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
 report_cts
 
+# Hold the gated bank clocks to their arrival in release 2.0
+if {[info exists ::env(BANK_CLOCK_TARGETS)]} {
+    source $::env(FLOW_DIR)/bank_clocks.tcl
+}
+
 # Time the ports from the built tree's mean arrival, and repair
 set ::clock_tree_built 1
 read_modes

@@ -76,6 +76,10 @@ CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 45
+# Clock arrival at each bank's macro against the mean of the register clock pins in release 2.0 at SS, in ps, bank
+# by bank, and how much later a gated macro may come
+BANK_CLOCK_TARGETS = 0 -9.9 1 -9.5 2 -6.5 3 -15.8 4 -1.0 5 -15.6 6 1.9 7 1.7
+BANK_CLOCK_LATE = 10
 
 # routing
 ROUTING_LAYER_ADJUSTMENT = 0.25
