@@ -204,6 +204,17 @@ shift simulation of the final netlists (``scripts/scan_shift_sim.py``) shifted a
 pattern through every chain with no mismatch and no unknown bit, in 630 cycles (run records
 "Release 2.0").
 
+The top's run also shows that the TAP keeps its state through shift with tck running. Before
+the shift it resets the TAP, loads instruction 1001 and SCAN_CFG with the RAM bypass set, and
+reads the bypass bit back. It then shifts with tck at 20 ns and tms and tdi low. After the
+shift it reads the data register that the instruction selects, which must still be one bit
+long and capture 1, and then loads 1001 again and reads SCAN_CFG, which must still be 1.
+Capture-IR loads 0001 whatever the instruction, so the length and capture value of the
+selected register are what identify the instruction. On the final netlists of release 2.0
+both reads found SCAN_CFG with the bypass set. ``make scan-failures`` repeats the run with the
+instruction and SCAN_CFG registers forced to take tdi at every tck edge of the shift, as they
+would behind a clock gate that scan_en opens, and the run must fail.
+
 Chain file
 ~~~~~~~~~~
 
@@ -449,8 +460,8 @@ from 1 to 0.
 The status poll saw done at 4,583.8 ns, as in the clean case, and the TAP, MBIST_FAIL0 and
 MBIST_FAIL1 read fail bits 0, 2, 11, 14, 21, 25, 31, 32, 35, 37 and 38 and no other
 (0x6982204805 for bits 39 to 0). Bank 1 of slice 0 and reorder macro 1 of slice 3, which
-stand beside faulty macros, read as passed. ``make mbist-netlist-sim`` runs the clean case and the faults case
-and fails when either fails.
+stand beside faulty macros, read as passed. ``make mbist-netlist-sim`` runs the clean case, the faults case
+and the reset case below, and fails when any of them fails.
 
 Core reset and after the run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,6 +469,16 @@ Core reset and after the run
 A core reset aborts a run and clears running, done and all fail bits, so a run cut short
 never reads as a pass. A start that meets a core reset can be lost, so read running or done
 afterwards to see whether the run started. trst_n and fabric_rst_n do not touch a run.
+
+The reset case of ``scripts/mbist_netlist_sim.py`` checks this on the final netlists. It runs
+MBIST with the planted cells above until done and checks the fail bits. It then holds
+core_rst_n low alone for 20 ns, its minimum length, with fabric_rst_n and trst_n high and
+every clock running, and STATUS must read core_ready 0 inside the reset. When core_ready is
+back, MBIST_STATUS, MBIST_FAIL0 and MBIST_FAIL1, and four tck cycles later the TAP's MBIST
+register, must read running, done and every fail bit as 0. On the final netlists of release
+2.0 they did. ``make checks-failures`` runs the case with the clocks of the top's done and fail
+registers stopped from the start of the reset, as behind a clock gate that holds off the
+synchronous reset, and the case must then fail on done and the planted fail bits.
 
 March C- ends by reading zeros, so after a run every word of every level table and of the
 reorder buffer is 0, and every feature reads 0 until you reload the tables through the

@@ -53,7 +53,10 @@ PLANTED_FAULTS = [
     ("coupled", 37, 63, 22, 10),
     ("stuck-at-1", 38, 31, 9, None),
 ]
-CASES = ("clean", "faults")
+CASES = ("clean", "faults", "reset")
+
+# Minimum core reset of the interface specification, with core_clk and fabric_clk running
+CORE_RESET_NS = 20.0
 
 # Identifiers of revision 2, as the interface specification gives them
 ID_VALUE = 0x48470002
@@ -79,6 +82,7 @@ module mbist_netlist_tb;
   logic read_error;
   logic tap_out;
   int polls;
+  realtime reset_start;
 
   hge_top dut (.*);
 
@@ -206,6 +210,7 @@ module mbist_netlist_tb;
     ahb_read(12'h{mbist_status:03x}, read_data, read_error);
     ahb_read(12'h{fail0:03x}, read_data, read_error);
     ahb_read(12'h{fail1:03x}, read_data, read_error);
+{reset}
     $display("MBIST end");
     $finish;
   end
@@ -225,7 +230,10 @@ def parse_arguments():
     parser.add_argument("--seed", type=int, default=1)
     clock_periods.add_argument(parser)
     parser.add_argument("--case", action="append", choices=CASES,
-                        help="run only this case (default: the clean case, then the faults case)")
+                        help="run only this case (default: the clean, faults and reset cases in turn)")
+    parser.add_argument("--stop-clock", action="append", default=[], metavar="PREFIX",
+                        help="bad input of the reset case: stop the clock of every top register whose name "
+                             "starts with PREFIX from the start of the core reset, as a gate that blocks the reset would")
     parser.add_argument("--simulator", default=os.environ.get("CHECKS_SIMULATOR"),
                         help="simulator command, with {files}, {top} and {seed} in its words")
     return parser.parse_args()
@@ -274,7 +282,47 @@ def planted_blocks(faults):
     return "\n".join(lines)
 
 
-def write_bench(path, core_period_ns, faults=()):
+def reset_block(stopped_clocks):
+    """Bench lines of the reset case: a core reset alone at its minimum length, then the status reads. STATUS is
+    read once inside the reset to see that it reached the core."""
+    forces = "    force dut.reset_gate_open = 1'b0;" if stopped_clocks else ""
+    return f"""
+    // Take a core reset alone, the other resets high and every clock running
+    @(negedge core_clk);
+    reset_start = $realtime;
+    $display("MBIST core reset from %0.3f ns for {CORE_RESET_NS:.3f} ns", reset_start);
+    core_rst_n = 1'b0;
+{forces}
+    fork
+      begin
+        #{CORE_RESET_NS:.3f};
+        core_rst_n = 1'b1;
+        $display("MBIST core reset released at %0.3f ns", $realtime);
+      end
+      begin
+        repeat (4) @(posedge fabric_clk);
+        ahb_read(12'h{REG_STATUS:03x}, read_data, read_error);
+        $display("MBIST status in reset %h error %0d at %0.1f ns", read_data, read_error, $realtime);
+      end
+    join
+
+    // Wait until the core side answers again
+    polls = 0;
+    do begin
+      ahb_read(12'h{REG_STATUS:03x}, read_data, read_error);
+      polls++;
+    end while ((read_error || read_data[0] !== 1'b1) && polls < 100);
+
+    // Read the status through AHB, then through the TAP after its synchronizers have settled
+    ahb_read(12'h{REG_MBIST_STATUS:03x}, read_data, read_error);
+    ahb_read(12'h{REG_MBIST_FAIL0:03x}, read_data, read_error);
+    ahb_read(12'h{REG_MBIST_FAIL1:03x}, read_data, read_error);
+    repeat (4) @(posedge tck);
+    tap_data({MBIST_DR_BITS}'d0, tap_status);
+    $display("MBIST tap %b", tap_status);"""
+
+
+def write_bench(path, core_period_ns, faults=(), reset=False, stopped_clocks=False):
     declarations = "\n".join(f"  logic [{width - 1}:0] {name};" for name, width in {**INPUTS, **OUTPUTS}.items())
     periods = clock_periods.periods(core_period_ns)
     clocks = "\n".join(clock_periods.clock_block(name, period) for name, period in periods.items())
@@ -282,7 +330,8 @@ def write_bench(path, core_period_ns, faults=()):
     idle = "\n".join(f"    {name} = {width}'d{idle_values.get(name, 0)};" for name, width in INPUTS.items()
                      if name not in periods and not name.endswith("rst_n"))
     Path(path).write_text(BENCH.format(
-        declarations=declarations, clocks=clocks, planted=planted_blocks(faults), idle=idle, dr_bits=MBIST_DR_BITS,
+        declarations=declarations, clocks=clocks, planted=planted_blocks(faults), idle=idle,
+        reset=reset_block(stopped_clocks) if reset else "", dr_bits=MBIST_DR_BITS,
         dr_top=MBIST_DR_BITS - 1, ir=IR_MBIST, id=REG_ID, status=REG_STATUS, mbist_status=REG_MBIST_STATUS,
         fail0=REG_MBIST_FAIL0, fail1=REG_MBIST_FAIL1, timeout=TIMEOUT_NS))
 
@@ -353,8 +402,6 @@ def plant_faults(faults, top_netlist, slice_netlist, work):
 def judge(output, core_period_ns, expected=0):
     """Failures from the bench's lines, against the fail bits expected from the planted cells."""
     failures = []
-    if "MBIST end" not in output:
-        return ["the bench did not finish"]
     polls = [(int(address, 16), data, error, float(time)) for address, data, error, time in
              re.findall(r"^MBIST ahb (\w+) data (\S+) error (\d) at ([\d.]+) ns$", output, re.MULTILINE)]
     reads = {address: (data, error) for address, data, error, _ in polls}
@@ -430,15 +477,111 @@ def judge(output, core_period_ns, expected=0):
     return failures
 
 
+def status_text(running, done, fail):
+    return f"running {running}  done {done}  fail[39:0] {fail}"
+
+
+def judge_reset(output):
+    """Failures of the status reads after the core reset, which must find running, done and every fail bit clear."""
+    start = re.search(r"^MBIST core reset from ([\d.]+) ns for ([\d.]+) ns$", output, re.MULTILINE)
+    released = re.search(r"^MBIST core reset released at ([\d.]+) ns$", output, re.MULTILINE)
+    if not start or not released:
+        return ["the bench printed no core reset"]
+    during = re.search(r"^MBIST status in reset (\S+) error (\d) at ([\d.]+) ns$", output, re.MULTILINE)
+    read = r"^MBIST ahb (\w+) data (\S+) error (\d) at [\d.]+ ns$"
+    reads = {int(address, 16): (data, error) for address, data, error in re.findall(read, output, re.MULTILINE)}
+    tap = re.findall(r"^MBIST tap ([01xXzZ]+)$", output, re.MULTILINE)
+    needed = (REG_STATUS, REG_MBIST_STATUS, REG_MBIST_FAIL0, REG_MBIST_FAIL1)
+    if not during or not tap or any(address not in reads for address in needed):
+        return ["the bench printed no complete result after the core reset"]
+    failures = []
+    length_ns = float(released.group(1)) - float(start.group(1))
+    print(f"  core reset alone from {float(start.group(1)):.1f} ns for {length_ns:.1f} ns")
+    if abs(length_ns - CORE_RESET_NS) > 0.001:
+        failures.append(f"the core reset lasted {length_ns:.3f} ns, not the minimum of {CORE_RESET_NS:g} ns")
+
+    # See the reset reach the core, and the core come back
+    data, error, time = during.groups()
+    if float(time) > float(released.group(1)) or error != "0" or not re.fullmatch(r"[0-9a-fA-F]*[02468aceACE]", data):
+        failures.append(f"STATUS read {data} (error {error}) at {time} ns, not core_ready 0 during the core reset")
+    data, error = reads[REG_STATUS]
+    if error != "0" or not re.fullmatch(r"[0-9a-fA-F]*[13579bdfBDF]", data):
+        failures.append(f"STATUS never showed core_ready after the core reset (last read {data})")
+
+    # Decode the TAP register
+    bits = tap[-1]
+    if len(bits) != MBIST_DR_BITS:
+        return failures + [f"the TAP gave {len(bits)} bits after the core reset, expected {MBIST_DR_BITS}"]
+    value = bits[::-1]
+    print(f"  after the core reset, TAP  {status_text(value[0], value[1], value[2:][::-1])}")
+    if re.search(r"[xXzZ]", bits):
+        failures.append(f"the TAP read unknown bits after the core reset: {bits}")
+    elif "1" in bits:
+        set_bits = [str(bit) for bit in range(MACROS) if value[2 + bit] == "1"]
+        failures.append(f"after the core reset the TAP reads running {value[0]}, done {value[1]} and "
+                        f"fail bits {', '.join(set_bits) or 'none'}, expected all clear")
+
+    # Decode the AHB registers
+    for address in (REG_MBIST_STATUS, REG_MBIST_FAIL0, REG_MBIST_FAIL1):
+        if reads[address][1] != "0":
+            failures.append(f"the AHB read of {address:03x} after the core reset was answered ERROR")
+    words = {address: reads[address][0] for address in (REG_MBIST_STATUS, REG_MBIST_FAIL0, REG_MBIST_FAIL1)}
+    if any(re.search(r"[^0-9a-fA-F]", word) for word in words.values()):
+        return failures + [f"the AHB reads after the core reset hold unknown bits: {words}"]
+    status = int(words[REG_MBIST_STATUS], 16)
+    ahb_fail = (int(words[REG_MBIST_FAIL1], 16) & 0xFF) << 32 | int(words[REG_MBIST_FAIL0], 16)
+    print(f"  after the core reset, AHB  {status_text(status & 1, status >> 1 & 1, f'{ahb_fail:040b}')}")
+    if status & 3 or ahb_fail:
+        set_bits = [str(bit) for bit in range(MACROS) if ahb_fail >> bit & 1]
+        failures.append(f"after the core reset AHB reads running {status & 1}, done {status >> 1 & 1} and "
+                        f"fail bits {', '.join(set_bits) or 'none'}, expected all clear")
+    return failures
+
+
+def gate_clocks(prefixes, top_netlist, work):
+    """A copy of the top netlist in which every register whose name starts with one of the prefixes takes its clock
+    through an AND with reset_gate_open, which the bench clears at the core reset."""
+    text = Path(top_netlist).read_text()
+    added = []
+    for prefix in prefixes:
+        pattern = re.compile(rf"^(\s*\w*(?:DFF|SDF)\w*\s+\\{re.escape(prefix)}\S*\s+\(\.CLK\()([^)]+)\)", re.MULTILINE)
+        count = 0
+
+        def gated(match):
+            nonlocal count
+            count += 1
+            added.append(f"  assign reset_gated_clock_{len(added)} = {match.group(2).strip()} & reset_gate_open;")
+            return f"{match.group(1)}reset_gated_clock_{len(added) - 1})"
+
+        text = pattern.sub(gated, text)
+        if not count:
+            raise SystemExit(f"mbist_netlist_sim: --stop-clock {prefix} matches no register of the top netlist")
+        many = count > 1
+        print(f"mbist_netlist_sim: bad input, the clock{'s' if many else ''} of {count} register{'s' if many else ''} "
+              f"{prefix}* stop{'' if many else 's'} at the core reset")
+
+    # Declare the new nets after the port list, and drive them at the end
+    header = re.search(r"^module\s+hge_top\s*\(.*?\);\n", text, re.MULTILINE | re.DOTALL)
+    ending = text.rindex("endmodule")
+    if not header or ending < header.end():
+        raise SystemExit("mbist_netlist_sim: the top netlist holds no module hge_top")
+    wires = ["  wire reset_gate_open = 1'b1;"] + [f"  wire reset_gated_clock_{index};" for index in range(len(added))]
+    text = (text[:header.end()] + "\n".join(wires) + "\n" + text[header.end():ending] + "\n".join(added) + "\n"
+            + text[ending:])
+    copy = work / "hge_top_gated.v"
+    copy.write_text(text)
+    return str(copy)
+
+
 def run_case(case, args, netlists, files, work):
     """Simulate one case from reset to the result reads; return its failures."""
-    faults = PLANTED_FAULTS if case == "faults" else []
+    faults = PLANTED_FAULTS if case in ("faults", "reset") else []
     expected = 0
     for fault in faults:
         expected |= 1 << fault[1]
     folder = work / case
     folder.mkdir(parents=True, exist_ok=True)
-    write_bench(folder / "mbist_netlist_tb.sv", args.core_period_ns, faults)
+    write_bench(folder / "mbist_netlist_tb.sv", args.core_period_ns, faults, case == "reset", bool(args.stop_clock))
     (folder / "files.f").write_text("\n".join(files + [str(folder / "mbist_netlist_tb.sv")]) + "\n")
     print(f"mbist_netlist_sim: {case} case on {' '.join(netlists)}, log in {folder / 'sim.log'}", flush=True)
     for fault in faults:
@@ -459,8 +602,13 @@ def run_case(case, args, netlists, files, work):
         if re.match(r"MBIST (out of reset|started|finished)", line):
             print(f"  {line}")
 
-    # Judge the run
-    failures = judge(result.stdout, args.core_period_ns, expected)
+    # Judge the run, and for the reset case what follows the reset
+    run_output, _, reset_output = result.stdout.partition("MBIST core reset")
+    failures = judge(run_output, args.core_period_ns, expected) if "MBIST end" in result.stdout else []
+    if "MBIST end" not in result.stdout:
+        failures.append("the bench did not finish")
+    elif case == "reset":
+        failures += judge_reset("MBIST core reset" + reset_output)
     if result.returncode != 0:
         failures.insert(0, f"the simulator exited with {result.returncode}")
     if len(re.findall(r"^MBIST planted ", result.stdout, re.MULTILINE)) != len(faults):
@@ -485,8 +633,8 @@ def main():
         print(f"mbist_netlist_sim: FAIL, missing {', '.join(missing)}")
         return 1
 
-    # Find every macro that the faults case plants cells into
-    if "faults" in cases:
+    # Find every macro that the faults and reset cases plant cells into
+    if "faults" in cases or "reset" in cases:
         absent = missing_instances(PLANTED_FAULTS, {"hge_top": args.top_netlist, "hge_slice": args.slice_netlist})
         if absent:
             print(f"mbist_netlist_sim: FAIL, {'; '.join(absent)}")
@@ -498,6 +646,11 @@ def main():
     if args.fault:
         netlists, planted = plant_faults(args.fault, args.top_netlist, args.slice_netlist, work)
         models += planted
+    if args.stop_clock:
+        if cases != ["reset"]:
+            print("mbist_netlist_sim: FAIL, --stop-clock is a bad input of the reset case alone")
+            return 1
+        netlists[0] = gate_clocks(args.stop_clock, netlists[0], work)
     cells = [str(path) for path in kit_models.prepare(work / "cells", args.cells)]
 
     # Run each case, also after one has failed
@@ -515,7 +668,9 @@ def main():
     planted_bits = sorted({fault[1] for fault in PLANTED_FAULTS})
     summary = {"clean": f"all {MACROS} fail bits clear with no planted cell",
                "faults": f"exactly fail bits {', '.join(map(str, planted_bits))} set by {len(PLANTED_FAULTS)} planted "
-                         f"cells"}
+                         f"cells",
+               "reset": f"the same fail bits, then running, done and every fail bit clear after a core reset alone "
+                        f"of {CORE_RESET_NS:g} ns"}
     print(f"mbist_netlist_sim: PASS, done with {' and '.join(summary[case] for case in cases)}, "
           f"through the TAP and AHB, with revision 2's identifiers, core_clk at {args.core_period_ns:g} ns")
     return 0

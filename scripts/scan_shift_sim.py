@@ -18,6 +18,19 @@ ROOT = Path(__file__).resolve().parent.parent
 SHIFT_PERIOD_NS = 10
 CYCLE_LIMIT = 50000
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|logic\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);")
+TAP_PORTS = ("tck", "trst_n", "tms", "tdi", "tdo")
+
+# TAP codes, the SCAN_CFG register and the minimum trst_n length, as the interface specification gives them
+TAP_RESET_NS = 20
+IR_CAPTURE = 0b0001
+IR_SCAN_CFG = 0b1001
+SCAN_CFG_BITS = 1
+RAM_BYPASS = 1
+
+# The data register read back is probed with a word longer than any register of the TAP. Its last bit is the bypass
+# value, so that Update-DR of a SCAN_CFG probe writes back the value it read.
+PROBE_BITS = 64
+PROBE = 0xB5E3_9C0D_4A71_26F8 | 1 << (PROBE_BITS - 1)
 CHECKER_BIND = re.compile(r"^\s*bind\s+(\w+)\s+hge_tb_exceptions\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(",
                           re.MULTILINE)
 
@@ -36,6 +49,13 @@ def parse_arguments():
     parser.add_argument("--checker", nargs="*", default=[], help="checker and bind files compiled with the bench")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--tap", action="store_true",
+                        help="load the instruction and SCAN_CFG through the TAP before the shift, run tck through it, "
+                             "and read both back after it")
+    parser.add_argument("--load-in-shift", action="append", default=[], metavar="PREFIX",
+                        help="bad input of --tap: every register of the top netlist whose name starts with PREFIX "
+                             "takes tdi at each tck edge while shifting, as a TAP register behind a gate that "
+                             "scan_en opens would")
     clock_periods.add_argument(parser)
     parser.add_argument("--simulator", default=os.environ.get("SCAN_SIMULATOR", str(ROOT / "tools/scan_sim.sh")))
     return parser.parse_args()
@@ -110,7 +130,179 @@ def checker_scopes(checkers, body, top):
     return scopes
 
 
-def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_period_ns):
+TAP_TASKS = """\
+  logic shifting = 1'b0;
+  int tck_edges = 0;
+  logic [3:0] ir_captured;
+  logic [{top}:0] probe_before;
+  logic [{top}:0] probe_after;
+  logic [{top}:0] probe_reloaded;
+
+  always @(posedge tck) if (shifting) tck_edges++;
+
+  // step the TAP once, reading tdo at the rising edge
+  task automatic tap_step(input logic mode, input logic data, output logic out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  // load the instruction register from Run-Test/Idle, returning what Capture-IR loaded
+  task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);
+    logic out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, code[index], out);
+      captured[index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  // shift the data register from Run-Test/Idle
+  task automatic tap_data(input logic [{top}:0] data_in, output logic [{top}:0] data_out);
+    logic out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < {bits}; index++) begin
+      tap_step(index == {top}, data_in[index], out);
+      data_out[index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+"""
+
+
+def tap_load_lines():
+    """Bench lines that reset the TAP and load SCAN_CFG with the RAM bypass set, in the order of scan entry."""
+    return [
+        "    // Reset the TAP, then load SCAN_CFG and leave the TAP in Run-Test/Idle",
+        "    scan_en = 1'b0;",
+        "    scan_mode = 1'b0;",
+        "    tms = 1'b1;",
+        "    tdi = 1'b0;",
+        "    trst_n = 1'b0;",
+        f"    #{2 * TAP_RESET_NS};",
+        "    @(negedge tck);",
+        "    trst_n = 1'b1;",
+        "    tap_step(1'b0, 1'b0, tdo_seen);",
+        f"    tap_instruction(4'b{IR_SCAN_CFG:04b}, ir_captured);",
+        "",
+        "    // Write the bypass bit with the probe's last bit, then read it back",
+        f"    tap_data({PROBE_BITS}'h{PROBE:x}, probe_before);",
+        f"    tap_data({PROBE_BITS}'h{PROBE:x}, probe_before);",
+        "    $display(\"TAP before shift: ir capture %b, probe %b\", ir_captured, probe_before);",
+        "",
+        "    // Enter scan with tms and tdi low and tck running",
+        "    scan_mode = 1'b1;",
+        "    scan_en = 1'b1;",
+        "    @(negedge tck);",
+        "    tms = 1'b0;",
+        "    tdi = 1'b0;",
+        "    shifting = 1'b1;",
+    ]
+
+
+def tap_read_lines():
+    """Bench lines that leave shift and read back the selected data register, then reload the instruction and read
+    SCAN_CFG."""
+    return [
+        "",
+        "    // Leave shift, then read the TAP back",
+        "    shifting = 1'b0;",
+        "    $display(\"TAP tck edges in shift %0d\", tck_edges);",
+        "    scan_en = 1'b0;",
+        "    repeat (2) @(posedge tck);",
+        f"    tap_data({PROBE_BITS}'h{PROBE:x}, probe_after);",
+        "    $display(\"TAP after shift: probe %b\", probe_after);",
+        f"    tap_instruction(4'b{IR_SCAN_CFG:04b}, ir_captured);",
+        f"    tap_data({PROBE_BITS}'h{PROBE:x}, probe_reloaded);",
+        "    $display(\"TAP after shift and reload: ir capture %b, probe %b\", ir_captured, probe_reloaded);",
+    ]
+
+
+def registers_named(netlist, top, prefixes):
+    """Bench paths of the data pins of the registers of the top module whose names start with the prefixes."""
+    body = module_text(netlist, top)
+    pins = []
+    for prefix in prefixes:
+        names = re.findall(rf"^\s*\w*(?:DFF|SDF)\w*\s+\\({re.escape(prefix)}\S*)\s+\(", body, re.MULTILINE)
+        if not names:
+            raise SystemExit(f"scan_shift_sim: --load-in-shift {prefix} matches no register of {top}")
+        many = len(names) > 1
+        print(f"scan_shift_sim: bad input, {len(names)} register{'s' if many else ''} {prefix}* "
+              f"take{'' if many else 's'} tdi in shift")
+        pins += [f"dut.\\{name} .D" for name in names]
+    return pins
+
+
+def probe_reading(bits):
+    """Length and captured value of the data register that a probe of the bench passed through, from the probe's
+    bits as printed, or None where no length fits."""
+    if len(bits) != PROBE_BITS or re.search(r"[^01]", bits):
+        return None
+    out = bits[::-1]
+    sent = f"{PROBE:0{PROBE_BITS}b}"[::-1]
+    for length in range(1, PROBE_BITS - 8):
+        if out[length:] == sent[:PROBE_BITS - length]:
+            return length, int(out[:length][::-1], 2)
+    return None
+
+
+def judge_tap(output, cycles):
+    """Failures of the TAP reads around the shift: SCAN_CFG must read back with the bypass set before and after, and
+    the instruction must still select SCAN_CFG after."""
+    edges = re.search(r"^TAP tck edges in shift (\d+)$", output, re.MULTILINE)
+    least = int(cycles * SHIFT_PERIOD_NS / clock_periods.TCK_PERIOD_NS) - 1
+    if not edges:
+        return ["the bench did not count the tck edges in shift"]
+    print(f"scan_shift_sim: TAP saw {edges.group(1)} tck edges in shift")
+    if int(edges.group(1)) < least:
+        return [f"tck rose {edges.group(1)} times in shift, not at least {least}"]
+    reads = {
+        "before shift": re.search(r"^TAP before shift: ir capture (\S+), probe (\S+)$", output, re.MULTILINE),
+        "after shift": re.search(r"^TAP after shift: probe (\S+)$", output, re.MULTILINE),
+        "after reloading the instruction": re.search(r"^TAP after shift and reload: ir capture (\S+), probe (\S+)$",
+                                                     output, re.MULTILINE),
+    }
+    if not all(reads.values()):
+        return ["the bench printed no complete TAP reads"]
+    failures = []
+    for when in ("before shift", "after reloading the instruction"):
+        captured = reads[when].group(1)
+        if captured != f"{IR_CAPTURE:04b}":
+            failures.append(f"Capture-IR loaded {captured} {when}, not {IR_CAPTURE:04b}")
+
+    # Name each read by the length and capture of the register that the probe passed through
+    readings = {}
+    for when, match in reads.items():
+        readings[when] = probe_reading(match.group(match.lastindex))
+        length, captured = readings[when] or (None, None)
+        described = f"{length} bit{'s' if length > 1 else ''} capturing {captured:#x}" if length else "no length"
+        print(f"scan_shift_sim: TAP {when}, data register of {described}")
+    expected = (SCAN_CFG_BITS, RAM_BYPASS)
+    if readings["before shift"] != expected:
+        failures.append(f"SCAN_CFG did not load before shift: (length, capture) {readings['before shift']}, "
+                        f"expected {expected}")
+    if readings["after shift"] != expected:
+        failures.append(f"the instruction or SCAN_CFG changed in shift: (length, capture) {readings['after shift']}, "
+                        f"not SCAN_CFG's {expected}")
+    if readings["after reloading the instruction"] != expected:
+        reading = readings["after reloading the instruction"]
+        failures.append(f"SCAN_CFG reads {reading[1] if reading else 'no value'} after shift, not the "
+                        f"{RAM_BYPASS} loaded before it")
+    return failures
+
+
+def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_period_ns, tap=False,
+                loading=()):
     clocks = sorted(set().union(*(chain["clocks"] for chain in chains.values())))
     for clock in clocks:
         if clock not in ports:
@@ -140,6 +332,14 @@ def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_
     connections = ",\n".join(f"    .{name}({name})" for name in sorted(ports))
     lines.append(f"  {top} dut (\n{connections}\n  );")
     lines.append("")
+    if tap:
+        missing = [name for name in TAP_PORTS if name not in ports]
+        if missing:
+            raise SystemExit(f"scan_shift_sim: {top} has no TAP port {', '.join(missing)}")
+        lines.append("  logic tdo_seen;")
+        lines.append(TAP_TASKS.format(bits=PROBE_BITS, top=PROBE_BITS - 1))
+        lines.append(clock_periods.clock_block("tck", clock_periods.TCK_PERIOD_NS))
+        lines.append("")
 
     # Count the exception windows in periods of the constrained core_clk, whatever the shift clock
     if scopes:
@@ -155,7 +355,7 @@ def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_
         held[name] = value
     lines.append("  initial begin")
     for name in sorted(held):
-        if name in clocks or name == "scan_in":
+        if name in clocks or name == "scan_in" or tap and name in TAP_PORTS + ("scan_en", "scan_mode"):
             continue
         lines.append(f"    {name} = '{held[name]};")
     for clock in clocks:
@@ -173,8 +373,11 @@ def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_
 
     # Shift: new bits in the low phase, outputs sampled late in it, clocks rising together
     half = SHIFT_PERIOD_NS / 2
+    lines.append("  initial begin")
+    if tap:
+        lines += tap_load_lines()
+    lines += [f"    force {pin} = tdi;" for pin in loading]
     lines += [
-        "  initial begin",
         f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
         f"      #{half * 0.2:.2f};",
         f"      for (int c = 0; c < {count}; c++) scan_in[c] = pattern[c][cycle];",
@@ -191,8 +394,11 @@ def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_
     lines += [f"      {clock} = 1'b1;" for clock in clocks]
     lines.append(f"      #{half};")
     lines += [f"      {clock} = 1'b0;" for clock in clocks]
+    lines.append("    end")
+    lines += [f"    release {pin};" for pin in loading]
+    if tap:
+        lines += tap_read_lines()
     lines += [
-        "    end",
         f"    for (int c = 0; c < {count}; c++)",
         "      $display(\"SCAN chain %0d length %0d checked %0d mismatches %0d unknown %0d\", c, length[c], checked[c],"
         " mismatches[c], unknown[c]);",
@@ -234,7 +440,11 @@ def main():
     for hold in args.hold:
         name, _, value = hold.partition("=")
         holds[name] = int(value, 0)
-    write_bench(work / "scan_shift_tb.sv", args.top, ports, chains, holds, cycles, patterns, scopes, core_period_ns)
+    if args.load_in_shift and not args.tap:
+        raise SystemExit("scan_shift_sim: --load-in-shift is a bad input of --tap alone")
+    loading = registers_named(args.netlist[0], args.top, args.load_in_shift)
+    write_bench(work / "scan_shift_tb.sv", args.top, ports, chains, holds, cycles, patterns, scopes, core_period_ns,
+                args.tap, loading)
 
     # Build the file list with run-time copies of the cell models
     cells = kit_models.prepare(work / "cells", args.cells)
@@ -269,13 +479,17 @@ def main():
               f"unknown {unknown:5d}  {status}")
         if status != "pass":
             failures.append(f"chain {index}: {mismatches} mismatches, {unknown} unknown, {checked} of {expected} checked")
+    if args.tap and "SCAN done" in result.stdout:
+        failures += judge_tap(result.stdout, cycles)
     if test_cycles >= CYCLE_LIMIT:
         failures.append(f"load and unload take {test_cycles} cycles, not under {CYCLE_LIMIT}")
 
     if failures:
         return simulation.fail("scan_shift_sim", failures, result, "SCAN done")
+    held = (f", SCAN_CFG and its instruction held through shift with tck at {clock_periods.TCK_PERIOD_NS:g} ns"
+            if args.tap else "")
     print(f"scan_shift_sim: PASS, {len(chains)} chains, {cycles} cycles shifted at {SHIFT_PERIOD_NS} ns, "
-          f"exception windows at core_clk {core_period_ns:g} ns")
+          f"exception windows at core_clk {core_period_ns:g} ns{held}")
     return 0
 
 

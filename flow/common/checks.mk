@@ -25,8 +25,8 @@ CHECK_TARGETS := flat-timing mbist-netlist-sim mbist-faults macro-power ir-drop 
 flat-timing:
 	python3 scripts/flat_timing.py --work $(CHECKS_WORK)/flat_timing
 
-# MBIST through the TAP and AHB on the final netlists, clean and with faults planted in the macro models, with the
-# result lines and the netlists read in a report.
+# MBIST through the TAP and AHB on the final netlists, clean, with faults planted in the macro models, and with the
+# same faults followed by a core reset alone, with the result lines and the netlists read in a report.
 # Result files go to the build, so that no step of a release run changes a committed file.
 CHECKS_REPORTS := build/reports
 CHECKS_MBIST_REPORT ?= $(CHECKS_REPORTS)/hge_top.mbist.txt
@@ -34,10 +34,10 @@ CHECKS_MBIST_REPORT ?= $(CHECKS_REPORTS)/hge_top.mbist.txt
 mbist-netlist-sim:
 	@mkdir -p $(CHECKS_WORK)/mbist_sim $(CHECKS_REPORTS)
 	@status=0; python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) \
-	  --slice-netlist $(CHECKS_SLICE_NETLIST) --case clean --case faults --work $(CHECKS_WORK)/mbist_sim \
+	  --slice-netlist $(CHECKS_SLICE_NETLIST) --case clean --case faults --case reset --work $(CHECKS_WORK)/mbist_sim \
 	  --core-period-ns $(CORE_PERIOD_NS) > $(CHECKS_WORK)/mbist_sim/run.log 2>&1 || status=$$?; \
 	cat $(CHECKS_WORK)/mbist_sim/run.log; \
-	{ echo "hge_top: MBIST through the TAP and AHB on the final netlists of both levels, clean and with planted faults"; \
+	{ echo "hge_top: MBIST through the TAP and AHB on the final netlists of both levels, clean, with planted faults, and with planted faults and a core reset after the run"; \
 	  echo "commit $$(git describe --always --dirty)"; \
 	  for file in $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST); do echo "$$(sha256sum $$file | cut -c1-16)  $$file"; done; \
 	  grep -E '^  |^mbist_netlist_sim: ' $(CHECKS_WORK)/mbist_sim/run.log | sed 's/ on .*, log in .*//'; } \
@@ -150,6 +150,10 @@ checks-failures:
 	$(call expect_failure,mbist_planted_fault,fail bit 19 (u_slice2 bank 3) reads 1 through the TAP and 1 through AHB,\
 	  python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
 	  --fault '$(CHECKS_FAULT)' --work $(CHECKS_WORK)/failures/mbist_planted_fault --core-period-ns $(CORE_PERIOD_NS))
+	$(call expect_failure,mbist_reset_gated,after the core reset the TAP reads running 0$(comma) done 1 and fail bits 0$(comma) 2$(comma) 11;after the core reset AHB reads running 0$(comma) done 1 and fail bits 0$(comma) 2$(comma) 11,\
+	  python3 scripts/mbist_netlist_sim.py --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
+	  --case reset --stop-clock u_mbist.done --stop-clock u_mbist.fail --work $(CHECKS_WORK)/failures/mbist_reset_gated \
+	  --core-period-ns $(CORE_PERIOD_NS))
 	$(call expect_failure,macro_power_low,g_bank[5].sram.macro counts 2.100 mW$(comma) under 2.750 mW;g_bank[0].sram.macro counts 2.700 mW,\
 	  python3 scripts/check_macro_power.py --report $(CHECKS_CASES)/power_low.tsv --expect fakeram_256x64=8 \
 	  --core-period-ns $(CORE_PERIOD_NS))

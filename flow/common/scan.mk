@@ -61,7 +61,8 @@ $(TOP_CHAIN_FILE): $(TOP_SCAN_JSON) $(TOP_FINAL_DEF) $(SLICE_CHAIN_FILE) scripts
 hge_slice-cells: $(SLICE_FINAL_DEF)
 	python3 scripts/check_cells.py --def $(SLICE_FINAL_DEF) --lib $(LIB_FILES)
 
-# Top chains 64 to 75, then all 76 through the four slices
+# Top chains 64 to 75, then all 76 through the four slices. The top's shift runs with tck, between a load of SCAN_CFG
+# through the TAP and its read-back.
 hge_top-scan: $(TOP_SCAN_JSON)
 	python3 scripts/check_scan.py --json $(TOP_SCAN_JSON) --first 64 --chains 12 \
 	  --sync-first-stage '$(SCAN_SYNC_FIRST_STAGE)'
@@ -69,7 +70,7 @@ hge_top-scan: $(TOP_SCAN_JSON)
 hge_top-scan-sim: $(TOP_CHAIN_FILE)
 	$(call scan_report,hge_top,$(TOP_SCAN_REPORT),$(TOP_SCAN_WORK),\
 	  python3 scripts/scan_shift_sim.py --netlist $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) --top hge_top --chains 76 \
-	  --json $(TOP_CHAIN_FILE) --hold core_rst_n=1 --hold fabric_rst_n=1 --work $(TOP_SCAN_WORK) \
+	  --json $(TOP_CHAIN_FILE) --hold core_rst_n=1 --hold fabric_rst_n=1 --tap --work $(TOP_SCAN_WORK) \
 	  --checker $(SCAN_CHECKER) tb/hge_tb_exceptions_bind_top.sv tb/hge_tb_exceptions_bind_slice.sv \
 	  --core-period-ns $(CORE_PERIOD_NS),\
 	  $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_CHAIN_FILE))
@@ -78,6 +79,14 @@ hge_top-scan-sim: $(TOP_CHAIN_FILE)
 hge_top-fourstate:
 	python3 scripts/fourstate_reset.py --work build/scan/fourstate_rtl --core-period-ns $(CORE_PERIOD_NS)
 
-# Every check above on its bad input
-scan-failures:
-	scripts/show_scan_failures.sh build/scan/failures
+# Every check above on its bad input. In the last, the instruction and SCAN_CFG take tdi at each tck edge of the
+# shift, as TAP registers behind a gate that scan_en opens would.
+SCAN_FAILURES_WORK ?= build/scan/failures
+
+scan-failures: $(TOP_CHAIN_FILE)
+	scripts/show_scan_failures.sh $(SCAN_FAILURES_WORK)
+	$(call expect_failure,scan_tap_loads_in_shift,the instruction or SCAN_CFG changed in shift;SCAN_CFG reads 0 after shift,\
+	  python3 scripts/scan_shift_sim.py --netlist $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) --top hge_top --chains 76 \
+	  --json $(TOP_CHAIN_FILE) --hold core_rst_n=1 --hold fabric_rst_n=1 --tap \
+	  --load-in-shift u_control.u_tap.instruction --load-in-shift u_control.u_tap.scan_ram_bypass \
+	  --work $(SCAN_FAILURES_WORK)/tap_loads_in_shift --core-period-ns $(CORE_PERIOD_NS))
