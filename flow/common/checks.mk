@@ -17,9 +17,9 @@ CHECKS_SLICE_LEF ?= $(if $(HGE_SLICE_LEF),$(HGE_SLICE_LEF),build/hge_slice/views
 CHECKS_FAULT := u_slice2/g_bank[3].sram.macro=$(CHECKS_CASES)/fakeram_256x64_stuck.sv
 
 CHECK_TARGETS := flat-timing mbist-netlist-sim mbist-faults macro-power ir-drop spine-utilization spare-cells spare-netlists \
-  lanes-build exception-cases
+  lanes-build exception-cases idle-power
 
-.PHONY: own-checks checks-failures doc-tables $(CHECK_TARGETS)
+.PHONY: own-checks checks-failures doc-tables idle-power-placed $(CHECK_TARGETS)
 
 # Setup and hold of the whole design, every mode at SS and FF
 flat-timing:
@@ -101,6 +101,32 @@ lanes-build:
 # Exception assertions on good and bad port activity
 exception-cases:
 	python3 scripts/exception_cases.py --work $(CHECKS_WORK)/exception_cases --core-period-ns $(CORE_PERIOD_NS)
+
+# Idle power of the whole block at TT, from a simulation of the final netlists in an idle window, on the final
+# layouts with the parasitics that sign-off extracts
+CHECKS_TOP_TT_SPEF ?= build/signoff/hge_top/parasitics/TT.spef
+CHECKS_SLICE_TT_SPEF ?= build/signoff/hge_slice/parasitics/TT.spef
+CHECKS_IDLE_REPORT ?= $(CHECKS_REPORTS)/hge_top.idle_power.txt
+IDLE_POWER = python3 scripts/idle_power.py --core-period-ns $(CORE_PERIOD_NS)
+
+idle-power:
+	$(IDLE_POWER) --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
+	  --top-spef $(CHECKS_TOP_TT_SPEF) --slice-spef $(CHECKS_SLICE_TT_SPEF) --work $(CHECKS_WORK)/idle_power \
+	  --report $(CHECKS_IDLE_REPORT)
+
+# The same on the placed databases, with parasitics estimated from the placement. The slice's placement serves all
+# four copies.
+CHECKS_SLICE_PLACED_DEF ?= build/hge_slice/layout/3_place.def
+CHECKS_TOP_PLACED_DEF ?= build/hge_top/hge_top_placed.def
+CHECKS_PLACED_LEFS := $(CHECKS_LEF_DIR)/asap7_tech_1x_201209.lef $(CHECKS_CELL_LEFS) \
+  $(CHECKS_LEF_DIR)/fakeram_256x64.lef $(CHECKS_LEF_DIR)/fakeregfile_64x64.lef $(CHECKS_SLICE_LEF)
+CHECKS_SET_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+CHECKS_IDLE_PLACED_REPORT ?= $(CHECKS_REPORTS)/hge_top.idle_power_placed.txt
+
+idle-power-placed:
+	$(IDLE_POWER) --top-def $(CHECKS_TOP_PLACED_DEF) --slice-def $(CHECKS_SLICE_PLACED_DEF) \
+	  --lef $(CHECKS_PLACED_LEFS) --set-rc $(CHECKS_SET_RC) --work $(CHECKS_WORK)/idle_power_placed \
+	  --report $(CHECKS_IDLE_PLACED_REPORT)
 
 # Generated tables of the test description and the integration notes, from the final layouts and sign-off runs
 DOC_LAYOUT ?= the layouts of commit $(shell git describe --always --dirty)
@@ -195,5 +221,9 @@ checks-failures:
 	$(call expect_failure,spare_register_select_inverted,the register is wrong in,\
 	  python3 scripts/check_spare_netlists.py --netlist tests/cases/spares/cluster_select_inverted.txt \
 	  --lib $(CHECKS_SPARE_LIBS))
+	$(call expect_failure,idle_power_gates_open,idle_power: 32 clock gates held open;mW is over 20 mW,\
+	  $(IDLE_POWER) --top-netlist $(CHECKS_TOP_NETLIST) --slice-netlist $(CHECKS_SLICE_NETLIST) \
+	  --top-spef $(CHECKS_TOP_TT_SPEF) --slice-spef $(CHECKS_SLICE_TT_SPEF) --force-open '*macro_gate*' \
+	  --work $(CHECKS_WORK)/failures/idle_power_gates_open)
 	bash scripts/show_doc_failures.sh
 	@echo "checks-failures: every check failed on its bad input"
