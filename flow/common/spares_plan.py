@@ -7,9 +7,17 @@ import heapq
 import math
 import re
 import sys
+import time
 from collections import defaultdict
+from itertools import combinations
+
+import numpy
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# targets sampled at first in a trade search, and targets added from each pair that misses some
+SAMPLE = 256
+SAMPLE_ADDED = 16
 
 
 def parse_arguments():
@@ -28,6 +36,8 @@ def parse_arguments():
                         help="distance kept from those instances and from hard placement blockages, um")
     parser.add_argument("--avoid-margin", type=float, default=0.0,
                         help="distance added at placement for the moves of those instances later, not of blockages, um")
+    parser.add_argument("--trade-budget", type=int, default=6000000,
+                        help="slots and pairs that the search for trades of three clusters for two may test")
     parser.add_argument("--plan", required=True, help="output: one line per spare cell")
     return parser.parse_args()
 
@@ -259,6 +269,10 @@ class Cover:
         for number, (cx, cy, *_) in enumerate(slots):
             self.nearby[(int(cx // reach), int(cy // reach))].append(number)
 
+    def bucket(self, number):
+        cx, cy = self.slots[number][:2]
+        return int(cx // self.reach), int(cy // self.reach)
+
     def clashes(self, number, chosen):
         _, _, index, x, width = self.slots[number]
         return any(self.slots[other][2] == index and self.slots[other][3] < x + width
@@ -308,6 +322,120 @@ class Cover:
                     break
             else:
                 return kept
+
+    def bits_of(self, mask):
+        """Numbers of the targets in a mask"""
+        size = self.matrix.shape[1]
+        return numpy.flatnonzero(numpy.unpackbits(numpy.frombuffer(mask.to_bytes(size, "little"), numpy.uint8),
+                                                  bitorder="little"))
+
+    def pairs_on(self, numbers, sample, budget):
+        """Slot pairs that reach every sampled target, each slot standing for all that reach the same ones"""
+        columns, where = numpy.unique(sample >> 3, return_inverse=True)
+        reached = numpy.unpackbits(self.matrix[numpy.ix_(numbers, columns)], axis=1, bitorder="little")
+        reached = reached[:, where * 8 + (sample & 7)]
+        counts = reached.sum(axis=0)
+        if not counts.all():
+            return [], 0
+
+        # Number the targets from the one that fewest slots reach, and keep the largest slot of each local cover
+        reached = reached[:, numpy.lexsort((sample, counts))]
+        packed = numpy.packbits(reached, axis=1, bitorder="little")
+        owners = {}
+        for index, number in enumerate(numbers):
+            local = int.from_bytes(packed[index].tobytes(), "little")
+            if local and (local not in owners or self.sizes[number] > self.sizes[numbers[owners[local]]]):
+                owners[local] = index
+        covers = sorted(owners, key=lambda local: (-local.bit_count(), numbers[owners[local]]))
+        table = reached[[owners[local] for local in covers]]
+
+        # Pair each cover of the hardest target with the largest cover of all that it leaves
+        full = (1 << len(sample)) - 1
+        reaching = {}
+        found = []
+        tests = 0
+        for first in covers:
+            if not first & 1:
+                continue
+            left = full & ~first
+            if not left:
+                found.append([numbers[owners[first]]])
+                continue
+            bit = (left & -left).bit_length() - 1
+            if bit not in reaching:
+                reaching[bit] = [covers[index] for index in numpy.flatnonzero(table[:, bit])]
+            for second in reaching[bit]:
+                tests += 1
+                if second & left == left and not self.clashes(numbers[owners[second]], [numbers[owners[first]]]):
+                    found.append([numbers[owners[first]], numbers[owners[second]]])
+                    break
+            if tests >= budget:
+                break
+        return found, tests
+
+    def pair_for(self, triple, rest, needed, budget):
+        """One or two free slots that reach every needed target, and the slots and pairs that the search tested"""
+        points = self.bits_of(needed)
+
+        # Take the slots within two reaches of the triple that clash with none of the rest
+        centres = [self.slots[cluster][:2] for cluster in triple]
+        around = {number for cluster in triple for column, row in [self.bucket(cluster)]
+                  for dx in range(-2, 3) for dy in range(-2, 3) for number in self.nearby[(column + dx, row + dy)]}
+        numbers = [number for number in sorted(around)
+                   if any(math.dist(self.slots[number][:2], centre) <= 2 * self.reach for centre in centres)
+                   and not self.clashes(number, rest)]
+
+        # Search on a sample of the needed targets, which proves that no pair exists when none covers the sample.
+        # Where the pairs found miss targets outside the sample, those targets join it and the search runs again.
+        sample = points[::max(1, len(points) // SAMPLE)]
+        tests = len(numbers)
+        while tests < budget:
+            found, work = self.pairs_on(numbers, sample, budget - tests)
+            tests += work
+            if not found:
+                return None, tests
+            covering = [pair for pair in found if union(self.masks, pair) & needed == needed]
+            if covering:
+                return min(covering, key=lambda pair: (len(pair), -union(self.masks, pair).bit_count(), pair)), tests
+            missed = [self.bits_of(needed & ~union(self.masks, pair))[:SAMPLE_ADDED] for pair in found[:SAMPLE_ADDED]]
+            sample = numpy.union1d(sample, numpy.concatenate(missed))
+        return None, tests
+
+    def trade_triples(self, chosen, distance, budget):
+        """Replace three nearby clusters by one or two while a trade is found, the most compact triples first"""
+        size = (len(self.targets.points) + 7) // 8
+        self.matrix = numpy.stack([numpy.frombuffer(mask.to_bytes(size, "little"), numpy.uint8)
+                                   for mask in self.masks])
+        self.sizes = [mask.bit_count() for mask in self.masks]
+        kept = list(chosen)
+        failed = set()
+        trades = 0
+        spent = 0
+        while spent < budget:
+            triples = sorted((sum(math.dist(self.slots[first][:2], self.slots[second][:2])
+                                  for first, second in combinations(triple, 2)), triple)
+                             for triple in combinations(sorted(kept), 3)
+                             if all(math.dist(self.slots[first][:2], self.slots[second][:2]) <= distance
+                                    for first, second in combinations(triple, 2)))
+            for _, triple in triples:
+                rest = [number for number in kept if number not in triple]
+                needed = self.targets.all & ~union(self.masks, rest)
+                neighbours = tuple(number for number in rest if any(
+                    math.dist(self.slots[number][:2], self.slots[cluster][:2]) <= 3 * self.reach for cluster in triple))
+                if (triple, needed, neighbours) in failed:
+                    continue
+                pair, work = self.pair_for(triple, rest, needed, budget - spent)
+                spent += work
+                if pair is not None:
+                    kept = drop_redundant(self.masks, self.merge_pairs(drop_redundant(self.masks, rest + pair)))
+                    trades += 1
+                    break
+                failed.add((triple, needed, neighbours))
+                if spent >= budget:
+                    break
+            else:
+                return kept, trades, spent, True
+        return kept, trades, spent, False
 
     def slide(self, chosen, direction):
         """Move each cluster to the slot farthest in a direction that still reaches the targets only it reaches"""
@@ -405,6 +533,18 @@ def main():
         print(f"spares_plan: {len(current)} clusters once they slide {name}, and are dropped and merged again")
         if len(current) < len(merged):
             merged = current
+
+    # Trade three clusters within four reaches of each other for two, while the reach and not the share sets the
+    # count. Where the share sets it, the search could only move clusters that the share would add back.
+    if len(merged) > wanted:
+        started = time.process_time()
+        merged, trades, spent, settled = cover.trade_triples(merged, 4 * cover.reach, args.trade_budget)
+        ending = "no further trade" if settled else f"the search stopped at its budget of {args.trade_budget} tests"
+        print(f"spares_plan: {len(merged)} clusters after {trades} trades of three clusters for two, {ending}, "
+              f"{spent} slot and pair tests in {time.process_time() - started:.1f} s")
+    else:
+        print(f"spares_plan: {len(merged)} clusters reach every target and the share asks for {wanted}, so no "
+              "trades are searched")
 
     # Take the runs and anchors first, then the free sites nearest each anchor for the rest of its cluster
     sites = Sites(rows, free)
