@@ -262,6 +262,7 @@ module hge_slice
   hge_slice_scheduler scheduler (
     .clk             (core_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .request_valid   (request_valid),
     .request_level   (request_level),
     .request_last    (request_last),
@@ -371,6 +372,7 @@ module hge_slice
   hge_slice_bist bist (
     .clk            (core_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .bist_start     (bist_start),
     .read_data      (sram_read_data),
     .bist_enable    (bist_enable),

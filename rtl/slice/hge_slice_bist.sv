@@ -5,6 +5,7 @@ module hge_slice_bist
 (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   scan_en,
   input  logic                                   bist_start,
   input  logic [NUM_BANKS-1:0][TABLE_WORD_W-1:0] read_data,
   output logic [NUM_BANKS-1:0]                   bist_enable,
@@ -38,6 +39,8 @@ module hge_slice_bist
   logic                              read_expect;
   logic                              compare_valid;
   logic [NUM_BANKS-1:0][GROUPS-1:0]  mismatch;
+  logic                              data_clk;
+  logic                              fail_clk;
 
   // decode the March C- element
   // Writes use bit 0 of the element number as the background, and reads expect its complement.
@@ -63,7 +66,16 @@ module hge_slice_bist
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the address, background and compare registers only while the engine runs
+  // Every read is compared within the three drain cycles that follow the last step, so running covers it.
+  hge_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (running),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     bist_addr <= {NUM_BANKS{address}};
     bist_background <= {NUM_BANKS{element[0]}};
     port_expect <= !element[0];
@@ -136,7 +148,7 @@ module hge_slice_bist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     read_expect <= port_expect;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int group = 0; group < GROUPS; group++) begin
@@ -146,7 +158,14 @@ module hge_slice_bist
   end
 
   // hold a failing bank until the next start
-  always_ff @(posedge clk) begin
+  hge_clock_gate u_fail_gate (
+    .clk        (clk),
+    .enable     (rst || start || compare_valid),
+    .test_enable(scan_en),
+    .gated_clk  (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
     if (rst || start) begin
       bist_fail <= '0;
     end else if (compare_valid) begin

@@ -5,6 +5,7 @@ module hge_slice_scheduler
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic                                request_valid,
   input  logic [1:0]                          request_level,
   input  logic                                request_last,
@@ -59,6 +60,11 @@ module hge_slice_scheduler
   logic [NUM_BANKS-1:0] younger_left;
   logic                 older_done;
   logic                 take;
+  logic                 advance;
+  logic                 older_load;
+  logic                 younger_load;
+  logic                 older_clk;
+  logic                 younger_clk;
 
   // keep the lowest set bits up to a count
   function automatic logic [NUM_BANKS-1:0] first_banks(input logic [NUM_BANKS-1:0] candidates,
@@ -152,17 +158,32 @@ module hge_slice_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!older_valid || older_done) begin
-      if (younger_valid) begin
-        older <= younger;
-        younger <= incoming;
-      end else begin
-        older <= incoming;
-      end
-    end else if (!younger_valid) begin
-      younger <= incoming;
-    end
+  // Clock each slot's context only when it takes a level that will be valid, since it holds while a level waits
+  // and while the slice is idle. A slot that goes invalid keeps its old context, which no grant or done reads.
+  assign advance = !older_valid || older_done;
+  assign older_load = advance && (younger_valid || request_valid);
+  assign younger_load = request_valid && (advance == younger_valid);
+
+  hge_clock_gate u_older_gate (
+    .clk        (clk),
+    .enable     (older_load),
+    .test_enable(scan_en),
+    .gated_clk  (older_clk)
+  );
+
+  hge_clock_gate u_younger_gate (
+    .clk        (clk),
+    .enable     (younger_load),
+    .test_enable(scan_en),
+    .gated_clk  (younger_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
+    older <= younger_valid ? younger : incoming;
+  end
+
+  always_ff @(posedge younger_clk) begin
+    younger <= incoming;
   end
 
   // load the SRAM address registers

@@ -5,6 +5,7 @@ module hge_cfg_regs
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
 
   input  logic                               request,
   input  logic [4:0]                         request_select,
@@ -46,6 +47,10 @@ module hge_cfg_regs
   logic apply;
   logic rdata_load;
   logic [31:0] rdata_next;
+  logic payload_load;
+  logic payload_clk;
+  logic config_clk;
+  logic rdata_clk;
 
   // Synchronize the request from fabric_clk
   hge_sync u_request_sync (
@@ -114,14 +119,24 @@ module hge_cfg_regs
   end
 
   // Copy the payload once the request is seen, so that a fabric reset cannot change it under the drain
-  always_ff @(posedge clk) begin
+  // Each group below is clocked only in the cycles that load or reset it, since it holds for long stretches.
+  assign payload_load = (state == IDLE) && request_sync;
+
+  hge_clock_gate u_payload_gate (
+    .clk        (clk),
+    .enable     (rst || payload_load),
+    .test_enable(scan_en),
+    .gated_clk  (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     if (rst) begin
       select <= '0;
       write <= 1'b0;
       wdata_scale <= '0;
       wdata_dense <= 1'b0;
       wdata_hash_log <= '0;
-    end else if ((state == IDLE) && request_sync) begin
+    end else begin
       select <= request_select;
       write <= request_write;
       wdata_scale <= request_wdata[3:0];
@@ -134,14 +149,21 @@ module hge_cfg_regs
   // cfg_drained off the enables of all 144 configuration bits.
   assign level = select[3:0];
 
-  always_ff @(posedge clk) begin
+  hge_clock_gate u_config_gate (
+    .clk        (clk),
+    .enable     (rst || apply),
+    .test_enable(scan_en),
+    .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       for (int l = 0; l < NUM_LEVELS; l++) begin
         level_scale[l*SCALE_W +: SCALE_W] <= SCALE_W'(l);
         level_dense[l] <= (l < NUM_SLICES);
         level_hash_log[l*HASH_LOG_W +: HASH_LOG_W] <= HASH_LOG_W'(HASH_LOG_MAX);
       end
-    end else if (apply) begin
+    end else begin
       for (int l = 0; l < NUM_LEVELS; l++) begin
         if (level == 4'(l)) begin
           level_scale[l*SCALE_W +: SCALE_W] <= wdata_scale;
@@ -175,10 +197,15 @@ module hge_cfg_regs
 
   // Hold the read data through a core reset, because the fabric side can still take it under an acknowledge
   // that the reset has already cleared. It is read only behind that acknowledge.
-  always_ff @(posedge clk) begin
-    if (rdata_load) begin
-      core_rdata <= rdata_next;
-    end
+  hge_clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (rdata_load),
+    .test_enable(scan_en),
+    .gated_clk  (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    core_rdata <= rdata_next;
   end
 
 endmodule

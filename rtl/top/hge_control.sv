@@ -12,6 +12,7 @@ module hge_control
   input  logic                               tms,
   input  logic                               tdi,
   input  logic                               scan_mode,
+  input  logic                               scan_en,
 
   input  logic                               ahb_hsel,
   input  logic [11:0]                        ahb_haddr,
@@ -85,6 +86,7 @@ module hge_control
   hge_cfg_regs u_cfg (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .request       (request),
     .request_select(request_select),
     .request_write (request_write),

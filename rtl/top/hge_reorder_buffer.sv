@@ -54,6 +54,8 @@ module hge_reorder_buffer
   logic                                 output_clk;
   logic [ENTRY_W-1:0]                   output_next;
   logic                                 room;
+  logic                                 flags_clk;
+  logic                                 head_clk;
 
   // Store tags by slot
   for (genvar slot = 0; slot < ROB_DEPTH; slot++) begin : g_tag
@@ -77,7 +79,15 @@ module hge_reorder_buffer
   // Mark slots written by each slice
   // Clear a slot in the cycle after it retires, from registers alone, to keep retire off
   // the 256 flags. The head has moved on by then, and the slot gets no new result for many cycles.
-  always_ff @(posedge clk) begin
+  // Clock the flags only in cycles that set, clear or reset them, since they hold between results.
+  hge_clock_gate u_flags_gate (
+    .clk        (clk),
+    .enable     (rst || read_pending || (|result_valid)),
+    .test_enable(scan_en),
+    .gated_clk  (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
     if (rst) begin
       written <= '0;
     end else begin
@@ -106,16 +116,27 @@ module hge_reorder_buffer
   assign room = !((feat_valid && skid_valid) || (feat_valid && read_pending) || (skid_valid && read_pending));
   assign retire = (|(slot_complete & head_select)) && room;
 
-  always_ff @(posedge clk) begin
+  hge_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (rst || retire),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (rst) begin
       head <= '0;
       head_select <= ROB_DEPTH'(1);
+    end else begin
+      head <= head + SLOT_W'(1);
+      head_select <= {head_select[ROB_DEPTH-2:0], head_select[ROB_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       read_pending <= 1'b0;
     end else begin
-      if (retire) begin
-        head <= head + SLOT_W'(1);
-        head_select <= {head_select[ROB_DEPTH-2:0], head_select[ROB_DEPTH-1]};
-      end
       read_pending <= retire;
     end
   end

@@ -5,6 +5,7 @@ module hge_sample_input
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
 
   input  logic                             smp_valid,
   output logic                             smp_ready,
@@ -49,9 +50,19 @@ module hge_sample_input
   logic                                    credit_ok;
   logic                                    slot_ok;
   logic                                    slices_empty;
+  logic                                    port_clk;
+  logic                                    broadcast_clk;
 
   // Register the port
-  always_ff @(posedge clk) begin
+  // The port registers and the broadcast are clocked only for an offered and an accepted sample.
+  hge_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (smp_valid),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     x_in <= smp_x;
     y_in <= smp_y;
     z_in <= smp_z;
@@ -76,7 +87,14 @@ module hge_sample_input
   assign allocate_slot = tail;
 
   // Broadcast to the slices
-  always_ff @(posedge clk) begin
+  hge_clock_gate u_broadcast_gate (
+    .clk        (clk),
+    .enable     (allocate),
+    .test_enable(scan_en),
+    .gated_clk  (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
     slice_slot <= tail;
     slice_x <= x_in;
     slice_y <= y_in;

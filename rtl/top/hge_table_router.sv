@@ -5,6 +5,7 @@ module hge_table_router
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   input  logic                        tbl_valid,
   output logic                        tbl_ready,
@@ -29,9 +30,19 @@ module hge_table_router
   logic                  accept;
   logic [WAIT_W-1:0]     beat_wait;
   logic [1:0]            owner;
+  logic                  port_clk;
+  logic                  route_clk;
 
   // Register the port
-  always_ff @(posedge clk) begin
+  // The port registers and the routed beat are clocked only for an offered and an accepted beat.
+  hge_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (tbl_valid),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     addr_in <= tbl_addr;
     data_in <= tbl_data;
   end
@@ -52,7 +63,14 @@ module hge_table_router
   // The address keeps {slot, pair, word} and drops the owner bits, level[1:0].
   assign owner = addr_in[9:8];
 
-  always_ff @(posedge clk) begin
+  hge_clock_gate u_route_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (route_clk)
+  );
+
+  always_ff @(posedge route_clk) begin
     slice_addr <= {addr_in[11:10], addr_in[7:0]};
     slice_data <= data_in;
   end

@@ -129,6 +129,7 @@ module hge_top
     .tms            (tms),
     .tdi            (tdi),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -167,6 +168,7 @@ module hge_top
   hge_sample_input u_input (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready),
     .smp_x        (smp_x),
@@ -196,6 +198,7 @@ module hge_top
   hge_table_router u_router (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .tbl_valid        (tbl_valid),
     .tbl_ready        (tbl_ready),
     .tbl_addr         (tbl_addr),
