@@ -28,7 +28,7 @@ define groups_level
 	    GROUP_FILE=$(8) GROUP_STAGE=$${mode}_$$corner $(PNR_RUN) flow/common/groups_corner.tcl > $$log 2>&1 \
 	    || { tail -5 $$log; echo "$(1): $$mode $$corner FAIL"; status=1; continue; }; \
 	  grep -c ': group ' $$log > /dev/null || { echo "$(1): $$mode $$corner reported no group"; status=1; }; \
-	  grep ': group ' $$log; \
+	  grep -E ': (group|hold |clock) ' $$log; \
 	done; done; exit $$status
 endef
 

@@ -15,3 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(GROUP_SDC)
 source $::env(GROUP_FILE)
 report_path_groups $::env(GROUP_STAGE)
+
+# Print the macro clock arrivals where the group file reports them
+if {[llength [info procs report_macro_clocks]] > 0} {
+    report_macro_clocks $::env(GROUP_STAGE)
+}

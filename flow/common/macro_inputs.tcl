@@ -1,9 +1,10 @@
 # Macro input groups
 
 # Build one path group for each macro instance and class of input pin, and one over every macro input, so that the
-# worst setup slack into a macro bounds the skew that its clock may take. ::macro_pin_classes holds, for each
-# master, pairs of a class name and the pin name patterns of that class.
+# worst setup slack into a macro bounds how late its clock may come, and the worst hold slack how early.
+# ::macro_pin_classes holds, for each master, pairs of a class name and the pin name patterns of that class.
 set ::path_groups {}
+set ::path_group_checks {max min}
 set ::macro_input_pins {}
 foreach {master classes} $::macro_pin_classes {
     set instances [get_cells -quiet -filter "ref_name == $master" *]
@@ -43,3 +44,23 @@ if {[info exists ::macro_input_sources]} {
     }
 }
 source [file join [file dirname [info script]] path_groups.tcl]
+
+# Print each macro clock pin's arrival, and its offset from the mean arrival at the register clock pins
+proc report_macro_clocks {stage} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" */*] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e5} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    foreach {master classes} $::macro_pin_classes {
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "is_clock == 1"] {
+            set arrival [get_property $pin arrival_max_rise]
+            puts [format "%s: clock %-40s %7.1f ps, %+6.1f ps from the %d registers' mean" $stage \
+                [get_full_name $pin] $arrival [expr {$arrival - $mean}] $count]
+        }
+    }
+}
