@@ -34,7 +34,8 @@ module hge_sram_256x64 (
   assign macro_write_data = bist_enable ? {64{bist_background}} : write_data;
 
   // Clock the macro only in cycles that enable it, since its clock power is drawn on every edge
-  hge_macro_clock_gate macro_gate (
+  // The tree builder drives the macro's clock pin from a buffer behind this gate.
+  hge_clock_gate macro_gate (
     .clk        (clk),
     .enable     (macro_ce),
     .test_enable(scan_en),

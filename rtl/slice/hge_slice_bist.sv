@@ -68,7 +68,7 @@ module hge_slice_bist
 
   // Clock the address, background and compare registers only while the engine runs
   // Every read is compared within the three drain cycles that follow the last step, so running covers it.
-  hge_clock_gate u_data_gate (
+  hge_clock_gate data_gate (
     .clk        (clk),
     .enable     (running),
     .test_enable(scan_en),
@@ -158,7 +158,7 @@ module hge_slice_bist
   end
 
   // hold a failing bank until the next start
-  hge_clock_gate u_fail_gate (
+  hge_clock_gate fail_gate (
     .clk        (clk),
     .enable     (rst || start || compare_valid),
     .test_enable(scan_en),

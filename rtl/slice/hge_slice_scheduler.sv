@@ -164,14 +164,14 @@ module hge_slice_scheduler
   assign older_load = advance && (younger_valid || request_valid);
   assign younger_load = request_valid && (advance == younger_valid);
 
-  hge_clock_gate u_older_gate (
+  hge_clock_gate older_gate (
     .clk        (clk),
     .enable     (older_load),
     .test_enable(scan_en),
     .gated_clk  (older_clk)
   );
 
-  hge_clock_gate u_younger_gate (
+  hge_clock_gate younger_gate (
     .clk        (clk),
     .enable     (younger_load),
     .test_enable(scan_en),
