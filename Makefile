@@ -163,12 +163,15 @@ hge_slice-place: $(SLICE_PLACED_DEF)
 
 # Clock tree, with setup and hold repair after it
 $(SLICE)/cts.sha: $(SLICE)/place.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/bank_clocks.tcl flow/common/clock_tree.tcl flow/common/repair.tcl $(SLICE_TIMING_TCL),$(call settings,$(CTS_VARS)))
+	$(call stamp,$< $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/bank_clocks.tcl $(SLICE_FLOW)/cts_repair.tcl flow/common/clock_tree.tcl \
+	  flow/common/repair.tcl $(SLICE_TIMING_TCL),$(call settings,$(CTS_VARS)))
 
 $(SLICE_LAYOUT)/4_cts.odb: $(SLICE)/cts.sha $(SLICE_PLACED_DEF)
 	@mkdir -p $(SLICE_REPORTS)
 	@echo "hge_slice: clock tree"
 	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/3_place.odb CTS_ARGS='$(CTS_ARGS)' $(PNR_RUN) $(SLICE_FLOW)/cts.tcl > $(SLICE_LOGS)/4_cts.log 2>&1 \
+	  || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/4_1_cts_tree.odb $(PNR_RUN) $(SLICE_FLOW)/cts_repair.tcl >> $(SLICE_LOGS)/4_cts.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
 	@grep -E '^cts(_repair)?:' $(SLICE_LOGS)/4_cts.log
 

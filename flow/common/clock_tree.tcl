@@ -1,4 +1,4 @@
-# Clock tree and repair after it
+# Clock tree
 
 # Price the tree's wires on M5, where its trunks are routed. The platform's clock value (51 ohm/um) is a mix of
 # lower layers and overstates insertion delay by about half.
@@ -15,9 +15,7 @@ if {[info exists ::env(BANK_CLOCK_TARGETS)]} {
     source $::env(FLOW_DIR)/bank_clocks.tcl
 }
 
-# Time the ports from the built tree's mean arrival, and repair
-set ::clock_tree_built 1
-read_modes
-repair_after_tree
-
-write_db $::env(RESULTS_DIR)/4_cts.odb
+# Save the tree for its repair in a session of its own. Read again here, where every mode's scenes exist, the port
+# budgets could count from a RAM-bypass register, which only the test modes clock, and every func port path would
+# look about 180 ps off.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

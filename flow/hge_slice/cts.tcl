@@ -4,5 +4,5 @@ source $::env(FLOW_DIR)/scenes.tcl
 source $::env(FLOW_DIR)/report.tcl
 source [file dirname $::env(FLOW_DIR)]/common/repair.tcl
 
-# Build and repair the tree
+# Build the tree
 source [file dirname $::env(FLOW_DIR)]/common/clock_tree.tcl
