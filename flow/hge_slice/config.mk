@@ -59,7 +59,8 @@ PLACE_DENSITY = 0.65
 PORT_STRIP = 10
 PORT_REACH = 15
 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
-SETUP_SLACK_MARGIN = 0
+# Repair setup to 20 ps, since the bank reads must keep +20 ps at SS and vary by about 10 ps between placements
+SETUP_SLACK_MARGIN = 20
 
 # scan
 SCAN_CHAINS = 16
