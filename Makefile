@@ -163,7 +163,7 @@ hge_slice-place: $(SLICE_PLACED_DEF)
 
 # Clock tree, with setup and hold repair after it
 $(SLICE)/cts.sha: $(SLICE)/place.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/bank_clocks.tcl $(SLICE_FLOW)/cts_repair.tcl flow/common/clock_tree.tcl \
+	$(call stamp,$< $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/bank_clocks.tcl $(SLICE_FLOW)/cts_repair.tcl flow/common/clock_tree.tcl flow/common/clock_mean.tcl \
 	  flow/common/repair.tcl $(SLICE_TIMING_TCL),$(call settings,$(CTS_VARS)))
 
 $(SLICE_LAYOUT)/4_cts.odb: $(SLICE)/cts.sha $(SLICE_PLACED_DEF)

@@ -46,16 +46,10 @@ if {[info exists ::macro_input_sources]} {
 source [file join [file dirname [info script]] path_groups.tcl]
 
 # Print each macro clock pin's arrival, and its offset from the mean arrival at the register clock pins
+source [file join [file dirname [info script]] clock_mean.tcl]
+
 proc report_macro_clocks {stage} {
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" */*] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e5} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    set mean [expr {$sum / $count}]
+    lassign [register_clock_mean] mean count
     foreach {master classes} $::macro_pin_classes {
         foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "is_clock == 1"] {
             set arrival [get_property $pin arrival_max_rise]

@@ -4,21 +4,11 @@
 # come later against the registers than in release 2.0 by more than BANK_CLOCK_LATE ps at SS. The tree balances
 # the macro behind its gate only to within its skew limit. A pin that comes later than that moves its gate's
 # clock input one level up the tree, which gives it about one clock buffer's delay back.
-proc register_clock_mean {} {
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" */*] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e5} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    return [expr {$sum / $count}]
-}
+source [file join [file dirname $::env(FLOW_DIR)] common clock_mean.tcl]
 
 proc bank_clock_offset {macro} {
     set pin [get_pins -of_objects $macro -filter "is_clock == 1"]
-    return [expr {[get_property $pin arrival_max_rise] - [register_clock_mean]}]
+    return [expr {[get_property $pin arrival_max_rise] - [lindex [register_clock_mean] 0]}]
 }
 
 estimate_parasitics -placement
