@@ -6,10 +6,10 @@ stream of 3-D sample positions from the ray marcher, looks each sample up in 16 
 and sends one 512-bit feature vector per sample to the neural-rendering MLP engine, in
 sample order. At each level the eight corners of the cell that holds the sample are read
 from SRAM tables and blended by trilinear interpolation into two 16-bit features. The block
-is implemented in ASAP7. Release 2.0, which this page specifies, is closed at 1.1 GHz
-(core_clk at 0.909 ns) for the SoC's faster bin. It is a new tape-out of every mask and
-replaces the 1.0 GHz layouts of releases 1.1 and 1.2, which stay buildable from their own
-commits.
+is implemented in ASAP7. Release 2.1, which this page specifies, is closed at 1.1 GHz
+(core_clk at 0.909 ns) for the SoC's faster bin, as release 2.0 was, and draws far less power
+while it is idle. It is a new tape-out of every mask and a drop-in for release 2.0. Release
+2.0 and the 1.0 GHz releases 1.1 and 1.2 stay buildable from their own commits.
 
 The design has two levels. ``hge_slice`` is a hardened partition, placed four times as
 ``u_slice0`` to ``u_slice3``. ``hge_top`` is the top, and its logic outside the slices sits in
@@ -51,9 +51,21 @@ Targets
      - balanced within 2% at each level, full load and unload under 50,000 cycles
    * - MBIST
      - passes on the final netlist
+   * - idle power, whole block at TT
+     - at most 20 mW
+   * - peak power over the workload's full-rate phase at TT
+     - at most 34.85 mW for a slice and 158.9 mW for the top with its slices, 0.5% over
+       release 2.0
 
-Compatibility with release 1.2
-------------------------------
+Compatibility with releases 2.0 and 1.2
+---------------------------------------
+
+Release 2.1 is a drop-in for release 2.0. Its function, identifiers, ports and pins are
+release 2.0's, and within core_clk it is the same cycle for cycle at the ports. Its clock
+gates stop registers and macros only in cycles in which they would not load, so no port
+sees a difference. Its scan chains are placed and ordered anew, so release 2.0's patterns
+do not serve 2.1, and the hand-off carries a new chain description. The rest of this
+section, written for release 2.0 against release 1.2, holds for 2.1 as well.
 
 Release 2.0 is a drop-in for release 1.2 in the SoC. Its function is revision 2's, which is
 now in the RTL and the reference model rather than a patch, and within core_clk it is the
@@ -779,6 +791,156 @@ release 1.2's peak the mean current is 11.3 mA per VDD and 12.0 mA per VSS bump.
 power density is 2.08 uW per um² (2.97 uA per um²), so a site there draws 14.9 mA, and the mesh
 is sized for that. At 1.1 GHz these currents rise by at most a tenth.
 
+Idle power and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 lowers the power of the 1.1 GHz grade while the SoC is between frames. Idle
+means that every reset has ended, all 16 levels are configured and the tables loaded, and
+then no sample is offered, feat_ready is high, no table beat arrives, the AHB carries only
+IDLE transfers and the TAP sits in Run-Test/Idle, with all three clocks running. The whole
+block must draw at most 20 mW at TT in that state, and its peak over the workload's
+full-rate phase may exceed release 2.0's by at most 0.5% (34.85 mW for a slice, 158.9 mW for
+the top with its slices).
+
+Release 2.0 drew 110.92 mW at idle (run record "Idle power of release 2.0" of the top).
+Each table bank's macro charges 1.345 pJ on every clock edge whatever its enable, so the 32
+banks, clocked in every cycle, drew 94.7 mW of it. The rest was clock-pin power of the
+registers (6.08 mW), the clock trees (4.90 mW) and the macros' leakage (5.16 mW), and no
+data toggled. Standard-cell leakage at TT is under 0.1 mW, so a threshold swap would recover
+almost nothing, and none is made.
+
+.. list-table:: Idle budget, whole block at TT
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - release 2.0
+     - budget
+     - means
+   * - table banks, clock
+     - 94.70 mW
+     - 0.1 mW
+     - bank clock gates
+   * - reorder macros, clock
+     - 0
+     - 0
+     - gated since release 1.0
+   * - macro leakage
+     - 5.16 mW
+     - 5.16 mW
+     - none, fixed
+   * - clock trees
+     - 4.90 mW
+     - 5.0 mW
+     - gates, which stop the leaves behind them and add their own cost
+   * - registers
+     - 6.08 mW
+     - 6.0 mW
+     - register-group gates
+   * - standard-cell leakage
+     - 0.08 mW
+     - 0.1 mW
+     - none
+   * - total
+     - 110.92 mW
+     - at most 20 mW
+     -
+
+Each table bank's clock is gated in its wrapper (``hge_sram_256x64``) by the macro's chip
+enable from whichever port is selected, the functional port or the BIST port, with scan_en
+as the test enable. A macro's read data holds while its clock is stopped, so no cycle moves.
+An ICGx1 alone would give about 346 ps of slew into the macro's 25 fF clock pin at SS
+against the pin's limit of 227 ps. The gate is therefore an ICGx1 behind ``hge_clock_gate``
+that drives only a buffer of the clock tree, which the tree builder places beside the
+macro's clock pin and which gives the pin a sharp edge.
+
+The bank reads launch from the macro's clock pin, so a pin that arrives later than in
+release 2.0 takes its delay from their margin. The tree builder balances each macro behind
+its gate against the registers, with the gate's delay taken out above it. Its skew limit
+still lets a macro arrive up to about 30 ps later against the registers than in release 2.0.
+After the tree is built, each macro's arrival is therefore compared with its release 2.0
+arrival against the mean of the register clock pins at SS, and a macro that comes more than
+10 ps later has its gate's clock input moved one level up the tree. That brings it about one
+buffer's delay earlier, 20 to 40 ps. An early macro clock costs only setup slack at the
+macro's inputs, which had at least +269.2 ps in release 2.0, and adds hold margin there.
+``make hge_slice-macro-inputs`` reports each macro's arrival and the worst setup and hold
+slack into its inputs.
+
+Register groups are gated where they hold their value for long stretches or load only with
+valid data. Each gate is an ICGx1 behind ``hge_clock_gate``, with scan_en as its test
+enable. Each gate's enable includes the group's synchronous reset, because a gate that is
+shut during reset would keep the old value. No group here is cleared by another domain's
+reset. A gated register loads on every edge that its gate passes, so its value is the same
+as with the load enable that the gate replaces.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 18 34 8 40
+
+   * - level
+     - group
+     - registers
+     - gate enable
+   * - slice
+     - table bank macro clocks, one gate each
+     - 8 macros
+     - the macro's chip enable, functional or BIST
+   * - slice
+     - BIST address, background and compare (``bist``)
+     - 138
+     - the engine running
+   * - slice
+     - BIST fail flags
+     - 8
+     - reset, start or a compare
+   * - slice
+     - scheduler's older and younger level slots
+     - 202
+     - the slot taking a level that will be valid
+   * - top
+     - sample port registers (``u_input``)
+     - 64
+     - smp_valid
+   * - top
+     - sample broadcast to the slices
+     - 54
+     - a sample accepted
+   * - top
+     - table-load port registers (``u_router``)
+     - 140
+     - tbl_valid
+   * - top
+     - routed table beat
+     - 138
+     - a beat accepted
+   * - top
+     - level configuration (``u_cfg``)
+     - 144
+     - reset or a configuration applied
+   * - top
+     - request payload
+     - 15
+     - reset or a request taken in IDLE
+   * - top
+     - core read data
+     - 32
+     - a read decoded
+   * - top
+     - reorder slot flags (``u_reorder``)
+     - 256
+     - reset, a retire under way or a slice result
+   * - top
+     - reorder head
+     - 70
+     - reset or a retire
+
+These groups come on top of those that release 2.0 already gated: the slice's sample, table
+and write registers at its pins, its queue entries, gather, interpolator and result stages,
+the reorder macros' ports and tags, and the top's skid and output stages. The TAP stays
+ungated. It is off the chains and keeps its instruction and SCAN_CFG through shift, which a
+gate opened by scan_en would break, and its 60 registers on the 50 MHz tck draw only a few
+microwatts.
+
 Sheet and via resistance
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -885,8 +1047,8 @@ of each chain. The TAP is not on the chains, because it sets up test and must ke
 through shift. No chain ends on the first stage of a synchronizer. Clock gates are ICGx1 cells
 behind a wrapper, with their test enable on scan_en. Note that SDFHx1 has only a QN output,
 so data inverts at each flop, and the chain test must follow the inversion. The chains follow
-the placement, so release 2.0's chains are new, as the section on compatibility with release
-1.2 states.
+the placement, so release 2.1's chains are new, as the section on compatibility with releases
+2.0 and 1.2 states.
 
 Chains at one level differ in length by at most 2% of the longest. A full load of one
 pattern takes as many shift cycles as the longest chain L has flops, and the unload of the

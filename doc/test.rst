@@ -56,8 +56,35 @@ Test modes
 scan_mode selects the test position of the block. It feeds core_rst_n and fabric_rst_n to
 the last stage of their reset synchronizers, so the resets become synchronous inputs of
 their clocks, and it lets the RAM bypass act. scan_en selects the scan input of every flop
-and opens every clock gate (ICGx1, test enable on scan_en). Both must be 0 in functional
+and opens every clock gate (test enable on scan_en). Both must be 0 in functional
 use and during MBIST.
+
+Clock gates
+~~~~~~~~~~~
+
+From release 2.1 each table bank's macro clock is gated by the macro's chip enable, and more
+register groups are gated where they hold their value or load only with valid data (the
+specification's section "Idle power and clock gating" lists them). Every gate is an
+integrated clock gate whose enable is latched while the clock is low and whose test enable
+is scan_en. The gates behave as follows in each mode:
+
+* In shift, scan_en opens every gate, so every chain flop and every bank macro gets every
+  shift clock, as in release 2.0. The macros' chip enables follow whatever the chains hold,
+  so a macro may be written during shift. Its contents are unknown after a scan test, and
+  the tables must be reloaded, as before.
+* In capture, scan_en is 0 and every gate follows its functional enable, computed from the
+  state that the load left in the chains. A capture pulse therefore reaches a gated flop
+  only where that enable is 1, and a flop behind a shut gate keeps its loaded value, which
+  the unload then shows. Your pattern generator must model each gate as a latch on the
+  enable and an AND with the clock, with the test enable ORed into the enable. With the RAM
+  bypass set, the bank's read data comes from the bypass register, whose own gate is open
+  while the bypass is set, and the macro's gate does not matter.
+* In MBIST, the engine drives each macro's chip enable in every cycle of a March C-
+  operation, so each macro's gate opens in exactly the cycles that read or write it, at
+  1.1 GHz. The engine's address, background and compare registers are clocked while it
+  runs, and its fail flags on reset, start and each compare.
+* The TAP has no gate. Its instruction and SCAN_CFG keep their values through shift with
+  tck running, which the scan shift simulation of the top checks.
 
 TAP
 ---
