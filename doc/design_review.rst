@@ -15,6 +15,12 @@ changes, the RTL patch and the gate patch of revision 2. Rows G1 to G5 come from
 the plan of release 2.0, the speed grade at 1.1 GHz, before the work on it began. Their fixes
 are in the specification, the interface page, the test description and the integration
 notes. Their last column gives the result of the release 2.0 build at commit 8419b39.
+Rows I1 to I5 come from a reading of the plan of release 2.1, the power recovery of the
+1.1 GHz grade, against the requirements and the kit's views before the work on it began.
+Rows I6 and I7 come from an independent reading of its RTL change, which also ran the old
+and new versions of every changed module side by side on random inputs and resets (no
+mismatch at any port in 200,000 to 500,000 cycles per module). Their last column gives the
+result of the release 2.1 build.
 
 The last column names the testbench run (``hge_tb`` with its plusargs), the sign-off check
 or the project script that covers the finding, and its result in the runs of the last
@@ -592,3 +598,73 @@ landing (see the README).
        identifiers, which the held testbench checks.
      - the chain file of the 2.0 hand-off, and the scan shift simulation through all 76
        chains of the 2.0 netlists, which passes in 630 cycles
+   * - I1
+     - A gate enabled by a group's write enable alone stops its synchronous reset. After an
+       MBIST run that ends with bank 3 of slice 1 failing, a core reset alone at its minimum
+       length would leave done and fail bit 11 set, so AHB and the TAP would still report a
+       finished run. A fabric reset in mid-transfer would leave a gated pending request set,
+       and gated configuration registers would stay unknown through reset from power-up.
+     - serious
+     - Each gate's enable includes its group's synchronous reset, and the other domain's
+       reset where that reset also clears the group. No group gated in release 2.1 is
+       cleared by another domain's reset, and the AHB slave's registers stay ungated.
+     - the held bench's reset runs (test=resets, seeds 9 and 12), the four-state reset
+       simulation on the final netlists, and the MBIST reset case on the final netlists, which
+       ends a run with 11 fail bits set, takes a core reset alone of 20 ns and reads the status
+       cleared through AHB and the TAP; its bad input, the status registers' clock stopped from
+       the reset on, fails it
+   * - I2
+     - With the TAP gated and scan_en as the test enable, every tck edge during shift would
+       load a gated data register from tdi and then its update register, so SCAN_CFG's RAM
+       bypass bit and the instruction would take what tdi carries, and the next capture
+       would read the banks instead of the bypass. The saving is a few microwatts.
+     - serious
+     - The TAP stays ungated.
+     - the scan shift simulation of the top with tck running through the whole shift, which
+       loads SCAN_CFG before and reads the instruction and SCAN_CFG back after; its bad input,
+       the TAP's registers loaded from tdi in shift, fails it
+   * - I3
+     - The idle budget left out what no step reduces. The 40 macros leak 5.16 mW whatever is
+       done, and standard-cell leakage at TT is under 0.15 mW, so a threshold swap recovers
+       almost nothing. About 14.7 mW remains for all standard-cell power at idle, while the
+       pipeline registers' clock pins and the trees still toggle.
+     - serious
+     - Release 2.0's idle power is measured first and the budget written part by part, with
+       the macro leakage fixed. Register groups that hold or load only with valid data are
+       gated, and no threshold swap is made.
+     - the idle power check: release 2.0 reads 110.92 mW and fails; the before and after
+       figures of each means by part are in the run records "Idle power of release 2.0",
+       "Table bank clock gates" and "Register group gates"
+   * - I4
+     - The first peak bound allowed 20 uW over release 2.0 in a slice, but eight gates cost
+       about 22 uW, and an ICGx1 into the macro's 25 fF clock pin gives about 346 ps of slew
+       at SS against the pin's limit of 227 ps.
+     - minor
+     - The bound is 0.5% over release 2.0 (34.85 mW slice, 158.9 mW top). Each gate drives
+       a buffer of the tree at the macro's clock pin.
+     - sign-off's power goals and electrical check at both levels
+   * - I5
+     - The bank reads launch from the macro's clock pin and closed at +38.3 ps at SS in release
+       2.0. An ICGx1 takes 38 to 56 ps from clock to gated clock at SS, so a tree that left
+       that delay on the branch would fail a floor of +20 ps.
+     - minor
+     - Each gated macro keeps its release 2.0 arrival against the registers as its target.
+       The tree balances the gate's delay above it, and a macro that still comes more than
+       10 ps late has its gate's clock input moved one level up the tree.
+     - the clock-arrival table of both releases in the integration notes, the path-group
+       report with the bank reads, and sign-off slack
+   * - I6
+     - The bank gate's wrapper instantiated an ICGx3, which the slice's synthesis and
+       repair may not use, so the built slice had an ICGx1 driving a BUFx12f at each bank,
+       and the comment stated a sizing that was not built.
+     - minor
+     - The wrapper is the common ICGx1 gate, and the specification says that the tree's
+       buffer behind it drives the macro's clock pin.
+     - the final netlist of the slice, and sign-off's electrical check of the slew at the
+       macro clock pins
+   * - I7
+     - The slice's new gate instances were named with a ``u_`` prefix, unlike the slice's
+       other gates.
+     - minor
+     - Renamed to ``data_gate``, ``fail_gate``, ``older_gate`` and ``younger_gate``.
+     - none needed; no script looks the names up
