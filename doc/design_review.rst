@@ -612,7 +612,8 @@ landing (see the README).
        simulation on the final netlists, and the MBIST reset case on the final netlists, which
        ends a run with 11 fail bits set, takes a core reset alone of 20 ns and reads the status
        cleared through AHB and the TAP; its bad input, the status registers' clock stopped from
-       the reset on, fails it
+       the reset on, fails it (every bench run passes, and the MBIST reset case passes on the
+       final netlists)
    * - I2
      - With the TAP gated and scan_en as the test enable, every tck edge during shift would
        load a gated data register from tdi and then its update register, so SCAN_CFG's RAM
@@ -632,9 +633,10 @@ landing (see the README).
      - Release 2.0's idle power is measured first and the budget written part by part, with
        the macro leakage fixed. Register groups that hold or load only with valid data are
        gated, and no threshold swap is made.
-     - the idle power check: release 2.0 reads 110.92 mW and fails; the before and after
-       figures of each means by part are in the run records "Idle power of release 2.0",
-       "Table bank clock gates" and "Register group gates"
+     - the idle power check: release 2.0 reads 110.92 mW and fails, release 2.1 reads
+       11.68 mW and passes; the before and after figures of each means by part are in the run
+       records "Idle power of release 2.0", "Table bank clock gates" and "Register group
+       gates"
    * - I4
      - The first peak bound allowed 20 uW over release 2.0 in a slice, but eight gates cost
        about 22 uW, and an ICGx1 into the macro's 25 fF clock pin gives about 346 ps of slew
@@ -642,7 +644,8 @@ landing (see the README).
      - minor
      - The bound is 0.5% over release 2.0 (34.85 mW slice, 158.9 mW top). Each gate drives
        a buffer of the tree at the macro's clock pin.
-     - sign-off's power goals and electrical check at both levels
+     - sign-off's power goals and electrical check at both levels (34.31 mW for the slice and
+       155.68 mW for the top with its slices; no slew over a limit)
    * - I5
      - The bank reads launch from the macro's clock pin and closed at +38.3 ps at SS in release
        2.0. An ICGx1 takes 38 to 56 ps from clock to gated clock at SS, so a tree that left
@@ -652,7 +655,8 @@ landing (see the README).
        The tree balances the gate's delay above it, and a macro that still comes more than
        10 ps late has its gate's clock input moved one level up the tree.
      - the clock-arrival table of both releases in the integration notes, the path-group
-       report with the bank reads, and sign-off slack
+       report with the bank reads, and sign-off slack (bank reads +54.2 ps at SS in func and
+       mbist, every macro at most 5.5 ps later against the registers than in release 2.0)
    * - I6
      - The bank gate's wrapper instantiated an ICGx3, which the slice's synthesis and
        repair may not use, so the built slice had an ICGx1 driving a BUFx12f at each bank,
@@ -661,7 +665,7 @@ landing (see the README).
      - The wrapper is the common ICGx1 gate, and the specification says that the tree's
        buffer behind it drives the macro's clock pin.
      - the final netlist of the slice, and sign-off's electrical check of the slew at the
-       macro clock pins
+       macro clock pins (passes; 25.6 ps at SS on the flow's extraction of one build)
    * - I7
      - The slice's new gate instances were named with a ``u_`` prefix, unlike the slice's
        other gates.

@@ -15,14 +15,14 @@ The ports, registers and the rules that a testbench checks are specified in
 *Andermatt-HGE interface*. The derivations behind the sizes are in *Andermatt-HGE
 specification*, and scan and MBIST are described in *Andermatt-HGE test description*.
 
-This page describes release 2.0, the block at 1.1 GHz for the SoC's faster bin. It is a new
-tape-out of every mask, and it keeps the outline, signal pins and supply pins of release 1.2,
-so you place it as you placed release 1.2 and keep the pins of the 1.2 abstract. Within
-core_clk it behaves as release 1.2 cycle for cycle, and it has the same registers and
-identifiers.
+This page describes release 2.1, the block at 1.1 GHz for the SoC's faster bin with its idle
+power recovered. It is a new tape-out of every mask and a drop-in for release 2.0, which kept
+the outline, signal pins and supply pins of release 1.2, so you place it as you placed those
+releases and keep the pins of the 1.2 abstract. Within core_clk it behaves as releases 2.0
+and 1.2 cycle for cycle, and it has the same registers and identifiers.
 
-The figures measured on layouts come from the layouts of the release build of commit 8419b39
-and the sign-off runs on them (run records "Release 2.0"). The tables marked as generated are
+The figures measured on layouts come from the layouts of the release build of commit 70f4a35
+and the sign-off runs on them (run records "Release 2.1"). The tables marked as generated are
 written by the project's scripts, as the last section explains.
 
 Outline and pins
@@ -30,7 +30,7 @@ Outline and pins
 
 The top is the die. It is two slices tall with a 9.72 um channel between them, and slice,
 spine and slice wide. The west slices are mirrored about the Y axis, so that every slice has
-its pin edge towards the spine. The tables below come from release 2.0's layouts. The top's
+its pin edge towards the spine. The tables below come from release 2.1's layouts. The top's
 outline, pins and supply pins are those of release 1.2.
 
 .. include:: generated/pin_map.rst
@@ -47,7 +47,7 @@ The top's signal pins, by bus, with the span that each bus takes along its edge:
    :end-before: .. pin-table-hge_slice
 
 The slice's pins, in its own coordinates, are needed only if you read the slice abstract.
-This table is release 2.0's. The slice's pins can move along its edge from one release to
+This table is release 2.1's. The slice's pins can move along its edge from one release to
 the next:
 
 .. include:: generated/pin_map.rst
@@ -153,16 +153,86 @@ to 63, and the lockup latch at its end. The arrivals are taken with the extracte
 and without the 5% OCV derate, at the active edge of each register. You need them to
 balance your clock tree against the block, and the budgets above count from their mean.
 
-The table below is release 2.0's. Its clock trees are built anew, so its arrivals differ from
-release 1.2's, and you balance your tree against these.
+The table below is release 2.1's. Its clock trees are built anew, so its arrivals differ from
+release 2.0's, and you balance your tree against these.
 
 .. include:: generated/port_clock.rst
 
-At SS the core_clk registers of the samples, features and table load each spread over at
-most 8.6 ps. The spread of core_clk as a whole (19.8 ps) comes from the scan registers, which
-include the first flops of the slice chains and the lockup latches. The sign-off command's
-own skew figure (20.4 ps for core_clk at the top) counts the top's registers alone and is not
-this one.
+In release 2.1 the registers of the samples and the table load sit behind clock gates that
+smp_valid and tbl_valid enable, and the table counts each gate's clock pin among the
+registers that these ports reach. A gate's clock pin comes about 115 ps (samples) and 96 ps
+(table load) ahead of the registers behind it, because the tree takes the gate's delay out
+above it, so the skew of those two rows (119.5 and 98.1 ps at SS) is that offset. The port
+registers themselves spread over 9.8 ps (samples), 6.5 ps (table load) and 8.2 ps (features)
+at SS, and sign-off's own figure for the skew at the port registers is 12.6 ps. The enables
+are timed against the gate's earlier edge, within the budgets above, and sign-off's slack
+passes in every mode at SS and FF. The spread of core_clk's scan row (21.6 ps) comes from
+the first flops of the slice chains and the lockup latches.
+
+Clock arrival at the table banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 each table bank's clock passes a gate beside the macro. The bank reads launch
+from the macro's clock pin, so the flow holds each macro to its release 2.0 arrival against the
+mean of the slice's register clock pins and lets it come earlier (the specification's section
+"Idle power and clock gating"). The table gives each macro's arrival from the slice's clock
+port and, in brackets, its offset from that mean, in ps, with the extracted parasitics of each
+release's sign-off run and without the OCV derate (``make hge_slice-macro-inputs``). The
+registers' mean lies at 180.4 ps at SS in release 2.0 and at 201.9 ps in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - release 2.0, SS
+     - release 2.1, SS
+     - release 2.0, FF
+     - release 2.1, FF
+   * - 0
+     - 170.5 (-9.9)
+     - 179.0 (-22.9)
+     - 101.6 (-3.0)
+     - 103.5 (-10.4)
+   * - 1
+     - 170.9 (-9.5)
+     - 179.3 (-22.5)
+     - 101.5 (-3.1)
+     - 104.0 (-9.9)
+   * - 2
+     - 174.0 (-6.5)
+     - 167.6 (-34.2)
+     - 99.9 (-4.7)
+     - 91.4 (-22.5)
+   * - 3
+     - 164.7 (-15.8)
+     - 166.0 (-35.8)
+     - 97.6 (-7.0)
+     - 90.1 (-23.8)
+   * - 4
+     - 179.5 (-1.0)
+     - 180.0 (-21.9)
+     - 106.9 (+2.3)
+     - 99.5 (-14.4)
+   * - 5
+     - 164.9 (-15.6)
+     - 178.8 (-23.1)
+     - 98.2 (-6.3)
+     - 98.2 (-15.7)
+   * - 6
+     - 182.4 (+1.9)
+     - 209.3 (+7.4)
+     - 109.6 (+5.0)
+     - 119.9 (+6.0)
+   * - 7
+     - 182.2 (+1.7)
+     - 207.5 (+5.6)
+     - 109.4 (+4.8)
+     - 118.6 (+4.7)
+
+Banks 6 and 7 come 5.5 and 3.9 ps later against the registers than in release 2.0 at SS, the
+others 7 to 29 ps earlier. The bank reads keep +54.2 ps at SS in func and mbist (release 2.0:
++38.3 ps). The worst setup slack into any bank's inputs is +280.8 ps at SS, and the worst hold
+slack +20.0 ps at FF (release 2.0: +269.2 and +20.6 ps).
 
 Resets
 ------
@@ -261,10 +331,12 @@ Test
 ----
 
 The block has 76 scan chains, all reached from its own scan ports. Scan capture and MBIST
-run at 1.1 GHz. The chains of release 2.0 are placed and ordered anew, so the patterns of
-release 1.2 do not serve it, and its hand-off carries a new chain file to build them from.
-Because both releases read the same IDCODE and ID, the SoC's own identification tells a 2.0
-part from a 1.2 part. In release 1.2 a load, capture and unload took 631 cycles.
+run at 1.1 GHz. The chains of release 2.1 are placed and ordered anew, so the patterns of
+releases 2.0 and 1.2 do not serve it, and its hand-off carries a new chain file to build them
+from. Because the releases read the same IDCODE and ID, the SoC's own identification tells a
+2.1 part from a 2.0 or 1.2 part. In release 1.2 a load, capture and unload took 631 cycles.
+Release 2.1 adds clock gates, which your pattern generator must model as the test
+description's section "Clock gates" says.
 
 MBIST is started through the TAP and takes about 2,600 core_clk cycles. Keep core_clk at
 1.1 GHz and core_rst_n high during a run, and reload the tables afterwards, because every
@@ -306,16 +378,60 @@ The feed points are written by ``flow/hge_top/bumps.py`` into the power configur
 top's sign-off (``signoff/hge_top.power.toml``). Drop in the package and in the bumps
 themselves is outside the block's budget.
 
+Idle power
+~~~~~~~~~~
+
+Release 2.1 gates each table bank's clock and the register groups that hold their value or
+load only with valid data, so the block draws little while the SoC is between frames. Idle
+means that every reset has ended, the levels are configured and the tables loaded, and then
+no sample or table beat arrives, feat_ready is high, the AHB carries only IDLE transfers and
+the TAP rests in Run-Test/Idle, with all three clocks running. The specification limits the
+whole block to 20 mW at TT in that state. ``make idle-power`` simulates the final netlists in
+such a window of 2,000 core cycles and takes the power at TT with the extracted parasitics of
+both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 2.0
+     - release 2.1
+   * - table banks (32)
+     - 94.70 mW
+     - 0.00 mW
+   * - reorder macros (8), leakage apart
+     - 0.00 mW
+     - 0.00 mW
+   * - clock network
+     - 4.90 mW
+     - 3.22 mW
+   * - registers
+     - 6.08 mW
+     - 3.21 mW
+   * - macro leakage
+     - 5.16 mW
+     - 5.16 mW
+   * - standard-cell leakage
+     - 0.08 mW
+     - 0.09 mW
+   * - total
+     - 110.92 mW
+     - 11.68 mW
+
+The macro figures come from their typical-only Liberty and are estimates. A frame that starts
+after idle needs no warm-up, because the gates open in the first cycle that loads a register
+or reads a bank.
+
 Peak power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Peak power is the sustained full-rate encode with every bank active. The specification limits
 static drop to 3% per rail at 1.25 times peak power, which is 2.4% at peak, and shares it out
-between the levels because their drops add. The shares are the same at 1.1 GHz. Release 2.0
+between the levels because their drops add. The shares are the same at 1.1 GHz. Release 2.1
 takes its power and drop at 1.1 GHz on its own layouts, with the macro power floors of the
 specification's section "Peak power", which scale those of release 1.2 with the frequency.
 
-The figures below are release 2.0's, at 1.1 GHz, from the release build of commit 8419b39.
+The figures below are release 2.1's, at 1.1 GHz, from the release build of commit 70f4a35.
 
 .. list-table::
    :header-rows: 1
@@ -327,35 +443,36 @@ The figures below are release 2.0's, at 1.1 GHz, from the release build of commi
      - run
    * - ``hge_slice``, each
      - 0.3%
-     - 34.68 mW over the full-rate phase
-     - 0.204% / 0.204%
+     - 34.31 mW over the full-rate phase (release 2.0: 34.68 mW)
+     - 0.201% / 0.238%
      - slice release build
    * - ``hge_top``, with the slices
      - 2.1%
-     - 158.1 mW over the full-rate phase
-     - 0.935% / 0.957%
+     - 155.68 mW over the full-rate phase (release 2.0: 158.11 mW)
+     - 0.926% / 0.946%
      - top release build
    * - both levels added, worst rails
      - 2.4%
      -
-     - 1.161%, which is 1.451% at 1.25 times peak
+     - 1.184%, which is 1.480% at 1.25 times peak
      - ``scripts/add_ir_drop.py`` on both runs
 
 Both runs took power at TT over the workload's full-rate phase (3,974.4 to 6,668 ns of the
 workload run), with every bank active. The locked testbench makes core_clk from half periods
 that its 1 ps precision rounds to 455 ps, so the workload runs at 0.910 ns, against the
-0.909 ns that sign-off times. Each table bank counts 3.10 to 3.12 mW from its Liberty clock
-energy, over the floor of 2.75 mW. Each reorder-buffer macro counts 1.63 mW, whose clocks are
-gated by their enables, and 0.22 mW added in the top's sign-off configuration, 1.85 mW in all
-against the floor of 1.65 mW (``scripts/check_macro_power.py`` on the power reports of both
-runs).
+0.909 ns that sign-off times. Each table bank counts 3.09 to 3.12 mW from its Liberty clock
+energy, over the floor of 2.75 mW, because the full-rate phase reads every bank in nearly
+every cycle and its gate stays open. Each reorder-buffer macro counts 1.63 mW, whose clocks
+are gated by their enables, and 0.22 mW added in the top's sign-off configuration, 1.85 mW in
+all against the floor of 1.65 mW (``scripts/check_macro_power.py`` on the power reports of
+both runs).
 
 The top's worst drop on both rails falls at the supply pins of ``u_slice2`` (43.74 um, 268.1
-to 268.5 um), as in release 1.2. On the same grid, run record "Power grid at peak" of the top
-found most of it in the M8 and M9 mesh between the slices' pin line and the bump columns, and
-less than 1 mV in the M6 pins, the M7 straps and V6. The slice's own worst drop falls at
-core_clk tree buffers (``clkbuf_leaf_52_core_clk`` at 39.69, 129.33 um on VDD, and
-``clkbuf_leaf_55_core_clk`` at 67.07, 164.16 um on VSS).
+to 268.5 um), as in releases 1.2 and 2.0. On the same grid, run record "Power grid at peak"
+of the top found most of it in the M8 and M9 mesh between the slices' pin line and the bump
+columns, and less than 1 mV in the M6 pins, the M7 straps and V6. The slice's own worst drop
+falls at a core_clk tree buffer on VDD (``clkbuf_leaf_7_core_clk`` at 15.93, 96.39 um) and in
+the logic channel on VSS (67.12, 128.52 um).
 
 Spare cells
 -----------
@@ -378,19 +495,19 @@ part in the chain files, the timing views or MBIST.
      - share of the logic cells
      - largest distance from a logic cell to a spare
    * - ``hge_slice``, each of four
-     - 23
-     - 276
-     - 1.67%
-     - 18.3 um
+     - 22
+     - 264
+     - 1.58%
+     - 18.9 um
    * - ``hge_top``, own layout
-     - 28
-     - 336
-     - 2.09%
-     - 19.1 um
+     - 26
+     - 312
+     - 1.91%
+     - 19.0 um
 
-The figures are release 2.0's, from ``scripts/check_spares.py`` on the final layouts of the
-release build of commit 8419b39, with distances between cell centres. With four slices, the
-block carries 1,440 spare cells, 1.75% of its 82,095 logic cells. The top's share is higher
+The figures are release 2.1's, from ``scripts/check_spares.py`` on the final layouts of the
+release build of commit 70f4a35, with distances between cell centres. With four slices, the
+block carries 1,368 spare cells, 1.64% of its 83,165 logic cells. The top's share is higher
 than the slice's because its logic is spread along the spine and into the west channel, so
 the reach of 20 um rather than the share of 1.5% sets its count. The plan takes the fewest
 clusters that keep that reach, and no cluster of the top can be dropped without leaving a
@@ -399,9 +516,9 @@ within 5 um of it or of a lockup latch, or within a macro's 2 um halo. The pictu
 ``doc/images/hge_slice_spares.png`` and ``doc/images/hge_top_spares.png`` show the clusters
 with the macros.
 
-Release 2.0 places its spares anew, at about 1.5% with a reach of 20 um at both levels, and
-the top leaves out the clusters that stand closer together than the reach needs. Its counts
-and distances come from its own layouts.
+Release 2.1 places its spares anew, at about 1.5% with a reach of 20 um at both levels. The
+top's plan also searches for three clusters that two can replace, which gives 26 clusters
+where release 2.0 had 28. Its counts and distances come from its own layouts.
 
 The spare flip-flop has no scan, so a register that a metal-only change builds from it is on
 no chain. The specification's section on spare cells gives the netlists of a register with a
@@ -411,8 +528,9 @@ Revision 2 in release 1.2
 -------------------------
 
 Revision 2 is the metal-only change of the 1.1 top that release 1.2 carries, for the SoC's
-second tape-out. Release 2.0 has its function in the RTL and makes every mask anew, so
-nothing of the patch below carries over to it, and its cells, chains and masks are its own.
+second tape-out. Releases 2.0 and 2.1 have its function in the RTL and make every mask anew,
+so nothing of the patch below carries over to them, and their cells, chains and masks are
+their own.
 
 Revision 2 reads the ID register as 0x48470002 and the IDCODE as 0x24847001, and answers
 byte and halfword reads with the whole register (*Andermatt-HGE interface*, section "Narrow
@@ -433,8 +551,8 @@ Hand-off views
 ``make handoff`` builds the views of both levels from their final layouts into
 ``build/handoff/hge_slice/`` and ``build/handoff/hge_top/``. The four slices share one set of
 ``hge_slice`` views, and the top's views are built against them. A manifest in each folder
-lists every file with the stage that made it. The views of release 2.0 replace those of
-release 1.2 in full, and its chain files describe the new chains. The views of revision 2
+lists every file with the stage that made it. The views of release 2.1 replace those of
+release 2.0 in full, and its chain files describe the new chains. The views of revision 2
 (``build/handoff/hge_top_eco/``, with its mask list and the comparison of its abstract with
 1.1's) belong to release 1.2 and are built from that release's commit, as the README says.
 

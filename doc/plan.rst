@@ -811,39 +811,47 @@ almost nothing, and none is made.
 
 .. list-table:: Idle budget, whole block at TT
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 16 16 16 18
 
    * - part
      - release 2.0
      - budget
+     - release 2.1
      - means
    * - table banks, clock
      - 94.70 mW
      - 0.1 mW
+     - 0.00 mW
      - bank clock gates
    * - reorder macros, clock
+     - 0
      - 0
      - 0
      - gated since release 1.0
    * - macro leakage
      - 5.16 mW
      - 5.16 mW
+     - 5.16 mW
      - none, fixed
    * - clock trees
      - 4.90 mW
      - 5.0 mW
-     - gates, which stop the leaves behind them and add their own cost
+     - 3.22 mW
+     - gates, which stop the leaves behind them
    * - registers
      - 6.08 mW
      - 6.0 mW
+     - 3.21 mW
      - register-group gates
    * - standard-cell leakage
      - 0.08 mW
      - 0.1 mW
+     - 0.09 mW
      - none
    * - total
      - 110.92 mW
-     - at most 20 mW
+     - 16.4 mW, under the limit of 20 mW
+     - 11.68 mW
      -
 
 Each table bank's clock is gated in its wrapper (``hge_sram_256x64``) by the macro's chip

@@ -9,14 +9,14 @@ in the top for the eight reorder-buffer macros. An IEEE 1149.1 TAP starts MBIST,
 result and holds the scan configuration. This page gives what you need to build scan and
 MBIST patterns at the block's ports, which are specified in *Andermatt-HGE interface*.
 
-This page describes release 2.0, whose core_clk runs at 1.1 GHz in scan capture and MBIST.
-Its chains are placed and ordered anew on its own layouts, so the patterns of release 1.2 do
-not serve it, and you build its patterns from the chain file of its hand-off views. Releases
-1.2 and 2.0 read the same IDCODE, so the test program tells the parts apart by the SoC's own
-identification.
+This page describes release 2.1, whose core_clk runs at 1.1 GHz in scan capture and MBIST
+and whose clock gates stop idle registers and banks. Its chains are placed and ordered anew
+on its own layouts, so the patterns of releases 2.0 and 1.2 do not serve it, and you build
+its patterns from the chain file of its hand-off views. Releases 1.2, 2.0 and 2.1 read the
+same IDCODE, so the test program tells the parts apart by the SoC's own identification.
 
 The tables marked as generated, and the figures below that were measured on netlists, are
-release 2.0's. They come from the layouts of the release build of commit 8419b39 at 1.1 GHz.
+release 2.1's. They come from the layouts of the release build of commit 70f4a35 at 1.1 GHz.
 If you build patterns from other layouts, regenerate the tables from them first, as the last
 section explains.
 
@@ -211,7 +211,7 @@ whether a bit leaves the chain inverted against the way it entered, because SDFH
 only a QN output.
 
 The table lists the chains of release 1.2. It serves release 1.2 parts only, and the chains
-of a 2.0 part are those of the chain file in its hand-off.
+of a 2.1 part are those of the chain file in its hand-off.
 
 .. include:: generated/scan_chains.rst
 
@@ -226,10 +226,10 @@ cycles.
 
 .. include:: generated/scan_summary.rst
 
-The load of 315 cycles takes 3.15 us at 100 MHz. On the layouts of release 2.0 the scan
+The load of 315 cycles takes 3.15 us at 100 MHz. On the layouts of release 2.1 the scan
 shift simulation of the final netlists (``scripts/scan_shift_sim.py``) shifted a random
 pattern through every chain with no mismatch and no unknown bit, in 630 cycles (run records
-"Release 2.0").
+"Release 2.1").
 
 The top's run also shows that the TAP keeps its state through shift with tck running. Before
 the shift it resets the TAP, loads instruction 1001 and SCAN_CFG with the RAM bypass set, and
@@ -237,8 +237,8 @@ reads the bypass bit back. It then shifts with tck at 20 ns and tms and tdi low.
 shift it reads the data register that the instruction selects, which must still be one bit
 long and capture 1, and then loads 1001 again and reads SCAN_CFG, which must still be 1.
 Capture-IR loads 0001 whatever the instruction, so the length and capture value of the
-selected register are what identify the instruction. On the final netlists of release 2.0
-both reads found SCAN_CFG with the bypass set. ``make scan-failures`` repeats the run with the
+selected register are what identify the instruction. On the final netlists of releases 2.0
+and 2.1 both reads found SCAN_CFG with the bypass set. ``make scan-failures`` repeats the run with the
 instruction and SCAN_CFG registers forced to take tdi at every tck edge of the shift, as they
 would behind a clock gate that scan_en opens, and the run must fail.
 
@@ -252,8 +252,8 @@ serves all four copies: chain k of ``u_slice<s>`` is block chain 16s+k, and its 
 ``u_slice<s>/`` followed by the name in the file. The top's file describes chains 64 to 75.
 A file that lists a chain 16s+k with names that begin with ``u_slice<s>/`` was traced through
 the slices and needs no such mapping. Fields not listed below can be ignored. The chain files
-of release 2.0 come from its own placement, and their cells and order differ from release
-1.2's.
+of release 2.1 come from its own placement, and their cells and order differ from release
+2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +327,10 @@ March C- makes 10 operations per word with a solid background, one per cycle, so
 engines take 2,560 cycles on their 256-word banks. The reorder-buffer engine takes about 390
 cycles (six elements of 64 words with one idle cycle after each) and finishes first. The
 drain of an empty pipeline, the engine start and the completion add 24 cycles to the 2,560
-between the start pulse and done, in release 2.0 as in release 1.2.
+between the start pulse and done, in releases 2.1 and 2.0 as in release 1.2.
 
-The table gives release 2.0's figures at 1.1 GHz beside release 1.2's at 1.0 GHz. The time
+The table gives release 2.1's figures at 1.1 GHz, which equal release 2.0's, beside release
+1.2's at 1.0 GHz. The time
 from Update-DR to the start pulse depends on the ratio of tck to core_clk (*Andermatt-HGE
 interface*, section "Clock ratio at the crossings").
 
@@ -338,7 +339,7 @@ interface*, section "Clock ratio at the crossings").
    :widths: 50 25 25
 
    * - interval, no sample in flight
-     - release 2.0, measured
+     - release 2.1, measured
      - release 1.2, measured
    * - tck edge leaving Update-DR to the start pulse on core_clk
      - 3.0 ns
@@ -351,9 +352,10 @@ interface*, section "Clock ratio at the crossings").
      - 2,587.5 ns at 1.0 GHz
 
 These figures come from ``scripts/mbist_cycles.py``, which counts the cycles in the MBIST
-simulation of the final netlists of the layouts of commit 8419b39 (release 2.0's). In the
-clean case of the same simulation (``scripts/mbist_netlist_sim.py``) on those netlists, done
-rose with all 40 fail bits clear through both the TAP and AHB. Faults in the macros do not change the run
+simulation of the final netlists of the layouts of commit 70f4a35 (release 2.1's), where
+every bank's macro is clocked through its gate. In the clean case of the same simulation
+(``scripts/mbist_netlist_sim.py``) on those netlists, done rose with all 40 fail bits clear
+through both the TAP and AHB. Faults in the macros do not change the run
 length. Samples in flight lengthen the run by their drain, which
 is at most the 20-cycle latency plus the time that the feature port needs to send the
 vectors that the reorder buffer holds.
@@ -393,7 +395,7 @@ Fail-bit map
 Fail bit 8s+b belongs to table bank b of slice s, and fail bit 32+2s+k to reorder-buffer
 macro k of slice s. Slice instances are ``u_slice0`` (south-west) to ``u_slice3``
 (north-east), and a bank's name inside its slice is ``g_bank[b].sram.macro``. The centres are
-release 2.0's, in the top's coordinates from its south-west corner. Each fail bit belongs to the same macro in both releases.
+release 2.1's, in the top's coordinates from its south-west corner. Each fail bit belongs to the same macro in every release.
 
 .. include:: generated/mbist_map.rst
 

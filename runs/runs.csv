@@ -45,3 +45,7 @@ hge_slice,19-release-2.0,signoff,28.9,0.0,7.2,,0,2583.0,16780,SIGNOFF PASS at 1.
 hge_top,25-release-2.0,signoff,82.7,0.0,11.8,0,0,2510.2,16415,SIGNOFF PASS at 1.1 GHz in make release from a fresh clone of 8419b39; IR 0.935% VDD 0.957% VSS; 158.1 mW; hold buffers 5.23%; 336 spares in 28 clusters 2.09% 19.1 um; flat +28.5/+10.3 ps; own checks pass at 3fcdb60; LEF equal to 1.2's
 hge_slice,21-release-2.0-one-commit,signoff,28.9,0.0,7.2,,0,2583.0,16780,make release from start to end in a fresh clone of 7dac922; SIGNOFF PASS 27 and release 28; layouts equal to the build of 8419b39 but GDS time stamps; own checks pass
 hge_top,26-release-2.0-one-commit,signoff,82.7,0.0,11.8,0,0,2510.2,16415,make release from start to end in a fresh clone of 7dac922; SIGNOFF PASS 28 and release 29; layouts equal to the build of 8419b39 but GDS time stamps; own checks pass
+hge_top,27-idle-power-2.0,idle power,,,,,,,,release 2.0's final layouts at 7dac922: idle 110.92 mW at TT against 20 mW (FAIL as it must); banks 94.70 registers 6.08 clock 4.90 macro leakage 5.16 mW; placed variant 109.66 mW
+hge_slice,22-bank-clock-gates,route,35.6,0.0,32.5,0,0,2591.9,16970,bank clock gates: idle at placement 109.66 to 14.51 mW; bank reads +26.6 ps with the tree as built and +32.9 ps with late gates moved up; repair after the tree in its own session (8.27% to 5.95% hold buffers); setup margin 20 ps gives bank reads +52.5 ps; peak 34.31 mW
+hge_top,28-spare-cover,placement,,,,,,,,trades of three spare clusters for two: 2.0's top placement 28 to 26 clusters; 2.1's top 26 clusters with no further trade; slice 22 share-bound
+hge_top,29-register-gates,placement,,,,,,,,register group gates: idle registers at placement 1.2 to 0.75 mW a slice and 1.60 to 0.33 mW in the top; 14.51 to 12.39 mW with 2.0's top; bench passes; no new mutant survivor
