@@ -612,8 +612,8 @@ landing (see the README).
        simulation on the final netlists, and the MBIST reset case on the final netlists, which
        ends a run with 11 fail bits set, takes a core reset alone of 20 ns and reads the status
        cleared through AHB and the TAP; its bad input, the status registers' clock stopped from
-       the reset on, fails it (every bench run passes, and the MBIST reset case passes on the
-       final netlists)
+       the reset on, fails it (every bench run passes, and the four-state reset simulation
+       and the MBIST reset case pass on the final netlists)
    * - I2
      - With the TAP gated and scan_en as the test enable, every tck edge during shift would
        load a gated data register from tdi and then its update register, so SCAN_CFG's RAM
@@ -623,7 +623,8 @@ landing (see the README).
      - The TAP stays ungated.
      - the scan shift simulation of the top with tck running through the whole shift, which
        loads SCAN_CFG before and reads the instruction and SCAN_CFG back after; its bad input,
-       the TAP's registers loaded from tdi in shift, fails it
+       the TAP's registers loaded from tdi in shift, fails it (passes on the final netlists,
+       630 cycles)
    * - I3
      - The idle budget left out what no step reduces. The 40 macros leak 5.16 mW whatever is
        done, and standard-cell leakage at TT is under 0.15 mW, so a threshold swap recovers

@@ -454,7 +454,7 @@ The figures below are release 2.1's, at 1.1 GHz, from the release build of commi
    * - both levels added, worst rails
      - 2.4%
      -
-     - 1.184%, which is 1.480% at 1.25 times peak
+     - 1.184%, which is 1.481% at 1.25 times peak
      - ``scripts/add_ir_drop.py`` on both runs
 
 Both runs took power at TT over the workload's full-rate phase (3,974.4 to 6,668 ns of the
