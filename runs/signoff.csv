@@ -3,37 +3,37 @@ hge_slice,bench_latency_cycles,20
 hge_slice,bench_peak_end_ns,6668
 hge_slice,bench_peak_start_ns,3974.4
 hge_slice,bench_throughput_pct,99.2
-hge_slice,cell_area_um2,2583.02
+hge_slice,cell_area_um2,2591.87
 hge_slice,core_area_um2,11388.8
 hge_slice,die_area_um2,15140.2
 hge_slice,excepted_endpoints,192
 hge_slice,exceptions,7
-hge_slice,hold_slack_ns,0.00715
+hge_slice,hold_slack_ns,0.011855
 hge_slice,multicycles,19
 hge_slice,period_ns,0.909
-hge_slice,power_mw,34.6787
-hge_slice,setup_slack_ns,0.02887
-hge_slice,synth_cells,13691
-hge_slice,timed_endpoints,29456
-hge_slice,wire_length_um,124150
+hge_slice,power_mw,34.3108
+hge_slice,setup_slack_ns,0.040328
+hge_slice,synth_cells,13491
+hge_slice,timed_endpoints,29512
+hge_slice,wire_length_um,123109
 hge_top,bench_latency_cycles,20
 hge_top,bench_peak_end_ns,6668
 hge_top,bench_peak_start_ns,3974.4
 hge_top,bench_throughput_pct,99.2
-hge_top,cell_area_um2,2510.22
+hge_top,cell_area_um2,2550.74
 hge_top,core_area_um2,84437
 hge_top,die_area_um2,84437
 hge_top,excepted_endpoints,2064
 hge_top,exceptions,63
-hge_top,hold_slack_ns,0.011837
+hge_top,hold_slack_ns,0.012784
 hge_top,max_delays_ns,0.909
 hge_top,multicycles,26
 hge_top,period_ns,0.909
-hge_top,power_mw,158.108
-hge_top,setup_slack_ns,0.082667
-hge_top,synth_cells,10681
-hge_top,timed_endpoints,41838
-hge_top,wire_length_um,286731
+hge_top,power_mw,155.676
+hge_top,setup_slack_ns,0.082206
+hge_top,synth_cells,10593
+hge_top,timed_endpoints,41897
+hge_top,wire_length_um,290622
 hge_top_eco,bench_latency_cycles,20
 hge_top_eco,bench_peak_end_ns,7321.5
 hge_top_eco,bench_peak_start_ns,4361.5
