@@ -57,6 +57,9 @@ by 0.37 mW, most of it in the registers that the gates stop at the full rate (th
 and in the clock tree below them. The drop rose to 0.238%, which stays under the slice's
 share of 0.3%; its cause was not looked into.
 
+The release run at the end of ``make release`` (``--release``, with the recorded figures) gave
+``SIGNOFF PASS hge_slice: 28 passed``, the record check among them.
+
 Bank clocks
 -----------
 

@@ -53,6 +53,9 @@ Sign-off
      - 26 of 30, 18 of 20
      - 26 of 30, 19 of 20
 
+The release run at the end of ``make release`` (``--release``, with the recorded figures) gave
+``SIGNOFF PASS hge_top: 29 passed``, the record and levels checks among them.
+
 Idle power by part, in mW, from ``make idle-power`` on the final layouts with the TT
 parasitics of both sign-off runs::
 
