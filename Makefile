@@ -347,7 +347,7 @@ include flow/common/groups.mk
 
 # Scan, cell-share and reset checks of both levels and the own checks, each run also after one has failed
 OWN_CHECKS := hge_slice-scan hge_slice-scan-sim hge_slice-cells hge_top-scan hge_top-scan-sim hge_top-cells \
-  hge_top-fourstate own-checks
+  hge_top-fourstate hge_top-fourstate-netlist own-checks
 
 own-checks-all:
 	@status=0; \

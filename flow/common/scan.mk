@@ -31,7 +31,8 @@ define scan_report
 	exit $$status
 endef
 
-.PHONY: hge_slice-scan hge_slice-scan-sim hge_slice-cells hge_top-scan hge_top-scan-sim hge_top-fourstate scan-failures
+.PHONY: hge_slice-scan hge_slice-scan-sim hge_slice-cells hge_top-scan hge_top-scan-sim hge_top-fourstate \
+  hge_top-fourstate-netlist scan-failures
 
 # Slice chains on the routed slice: balance, latches, and a shift through every chain
 hge_slice-scan: $(SLICE_SCAN_JSON) $(SLICE_FINAL_DEF)
@@ -75,9 +76,13 @@ hge_top-scan-sim: $(TOP_CHAIN_FILE)
 	  --core-period-ns $(CORE_PERIOD_NS),\
 	  $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_CHAIN_FILE))
 
-# Control outputs after each reset, on the RTL
+# Control outputs after each reset, on the RTL and on the final netlists of both levels
 hge_top-fourstate:
 	python3 scripts/fourstate_reset.py --work build/scan/fourstate_rtl --core-period-ns $(CORE_PERIOD_NS)
+
+hge_top-fourstate-netlist: $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)
+	python3 scripts/fourstate_reset.py --design $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) \
+	  --work build/scan/fourstate_netlist --core-period-ns $(CORE_PERIOD_NS)
 
 # Every check above on its bad input. In the last, the instruction and SCAN_CFG take tdi at each tck edge of the
 # shift, as TAP registers behind a gate that scan_en opens would.
