@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_spares import PHYSICAL_ONLY, spare_clusters  # noqa: E402
+from check_spares import PHYSICAL_ONLY, spare_clusters, verdict  # noqa: E402
 
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SPARE_SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "common" / "spares.mk"
@@ -141,10 +141,7 @@ def main():
         failures.append(f"SLVT share {slvt_share:.2f}% is over {args.slvt_limit}%")
     if hold_share >= args.hold_limit:
         failures.append(f"hold buffers take {hold_share:.2f}% of cell area, not under {args.hold_limit}%")
-    for failure in failures:
-        print(f"check_cells: {failure}")
-    print("check_cells: FAIL" if failures else "check_cells: PASS")
-    return 1 if failures else 0
+    return verdict("check_cells", failures)
 
 
 if __name__ == "__main__":

@@ -263,6 +263,14 @@ def redundant_clusters(args, units, components, boxes, masters, sites, row_lines
             f"that it reaches within {radius} um" for number in redundant(masks, sorted(masks))]
 
 
+def verdict(name, failures):
+    """Print each failure and the verdict; return the exit status."""
+    for failure in failures:
+        print(f"{name}: {failure}")
+    print(f"{name}: FAIL" if failures else f"{name}: PASS")
+    return 1 if failures else 0
+
+
 def main():
     args = parse_arguments()
     masters, sites = read_lefs(args.lef)
@@ -387,10 +395,7 @@ def main():
         failures += redundant_clusters(args, units, components, boxes, masters, sites, row_lines, logic, spares,
                                        clusters)
 
-    for failure in failures:
-        print(f"check_spares: {failure}")
-    print("check_spares: FAIL" if failures else "check_spares: PASS")
-    return 1 if failures else 0
+    return verdict("check_spares", failures)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,6 @@
 
 import argparse
 import os
-import re
 import sys
 from pathlib import Path
 
@@ -129,14 +128,7 @@ def write_bench(path, clocks):
         for index, output in enumerate(CONTROLS):
             lines.append(f"    $display(\"RESET {name} {output} samples %0d unknown %0d first %0.1f\", "
                          f"samples[{number}][{index}], unknown[{number}][{index}], first_unknown[{number}][{index}]);")
-    lines += [
-        "    $display(\"RESET done\");",
-        "    $finish;",
-        "  end",
-        "endmodule",
-        "",
-    ]
-    Path(path).write_text("\n".join(lines))
+    simulation.write_bench(path, lines, "RESET done")
 
 
 def main():
@@ -171,11 +163,9 @@ def main():
         return 1
 
     # Judge every output in every phase
-    reports = {}
-    for line in result.stdout.splitlines():
-        match = re.match(r"RESET (\S+) (\S+) samples (\d+) unknown (\d+) first (\S+)", line)
-        if match:
-            reports[(match.group(1), match.group(2))] = (int(match.group(3)), int(match.group(4)), match.group(5))
+    summary = r"RESET (\S+) (\S+) samples (\d+) unknown (\d+) first (\S+)"
+    reports = {(name, output): (int(samples), int(unknown), first)
+               for name, output, samples, unknown, first in simulation.result_lines(result.stdout, summary)}
     failures = simulation.run_failures(result, "RESET done")
     print(f"  {'phase':14s}" + "".join(f"{name:>15s}" for name in CONTROLS))
     for name, _ in phases():

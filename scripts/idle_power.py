@@ -14,7 +14,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
-from mbist_netlist_sim import INPUTS, OUTPUTS, REG_STATUS, module_of  # noqa: E402
+import simulation  # noqa: E402
+import top_bench  # noqa: E402
+from mbist_netlist_sim import module_of  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 POWER_SCRIPT = ROOT / "scripts/idle_power.tcl"
@@ -47,7 +49,6 @@ BENCH = """\
 `timescale 1ns/1ps
 module {bench_top};
 {declarations}
-  logic ahb_hready;
   logic [31:0] read_data;
   logic read_error;
   logic write_error;
@@ -57,10 +58,7 @@ module {bench_top};
   int errors;
   logic watching = 1'b0;
 
-  hge_top dut (.*);
-
-  // loop the slave's ready back, as on a bus with one slave
-  assign ahb_hready = ahb_hreadyout;
+{dut}
 
 {clocks}
 
@@ -84,36 +82,14 @@ module {bench_top};
 
   // read one AHB word
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
-    @(negedge fabric_clk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
-    @(posedge fabric_clk);
-    while (ahb_hready !== 1'b1) @(posedge fabric_clk);
-    @(negedge fabric_clk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_haddr = 12'd0;
+{read_address_phase}
     ahb_data_phase(error);
     data = ahb_hrdata;
   endtask
 
   // write one AHB word
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output logic error);
-    @(negedge fabric_clk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = 1'b1;
-    ahb_hsize = 3'd2;
-    @(posedge fabric_clk);
-    while (ahb_hready !== 1'b1) @(posedge fabric_clk);
-    @(negedge fabric_clk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_haddr = 12'd0;
+{write_address_phase}
     ahb_hwrite = 1'b0;
     ahb_hwdata = data;
     ahb_data_phase(error);
@@ -122,25 +98,10 @@ module {bench_top};
   endtask
 
   initial begin
-    // Hold every input idle, with the feature sink ready
 {idle}
-    core_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
-    trst_n = 1'b1;
     errors = 0;
 
-    // Power up with all three resets, then release them
-    #0.1;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
-    trst_n = 1'b0;
-    #30;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    @(negedge fabric_clk);
-    fabric_rst_n = 1'b1;
-    trst_n = 1'b1;
-    repeat (40) @(posedge core_clk);
+{power_up}
     $display("IDLE out of reset at %0.3f ns", $realtime);
 
     // Take the TAP from Test-Logic-Reset to Run-Test/Idle, where it stays
@@ -148,11 +109,7 @@ module {bench_top};
     tap_step(1'b0);
 
     // Wait until the core side answers
-    polls = 0;
-    do begin
-      ahb_read(12'h{status:03x}, read_data, read_error);
-      polls++;
-    end while ((read_error || read_data[0] !== 1'b1) && polls < 100);
+{wait_ready}
     $display("IDLE core ready after %0d polls at %0.3f ns", polls, $realtime);
 
     // Configure every level and read it back
@@ -240,24 +197,29 @@ def parse_arguments():
     parser.add_argument("--report", help="result file")
     parser.add_argument("--seed", type=int, default=1)
     clock_periods.add_argument(parser)
-    parser.add_argument("--simulator", default=os.environ.get("CHECKS_SIMULATOR"),
-                        help="simulator command, with {files}, {top} and {seed} in its words")
+    simulation.add_command_argument(parser)
     parser.add_argument("--timer", default=os.environ.get("CHECKS_TIMER"),
                         help="command that runs a Tcl script on OpenSTA's commands")
     return parser.parse_args()
 
 
+def address_phase(write):
+    """Bench lines of an address phase that waits for the slave, then leaves the bus idle."""
+    return "\n".join(top_bench.ahb_request(write) + [
+        "    @(posedge fabric_clk);",
+        "    while (ahb_hready !== 1'b1) @(posedge fabric_clk);",
+        "    @(negedge fabric_clk);",
+        "    ahb_hsel = 1'b0;",
+        "    ahb_htrans = 2'b00;",
+        "    ahb_haddr = 12'd0;",
+    ])
+
+
 def write_bench(path, core_period_ns, window, vcd):
-    declarations = "\n".join(f"  logic [{width - 1}:0] {name};" for name, width in {**INPUTS, **OUTPUTS}.items())
-    periods = clock_periods.periods(core_period_ns)
-    clocks = "\n".join(clock_periods.clock_block(name, period) for name, period in periods.items())
-    idle_values = {"feat_ready": 1, "tms": 1}
-    idle = "\n".join(f"    {name} = {width}'d{idle_values.get(name, 0)};" for name, width in INPUTS.items()
-                     if name not in periods and not name.endswith("rst_n"))
     Path(path).write_text(BENCH.format(
-        bench_top=BENCH_TOP, declarations=declarations, clocks=clocks, idle=idle, status=REG_STATUS,
-        level_cfg=REG_LEVEL_CFG, levels=LEVELS, pairs=PAIRS, words=WORDS,
-        settle=SETTLE_CYCLES, window=window, vcd=vcd))
+        **top_bench.parts(core_period_ns), bench_top=BENCH_TOP, read_address_phase=address_phase(write=False),
+        write_address_phase=address_phase(write=True), level_cfg=REG_LEVEL_CFG, levels=LEVELS, pairs=PAIRS,
+        words=WORDS, settle=SETTLE_CYCLES, window=window, vcd=vcd))
 
 
 GATE = re.compile(r"^(\s*)(ICG\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
@@ -332,27 +294,20 @@ def simulate(args, netlists, work):
     cells = [str(path) for path in kit_models.prepare(work / "cells", args.cells)]
     files = cells + [str(Path(path).resolve()) for path in args.models] + [str(path) for path in netlists]
     (folder / "files.f").write_text("\n".join(files + [str(folder / f"{BENCH_TOP}.sv")]) + "\n")
-    command = [word.format(files=folder / "files.f", top=BENCH_TOP, seed=args.seed)
-               for word in shlex.split(args.simulator)]
     print(f"idle_power: simulating {args.window_cycles} idle core cycles, log in {folder / 'sim.log'}", flush=True)
     started = time.monotonic()
     try:
-        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=SIM_MINUTES * 60)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        raise SystemExit(f"idle_power: FAIL, the simulator did not run: {error}")
+        result = simulation.run_command(args.simulator, folder, BENCH_TOP, args.seed, SIM_MINUTES)
+    except simulation.NotRun as error:
+        raise SystemExit(f"idle_power: FAIL, {error}")
     output = result.stdout + result.stderr
-    (folder / "sim.log").write_text(output)
     print(f"idle_power: the simulation took {time.monotonic() - started:.0f} s", flush=True)
     for line in result.stdout.splitlines():
         if re.match(r"IDLE (out of reset|core ready|configured|loaded|window)", line):
             print(f"  {line}")
 
     # Judge the run itself before its dump is used
-    failures = []
-    if result.returncode != 0:
-        failures.append(f"the simulator exited with {result.returncode}")
-    if "IDLE end" not in result.stdout:
-        failures.append("the bench did not finish")
+    failures = simulation.run_failures(result, "IDLE end")
     configured = re.search(r"^IDLE configured (\d+) levels with (\d+) errors", result.stdout, re.MULTILINE)
     if not configured or configured.group(2) != "0":
         failures.append("the levels were not all configured and read back")

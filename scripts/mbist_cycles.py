@@ -2,10 +2,7 @@
 """MBIST run length on the final netlists, in core_clk cycles"""
 
 import argparse
-import os
 import re
-import shlex
-import subprocess
 import sys
 from pathlib import Path
 
@@ -13,6 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
 import mbist_netlist_sim  # noqa: E402
+import simulation  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -50,8 +48,7 @@ def parse_arguments():
     parser.add_argument("--work", default="build/docs/mbist_cycles")
     parser.add_argument("--seed", type=int, default=1)
     clock_periods.add_argument(parser)
-    parser.add_argument("--simulator", default=os.environ.get("CHECKS_SIMULATOR"),
-                        help="simulator command, with {files}, {top} and {seed} in its words")
+    simulation.add_command_argument(parser)
     return parser.parse_args()
 
 
@@ -98,17 +95,14 @@ def main():
     (work / "files.f").write_text("\n".join(cells + models + netlists + [str(bench)]) + "\n")
 
     # Simulate
-    command = [word.format(files=work / "files.f", top="mbist_netlist_tb", seed=args.seed)
-               for word in shlex.split(args.simulator)]
     print(f"mbist_cycles: {' '.join(netlists)} at core_clk {core_period_ns:g} ns, log in {work / 'sim.log'}", flush=True)
     try:
-        result = subprocess.run(command, cwd=work, capture_output=True, text=True,
-                                timeout=mbist_netlist_sim.SIM_MINUTES * 60)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"mbist_cycles: FAIL, the simulator did not run: {error}")
+        result = simulation.run_command(args.simulator, work, "mbist_netlist_tb", args.seed,
+                                        mbist_netlist_sim.SIM_MINUTES)
+    except simulation.NotRun as error:
+        print(f"mbist_cycles: FAIL, {error}")
         return 1
     output = result.stdout + result.stderr
-    (work / "sim.log").write_text(output)
 
     # Read the probe
     start = re.search(r"^CYCLES start pulse at ([\d.]+) ns$", output, re.MULTILINE)

@@ -2,16 +2,16 @@
 """MBIST simulation on the final netlists"""
 
 import argparse
-import os
 import re
-import shlex
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
+import simulation  # noqa: E402
+import top_bench  # noqa: E402
+from top_bench import REG_STATUS  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 MODELS = sorted((ROOT / "rtl/models").glob("*.sv"))
@@ -21,19 +21,6 @@ BANKS = 8
 TIMEOUT_NS = 200000
 SIM_MINUTES = 120
 MARCH_CYCLES = 10 * 256
-
-# Ports of hge_top, as the interface specification gives them
-INPUTS = {
-    "core_clk": 1, "core_rst_n": 1, "fabric_clk": 1, "fabric_rst_n": 1, "tck": 1, "trst_n": 1,
-    "smp_valid": 1, "smp_x": 16, "smp_y": 16, "smp_z": 16, "smp_tag": 16, "feat_ready": 1,
-    "tbl_valid": 1, "tbl_addr": 12, "tbl_data": 128,
-    "ahb_hsel": 1, "ahb_haddr": 12, "ahb_htrans": 2, "ahb_hwrite": 1, "ahb_hsize": 3, "ahb_hwdata": 32,
-    "tms": 1, "tdi": 1, "scan_en": 1, "scan_mode": 1, "scan_in": 76,
-}
-OUTPUTS = {
-    "smp_ready": 1, "feat_valid": 1, "feat_data": 512, "feat_tag": 16, "tbl_ready": 1,
-    "ahb_hreadyout": 1, "ahb_hresp": 1, "ahb_hrdata": 32, "tdo": 1, "scan_out": 76,
-}
 
 # Cells planted into the macro models of the faults case: kind, fail bit, word, bit, and the aggressor word of a
 # coupled cell, which is set when the same bit of the aggressor falls. Bank 1 of slice 0 and reorder macro 1 of
@@ -66,7 +53,6 @@ IDCODE_VALUE = 0x24847001
 IR_MBIST = 0b1000
 MBIST_DR_BITS = 2 + MACROS
 REG_ID = 0x000
-REG_STATUS = 0x004
 REG_MBIST_STATUS = 0x010
 REG_MBIST_FAIL0 = 0x014
 REG_MBIST_FAIL1 = 0x018
@@ -76,7 +62,6 @@ BENCH = """\
 `timescale 1ns/1ps
 module mbist_netlist_tb;
 {declarations}
-  logic ahb_hready;
   logic [{dr_top}:0] tap_status;
   logic [31:0] read_data;
   logic read_error;
@@ -84,60 +69,16 @@ module mbist_netlist_tb;
   int polls;
   realtime reset_start;
 
-  hge_top dut (.*);
-
-  // loop the slave's ready back, as on a bus with one slave
-  assign ahb_hready = ahb_hreadyout;
+{dut}
 
 {clocks}
 {planted}
 
-  // step the TAP once, reading tdo at the rising edge
-  task automatic tap_step(input logic mode, input logic data, output logic out);
-    @(negedge tck);
-    tms = mode;
-    tdi = data;
-    @(posedge tck);
-    out = tdo;
-  endtask
-
-  // load the instruction register from Run-Test/Idle
-  task automatic tap_instruction(input logic [3:0] code);
-    logic out;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int index = 0; index < 4; index++) begin
-      tap_step(index == 3, code[index], out);
-    end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-  endtask
-
-  // shift the data register from Run-Test/Idle
-  task automatic tap_data(input logic [{dr_top}:0] data_in, output logic [{dr_top}:0] data_out);
-    logic out;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int index = 0; index < {dr_bits}; index++) begin
-      tap_step(index == {dr_top}, data_in[index], out);
-      data_out[index] = out;
-    end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-  endtask
-
+{tap_tasks}
   // read one AHB word, address phase then data phase
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
     int waited;
-    @(negedge fabric_clk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
+{ahb_request}
     waited = 0;
     @(posedge fabric_clk);
     while (ahb_hready !== 1'b1 && waited < 1000) begin
@@ -157,32 +98,13 @@ module mbist_netlist_tb;
   endtask
 
   initial begin
-    // Hold every input idle, with the feature sink ready
 {idle}
-    core_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
-    trst_n = 1'b1;
 
-    // Power up with all three resets, then release them
-    #0.1;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
-    trst_n = 1'b0;
-    #30;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    @(negedge fabric_clk);
-    fabric_rst_n = 1'b1;
-    trst_n = 1'b1;
-    repeat (40) @(posedge core_clk);
+{power_up}
     $display("MBIST out of reset at %0.1f ns", $realtime);
 
     // Wait until the core side answers
-    polls = 0;
-    do begin
-      ahb_read(12'h{status:03x}, read_data, read_error);
-      polls++;
-    end while ((read_error || read_data[0] !== 1'b1) && polls < 100);
+{wait_ready}
 
     // Read both identifiers, IDCODE being the instruction after reset
     tap_step(1'b0, 1'b0, tap_out);
@@ -234,8 +156,7 @@ def parse_arguments():
     parser.add_argument("--stop-clock", action="append", default=[], metavar="PREFIX",
                         help="bad input of the reset case: stop the clock of every top register whose name "
                              "starts with PREFIX from the start of the core reset, as a gate that blocks the reset would")
-    parser.add_argument("--simulator", default=os.environ.get("CHECKS_SIMULATOR"),
-                        help="simulator command, with {files}, {top} and {seed} in its words")
+    simulation.add_command_argument(parser)
     return parser.parse_args()
 
 
@@ -307,11 +228,7 @@ def reset_block(stopped_clocks):
     join
 
     // Wait until the core side answers again
-    polls = 0;
-    do begin
-      ahb_read(12'h{REG_STATUS:03x}, read_data, read_error);
-      polls++;
-    end while ((read_error || read_data[0] !== 1'b1) && polls < 100);
+{top_bench.WAIT_READY}
 
     // Read the status through AHB, then through the TAP after its synchronizers have settled
     ahb_read(12'h{REG_MBIST_STATUS:03x}, read_data, read_error);
@@ -323,16 +240,10 @@ def reset_block(stopped_clocks):
 
 
 def write_bench(path, core_period_ns, faults=(), reset=False, stopped_clocks=False):
-    declarations = "\n".join(f"  logic [{width - 1}:0] {name};" for name, width in {**INPUTS, **OUTPUTS}.items())
-    periods = clock_periods.periods(core_period_ns)
-    clocks = "\n".join(clock_periods.clock_block(name, period) for name, period in periods.items())
-    idle_values = {"feat_ready": 1, "tms": 1}
-    idle = "\n".join(f"    {name} = {width}'d{idle_values.get(name, 0)};" for name, width in INPUTS.items()
-                     if name not in periods and not name.endswith("rst_n"))
     Path(path).write_text(BENCH.format(
-        declarations=declarations, clocks=clocks, planted=planted_blocks(faults), idle=idle,
-        reset=reset_block(stopped_clocks) if reset else "", dr_bits=MBIST_DR_BITS,
-        dr_top=MBIST_DR_BITS - 1, ir=IR_MBIST, id=REG_ID, status=REG_STATUS, mbist_status=REG_MBIST_STATUS,
+        **top_bench.parts(core_period_ns), planted=planted_blocks(faults), tap_tasks=top_bench.tap_tasks(MBIST_DR_BITS),
+        ahb_request="\n".join(top_bench.ahb_request(write=False)), reset=reset_block(stopped_clocks) if reset else "",
+        dr_bits=MBIST_DR_BITS, dr_top=MBIST_DR_BITS - 1, ir=IR_MBIST, id=REG_ID, mbist_status=REG_MBIST_STATUS,
         fail0=REG_MBIST_FAIL0, fail1=REG_MBIST_FAIL1, timeout=TIMEOUT_NS))
 
 
@@ -590,27 +501,22 @@ def run_case(case, args, netlists, files, work):
         print(f"  expected fail[39:0] {expected:040b}", flush=True)
 
     # Simulate
-    command = [word.format(files=folder / "files.f", top="mbist_netlist_tb", seed=args.seed)
-               for word in shlex.split(args.simulator)]
     try:
-        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=SIM_MINUTES * 60)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        return [f"the simulator did not run: {error}"]
+        result = simulation.run_command(args.simulator, folder, "mbist_netlist_tb", args.seed, SIM_MINUTES)
+    except simulation.NotRun as error:
+        return [str(error)]
     output = result.stdout + result.stderr
-    (folder / "sim.log").write_text(output)
     for line in output.splitlines():
         if re.match(r"MBIST (out of reset|started|finished)", line):
             print(f"  {line}")
 
     # Judge the run, and for the reset case what follows the reset
-    run_output, _, reset_output = result.stdout.partition("MBIST core reset")
-    failures = judge(run_output, args.core_period_ns, expected) if "MBIST end" in result.stdout else []
-    if "MBIST end" not in result.stdout:
-        failures.append("the bench did not finish")
-    elif case == "reset":
-        failures += judge_reset("MBIST core reset" + reset_output)
-    if result.returncode != 0:
-        failures.insert(0, f"the simulator exited with {result.returncode}")
+    failures = simulation.run_failures(result, "MBIST end")
+    if "MBIST end" in result.stdout:
+        run_output, _, reset_output = result.stdout.partition("MBIST core reset")
+        failures += judge(run_output, args.core_period_ns, expected)
+        if case == "reset":
+            failures += judge_reset("MBIST core reset" + reset_output)
     if len(re.findall(r"^MBIST planted ", result.stdout, re.MULTILINE)) != len(faults):
         failures.append(f"the bench did not report {len(faults)} planted cells")
     if failures and "MBIST end" not in result.stdout:

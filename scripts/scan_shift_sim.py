@@ -13,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
 import simulation  # noqa: E402
+import top_bench  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 SHIFT_PERIOD_NS = 10
@@ -130,7 +131,7 @@ def checker_scopes(checkers, body, top):
     return scopes
 
 
-TAP_TASKS = """\
+TAP_STATE = """\
   logic shifting = 1'b0;
   int tck_edges = 0;
   logic [3:0] ir_captured;
@@ -140,43 +141,6 @@ TAP_TASKS = """\
 
   always @(posedge tck) if (shifting) tck_edges++;
 
-  // step the TAP once, reading tdo at the rising edge
-  task automatic tap_step(input logic mode, input logic data, output logic out);
-    @(negedge tck);
-    tms = mode;
-    tdi = data;
-    @(posedge tck);
-    out = tdo;
-  endtask
-
-  // load the instruction register from Run-Test/Idle, returning what Capture-IR loaded
-  task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);
-    logic out;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int index = 0; index < 4; index++) begin
-      tap_step(index == 3, code[index], out);
-      captured[index] = out;
-    end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-  endtask
-
-  // shift the data register from Run-Test/Idle
-  task automatic tap_data(input logic [{top}:0] data_in, output logic [{top}:0] data_out);
-    logic out;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int index = 0; index < {bits}; index++) begin
-      tap_step(index == {top}, data_in[index], out);
-      data_out[index] = out;
-    end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-  endtask
 """
 
 
@@ -337,7 +301,7 @@ def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_
         if missing:
             raise SystemExit(f"scan_shift_sim: {top} has no TAP port {', '.join(missing)}")
         lines.append("  logic tdo_seen;")
-        lines.append(TAP_TASKS.format(bits=PROBE_BITS, top=PROBE_BITS - 1))
+        lines.append(TAP_STATE.format(top=PROBE_BITS - 1) + top_bench.tap_tasks(PROBE_BITS, capture=True))
         lines.append(clock_periods.clock_block("tck", clock_periods.TCK_PERIOD_NS))
         lines.append("")
 
@@ -402,13 +366,8 @@ def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_
         f"    for (int c = 0; c < {count}; c++)",
         "      $display(\"SCAN chain %0d length %0d checked %0d mismatches %0d unknown %0d\", c, length[c], checked[c],"
         " mismatches[c], unknown[c]);",
-        "    $display(\"SCAN done\");",
-        "    $finish;",
-        "  end",
-        "endmodule",
-        "",
     ]
-    Path(path).write_text("\n".join(lines))
+    simulation.write_bench(path, lines, "SCAN done")
 
 
 def main():
@@ -461,11 +420,9 @@ def main():
         return 1
 
     # Judge every chain from the bench's summary
-    results = {}
-    for line in result.stdout.splitlines():
-        match = re.match(r"SCAN chain (\d+) length (\d+) checked (\d+) mismatches (\d+) unknown (\d+)", line)
-        if match:
-            results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+    summary = r"SCAN chain (\d+) length (\d+) checked (\d+) mismatches (\d+) unknown (\d+)"
+    results = {int(index): [int(value) for value in values]
+               for index, *values in simulation.result_lines(result.stdout, summary)}
     failures = simulation.run_failures(result, "SCAN done")
     for index in sorted(chains):
         if index not in results:
