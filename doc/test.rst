@@ -233,9 +233,11 @@ pattern through every chain with no mismatch and no unknown bit, in 630 cycles (
 
 The top's run also shows that the TAP keeps its state through shift with tck running. Before
 the shift it resets the TAP, loads instruction 1001 and SCAN_CFG with the RAM bypass set, and
-reads the bypass bit back. It then shifts with tck at 20 ns and tms and tdi low. After the
-shift it reads the data register that the instruction selects, which must still be one bit
-long and capture 1, and then loads 1001 again and reads SCAN_CFG, which must still be 1.
+reads the bypass bit back. It then shifts with tck at 20 ns, tms low and tdi carrying a
+pseudo-random pattern of fixed seed, so that a register that shifted tdi in would hold the
+pattern's last bits rather than zeros. After the shift it reads the data register that the
+instruction selects, which must still be one bit long and capture 1, and then loads 1001
+again and reads SCAN_CFG, which must still be 1.
 Capture-IR loads 0001 whatever the instruction, so the length and capture value of the
 selected register are what identify the instruction. On the final netlists of releases 2.0
 and 2.1 both reads found SCAN_CFG with the bypass set. ``make scan-failures`` repeats the run with the

@@ -32,6 +32,12 @@ RAM_BYPASS = 1
 # value, so that Update-DR of a SCAN_CFG probe writes back the value it read.
 PROBE_BITS = 64
 PROBE = 0xB5E3_9C0D_4A71_26F8 | 1 << (PROBE_BITS - 1)
+
+# tdi carries a pseudo-random pattern through the shift, so that a TAP register that wrongly shifts tdi in there ends
+# with the pattern's last bits, not zeros. The seed is fixed, because the bad input of --tap fails on the bit that the
+# pattern ends with.
+TDI_SEED = 7
+
 CHECKER_BIND = re.compile(r"^\s*bind\s+(\w+)\s+hge_tb_exceptions\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(",
                           re.MULTILINE)
 
@@ -134,12 +140,14 @@ def checker_scopes(checkers, body, top):
 TAP_STATE = """\
   logic shifting = 1'b0;
   int tck_edges = 0;
+  logic [{tdi_top}:0] tdi_pattern = {tdi_bits}'h{tdi_pattern:x};
   logic [3:0] ir_captured;
   logic [{top}:0] probe_before;
   logic [{top}:0] probe_after;
   logic [{top}:0] probe_reloaded;
 
   always @(posedge tck) if (shifting) tck_edges++;
+  always @(negedge tck) if (shifting) tdi = tdi_pattern[tck_edges];
 
 """
 
@@ -164,12 +172,12 @@ def tap_load_lines():
         f"    tap_data({PROBE_BITS}'h{PROBE:x}, probe_before);",
         "    $display(\"TAP before shift: ir capture %b, probe %b\", ir_captured, probe_before);",
         "",
-        "    // Enter scan with tms and tdi low and tck running",
+        "    // Enter scan with tms low, tdi on its pattern and tck running",
         "    scan_mode = 1'b1;",
         "    scan_en = 1'b1;",
         "    @(negedge tck);",
         "    tms = 1'b0;",
-        "    tdi = 1'b0;",
+        "    tdi = tdi_pattern[0];",
         "    shifting = 1'b1;",
     ]
 
@@ -301,7 +309,10 @@ def write_bench(path, top, ports, chains, holds, cycles, patterns, scopes, core_
         if missing:
             raise SystemExit(f"scan_shift_sim: {top} has no TAP port {', '.join(missing)}")
         lines.append("  logic tdo_seen;")
-        lines.append(TAP_STATE.format(top=PROBE_BITS - 1) + top_bench.tap_tasks(PROBE_BITS, capture=True))
+        tdi_bits = int(cycles * SHIFT_PERIOD_NS / clock_periods.TCK_PERIOD_NS) + 2
+        tdi_pattern = random.Random(TDI_SEED).getrandbits(tdi_bits)
+        state = TAP_STATE.format(top=PROBE_BITS - 1, tdi_top=tdi_bits - 1, tdi_bits=tdi_bits, tdi_pattern=tdi_pattern)
+        lines.append(state + top_bench.tap_tasks(PROBE_BITS, capture=True))
         lines.append(clock_periods.clock_block("tck", clock_periods.TCK_PERIOD_NS))
         lines.append("")
 
@@ -443,8 +454,8 @@ def main():
 
     if failures:
         return simulation.fail("scan_shift_sim", failures, result, "SCAN done")
-    held = (f", SCAN_CFG and its instruction held through shift with tck at {clock_periods.TCK_PERIOD_NS:g} ns"
-            if args.tap else "")
+    held = (f", SCAN_CFG and its instruction held through shift with tck at {clock_periods.TCK_PERIOD_NS:g} ns "
+            "and tdi moving" if args.tap else "")
     print(f"scan_shift_sim: PASS, {len(chains)} chains, {cycles} cycles shifted at {SHIFT_PERIOD_NS} ns, "
           f"exception windows at core_clk {core_period_ns:g} ns{held}")
     return 0
