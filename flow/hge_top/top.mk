@@ -113,7 +113,7 @@ endef
 
 .PHONY: hge_top-synth hge_top-floorplan hge_top-place hge_top-def hge_top-image hge_top-timing hge_top-congestion
 .PHONY: hge_top-bumps hge_top-early hge_top-check hge_top-ci hge_top-cts hge_top-grt hge_top-route hge_top-eco hge_top-final hge_top-gds
-.PHONY: hge_top-signoff hge_top-signoff-timing hge_top-netlist hge_top-cells
+.PHONY: hge_top-signoff hge_top-signoff-timing hge_top-netlist hge_top-cells hge_top-spares-search
 
 FORCE_TOP:
 
@@ -301,6 +301,18 @@ hge_top-check: $(TOP_PLACED_DEF)
 	$(CHECK_SPARES_PLACED) --def $(TOP_PLACED_DEF) --lef $(TOP_LEFS)
 
 hge_top-ci: hge_top-early hge_top-check
+
+# Search the placed top's spare cover for one with fewer clusters. The flow keeps its own cover, and the search's plan
+# goes to a folder of its own.
+SPARE_SEARCH_STEPS ?= 20000
+
+hge_top-spares-search: $(TOP_PLACED_DEF)
+	@mkdir -p $(TOP_BUILD)/spares_search
+	python3 $(HGE_ROOT)/flow/common/spares_search.py --steps $(SPARE_SEARCH_STEPS) --layout $(TOP_BUILD)/spares/layout.txt \
+	  --mix $(SPARE_MIX) --share $(SPARE_SHARE) --growth $(SPARE_GROWTH) --reach $(SPARE_REACH) \
+	  --margin $(SPARE_REACH_MARGIN) --spread $(SPARE_SPREAD) --clearance $(SPARE_CLEARANCE) --avoid $(foreach pattern,$(SPARE_AVOID),'$(pattern)') \
+	  --avoid-distance $(SPARE_AVOID_DISTANCE) --avoid-margin $(SPARE_AVOID_MARGIN) \
+	  --plan $(TOP_BUILD)/spares_search/plan.txt | tee $(TOP_BUILD)/spares_search/search.log
 
 # Sign-off of the routed top, and its timing alone between layouts
 hge_top-signoff: $(TOP_FINAL)/hge_top.gds
