@@ -509,9 +509,10 @@ The figures are release 2.1's, from ``scripts/check_spares.py`` on the final lay
 release build of commit 70f4a35, with distances between cell centres. With four slices, the
 block carries 1,368 spare cells, 1.64% of its 83,165 logic cells. The top's share is higher
 than the slice's because its logic is spread along the spine and into the west channel, so
-the reach of 20 um rather than the share of 1.5% sets its count. The plan takes the fewest
-clusters that keep that reach, and no cluster of the top can be dropped without leaving a
-cell or a free site near one out of reach. No spare stands in the keep-out,
+the reach of 20 um rather than the share of 1.5% sets its count. The plan takes as few
+clusters as its search finds that keep that reach, and no cluster of the top can be dropped
+without leaving a cell or a free site near one out of reach. A local search on the same
+placement later found a cover of 25 clusters, which release 2.1 does not use. No spare stands in the keep-out,
 within 5 um of it or of a lockup latch, or within a macro's 2 um halo. The pictures
 ``doc/images/hge_slice_spares.png`` and ``doc/images/hge_top_spares.png`` show the clusters
 with the macros.
