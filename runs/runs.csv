@@ -51,3 +51,4 @@ hge_top,28-spare-cover,placement,,,,,,,,trades of three spare clusters for two: 
 hge_top,29-register-gates,placement,,,,,,,,register group gates: idle registers at placement 1.2 to 0.75 mW a slice and 1.60 to 0.33 mW in the top; 14.51 to 12.39 mW with 2.0's top; bench passes; no new mutant survivor
 hge_slice,23-release-2.1,signoff,40.3,0.0,11.9,,0,2591.9,16970,SIGNOFF PASS at 1.1 GHz in make release from a fresh clone of 70f4a35; peak 34.31 mW; IR 0.238%; SLVT 11.19%; hold buffers 6.02%; 264 spares in 22 clusters 1.58% 18.9 um; bank reads +54.2 ps; mutants 28 of 30 and 20 of 20
 hge_top,30-release-2.1,signoff,82.2,0.0,12.8,0,0,2550.7,16653,SIGNOFF PASS at 1.1 GHz in make release from a fresh clone of 70f4a35; idle 11.68 mW; peak 155.68 mW; IR 0.926% VDD 0.946% VSS; hold buffers 5.67%; 312 spares in 26 clusters 1.91% 19.0 um; flat +40.3/+11.5 ps; own checks pass
+hge_top,31-spare-cover-search,placement,,,,,,,,local search outside the flow on release 2.1's placement: 25 spare clusters where the flow keeps 26; not placed or routed
