@@ -1354,12 +1354,12 @@ mutants, equivalence, crossings, timing in all modes at both corners, electrical
 placement, routing, the power grid, IR drop, DRC and LVS.
 
 The project's scripts cover the rest: a scan shift simulation through each chain on the
-final netlists, a short four-state simulation in which no control output (``smp_ready``,
-``tbl_ready``, ``feat_valid``, ``ahb_hreadyout``, ``ahb_hresp``, ``tdo``) is unknown after
-reset, flat timing across both levels, the sum of the slice and top IR drops, each macro's
-power figure, and a floorplan check that holds the placed design to the utilization,
-keep-out, pin sides, macro orientation, chains and routing layers above. A miss stands in
-``signoff/pending`` with its figure until it is closed.
+final netlists, a short four-state simulation on the RTL and on the final netlists in which
+no control output (``smp_ready``, ``tbl_ready``, ``feat_valid``, ``ahb_hreadyout``,
+``ahb_hresp``, ``tdo``) is unknown after reset, flat timing across both levels, the sum of
+the slice and top IR drops, each macro's power figure, and a floorplan check that holds the
+placed design to the utilization, keep-out, pin sides, macro orientation, chains and routing
+layers above. A miss stands in ``signoff/pending`` with its figure until it is closed.
 
 CI runs the lock, design and bench checks, the flow through global placement of the slice,
 the equivalence proof of that netlist against the RTL, the early sign-off check on each
