@@ -1,7 +1,4 @@
-# hge_top sign-off settings of both revisions
-
-[vars]
-slice_views = "build/hge_slice/views"
+# Top-level sign-off settings shared by both parts
 
 [[mode]]
 name = "func"
@@ -46,18 +43,8 @@ to_ns = "peak_end_ns"
 fakeregfile_64x64 = 0.22
 
 [[macro]]
-name = "hge_slice"
-lef = "$slice_views/hge_slice.lef"
-gds = "build/hge_slice/final/hge_slice.gds"
-lib = { slow = "$slice_views/hge_slice_ss.lib", typical = "$slice_views/hge_slice_tt.lib", fast = "$slice_views/hge_slice_ff.lib" }
-
-[[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
 
 [[allow]]
 what = "latch"
