@@ -20,7 +20,11 @@ Rows I1 to I5 come from a reading of the plan of release 2.1, the power recovery
 Rows I6 and I7 come from an independent reading of its RTL change, which also ran the old
 and new versions of every changed module side by side on random inputs and resets (no
 mismatch at any port in 200,000 to 500,000 cycles per module). Their last column gives the
-result of the release 2.1 build.
+result of the release 2.1 build. Rows T1 to T4 come from a reading of the plan's large-table
+part against the requirements, the kit's views of both macros and the base part's documents,
+before the work on it began. Their fixes are in the specification's sections "Large-table
+part" and "Verification" and in the interface page. None of their tests or runs has been run
+yet, because the large part has not been laid out or signed off so far.
 
 The last column names the testbench run (``hge_tb`` with its plusargs), the sign-off check
 or the project script that covers the finding, and its result in the runs of the last
@@ -673,3 +677,65 @@ landing (see the README).
      - minor
      - Renamed to ``data_gate``, ``fail_gate``, ``older_gate`` and ``younger_gate``.
      - none needed; no script looks the names up
+   * - T1
+     - The large part would inherit release 2.1's peak goals, at most 34.85 mW for a slice and
+       158.9 mW for the top. The kit charges fakeram_256x128 the 256x64's 1.345 pJ a clock
+       edge, so the eight banks of a slice read about 24.9 mW at full rate, and with about
+       10 mW of logic the slice stands at 34.9 mW before any change. With the 5.5 mW floor
+       in sign-off's power as well, the slice reads about 54 mW and the block about 234 mW.
+       Every run of both large levels would fail its goals, and no design change could pass
+       them.
+     - serious
+     - The base part's peak goals do not apply to the large part. Its own goals on
+       ``power_mw`` are set at its RTL freeze, 2% above the first full pass's sign-off figures
+       at each level. ``power.macro_mw`` raises each 256x128 macro to at least 5.5 mW and each
+       64x64 macro to 1.65 mW at 1.1 GHz, and the same figure feeds sign-off's power and its
+       IR analysis, so the power figure counts the floors. The idle figure takes macro power
+       from Liberty alone.
+     - sign-off's power goals at both large levels once they are in the limits, and
+       ``scripts/check_macro_power.py`` with floors of 5.5 mW per 256x128 and 1.65 mW per
+       64x64 on the power reports of both large levels (neither run yet)
+   * - T2
+     - Release 2.1 closed the bank reads at +54.2 ps at SS. The 8:1 lane select adds one
+       multiplexer level, up to about 50 ps at SS, which leaves about +4 ps against the
+       target of +20 ps. The farthest read-data pin is about 94 um from the band's centre,
+       close to the base's 99 um, so the wires give nothing back, and the group moves by about
+       10 ps between placements. Release 2.1's lever, holding each gated bank to its release
+       2.0 arrival, has no earlier arrival to aim at.
+     - serious
+     - The large slice's access cycle gets its own budget from the first placement, and the
+       means are taken in order: the lane and bank selects decoded to one-hot in the grant
+       cycle and registered, so that the lane select and the return crossbar form one AND-OR
+       tree, then SLVT cells on that tree within the 25% cap, then an earlier bank clock
+       bounded by the worst slack over every input pin of that macro at SS and FF, with arrival
+       targets from the first routed layout. Only after these, a register after the lane
+       select for 21 cycles of latency, with the path report as its reason.
+     - the path-group report of the large slice in every mode at SS and FF, with the bank
+       reads at +20 ps or more, and the clock-arrival table of its banks (neither run yet)
+   * - T3
+     - A south-row bank is flipped about the X axis so that its read-data end faces the band.
+       Its signal pins lie at 0.012 + 0.048k um in the macro's frame, and the base floorplan
+       puts bank origins at multiples of 0.048 um. Flipped in the 84.000 um height, a pin lands
+       at the origin plus 83.988 - 0.048k um, 0.024 um off every M4 track, so all 1,068 signal
+       pins of the south row lose access and detailed routing stops, as the base's first route
+       did with 834 pins.
+     - minor
+     - A flipped bank's origin is placed at 0.024 + 0.048n um, and the floorplan check holds
+       every macro pin of every orientation to its M4 track.
+     - the floorplan check in CI, which must be seen to fail once on a bank placed at
+       0.048n um, and the large slice's detailed route with no pin-access error (neither run
+       yet)
+   * - T4
+     - CI took 11 to 13 minutes for the base part alone, with the layout steps at one make
+       job because the flow must not share make's job server. The large part's synthesis,
+       global placement, equivalence and early checks would queue behind the base part's,
+       and mutants and coverage of two more levels double the bench branch, for about
+       25 minutes. Release 2.1's build was once stopped by the kernel for lack of memory
+       beside two top sign-off runs, and the large top is about 1.6 times the base top.
+     - minor
+     - Each part's layout branch runs in CI as a process of its own outside make's job server,
+       on half of the threads, for about 20 minutes and at most 30. ``make signoff`` builds
+       all four levels, the parts one after the other, or side by side only where the memory
+       measured on their own runs allows.
+     - the CI time of a fresh clone with an empty HOME, and the time and peak memory of
+       ``make signoff`` in its run record (neither run yet)

@@ -273,8 +273,8 @@ After the resets are released, you bring the block up in this order:
 
 1. Read STATUS until core_ready (bit 0) is 1.
 2. Write LEVEL_CFG for each level whose reset value does not suit the scene.
-3. Load the tables through the table-load port. All 16 levels take 4,096 beats, one per cycle
-   while no sample is in flight.
+3. Load the tables through the table-load port. All 16 levels take 4,096 beats (8,192 in the
+   large-table part), one per cycle while no sample is in flight.
 4. Stream samples.
 
 A core reset leaves the tables loaded, so after one you repeat only steps 1 and 2.
@@ -589,6 +589,49 @@ The SRAMs are the kit's fake macros, which have no GDS, so their cells are empty
 and LVS treats them as black boxes. Replace them with the production SRAMs of the same
 outline and pins before tape-out.
 
+Large-table part
+----------------
+
+The large-table part is a second macro for the SoC's premium headset, ``hge_top_large`` with
+four ``hge_slice_large`` partitions inside, whose tables are twice as large. It has not been
+laid out yet, so the figures below are the plan's estimates, and its outline is frozen at its
+RTL freeze. Its first release will be 3.0, with hand-off views of its own. Its clocks, port
+budgets, resets, registers, start-up, TAP and test are those of this page, with these
+differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.1
+     - large-table part
+   * - outline
+     - 237.276 x 355.860 um
+     - about 292 x 468 um (estimate)
+   * - keep-out centre, on the vertical axis
+     - y = 249.290 um
+     - about y = 328 um, 70% of the height (estimate)
+   * - signal pins
+     - those of release 1.2
+     - the same sides, placed anew
+   * - table load
+     - ``tbl_addr [11:0]``, two 64-bit words a beat
+     - ``tbl_addr [12:0]``, one 128-bit word a beat
+   * - full table load
+     - 4,096 beats
+     - 8,192 beats
+   * - ID register, IDCODE
+     - 0x48470002, 0x24847001
+     - 0x48480003, 0x34848001
+   * - peak power at 1.1 GHz, with the macro floors
+     - 155.68 mW
+     - about 234 mW (estimate)
+
+The block still routes signals up to M7 and takes its supply from bumps on a 50 um pitch over
+the whole die, and it must still draw at most 20 mW at idle. The bump sites follow from its own
+floorplan. *Andermatt-HGE interface*, section "Large-table part", gives the port formats.
+
 Estimates
 ---------
 
@@ -606,9 +649,9 @@ The outline, pins, bump sites, chains and MBIST run length do not depend on the 
 Open items
 ----------
 
-Release 1.2 is signed off at both levels. The route by which the process monitor and thermal
-sensor connect through the block's M5 to M7 over the keep-out is not yet agreed with the SoC
-team.
+Release 1.2 is signed off at both levels. The large-table part has not been built yet. The
+route by which the process monitor and thermal sensor connect through the block's M5 to M7
+over the keep-out is not yet agreed with the SoC team.
 
 Regenerating the tables
 -----------------------

@@ -4,7 +4,8 @@ Andermatt-HGE interface
 This page specifies what you see at the ports and registers of ``hge_top`` and of its
 hardened slice ``hge_slice`` in release 2.0, whose core_clk runs at 1.1 GHz. It is written so
 that a testbench can be built from it alone. The constants named here are in the package
-``hge_pkg``.
+``hge_pkg``. Release 2.1, the base part, is the same at its ports. The large-table part
+(``hge_top_large`` and ``hge_slice_large``) differs only as section "Large-table part" states.
 
 Top-level ports
 ---------------
@@ -615,3 +616,114 @@ comes from a register.
 The top sends a sample only against credit and sends the configuration unchanged while
 any sample is inside a slice. A table beat reaches the slice's SRAM write in fewer cycles
 than a sample accepted in the same cycle takes to reach its first SRAM read.
+
+Large-table part
+----------------
+
+The large-table part has the ports, registers, timing and rules of this page, with the
+differences below. Its constants are in its own package file, which also declares the package
+``hge_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - base part
+     - large part
+   * - ``tbl_addr``
+     - 12 bits, ``{level[3:0], pair[1:0], word[5:0]}``
+     - 13 bits, ``{level[3:0], bank[2:0], word[5:0]}``
+   * - ``tbl_data``
+     - ``[63:0]`` to bank 2·pair, ``[127:64]`` to bank 2·pair+1
+     - one table word to bank ``tbl_addr[8:6]``
+   * - table word
+     - 64 bits, entries 0 to 3
+     - 128 bits, entries 0 to 7
+   * - hash size t
+     - 3 to 11
+     - 3 to 12
+   * - word, and entry within the word
+     - ``j[7:2]``, ``j[1:0]``
+     - ``j[8:3]``, ``j[2:0]``
+   * - LEVEL_CFG reset value of t
+     - 11
+     - 12
+   * - ID register
+     - 0x48470002
+     - 0x48480003 (block 0x4848, revision 3)
+   * - TAP IDCODE
+     - 0x24847001
+     - 0x34848001 (version 3, part 0x4848)
+   * - slice ``tbl_addr``
+     - 10 bits, ``{slot[1:0], pair[1:0], word[5:0]}``
+     - 11 bits, ``{slot[1:0], bank[2:0], word[5:0]}``
+   * - slice ``tbl_data``
+     - two table words
+     - one table word
+
+Entries and tables
+~~~~~~~~~~~~~~~~~~
+
+The bank of a vertex and the dense and hashed formulas are those of section "Samples and
+feature vectors", with t from 3 to 12 for a hashed level. A level holds 2^t entries, up to
+4,096, which is up to 512 entries in the 64 words that the level owns in each bank. Entry e
+occupies bits ``[16e +: 16]`` of the 128-bit word, with feature 0 in its low byte and feature 1
+in its high byte. A dense level is still allowed only for s of 3 or less. The conflict-free
+latency is 20 cycles.
+
+Table beats
+~~~~~~~~~~~
+
+A beat writes one whole table word, word ``tbl_addr[5:0]`` of bank ``tbl_addr[8:6]`` in the
+slice that owns level ``tbl_addr[12:9]`` (slice ``level mod 4``, slot ``level div 4``). Every
+beat is accepted in full, and no word is ever partly written. The rate of ``tbl_ready`` and
+the order rule for samples in flight are those of section "Table load". A load of all 16
+tables takes 8,192 beats.
+
+Where a beat meets a gather read, the beat's write takes only its own bank for that cycle, and
+a read of that bank waits for a later cycle. The outcome for the samples is that of the first
+row of section "Requests that meet".
+
+Configuration limits
+~~~~~~~~~~~~~~~~~~~~
+
+A LEVEL_CFG write with t outside 3 to 12, or with dense set and s above 3, gets the two-cycle
+ERROR response and changes nothing. At the limits, with the other fields legal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEVEL_CFG write
+     - base part
+     - large part
+   * - t = 2
+     - ERROR
+     - ERROR
+   * - t = 3
+     - OKAY
+     - OKAY
+   * - t = 11
+     - OKAY
+     - OKAY
+   * - t = 12
+     - ERROR
+     - OKAY
+   * - t = 13
+     - ERROR
+     - ERROR
+   * - dense set, s = 3
+     - OKAY
+     - OKAY
+   * - dense set, s = 4
+     - ERROR
+     - ERROR
+
+The other ERROR cases of section "AHB-Lite registers" are unchanged.
+
+Identifiers and MBIST
+~~~~~~~~~~~~~~~~~~~~~
+
+The two parts read different ID and IDCODE values, so software and the SoC's test controller
+can tell them apart. MBIST runs March C- on 256 words of 128 bits in each bank, with the
+status register, fail bits, start rules and the reload afterwards of section "MBIST".

@@ -11,6 +11,12 @@ is implemented in ASAP7. Release 2.1, which this page specifies, is closed at 1.
 while it is idle. It is a new tape-out of every mask and a drop-in for release 2.0. Release
 2.0 and the 1.0 GHz releases 1.1 and 1.2 stay buildable from their own commits.
 
+The same repository builds a second part for the SoC's premium headset, the large-table part,
+whose slices hold tables twice as large. Release 2.1 is the base part. What the large part
+changes is in section "Large-table part" at the end of this page. The rules of the other
+sections hold for both parts unless that section says otherwise, and their measured figures
+are the base part's.
+
 The design has two levels. ``hge_slice`` is a hardened partition, placed four times as
 ``u_slice0`` to ``u_slice3``. ``hge_top`` is the top, and its logic outside the slices sits in
 a central spine. Slice s serves levels s, s+4, s+8 and s+12, so level l belongs to
@@ -53,9 +59,12 @@ Targets
      - passes on the final netlist
    * - idle power, whole block at TT
      - at most 20 mW
-   * - peak power over the workload's full-rate phase at TT
+   * - peak power over the workload's full-rate phase at TT, base part
      - at most 34.85 mW for a slice and 158.9 mW for the top with its slices, 0.5% over
        release 2.0
+   * - peak power over the workload's full-rate phase at TT, large part
+     - at most 2% above the first full pass's sign-off figure at each level, set at the
+       large part's RTL freeze
 
 Compatibility with releases 2.0 and 1.2
 ---------------------------------------
@@ -1338,18 +1347,43 @@ per cycle as a share of LANES/32 in the scene) and ``FIGURE latency_cycles`` (co
 latency). The locked limits hold these as ``bench_throughput_pct`` of at least 88 and
 ``bench_latency_cycles`` of at most 24.
 
-The testbench of release 2.0 is revision 2's, held as it stands. It takes its core_clk
+The testbench was held as revision 2's through releases 2.0 and 2.1. It takes its core_clk
 period from the run's period setting, 0.909 ns, so the workload's activity and its power
 window come at 1.1 GHz. The project's own simulations (the scan shift, the four-state reset
 run, MBIST on the final netlists clean and with planted faults, and the exception cases)
 run at the same period, taken from one setting, and their result files name it.
 
+The bench is opened again for the large-table part. One bench serves both parts, and the part
+is chosen as for the RTL, by the package file in the bench's file list. The reference model
+serves both parts and generates the case files of each (tables, scene and table updates). The
+large part's scene hashes its fine levels at t = 12, so that every lane of a bank word is
+read. Three weaknesses of the held bench are fixed, and no earlier run is removed or
+weakened:
+
+* core_clk runs at exactly 0.909 ns. At the held bench's 1 ps precision each half period
+  rounded to 455 ps, so the bench ran at 0.910 ns.
+* After fabric_rst_n rises, the response is judged at the three fabric_clk edges that the
+  interface page gives. An address phase at one of the first two edges must get ERROR, one
+  at the third may get either response, and every later one must be served. The held bench
+  accepted ERROR for 8 cycles (design review R3).
+* Narrow reads are checked lane by lane on a little-endian bus. The byte at offset k of a
+  register must be on ``ahb_hrdata[8k+7:8k]``, and the halfword at offset 2 on
+  ``ahb_hrdata[31:16]`` (design review R9).
+
+The runs of the large part are those of the table above with the large part's limits. In
+test=config, t runs from 0 to 15, which takes in the limits t = 2, 3, 12 and 13, and s is
+written as 3 and 4 with dense set. In test=tables a beat writes one bank, and in test=mbist
+every word is 128 bits wide. The base part's bench, coverage and mutants must pass at both
+base levels with the opened bench. The large part's bench must pass at both large levels,
+and its mutants and coverage join CI once it does.
+
 Sign-off
 ~~~~~~~~
 
 Sign-off is the ``signoff`` command, configured in ``signoff/hge_slice.toml`` and
-``signoff/hge_top.toml``, each including the locked limits of its name. You run the slice
-whole first and then the top. The command checks the bench on RTL and netlists, coverage,
+``signoff/hge_top.toml`` for the base part and in ``signoff/hge_slice_large.toml`` and
+``signoff/hge_top_large.toml`` for the large part, each including the locked limits of its
+name. You run the slice whole first and then the top. The command checks the bench on RTL and netlists, coverage,
 mutants, equivalence, crossings, timing in all modes at both corners, electrical rules,
 placement, routing, the power grid, IR drop, DRC and LVS.
 
@@ -1361,8 +1395,294 @@ the slice and top IR drops, each macro's power figure, and a floorplan check tha
 placed design to the utilization, keep-out, pin sides, macro orientation, chains and routing
 layers above. A miss stands in ``signoff/pending`` with its figure until it is closed.
 
-CI runs the lock, design and bench checks, the flow through global placement of the slice,
-the equivalence proof of that netlist against the RTL, the early sign-off check on each
-level's placed DEF or synthesized netlist, and the floorplan check. ``make signoff`` rebuilds both levels from a clean
-checkout to GDS and runs the command and the project's scripts. The design is signed off
-when one such run gives SIGNOFF PASS at both levels and those scripts pass.
+CI runs the lock, design and bench checks, and for each part the flow through global
+placement of its slice, the equivalence proof of that netlist against the RTL, the early
+sign-off check on each level's placed DEF or synthesized netlist, and the floorplan check.
+The layout flow must not share make's job server, so each part's layout branch runs as a
+process of its own outside it, on half of the machine's threads, and the two branches run
+side by side. CI took 11 to 13 minutes for the base part alone. With both parts it should
+take about 20 minutes from a fresh clone with an empty HOME, and it must not take more than
+30.
+
+``make signoff`` rebuilds all four levels from a clean checkout to GDS and runs the command
+and the project's scripts at each. The parts are built one after the other, or side by side
+only where the peak memory measured on their own runs fits the machine. Release 2.1's build
+was once stopped by the kernel for lack of memory beside two top sign-off runs, and the large
+top is about 1.6 times the base top. The whole build takes about four hours, and its run
+record gives its time and peak memory. A part is signed off when one such run gives
+SIGNOFF PASS at both of its levels and those scripts pass.
+
+Large-table part
+----------------
+
+The large-table part serves the SoC's premium headset, which encodes with hash tables twice as
+large as release 2.1's. Each slice holds eight fakeram_256x128 banks in place of the eight
+fakeram_256x64, so a slice holds 16,384 entries and a level up to 4,096. Its levels are
+``hge_slice_large``, placed four times as ``u_slice0`` to ``u_slice3``, and
+``hge_top_large``. The large slice is a hardened macro of its own with its own LEF. Sign-off
+is configured in ``signoff/hge_slice_large.toml`` and ``signoff/hge_top_large.toml``, each
+including the locked limits of its name. The large part's first release will be 3.0.
+
+Both parts share the RTL of every unit. A part is chosen by its package file,
+``rtl/pkg/hge_pkg.sv`` or ``rtl/pkg/hge_pkg_large.sv``, both of which declare the package
+``hge_pkg``, and by its file list, never by an instance parameter. You build the large part
+by giving ``PART=large`` to make (for example ``make PART=large hge_slice-place``), and
+without it make builds the base part. The base part stays release 2.1. Its final DEFs,
+netlists, chain files and LEF must stay equal to release 2.1's byte for byte, and
+``make release`` still builds it.
+
+The large part keeps release 2.1's clocks, modes, uncertainties and port budgets (the slice's
+545 ps outside and 364 ps inside), its clock gates, test structure and targets, LANES at 8 and
+20 cycles of conflict-free latency. The peak power goals are the base part's alone, and the
+large part sets its own (section "Power and IR drop of the large part" below). Port prefixes,
+register offsets and the fail-bit map are the base part's.
+
+.. list-table:: What the large part changes
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - base part (release 2.1)
+     - large part
+   * - bank macro
+     - fakeram_256x64, 16.72 x 42.0 um
+     - fakeram_256x128, 16.72 x 84.0 um
+   * - entries in a bank word
+     - 4
+     - 8
+   * - entries per slice, per level
+     - 8,192, 2,048
+     - 16,384, 4,096
+   * - hash size t
+     - 3 to 11
+     - 3 to 12
+   * - entry j within its bank
+     - word j[7:2], lane j[1:0]
+     - word j[8:3], lane j[2:0]
+   * - SRAM address
+     - {slot, word}, 8 bits
+     - the same
+   * - table beat
+     - two 64-bit words, banks 2p and 2p+1
+     - one 128-bit word, bank b
+   * - ``tbl_addr`` at the top
+     - [11:0] {level, pair, word}
+     - [12:0] {level[3:0], bank[2:0], word[5:0]}
+   * - table address at the slice
+     - 10 bits {slot, pair, word}
+     - 11 bits {slot[1:0], bank[2:0], word[5:0]}
+   * - full table load
+     - 4,096 beats
+     - 8,192 beats
+   * - ID register, IDCODE
+     - 0x48470002, 0x24847001
+     - 0x48480003, 0x34848001
+   * - MBIST on each bank
+     - 256 words of 64 bits
+     - 256 words of 128 bits
+   * - peak power goals
+     - 34.85 mW slice, 158.9 mW top
+     - set at the large part's RTL freeze
+
+The formats and the ERROR responses at the new limits are given in the interface page's
+section "Large-table part".
+
+Function of the large part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks, the dense formula and the hash are those of the base part. With t up to 12 a
+hashed j runs up to 511, so the index unit keeps the low 9 bits of each product. Dense levels
+keep s of 3 or less, where j stays below 125.
+
+A table beat writes one whole 128-bit word, so a word is never partly written. It takes only
+its own bank for one cycle ahead of the reads, where a beat of the base part takes two, so the
+throughput bounds of section "Table writes while samples are in flight" hold for the large
+part as well. A full reload of all 16 tables takes 8,192 cycles with no sample in flight and
+131,072 cycles while encoding.
+
+Bank read path of the large part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the access cycle the lane select now picks one of eight entries, which puts one more
+multiplexer level between the macro's read data and the interpolator's input register.
+Release 2.1 closed the bank reads at +54.2 ps at SS, and the extra level costs up to about
+50 ps at SS, which leaves about +4 ps (estimate). The farthest read-data pin is about 94 um
+from the centre of the band, close to the base slice's 99 um, so the wires give nothing back,
+and the group moves by about 10 ps from one placement to the next. The group keeps its target
+of +20 ps at SS in func and mbist. Its own budget is written here from the first placement of
+the large slice.
+
+The group is closed by these means, in this order, each judged on a placed database before the
+next:
+
+1. The lane and bank selects are decoded to one-hot in the grant cycle and registered, so
+   that the lane select and the return crossbar form one AND-OR tree from the macro's read
+   data into the corner register.
+2. SLVT cells on that tree, within the cap of 25%.
+3. An earlier bank clock. The skew that a bank may take is bounded by the worst setup slack
+   over every input pin of that macro (address, write data and enables from the table load,
+   and the BIST engine's address, data and enables) in func, capture and mbist at SS and FF.
+   Each bank's arrival target is taken from the large slice's first routed layout, because
+   there is no earlier release to hold it to.
+
+Only if these leave the group short does a register go in after the lane select. It adds one
+cycle, for 21 cycles of latency against the limit of 24, and its commit cites the path report
+that calls for it. The interface page then gives 21 cycles for the large part.
+
+Floorplan of the large part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A large slice is a 2:1 rectangle at 54% utilization, counted as for the base slice. Its
+outline is derived from the first synthesis and frozen at the large part's RTL freeze, when
+the limits gain its die_area goal. Until the first synthesis has been measured, the derivation
+rests on the estimates in the table below. About 15,500 cells after scan insertion, at the
+base slice's measured mean of 0.169 um², take 2,620 um², and the eight banks take
+8 x 16.72 x 84.0 = 11,236 um². The sum over 0.54 gives about 25,700 um² of core, which as a
+2:1 rectangle is about 113 x 227 um. With the base slice's margin of about 2 um each way, the
+die is about 115 x 229 um.
+
+The top keeps the base floorplan, so its die is two slices and a channel of at most 10 um
+tall, 2 x 229 + 10 = 468 um, and two slices and the spine of about 62 um wide,
+2 x 115 + 62 = 292 um. The measured column is filled in from the first synthesis and
+placement, and at RTL freeze it holds the frozen outlines.
+
+.. list-table:: Outline of the large part
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - estimate
+     - measured
+   * - slice cells after scan insertion
+     - 15,500
+     - not yet measured
+   * - mean cell area
+     - 0.169 um²
+     - not yet measured
+   * - slice cell area
+     - 2,620 um²
+     - not yet measured
+   * - eight banks
+     - 11,236 um²
+     - 11,236 um²
+   * - slice core at 54%
+     - 25,700 um², 113 x 227 um
+     - not yet measured
+   * - slice die
+     - 115 x 229 um
+     - not yet measured
+   * - slice utilization at the outline
+     - 54%
+     - not yet measured
+   * - top's own cells
+     - 11,000
+     - not yet measured
+   * - top die
+     - 292 x 468 um, 137,000 um²
+     - not yet measured
+   * - keep-out centre, 70% of the die height
+     - y = 328 um
+     - not yet measured
+
+The limits hold ceilings of 32,000 cells for the slice and 22,000 for the top's own cells,
+twice the estimates of 16,000 and 11,000 placed cells.
+
+Four banks stacked would be 336 um tall, so the banks stand as four columns of two, one row at
+the north end of the slice and one at the south end. Across the slice from the pin edge come
+the 20 um strip of port registers, front end, lockup latches and hold buffers, a mirrored
+column, a channel, a column, a mirrored column, a channel and a column, so that every bank's
+pins face a channel of about 12 um. That is 20 + 4 x 16.72 + 2 x 12 = 111 um of the 113 um
+core. Between the two rows a band of 227 - 2 x 84 = 59 um across the whole slice holds the
+scheduler, crossbar and interpolator.
+
+Each bank is oriented so that its read-data end, the 37 um at one end of its pin edge, faces
+the band, which keeps the bank reads short. Its address, enable and clock pins at the far end
+take the grant register's copy for its column, because they have a whole cycle. The south row
+is therefore flipped about the X axis. Every signal pin of the macro lies at 0.012 + 0.048k um
+in the macro's own frame, on the M4 track pitch, so an unflipped bank lands on the tracks with
+its origin at 0.048n um. A bank flipped in its 84 um height has its pins at 83.988 - 0.048k um
+from its origin, which is 0.024 um off the tracks for such an origin. A flipped bank's origin
+is therefore placed at 0.024 + 0.048n um, and the floorplan check holds every macro pin of
+every orientation to its M4 track.
+
+The pins are on M6 along the spine-facing edge, samples and table load at the south end and
+results at the north end. The slice's 414 pins use about 12% of the 3,578 M6 tracks on a
+229 um edge. Signals route on M2 to M6.
+
+In the top, the slices stand two per side of the spine with the west pair mirrored, and the
+keep-out stands at 70% of the die height beside the reorder buffer, as in the base part. The
+supply comes from bumps on the same 50 um pitch over the whole die. The pins keep their sides,
+and they are placed anew from the data flow by the same rules, because the large top is a new
+macro for its SoC and has no earlier pins to keep.
+
+Power and IR drop of the large part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's model gives fakeram_256x128 the timing, clock energy and leakage of fakeram_256x64,
+and only its width and area differ. Its Liberty therefore charges 1.345 pJ on each clock edge,
+about 3.1 mW a bank at full rate and 1.1 GHz, and the 40 macros still leak 5.16 mW. A read of
+a 128-bit word switches twice the bit lines of a 64-bit one, so for the IR analysis each
+256x128 macro counts at least 5.5 mW at 1.1 GHz (5.0 mW at 1.0 GHz, twice the 256x64's
+figure), and each reorder macro counts 1.65 mW as in the base part.
+
+Sign-off's ``power.macro_mw`` adds its figure to each instance of the named macro, and the
+same figure enters both sign-off's power and its IR analysis. The configurations of both large
+levels add to fakeram_256x128 the difference between 5.5 mW and the lowest bank figure of the
+first full pass, about 2.4 mW, with a small margin, because the top's power takes in the banks
+of its four slices. The top keeps its 0.22 mW for each reorder macro. The large part's sign-off
+power figure therefore counts the floors. ``scripts/check_macro_power.py`` checks every macro
+against 5.5 mW and 1.65 mW in the power reports of both large levels.
+
+.. list-table:: Peak power of the large part at 1.1 GHz (estimate)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - Liberty alone
+     - with the floors, as sign-off counts it
+   * - eight banks of a slice
+     - 24.8 mW
+     - 44 mW
+   * - rest of a slice
+     - about 10 mW
+     - about 10 mW
+   * - one slice
+     - about 35 mW
+     - about 54 mW
+   * - top with its four slices, eight reorder macros and own cells
+     - about 156 mW
+     - about 234 mW, 334 mA per rail
+
+The base part's peak goals do not apply to the large part, whose slice stands at about 35 mW
+before any change even without the floors. The large part's own goals on ``power_mw`` are set
+at its RTL freeze, 2% above the first full pass's sign-off figures at each level, and they
+join the limits then. Until that freeze, sign-off has no power goal at the large levels.
+
+The IR shares stay at 0.3% in a slice and 2.1% in the top at peak. With the floors, the large
+slice draws about 2.05 uW per um² of its die against 2.27 for the base slice, and the large top
+about 1.71 uW per um² against 1.84, on the same bump pitch. The drops are therefore expected
+close to release 2.1's 0.24% and 0.95% (estimate). ``signoff ir`` at both large levels and
+``scripts/add_ir_drop.py`` judge them.
+
+Idle power stays at most 20 mW for the whole block, measured as in release 2.1. The idle script
+takes macro power from Liberty alone and never adds ``power.macro_mw``, because the floors are
+peak figures for the IR analysis.
+
+Test of the large part
+~~~~~~~~~~~~~~~~~~~~~~
+
+Scan and MBIST keep the structure of section "Test": 16 placement-ordered chains per slice and
+12 in the top, lockup latches at every domain and partition crossing, chains balanced within
+2%, and a full load and unload under 50,000 cycles. Each bank wrapper's bypass register is 128
+bits wide, so the bypass registers alone add 512 scan flops to a slice, 32 to each chain.
+MBIST runs March C- on 256 words of 128 bits in each bank, in the same 2,560 cycles per slice
+engine, with the same status and fail bits. *Andermatt-HGE test description* gives the
+details in its section "Large-table part".
+
+RTL freeze of the large part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The large part's RTL is not frozen yet. It is frozen after its first full pass of both large
+levels to GDS and sign-off, and the table "Outline of the large part" then records each level's
+frozen outline (die and core) and its utilization. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.

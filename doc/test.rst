@@ -14,6 +14,7 @@ and whose clock gates stop idle registers and banks. Its chains are placed and o
 on its own layouts, so the patterns of releases 2.0 and 1.2 do not serve it, and you build
 its patterns from the chain file of its hand-off views. Releases 1.2, 2.0 and 2.1 read the
 same IDCODE, so the test program tells the parts apart by the SoC's own identification.
+The large-table part keeps this structure, and section "Large-table part" gives what differs.
 
 The tables marked as generated, and the figures below that were measured on netlists, are
 release 2.1's. They come from the layouts of the release build of commit 70f4a35 at 1.1 GHz.
@@ -514,6 +515,47 @@ synchronous reset, and the case must then fail on done and the planted fail bits
 March C- ends by reading zeros, so after a run every word of every level table and of the
 reorder buffer is 0, and every feature reads 0 until you reload the tables through the
 table-load port.
+
+Large-table part
+----------------
+
+The large-table part (``hge_top_large`` with four ``hge_slice_large``) has the test modes,
+TAP, clock gates, chain numbering, scan timing and MBIST procedure of this page. Its layouts
+have not been built yet, so the generated tables and the measured figures of this page are
+the base part's and do not serve it. Its chain file and fail-bit map will come from its own
+layouts. These items differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base part
+     - large part
+   * - IDCODE
+     - 0x24847001
+     - 0x34848001
+   * - ``design`` in the chain files
+     - ``hge_slice``, ``hge_top``
+     - ``hge_slice_large``, ``hge_top_large``
+   * - bypass register in each bank wrapper
+     - 64 bits
+     - 128 bits
+   * - MBIST on each bank
+     - 256 words of 64 bits
+     - 256 words of 128 bits
+   * - bits of a bank in which a fault can be planted
+     - 0 to 63
+     - 0 to 127
+
+The test program can tell the two parts apart by IDCODE. The wider bypass registers add 512
+scan flops to each slice, 32 to each of its chains, so the chains are longer than the base
+part's, and a full load and unload must still stay under 50,000 cycles. March C- still makes
+10 operations per word on 256 words, so each slice engine takes 2,560 cycles, and the run is
+expected to take the base part's 2,584 core_clk cycles from the start pulse to done. That
+count has not been measured on the large part yet. The status bits and the fail-bit numbers
+are those of section "Fail-bit map", and a fault sets the fail bit of its own macro and no
+other.
 
 Regenerating the tables
 -----------------------

@@ -9,3 +9,9 @@ gds = "build/hge_slice_large/final/hge_slice_large.gds"
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/large/fakeram_256x128.sv"]
+
+# The kit gives fakeram_256x128 the clock energy of the 256x64 macro, about 3.1 mW a bank at the full rate with
+# leakage, where the drop analysis must count 5.5 mW at 1.1 GHz. The 2.5 mW added to each bank covers that with room
+# for a phase that reads a bank slightly less, and it enters sign-off's power figure as well as the drop.
+[power.macro_mw]
+fakeram_256x128 = 2.5
