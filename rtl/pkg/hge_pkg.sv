@@ -1,5 +1,11 @@
 // Andermatt-HGE package
 
+// module names of the base part
+`define HGE_TOP hge_top
+`define HGE_SLICE hge_slice
+`define HGE_TABLE_SRAM hge_sram_256x64
+`define HGE_TABLE_RAM fakeram_256x64
+
 package hge_pkg;
 
   // sizing
@@ -29,7 +35,13 @@ package hge_pkg;
   localparam int TABLE_WORDS = 256;
   localparam int TABLE_ADDR_W = 8;
   localparam int TABLE_WORD_W = 64;
+  localparam int WORD_ENTRIES = TABLE_WORD_W / FEAT_W;
+  localparam int ENTRY_SELECT_W = $clog2(WORD_ENTRIES);
+  localparam int BANK_INDEX_W = 6 + ENTRY_SELECT_W;
+  localparam bit ENTRY_ONE_HOT = 1'b0;
   localparam int TBL_BEAT_W = 128;
+  localparam int BEAT_WORDS = TBL_BEAT_W / TABLE_WORD_W;
+  localparam int BEAT_BANK_W = $clog2(NUM_BANKS / BEAT_WORDS);
   localparam int TBL_ADDR_W = 12;
   localparam int SLICE_TBL_ADDR_W = 10;
 

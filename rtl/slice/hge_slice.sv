@@ -1,6 +1,11 @@
 // Hardened encoder slice
 
+// Declare the name literally, because sign-off finds the hardened slice's model by its module declaration.
+`ifdef HGE_LARGE_TABLES
+module hge_slice_large
+`else
 module hge_slice
+`endif
   import hge_pkg::*;
 (
   input  logic                                   core_clk,
@@ -69,31 +74,31 @@ module hge_slice
   logic [2:0][COORD_W-2:0]                scaled_corner;
   logic [2:0][7:0]                        scaled_fraction;
 
-  logic                                   index_enable;
-  logic                                   request_valid;
-  logic                                   request_ready;
-  logic [1:0]                             request_level;
-  logic                                   request_last;
-  logic [SLOT_W-1:0]                      request_slot;
-  logic [2:0]                             request_parity;
-  logic [2:0][7:0]                        request_fraction;
-  logic [NUM_BANKS-1:0][5:0]              request_word;
-  logic [NUM_BANKS-1:0][1:0]              request_entry;
+  logic                                     index_enable;
+  logic                                     request_valid;
+  logic                                     request_ready;
+  logic [1:0]                               request_level;
+  logic                                     request_last;
+  logic [SLOT_W-1:0]                        request_slot;
+  logic [2:0]                               request_parity;
+  logic [2:0][7:0]                          request_fraction;
+  logic [NUM_BANKS-1:0][5:0]                request_word;
+  logic [NUM_BANKS-1:0][ENTRY_SELECT_W-1:0] request_entry;
 
-  logic [NUM_BANKS-1:0]                   sram_ce;
-  logic [NUM_BANKS-1:0]                   sram_we;
-  logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0] sram_addr;
-  logic [NUM_BANKS-1:0][TABLE_WORD_W-1:0] sram_read_data;
-  logic [NUM_BANKS-1:0]                   lane_valid;
-  logic [NUM_BANKS-1:0][1:0]              lane_entry;
-  logic [NUM_BANKS-1:0]                   lane_id;
-  logic                                   done_valid;
-  logic                                   done_id;
-  logic [1:0]                             done_level;
-  logic                                   done_last;
-  logic [SLOT_W-1:0]                      done_slot;
-  logic [2:0]                             done_parity;
-  logic [2:0][7:0]                        done_fraction;
+  logic [NUM_BANKS-1:0]                     sram_ce;
+  logic [NUM_BANKS-1:0]                     sram_we;
+  logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0]   sram_addr;
+  logic [NUM_BANKS-1:0][TABLE_WORD_W-1:0]   sram_read_data;
+  logic [NUM_BANKS-1:0]                     lane_valid;
+  logic [NUM_BANKS-1:0][ENTRY_SELECT_W-1:0] lane_entry;
+  logic [NUM_BANKS-1:0]                     lane_id;
+  logic                                     done_valid;
+  logic                                     done_id;
+  logic [1:0]                               done_level;
+  logic                                     done_last;
+  logic [SLOT_W-1:0]                        done_slot;
+  logic [2:0]                               done_parity;
+  logic [2:0][7:0]                          done_fraction;
 
   logic                                   level_valid;
   logic [1:0]                             level;
@@ -289,9 +294,10 @@ module hge_slice
     .done_fraction   (done_fraction)
   );
 
-  // place the eight table banks, even banks take the low half of a beat
+  // place the eight table banks
+  // A beat carries one word for each of BEAT_WORDS neighbouring banks, the lowest bank in the low bits.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-    hge_sram_256x64 sram (
+    `HGE_TABLE_SRAM sram (
       .clk            (core_clk),
       .scan_en        (scan_en),
       .scan_mode      (scan_mode),
@@ -299,7 +305,7 @@ module hge_slice
       .ce             (sram_ce[bank]),
       .we             (sram_we[bank]),
       .addr           (sram_addr[bank]),
-      .write_data     (write_data[TABLE_WORD_W*(bank%2) +: TABLE_WORD_W]),
+      .write_data     (write_data[TABLE_WORD_W*(bank%BEAT_WORDS) +: TABLE_WORD_W]),
       .bist_enable    (bist_enable[bank]),
       .bist_ce        (bist_ce[bank]),
       .bist_we        (bist_we[bank]),

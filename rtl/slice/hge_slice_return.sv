@@ -3,52 +3,64 @@
 module hge_slice_return
   import hge_pkg::*;
 (
-  input  logic                                   clk,
-  input  logic                                   rst,
-  input  logic                                   scan_en,
-  input  logic [NUM_BANKS-1:0]                   lane_valid,
-  input  logic [NUM_BANKS-1:0][1:0]              lane_entry,
-  input  logic [NUM_BANKS-1:0]                   lane_id,
-  input  logic                                   done_valid,
-  input  logic                                   done_id,
-  input  logic [1:0]                             done_level,
-  input  logic                                   done_last,
-  input  logic [SLOT_W-1:0]                      done_slot,
-  input  logic [2:0]                             done_parity,
-  input  logic [2:0][7:0]                        done_fraction,
-  input  logic [NUM_BANKS-1:0][TABLE_WORD_W-1:0] read_data,
-  output logic                                   level_valid,
-  output logic [1:0]                             level,
-  output logic                                   level_last,
-  output logic [SLOT_W-1:0]                      level_slot,
-  output logic [2:0][7:0]                        level_fraction,
-  output logic [1:0][1:0][7:0]                   corner_base,
-  output logic [1:0][1:0][8:0]                   corner_x_step,
-  output logic [1:0][1:0][8:0]                   corner_y_step,
-  output logic [1:0][1:0][9:0]                   corner_xy_step
+  input  logic                                     clk,
+  input  logic                                     rst,
+  input  logic                                     scan_en,
+  input  logic [NUM_BANKS-1:0]                     lane_valid,
+  input  logic [NUM_BANKS-1:0][ENTRY_SELECT_W-1:0] lane_entry,
+  input  logic [NUM_BANKS-1:0]                     lane_id,
+  input  logic                                     done_valid,
+  input  logic                                     done_id,
+  input  logic [1:0]                               done_level,
+  input  logic                                     done_last,
+  input  logic [SLOT_W-1:0]                        done_slot,
+  input  logic [2:0]                               done_parity,
+  input  logic [2:0][7:0]                          done_fraction,
+  input  logic [NUM_BANKS-1:0][TABLE_WORD_W-1:0]   read_data,
+  output logic                                     level_valid,
+  output logic [1:0]                               level,
+  output logic                                     level_last,
+  output logic [SLOT_W-1:0]                        level_slot,
+  output logic [2:0][7:0]                          level_fraction,
+  output logic [1:0][1:0][7:0]                     corner_base,
+  output logic [1:0][1:0][8:0]                     corner_x_step,
+  output logic [1:0][1:0][8:0]                     corner_y_step,
+  output logic [1:0][1:0][9:0]                     corner_xy_step
 );
 
-  logic [NUM_BANKS-1:0]                  access_valid;
-  logic [NUM_BANKS-1:0][1:0]             access_entry;
-  logic [NUM_BANKS-1:0]                  access_id;
-  logic                                  access_done;
-  logic [NUM_BANKS-1:0]                  access_take;
-  logic [NUM_BANKS-1:0]                  access_pick;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]   access_source;
-  logic [1:0]                            access_level;
-  logic                                  access_last;
-  logic [SLOT_W-1:0]                     access_slot;
-  logic [2:0][7:0]                       access_fraction;
-  logic [NUM_BANKS-1:0][FEAT_W-1:0]      lane;
-  logic [1:0][NUM_BANKS-1:0][FEAT_W-1:0] gather;
-  logic [1:0][NUM_BANKS-1:0]             gather_clk;
-  logic [NUM_BANKS-1:0][FEAT_W-1:0]      bank_corner;
-  logic [NUM_BANKS-1:0][FEAT_W-1:0]      corner;
-  logic                                  difference_clk;
-  logic [1:0][1:0][7:0]                  base_next;
-  logic [1:0][1:0][8:0]                  x_step_next;
-  logic [1:0][1:0][8:0]                  y_step_next;
-  logic [1:0][1:0][9:0]                  xy_step_next;
+  localparam int ENTRY_CODE_W = ENTRY_ONE_HOT ? WORD_ENTRIES : ENTRY_SELECT_W;
+
+  logic [NUM_BANKS-1:0]                   access_valid;
+  logic [NUM_BANKS-1:0][ENTRY_CODE_W-1:0] access_entry;
+  logic [NUM_BANKS-1:0]                   access_id;
+  logic                                   access_done;
+  logic [NUM_BANKS-1:0]                   access_take;
+  logic [NUM_BANKS-1:0]                   access_pick;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]    access_source;
+  logic [1:0]                             access_level;
+  logic                                   access_last;
+  logic [SLOT_W-1:0]                      access_slot;
+  logic [2:0][7:0]                        access_fraction;
+  logic [NUM_BANKS-1:0][FEAT_W-1:0]       lane;
+  logic [1:0][NUM_BANKS-1:0][FEAT_W-1:0]  gather;
+  logic [1:0][NUM_BANKS-1:0]              gather_clk;
+  logic [NUM_BANKS-1:0][FEAT_W-1:0]       bank_corner;
+  logic [NUM_BANKS-1:0][FEAT_W-1:0]       corner;
+  logic                                   difference_clk;
+  logic [1:0][1:0][7:0]                   base_next;
+  logic [1:0][1:0][8:0]                   x_step_next;
+  logic [1:0][1:0][8:0]                   y_step_next;
+  logic [1:0][1:0][9:0]                   xy_step_next;
+
+  // Register the entry select one-hot where the package asks for it. The lane select in the access cycle is then
+  // an AND-OR of the read data with register outputs, one tree with the return crossbar.
+  function automatic logic [ENTRY_CODE_W-1:0] entry_code(input logic [ENTRY_SELECT_W-1:0] entry);
+    if (ENTRY_ONE_HOT) begin
+      entry_code = ENTRY_CODE_W'(1) << entry;
+    end else begin
+      entry_code = ENTRY_CODE_W'(entry);
+    end
+  endfunction
 
   // delay the grant to the access cycle
   // The selects of the level that completes are decoded here, one register for each bank and
@@ -64,10 +76,10 @@ module hge_slice_return
   end
 
   always_ff @(posedge clk) begin
-    access_entry <= lane_entry;
     access_id <= lane_id;
     access_pick <= {NUM_BANKS{done_id}};
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      access_entry[bank] <= entry_code(lane_entry[bank]);
       access_take[bank] <= lane_valid[bank] && lane_id[bank] == done_id;
     end
     for (int index = 0; index < NUM_BANKS; index++) begin
@@ -81,7 +93,16 @@ module hge_slice_return
 
   // select the entry within each bank word
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_lane
-    assign lane[bank] = read_data[bank][FEAT_W*access_entry[bank] +: FEAT_W];
+    if (ENTRY_ONE_HOT) begin : g_one_hot
+      always_comb begin
+        lane[bank] = '0;
+        for (int entry = 0; entry < WORD_ENTRIES; entry++) begin
+          lane[bank] = lane[bank] | (read_data[bank][FEAT_W*entry +: FEAT_W] & {FEAT_W{access_entry[bank][entry]}});
+        end
+      end
+    end else begin : g_binary
+      assign lane[bank] = read_data[bank][FEAT_W*access_entry[bank] +: FEAT_W];
+    end
   end
 
   // gather the corners of the two open levels

@@ -3,44 +3,44 @@
 module hge_slice_scheduler
   import hge_pkg::*;
 (
-  input  logic                                clk,
-  input  logic                                rst,
-  input  logic                                scan_en,
-  input  logic                                request_valid,
-  input  logic [1:0]                          request_level,
-  input  logic                                request_last,
-  input  logic [SLOT_W-1:0]                   request_slot,
-  input  logic [2:0]                          request_parity,
-  input  logic [2:0][7:0]                     request_fraction,
-  input  logic [NUM_BANKS-1:0][5:0]           request_word,
-  input  logic [NUM_BANKS-1:0][1:0]           request_entry,
-  output logic                                request_ready,
-  input  logic                                write_valid,
-  input  logic [SLICE_TBL_ADDR_W-1:0]         write_addr,
-  output logic [NUM_BANKS-1:0]                sram_ce,
-  output logic [NUM_BANKS-1:0]                sram_we,
-  output logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0] sram_addr,
-  output logic [NUM_BANKS-1:0]                lane_valid,
-  output logic [NUM_BANKS-1:0][1:0]           lane_entry,
-  output logic [NUM_BANKS-1:0]                lane_id,
-  output logic                                done_valid,
-  output logic                                done_id,
-  output logic [1:0]                          done_level,
-  output logic                                done_last,
-  output logic [SLOT_W-1:0]                   done_slot,
-  output logic [2:0]                          done_parity,
-  output logic [2:0][7:0]                     done_fraction
+  input  logic                                     clk,
+  input  logic                                     rst,
+  input  logic                                     scan_en,
+  input  logic                                     request_valid,
+  input  logic [1:0]                               request_level,
+  input  logic                                     request_last,
+  input  logic [SLOT_W-1:0]                        request_slot,
+  input  logic [2:0]                               request_parity,
+  input  logic [2:0][7:0]                          request_fraction,
+  input  logic [NUM_BANKS-1:0][5:0]                request_word,
+  input  logic [NUM_BANKS-1:0][ENTRY_SELECT_W-1:0] request_entry,
+  output logic                                     request_ready,
+  input  logic                                     write_valid,
+  input  logic [SLICE_TBL_ADDR_W-1:0]              write_addr,
+  output logic [NUM_BANKS-1:0]                     sram_ce,
+  output logic [NUM_BANKS-1:0]                     sram_we,
+  output logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0]   sram_addr,
+  output logic [NUM_BANKS-1:0]                     lane_valid,
+  output logic [NUM_BANKS-1:0][ENTRY_SELECT_W-1:0] lane_entry,
+  output logic [NUM_BANKS-1:0]                     lane_id,
+  output logic                                     done_valid,
+  output logic                                     done_id,
+  output logic [1:0]                               done_level,
+  output logic                                     done_last,
+  output logic [SLOT_W-1:0]                        done_slot,
+  output logic [2:0]                               done_parity,
+  output logic [2:0][7:0]                          done_fraction
 );
 
   typedef struct packed {
-    logic                      id;
-    logic [1:0]                level;
-    logic                      last;
-    logic [SLOT_W-1:0]         slot;
-    logic [2:0]                parity;
-    logic [2:0][7:0]           fraction;
-    logic [NUM_BANKS-1:0][5:0] word;
-    logic [NUM_BANKS-1:0][1:0] entry;
+    logic                                     id;
+    logic [1:0]                               level;
+    logic                                     last;
+    logic [SLOT_W-1:0]                        slot;
+    logic [2:0]                               parity;
+    logic [2:0][7:0]                          fraction;
+    logic [NUM_BANKS-1:0][5:0]                word;
+    logic [NUM_BANKS-1:0][ENTRY_SELECT_W-1:0] entry;
   } level_request_t;
 
   logic                 older_valid;
@@ -83,7 +83,7 @@ module hge_slice_scheduler
   // reserve the banks of a table write
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      write_mask[bank] = write_valid && write_addr[7:6] == 2'(bank >> 1);
+      write_mask[bank] = write_valid && write_addr[6 +: BEAT_BANK_W] == BEAT_BANK_W'(bank / BEAT_WORDS);
     end
   end
   assign available = ~write_mask;
@@ -204,7 +204,7 @@ module hge_slice_scheduler
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       if (write_mask[bank]) begin
-        sram_addr[bank] <= {write_addr[9:8], write_addr[5:0]};
+        sram_addr[bank] <= {write_addr[SLICE_TBL_ADDR_W-1 -: 2], write_addr[5:0]};
       end else if (grant_older[bank]) begin
         sram_addr[bank] <= {older.level, older.word[bank]};
       end else begin

@@ -60,8 +60,8 @@ module hge_table_router
   assign accept = valid_in && ready_seen;
 
   // Route the beat to the slice that owns its level
-  // The address keeps {slot, pair, word} and drops the owner bits, level[1:0].
-  assign owner = addr_in[9:8];
+  // The address keeps {slot, bank field, word} and drops the owner bits, level[1:0], which sit above the bank field.
+  assign owner = addr_in[TBL_ADDR_W-3 -: 2];
 
   hge_clock_gate u_route_gate (
     .clk        (clk),
@@ -71,7 +71,7 @@ module hge_table_router
   );
 
   always_ff @(posedge route_clk) begin
-    slice_addr <= {addr_in[11:10], addr_in[7:0]};
+    slice_addr <= {addr_in[TBL_ADDR_W-1 -: 2], addr_in[SLICE_TBL_ADDR_W-3:0]};
     slice_data <= data_in;
   end
 

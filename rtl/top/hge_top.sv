@@ -1,6 +1,6 @@
 // Andermatt-HGE top
 
-module hge_top
+module `HGE_TOP
   import hge_pkg::*;
 (
   input  logic                    core_clk,
@@ -287,7 +287,7 @@ module hge_top
   end
 
   // Slices
-  hge_slice u_slice0 (
+  `HGE_SLICE u_slice0 (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .smp_valid      (smp_slice_valid),
@@ -315,7 +315,7 @@ module hge_top
     .scan_out       (scan_out[0 +: SLICE_CHAINS])
   );
 
-  hge_slice u_slice1 (
+  `HGE_SLICE u_slice1 (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .smp_valid      (smp_slice_valid),
@@ -343,7 +343,7 @@ module hge_top
     .scan_out       (scan_out[SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  hge_slice u_slice2 (
+  `HGE_SLICE u_slice2 (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .smp_valid      (smp_slice_valid),
@@ -371,7 +371,7 @@ module hge_top
     .scan_out       (scan_out[2 * SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  hge_slice u_slice3 (
+  `HGE_SLICE u_slice3 (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .smp_valid      (smp_slice_valid),
