@@ -8,28 +8,29 @@ SHELL := /bin/bash
 HGE_ROOT := $(CURDIR)
 
 include tools/tools.mk
-include flow/hge_slice/config.mk
+include flow/common/part.mk
+include flow/$(SLICE_NAME)/config.mk
 include flow/common/spares.mk
 
 # Settings of the slice flow go to its scripts as environment variables
-SLICE_VARS := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *[:?]\{0,1\}=.*/\1/p' flow/hge_slice/config.mk)
+SLICE_VARS := $(sort $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *[:?]\{0,1\}=.*/\1/p' $(SLICE_CONFIGS)))
 SLICE_ENV = $(foreach name,$(SLICE_VARS),$(name)='$($(name))')
 
-SLICE := build/hge_slice
+SLICE := build/$(SLICE_NAME)
 SLICE_FLOW := flow/hge_slice
-SLICE_RTL := rtl/pkg/hge_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
-SLICE_SDC := $(wildcard constraints/hge_slice/*.sdc)
+SLICE_RTL := $(PART_SLICE_RTL)
+SLICE_SDC := $(wildcard $(SDC_DIR)/*.sdc)
 SLICE_MODES := func shift capture mbist
-SLICE_NETLIST := $(SLICE)/synth/hge_slice.v
+SLICE_NETLIST := $(SLICE)/synth/$(SLICE_NAME).v
 SLICE_LAYOUT := $(SLICE)/layout
 SLICE_PLACED_DEF := $(SLICE_LAYOUT)/3_place.def
 SLICE_VIEWS := $(SLICE)/views
-SLICE_IMAGE := doc/images/hge_slice_placed.png
-SLICE_SPARES_IMAGE := doc/images/hge_slice_spares.png
+SLICE_IMAGE := doc/images/$(SLICE_NAME)_placed.png
+SLICE_SPARES_IMAGE := doc/images/$(SLICE_NAME)_spares.png
 SLICE_LOGS := $(SLICE)/logs
 SLICE_REPORTS := $(SLICE)/reports
 SLICE_FINAL := $(SLICE)/final
-SLICE_ROUTED_IMAGE := doc/images/hge_slice_routed.png
+SLICE_ROUTED_IMAGE := doc/images/$(SLICE_NAME)_routed.png
 LAYOUT_ENV = $(SLICE_ENV) FLOW_DIR=$(SLICE_FLOW) RESULTS_DIR=$(SLICE_LAYOUT) SYNTH_NETLIST=$(SLICE_NETLIST) \
   GEOMETRY_TCL=$(SLICE)/floorplan/geometry.tcl REPORTS_DIR=$(SLICE_REPORTS) $(PNR_HOOKS)
 
@@ -42,9 +43,9 @@ endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 FLOORPLAN_VARS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
-  CORE_MARGIN PLACE_SITE BANK_MACRO BANK_STRIP PIN_EDGE IO_PLACER_H IO_PLACER_V MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
-  TAP_CELL_NAME TAP_DISTANCE SCAN_CHAINS MAKE_TRACKS
-PDN_VARS := PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH
+  CORE_MARGIN PLACE_SITE BANK_MACRO BANK_STRIP BANK_CHANNEL PIN_EDGE IO_PLACER_H IO_PLACER_V MACRO_ROWS_HALO_X \
+  MACRO_ROWS_HALO_Y TAP_CELL_NAME TAP_DISTANCE SCAN_CHAINS MAKE_TRACKS
+PDN_VARS := PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_CHANNEL_STRAPS
 PLACE_VARS := SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS PLACE_DENSITY \
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SETUP_SLACK_MARGIN SCAN_LOCKUP_CELL SCAN_PORT_BUFFER PORT_STRIP PORT_REACH \
   SPARE_MIX SPARE_SHARE SPARE_REACH SPARE_GROWTH SPARE_REACH_MARGIN SPARE_SPREAD SPARE_CLEARANCE SPARE_AVOID \
@@ -72,6 +73,9 @@ include flow/common/checks_eco.mk
 .PHONY: hge_slice-constraints hge_slice-equiv hge_slice-early hge_slice-check own-checks-all
 
 help:
+	@echo "Every target builds the part that PART names: base (the default) or large. hge_slice_large-TARGET and"
+	@echo "hge_top_large-TARGET run hge_slice-TARGET and hge_top-TARGET with PART=large."
+	@echo
 	@echo "ci                  lock, design, bench, coverage and mutants at both levels, ci-flow,"
 	@echo "                    early sign-off of the top"
 	@echo "ci-flow             slice synthesis, placement, constraint checks, equivalence, early sign-off, floorplan check"
@@ -89,6 +93,7 @@ help:
 	@echo "hge_slice-image     pictures of the placed and the routed slice"
 	@echo "hge_slice-timing    sign-off timing and electrical checks of the routed slice"
 	@echo "hge_slice-signoff   full sign-off run of the routed slice"
+	@echo "floorplan-failures  floorplan check on a bank off its M4 tracks, which must fail"
 	@echo "hge_slice-scan      chain structure of the routed slice"
 	@echo "hge_slice-scan-sim  shift simulation through every chain of the routed slice"
 	@echo "own-checks-all      scan, cell-share, four-state reset and the other own checks"
@@ -108,7 +113,7 @@ $(SLICE)/synth.sha: FORCE
 
 $(SLICE_NETLIST): $(SLICE)/synth.sha
 	@mkdir -p $(SLICE_LOGS) $(@D)
-	@echo "hge_slice: synthesis of $(words $(SLICE_RTL)) files"
+	@echo "$(SLICE_NAME): synthesis of $(words $(SLICE_RTL)) files"
 	rm -rf $(@D)/stages
 	@SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(@D) SYNTH_LIBS='$(LIB_FILES) $(ADDITIONAL_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	  SYNTH_THREADS=$(THREADS) SYNTH_RTL='$(SLICE_RTL)' SYNTH_SDC=$(SDC_FILE) \
@@ -119,16 +124,17 @@ hge_slice-synth: $(SLICE_NETLIST)
 
 # Floorplan: outline, banks, pins, taps and scan flops
 $(SLICE)/floorplan.sha: $(SLICE_NETLIST) FORCE
-	$(call stamp,$(SLICE_NETLIST) $(SLICE_FLOW)/floorplan.py $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/read_design.tcl \
-	  $(SLICE_FLOW)/scan_swap.tcl $(SLICE_SDC),$(call settings,$(FLOORPLAN_VARS)))
+	$(call stamp,$(SLICE_NETLIST) $(call slice_script,floorplan.py) $(call slice_script,floorplan.tcl) $(SLICE_FLOW)/pins.tcl \
+	  $(SLICE_FLOW)/read_design.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_SDC),$(call settings,$(FLOORPLAN_VARS)))
 
 $(SLICE_LAYOUT)/2_floorplan.odb: $(SLICE)/floorplan.sha
 	@mkdir -p $(SLICE_LOGS) $(@D) $(SLICE)/floorplan
-	python3 $(SLICE_FLOW)/floorplan.py --netlist $(SLICE_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --utilization 0.$(CORE_UTILIZATION) --aspect $(CORE_ASPECT_RATIO) --margin $(CORE_MARGIN) --strip $(BANK_STRIP) \
-	  --chains $(SCAN_CHAINS) --core-size $(CORE_SIZE) --tcl $(SLICE)/floorplan/geometry.tcl --json $(SLICE)/floorplan/geometry.json
-	@echo "hge_slice: floorplan"
-	@$(LAYOUT_ENV) $(PNR_RUN) $(SLICE_FLOW)/floorplan.tcl > $(SLICE_LOGS)/2_1_floorplan.log 2>&1 \
+	python3 $(call slice_script,floorplan.py) --netlist $(SLICE_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --macro $(BANK_MACRO) --utilization 0.$(CORE_UTILIZATION) --aspect $(CORE_ASPECT_RATIO) --margin $(CORE_MARGIN) \
+	  --strip $(BANK_STRIP) $(if $(BANK_CHANNEL),--channel $(BANK_CHANNEL)) --chains $(SCAN_CHAINS) \
+	  $(if $(CORE_SIZE),--core-size $(CORE_SIZE)) --tcl $(SLICE)/floorplan/geometry.tcl --json $(SLICE)/floorplan/geometry.json
+	@echo "$(SLICE_NAME): floorplan"
+	@$(LAYOUT_ENV) $(PNR_RUN) $(call slice_script,floorplan.tcl) > $(SLICE_LOGS)/2_1_floorplan.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/2_1_floorplan.log; exit 1; }
 	@grep -E '^floorplan:|^scan_swap:' $(SLICE_LOGS)/2_1_floorplan.log
 
@@ -136,26 +142,26 @@ hge_slice-floorplan: $(SLICE_LAYOUT)/2_floorplan.odb
 
 # Power grid
 $(SLICE)/pdn.sha: $(SLICE)/floorplan.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/pdn.tcl,$(call settings,$(PDN_VARS)))
+	$(call stamp,$< $(call slice_script,pdn.tcl),$(call settings,$(PDN_VARS)))
 
 $(SLICE_LAYOUT)/2_pdn.odb: $(SLICE)/pdn.sha $(SLICE_LAYOUT)/2_floorplan.odb
-	@echo "hge_slice: power grid"
-	@$(LAYOUT_ENV) $(PNR_RUN) $(SLICE_FLOW)/pdn.tcl > $(SLICE_LOGS)/2_2_pdn.log 2>&1 \
+	@echo "$(SLICE_NAME): power grid"
+	@$(LAYOUT_ENV) $(PNR_RUN) $(call slice_script,pdn.tcl) > $(SLICE_LOGS)/2_2_pdn.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/2_2_pdn.log; exit 1; }
-	@echo "hge_slice: power grid built and checked"
+	@echo "$(SLICE_NAME): power grid built and checked"
 
 hge_slice-pdn: $(SLICE_LAYOUT)/2_pdn.odb
 
 # Placement with the scan chains
 $(SLICE)/place.sha: $(SLICE)/pdn.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/place.tcl flow/common/scan_stitch.tcl $(SLICE_FLOW)/scan_out_buffers.tcl \
+	$(call stamp,$< $(call slice_script,place.tcl) flow/common/scan_stitch.tcl $(SLICE_FLOW)/scan_out_buffers.tcl \
 	  $(SLICE_FLOW)/port_region.tcl $(SLICE_FLOW)/port_pull.tcl flow/common/spares.tcl flow/common/spares_plan.py \
 	  $(SLICE_SDC),$(call settings,$(PLACE_VARS)))
 
 $(SLICE_PLACED_DEF): $(SLICE)/place.sha $(SLICE_LAYOUT)/2_pdn.odb
-	@echo "hge_slice: placement"
+	@echo "$(SLICE_NAME): placement"
 	@$(LAYOUT_ENV) SCAN_JSON=$(SLICE_PLACED_SCAN) $(call settings,$(filter-out SPARE_MIX,$(filter SPARE_%,$(PLACE_VARS)))) \
-	  SPARE_MIX='$(SPARE_MIX)' SPARE_WORK=$(SLICE_LAYOUT)/spares $(PNR_RUN) $(SLICE_FLOW)/place.tcl \
+	  SPARE_MIX='$(SPARE_MIX)' SPARE_WORK=$(SLICE_LAYOUT)/spares $(PNR_RUN) $(call slice_script,place.tcl) \
 	  > $(SLICE_LOGS)/3_place.log 2>&1 || { tail -20 $(SLICE_LOGS)/3_place.log; exit 1; }
 	@grep -E '^scan_stitch:|^scan_out_buffers:|^place:|^spares' $(SLICE_LOGS)/3_place.log
 
@@ -163,15 +169,17 @@ hge_slice-place: $(SLICE_PLACED_DEF)
 
 # Clock tree, with setup and hold repair after it
 $(SLICE)/cts.sha: $(SLICE)/place.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/bank_clocks.tcl $(SLICE_FLOW)/cts_repair.tcl flow/common/clock_tree.tcl flow/common/clock_mean.tcl \
-	  flow/common/repair.tcl $(SLICE_TIMING_TCL),$(call settings,$(CTS_VARS)))
+	$(call stamp,$< $(call slice_script,cts.tcl) $(SLICE_FLOW)/bank_clocks.tcl $(call slice_script,cts_repair.tcl) \
+	  flow/common/clock_tree.tcl flow/common/clock_mean.tcl flow/common/repair.tcl $(SLICE_TIMING_TCL),$(call settings,$(CTS_VARS)))
 
 $(SLICE_LAYOUT)/4_cts.odb: $(SLICE)/cts.sha $(SLICE_PLACED_DEF)
 	@mkdir -p $(SLICE_REPORTS)
-	@echo "hge_slice: clock tree"
-	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/3_place.odb CTS_ARGS='$(CTS_ARGS)' $(PNR_RUN) $(SLICE_FLOW)/cts.tcl > $(SLICE_LOGS)/4_cts.log 2>&1 \
+	@echo "$(SLICE_NAME): clock tree"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/3_place.odb CTS_ARGS='$(CTS_ARGS)' $(PNR_RUN) $(call slice_script,cts.tcl) \
+	  > $(SLICE_LOGS)/4_cts.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
-	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/4_1_cts_tree.odb $(PNR_RUN) $(SLICE_FLOW)/cts_repair.tcl >> $(SLICE_LOGS)/4_cts.log 2>&1 \
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/4_1_cts_tree.odb $(PNR_RUN) $(call slice_script,cts_repair.tcl) \
+	  >> $(SLICE_LOGS)/4_cts.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
 	@grep -E '^cts(_repair)?:' $(SLICE_LOGS)/4_cts.log
 
@@ -179,11 +187,12 @@ hge_slice-cts: $(SLICE_LAYOUT)/4_cts.odb
 
 # Global route, with repair on the routes
 $(SLICE)/grt.sha: $(SLICE)/cts.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/global_route.tcl flow/common/repair.tcl $(SLICE_TIMING_TCL),$(call settings,$(ROUTE_VARS)))
+	$(call stamp,$< $(call slice_script,global_route.tcl) flow/common/repair.tcl $(SLICE_TIMING_TCL),\
+	  $(call settings,$(ROUTE_VARS)))
 
 $(SLICE_LAYOUT)/5_1_grt.odb: $(SLICE)/grt.sha $(SLICE_LAYOUT)/4_cts.odb
-	@echo "hge_slice: global route"
-	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/4_cts.odb $(PNR_RUN) $(SLICE_FLOW)/global_route.tcl \
+	@echo "$(SLICE_NAME): global route"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/4_cts.odb $(PNR_RUN) $(call slice_script,global_route.tcl) \
 	  > $(SLICE_LOGS)/5_1_grt.log 2>&1 || { tail -20 $(SLICE_LOGS)/5_1_grt.log; exit 1; }
 	@grep -E '^grt(_repair)?:' $(SLICE_LOGS)/5_1_grt.log
 
@@ -191,11 +200,11 @@ hge_slice-grt: $(SLICE_LAYOUT)/5_1_grt.odb
 
 # Detailed route
 $(SLICE)/route.sha: $(SLICE)/grt.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/route.tcl $(SLICE_TIMING_TCL) $(PNR_HOOK_FILES),$(call settings,$(ROUTE_VARS)))
+	$(call stamp,$< $(call slice_script,route.tcl) $(SLICE_TIMING_TCL) $(PNR_HOOK_FILES),$(call settings,$(ROUTE_VARS)))
 
 $(SLICE_LAYOUT)/5_2_route.odb: $(SLICE)/route.sha $(SLICE_LAYOUT)/5_1_grt.odb
-	@echo "hge_slice: detailed route"
-	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_1_grt.odb $(PNR_RUN) $(SLICE_FLOW)/route.tcl \
+	@echo "$(SLICE_NAME): detailed route"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_1_grt.odb $(PNR_RUN) $(call slice_script,route.tcl) \
 	  > $(SLICE_LOGS)/5_2_route.log 2>&1 || { tail -20 $(SLICE_LOGS)/5_2_route.log; exit 1; }
 	@grep -E '^route:' $(SLICE_LOGS)/5_2_route.log
 
@@ -203,11 +212,12 @@ hge_slice-route: $(SLICE_LAYOUT)/5_2_route.odb
 
 # ECO on the routed database
 $(SLICE)/eco.sha: $(SLICE)/route.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/eco.tcl flow/common/repair.tcl $(SLICE_TIMING_TCL) $(PNR_HOOK_FILES),$(call settings,$(ROUTE_VARS)))
+	$(call stamp,$< $(call slice_script,eco.tcl) flow/common/repair.tcl $(SLICE_TIMING_TCL) $(PNR_HOOK_FILES),\
+	  $(call settings,$(ROUTE_VARS)))
 
 $(SLICE_LAYOUT)/5_3_eco.odb: $(SLICE)/eco.sha $(SLICE_LAYOUT)/5_2_route.odb
-	@echo "hge_slice: ECO on the routed slice"
-	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_2_route.odb $(PNR_RUN) $(SLICE_FLOW)/eco.tcl \
+	@echo "$(SLICE_NAME): ECO on the routed slice"
+	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_2_route.odb $(PNR_RUN) $(call slice_script,eco.tcl) \
 	  > $(SLICE_LOGS)/5_3_eco.log 2>&1 || { tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1; }
 	@grep -E '^eco:' $(SLICE_LOGS)/5_3_eco.log
 
@@ -215,39 +225,39 @@ hge_slice-eco: $(SLICE_LAYOUT)/5_3_eco.odb
 
 # Fill, final database, DEF and netlist
 $(SLICE)/final.sha: $(SLICE)/eco.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/final.tcl $(SLICE_TIMING_TCL),$(call settings,$(FINAL_VARS)))
+	$(call stamp,$< $(call slice_script,final.tcl) $(SLICE_TIMING_TCL),$(call settings,$(FINAL_VARS)))
 
 # The same step writes the chain description that is handed off with the layout.
-$(SLICE_FINAL)/hge_slice.def $(SLICE_SCAN_JSON) &: $(SLICE)/final.sha $(SLICE_LAYOUT)/5_3_eco.odb
+$(SLICE_FINAL)/$(SLICE_NAME).def $(SLICE_SCAN_JSON) &: $(SLICE)/final.sha $(SLICE_LAYOUT)/5_3_eco.odb
 	@mkdir -p $(SLICE_FINAL)
-	@echo "hge_slice: fill and final layout"
+	@echo "$(SLICE_NAME): fill and final layout"
 	@$(LAYOUT_ENV) STAGE_INPUT=$(SLICE_LAYOUT)/5_3_eco.odb FINAL_DIR=$(SLICE_FINAL) SCAN_JSON=$(SLICE_PLACED_SCAN) \
-	  SCAN_FINAL_JSON=$(SLICE_SCAN_JSON) $(PNR_RUN) $(SLICE_FLOW)/final.tcl \
+	  SCAN_FINAL_JSON=$(SLICE_SCAN_JSON) $(PNR_RUN) $(call slice_script,final.tcl) \
 	  > $(SLICE_LOGS)/6_final.log 2>&1 || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
 	@grep -E '^final:' $(SLICE_LOGS)/6_final.log
 
-hge_slice-final: $(SLICE_FINAL)/hge_slice.def $(SLICE_SCAN_JSON)
+hge_slice-final: $(SLICE_FINAL)/$(SLICE_NAME).def $(SLICE_SCAN_JSON)
 
 # GDS merge in KLayout, with the banks as empty cells
-$(SLICE_FINAL)/hge_slice.gds: $(SLICE_FINAL)/hge_slice.def
+$(SLICE_FINAL)/$(SLICE_NAME).gds: $(SLICE_FINAL)/$(SLICE_NAME).def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $(@D)/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(@D) > $(SLICE_LOGS)/6_gds.log 2>&1
-	cd $(@D) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=hge_slice.def \
-	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=hge_slice.gds \
+	cd $(@D) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(SLICE_NAME).def \
+	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=$(SLICE_NAME).gds \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(abspath $(SLICE_LOGS))/6_gds.log 2>&1 || { tail -20 $(abspath $(SLICE_LOGS))/6_gds.log; exit 1; }
 	@if grep -E '^\[ERROR\]' $(SLICE_LOGS)/6_gds.log; then rm -f $@; exit 1; fi
 	@ls -l $@
 
-hge_slice-gds: $(SLICE_FINAL)/hge_slice.gds
+hge_slice-gds: $(SLICE_FINAL)/$(SLICE_NAME).gds
 
 # Every mode's SDC on the placed slice: no name that matches nothing, no unconstrained endpoint
 hge_slice-constraints: $(SLICE_PLACED_DEF)
 	@for mode in $(SLICE_MODES); do \
 	  log=$(SLICE_LOGS)/constraints_$$mode.log; \
-	  $(LAYOUT_ENV) MODE_SDC=constraints/hge_slice/$$mode.sdc $(PNR_RUN) $(SLICE_FLOW)/check_constraints.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; echo "hge_slice: $$mode constraints FAIL"; exit 1; }; \
-	  if grep -E '$(PNR_UNMATCHED)' $$log; then echo "hge_slice: $$mode SDC names what matches nothing"; exit 1; fi; \
-	  echo "hge_slice: $$mode constraints pass"; \
+	  $(LAYOUT_ENV) MODE_SDC=$(SDC_DIR)/$$mode.sdc $(PNR_RUN) $(SLICE_FLOW)/check_constraints.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "$(SLICE_NAME): $$mode constraints FAIL"; exit 1; }; \
+	  if grep -E '$(PNR_UNMATCHED)' $$log; then echo "$(SLICE_NAME): $$mode SDC names what matches nothing"; exit 1; fi; \
+	  echo "$(SLICE_NAME): $$mode constraints pass"; \
 	done
 
 # Equivalence of the placed netlist with the RTL, scan held off
@@ -265,27 +275,42 @@ hge_slice-equiv: $(SLICE_PLACED_DEF)
 
 # Early sign-off on the placed DEF
 hge_slice-early: $(SLICE_PLACED_DEF)
-	signoff run signoff/hge_slice.toml --early $(SLICE_PLACED_DEF)
+	signoff run signoff/$(SLICE_NAME).toml --early $(SLICE_PLACED_DEF) \
+	  --out build/signoff/$(PART_SIGNOFF_PREFIX)slice_early
 
 # Floorplan, scan and spare-cell targets on the placed slice
 hge_slice-check: $(SLICE_PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(SLICE_PLACED_DEF) --geometry $(SLICE)/floorplan/geometry.json \
-	  --config $(SLICE_FLOW)/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	  --config $(SLICE_CONFIGS) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 	$(CHECK_SPARES_PLACED) --def $(SLICE_PLACED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# The floorplan check on its bad input, a large slice whose first south bank is flipped about the X axis with its
+# origin on the 48 nm grid, so that its pins fall between the M4 tracks. The other flipped banks stand 24 nm above
+# that grid and pass.
+FLOORPLAN_CASES := tests/cases/check_floorplan
+
+.PHONY: floorplan-failures
+floorplan-failures:
+	$(call expect_failure,floorplan_bank_off_track,FAIL  macro g_bank\[0\].sram.macro S at 20.034 1.104: 0 of 267;\
+	  macro g_bank\[1\].sram.macro FS at 48.762 1.080: 267 of 267 signal pins,\
+	  python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/bank_off_track.def \
+	  --geometry $(FLOORPLAN_CASES)/bank_off_track.json --config flow/hge_slice/config.mk flow/hge_slice_large/config.mk \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
+	@echo "floorplan-failures: the floorplan check failed on its bad input"
 
 # Abstract and timing views of the routed slice, one session a corner
 $(SLICE)/views.sha: $(SLICE)/final.sha FORCE
-	$(call stamp,$< $(SLICE_FLOW)/views.tcl $(SLICE_SDC),$(call corner_libs,TT) $(call corner_libs,FF) $(RCX_RULES))
+	$(call stamp,$< $(call slice_script,views.tcl) $(SLICE_SDC),$(call corner_libs,TT) $(call corner_libs,FF) $(RCX_RULES))
 
-$(SLICE_VIEWS)/hge_slice.lef: $(SLICE)/views.sha $(SLICE_FINAL)/hge_slice.def
+$(SLICE_VIEWS)/$(SLICE_NAME).lef: $(SLICE)/views.sha $(SLICE_FINAL)/$(SLICE_NAME).def
 	@mkdir -p $(@D)/sdc
 	for file in $(SLICE_SDC); do grep -v '^ *set_driving_cell' $$file > $(@D)/sdc/$$(basename $$file); done
 	@$(foreach corner,SS TT FF,$(LAYOUT_ENV) LIB_FILES='$(call corner_libs,$(corner))' CORNER=$(corner) VIEWS_DIR=$(@D) \
-	  $(PNR_RUN) $(SLICE_FLOW)/views.tcl > $(SLICE_LOGS)/views_$(corner).log 2>&1 \
+	  $(PNR_RUN) $(call slice_script,views.tcl) > $(SLICE_LOGS)/views_$(corner).log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/views_$(corner).log; exit 1; };)
 	@ls -l $(@D)
 
-hge_slice-views: $(SLICE_VIEWS)/hge_slice.lef
+hge_slice-views: $(SLICE_VIEWS)/$(SLICE_NAME).lef
 
 # Pictures of the placed and the routed slice
 $(SLICE_IMAGE) $(SLICE_SPARES_IMAGE) &: $(SLICE_PLACED_DEF) $(SLICE_FLOW)/image.tcl flow/common/spares_image.tcl
@@ -294,19 +319,20 @@ $(SLICE_IMAGE) $(SLICE_SPARES_IMAGE) &: $(SLICE_PLACED_DEF) $(SLICE_FLOW)/image.
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	  $(SLICE_FLOW)/image.tcl > $(SLICE_LOGS)/image.log 2>&1 || { tail -20 $(SLICE_LOGS)/image.log; exit 1; }
 
-$(SLICE_ROUTED_IMAGE): $(SLICE_FINAL)/hge_slice.def $(SLICE_FLOW)/image.tcl
+$(SLICE_ROUTED_IMAGE): $(SLICE_FINAL)/$(SLICE_NAME).def $(SLICE_FLOW)/image.tcl
 	@mkdir -p $(@D)
-	@$(LAYOUT_ENV) LAYOUT_DEF=$(SLICE_FINAL)/hge_slice.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	@$(LAYOUT_ENV) LAYOUT_DEF=$(SLICE_FINAL)/$(SLICE_NAME).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	  $(SLICE_FLOW)/image.tcl > $(SLICE_LOGS)/image_routed.log 2>&1 || { tail -20 $(SLICE_LOGS)/image_routed.log; exit 1; }
 
 hge_slice-image: $(SLICE_IMAGE) $(SLICE_SPARES_IMAGE) $(SLICE_ROUTED_IMAGE)
 
 # Sign-off of the routed slice, and its timing alone between layouts
-hge_slice-signoff: $(SLICE_FINAL)/hge_slice.gds
-	signoff run signoff/hge_slice.toml -j $(THREADS) --out build/signoff/hge_slice_full
+hge_slice-signoff: $(SLICE_FINAL)/$(SLICE_NAME).gds
+	signoff run signoff/$(SLICE_NAME).toml -j $(THREADS) --out build/signoff/$(SLICE_NAME)_full
 
-hge_slice-timing: $(SLICE_FINAL)/hge_slice.def
-	signoff run signoff/hge_slice.toml -j $(THREADS) --only slack,electrical --out build/signoff/slice_timing
+hge_slice-timing: $(SLICE_FINAL)/$(SLICE_NAME).def
+	signoff run signoff/$(SLICE_NAME).toml -j $(THREADS) --only slack,electrical \
+	  --out build/signoff/$(PART_SIGNOFF_PREFIX)slice_timing
 
 # Continuous integration
 # The bench checks run beside the layout steps. The top is read in a make of its own once the slice views exist,
@@ -314,10 +340,10 @@ hge_slice-timing: $(SLICE_FINAL)/hge_slice.def
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci-bench-slice:
-	signoff run signoff/hge_slice.toml --only $(CI_CHECKS) --out build/signoff/ci_hge_slice
+	signoff run signoff/$(SLICE_NAME).toml --only $(CI_CHECKS) --out build/signoff/ci_$(SLICE_NAME)
 
 ci-bench-top:
-	signoff run signoff/hge_top.toml --only $(CI_CHECKS) --out build/signoff/ci_hge_top
+	signoff run signoff/$(TOP_NAME).toml --only $(CI_CHECKS) --out build/signoff/ci_$(TOP_NAME)
 
 ci-bench: ci-bench-slice ci-bench-top
 
@@ -359,11 +385,11 @@ own-checks-all:
 	exit $$status
 
 # Sign-off of every level, then the own checks, failing when any of them fails or a configuration is missing
-SIGNOFF_CONFIGS := signoff/hge_slice.toml signoff/hge_top.toml
+SIGNOFF_CONFIGS := signoff/$(SLICE_NAME).toml signoff/$(TOP_NAME).toml
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 
-signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds
+signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/$(TOP_NAME).gds
 	$(MAKE) --no-print-directory signoff-levels
 
 signoff-levels:
@@ -401,7 +427,7 @@ signoff-runs:
 # the clean commit. The release runs then judge the recorded figures.
 RELEASE_RECORD := build/release/signoff.csv
 
-release: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/hge_top.gds
+release: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/$(TOP_NAME).gds
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
 	  echo "release: the checkout differs from its commit"; git status --short --untracked-files=no; exit 1; fi
 	$(MAKE) --no-print-directory signoff-runs SIGNOFF_ARGS=--record

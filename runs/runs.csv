@@ -52,3 +52,6 @@ hge_top,29-register-gates,placement,,,,,,,,register group gates: idle registers 
 hge_slice,23-release-2.1,signoff,40.3,0.0,11.9,,0,2591.9,16970,SIGNOFF PASS at 1.1 GHz in make release from a fresh clone of 70f4a35; peak 34.31 mW; IR 0.238%; SLVT 11.19%; hold buffers 6.02%; 264 spares in 22 clusters 1.58% 18.9 um; bank reads +54.2 ps; mutants 28 of 30 and 20 of 20
 hge_top,30-release-2.1,signoff,82.2,0.0,12.8,0,0,2550.7,16653,SIGNOFF PASS at 1.1 GHz in make release from a fresh clone of 70f4a35; idle 11.68 mW; peak 155.68 mW; IR 0.926% VDD 0.946% VSS; hold buffers 5.67%; 312 spares in 26 clusters 1.91% 19.0 um; flat +40.3/+11.5 ps; own checks pass
 hge_top,31-spare-cover-search,placement,,,,,,,,local search outside the flow on release 2.1's placement: 25 spare clusters where the flow keeps 26; not placed or routed
+hge_slice_large,01-first-placement,placement,38.3,0.0,,4,,2936.9,19313,outline 113.778 x 227.610 um core from 17401 cells at 54%; bank reads +44.0 ps; floorplan check holds every bank pin to its M4 track; early sign-off 5 checks passed
+hge_slice_large,02-channel-tracks,global route,35.6,0.0,10.5,2,,3175.3,21565,channel M5 straps off in the large part: overflowed edges 5 to 2; wider channels and a placement density of 0.5 tried and dropped
+hge_slice_large,03-first-route,signoff,48.2,0.0,9.3,2,0,3224.0,22182,slack and electrical PASS at 0.909 ns; bank reads +63.0 ps; bank clock step off; GDS and SS TT FF views written

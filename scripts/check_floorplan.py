@@ -29,12 +29,14 @@ class Failures:
             self.count += 1
 
 
-def read_config(path):
+def read_config(paths):
+    """Settings of the flow's configuration files, a later file overriding an earlier one."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"^([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -51,10 +53,59 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_macro_pins(paths):
+    """Signal pin rectangles of every block macro, by master, in the macro's own frame."""
+    pins = {}
+    for path in paths:
+        name = None
+        pin = None
+        block = False
+        supply = False
+        layer = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name, block = words[1], False
+            elif name and words[0] == "CLASS" and pin is None:
+                block = words[1] == "BLOCK"
+            elif name and block and words[0] == "PIN":
+                pin, supply, layer = words[1], False, None
+            elif pin and words[0] == "USE":
+                supply = words[1] in ("POWER", "GROUND")
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and words[0] == "RECT" and not supply:
+                rect = tuple(float(value) for value in words[1:5])
+                pins.setdefault(name, []).append((pin, layer, rect))
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return pins
+
+
+def pin_in_die(component, size, rect):
+    """Rectangle of a macro pin in the die, for the DEF orientations without rotation."""
+    width, height = size
+    x0, y0, x1, y1 = rect
+    orient = component["orient"]
+    if orient in ("FN", "S"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("FS", "S"):
+        y0, y1 = height - y1, height - y0
+    return component["x"] + x0, component["y"] + y0, component["x"] + x1, component["y"] + y1
+
+
 def def_sections(path):
     """Return the DEF's units, die, components, pins and nets."""
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    tracks = {}
+    for axis, start, count, step, layer in re.findall(
+            r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\w+)", text, re.M):
+        tracks.setdefault((layer, axis), []).append((int(start) / units, int(count), int(step) / units))
     die = [float(value) / units for value in re.search(
         r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
 
@@ -97,7 +148,7 @@ def def_sections(path):
         words = item.split()
         members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
         nets[words[1]] = members
-    return units, die, components, pins, nets
+    return units, die, components, pins, nets, tracks
 
 
 def box(component, sizes):
@@ -120,14 +171,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--geometry", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="flow settings, a later file overriding")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     settings = read_config(args.config)
     geometry = json.load(open(args.geometry))
     sizes = read_lef_sizes(args.lef)
-    units, die, components, pins, nets = def_sections(args.def_file)
+    units, die, components, pins, nets, tracks = def_sections(args.def_file)
     failures = Failures()
     print(f"check_floorplan: {args.def_file}, {len(components)} components, {len(pins)} pins")
 
@@ -174,20 +225,63 @@ def main():
                 if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2]
                 and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
     failures.check(not overlaps, f"{len(overlaps)} overlapping banks")
-    middle = (die[0] + die[2]) / 2
+    # Pair the banks of each row from west to east: a bank with its pins east faces one with its pins west
+    # across a channel
     near_edge = die[0] if edge == "left" else die[2]
-    for name, item in banks.items():
-        x0, y0, x1, y1 = boxes[name]
-        pins_east = item["orient"] in ("FN", "S")
-        west_half = (x0 + x1) / 2 < middle
-        on_pin_side = west_half if edge == "left" else not west_half
-        facing = pins_east if west_half else not pins_east
-        failures.check(facing, f"bank {name} {item['orient']} {'pin side' if on_pin_side else 'far side'}, "
-                               f"pins towards the channel")
-        if on_pin_side:
-            distance = x0 - near_edge if edge == "left" else near_edge - x1
-            failures.check(distance >= float(settings.get("BANK_STRIP", "20")) - 1e-6,
-                           f"bank {name} {distance:.2f} um from the pin edge, limit {settings.get('BANK_STRIP')}")
+    rows = []
+    for name in sorted(banks, key=lambda name: boxes[name][1]):
+        if rows and boxes[name][1] < max(boxes[other][3] for other in rows[-1]):
+            rows[-1].append(name)
+        else:
+            rows.append([name])
+    for row in rows:
+        row.sort(key=lambda name: boxes[name][0])
+        for index, name in enumerate(row):
+            pins_east = banks[name]["orient"] in ("FN", "S")
+            ahead = index + 1 if pins_east else index - 1
+            neighbour = row[ahead] if 0 <= ahead < len(row) else None
+            facing = neighbour is not None and (banks[neighbour]["orient"] in ("FN", "S")) != pins_east
+            on_pin_side = index == (0 if edge == "left" else len(row) - 1)
+            failures.check(facing, f"bank {name} {banks[name]['orient']} {'pin side' if on_pin_side else 'inner'}, "
+                                   f"pins towards a channel")
+            if on_pin_side:
+                x0, y0, x1, y1 = boxes[name]
+                distance = x0 - near_edge if edge == "left" else near_edge - x1
+                failures.check(distance >= float(settings.get("BANK_STRIP", "20")) - 1e-6,
+                               f"bank {name} {distance:.2f} um from the pin edge, limit {settings.get('BANK_STRIP')}")
+
+    # Banks in two rows: each read-data end faces the band between them
+    macro_pins = read_macro_pins(args.lef)
+    if len(rows) == 2:
+        middle_y = (max(boxes[name][3] for name in rows[0]) + min(boxes[name][1] for name in rows[1])) / 2
+        for name, item in banks.items():
+            read_pins = [pin_in_die(item, sizes[macro_master], rect)
+                         for pin, layer, rect in macro_pins.get(macro_master, []) if pin.startswith("rd_out")]
+            read_y = sum((y0 + y1) / 2 for x0, y0, x1, y1 in read_pins) / max(len(read_pins), 1)
+            bank_y = (boxes[name][1] + boxes[name][3]) / 2
+            failures.check(read_pins and (read_y - bank_y) * (middle_y - bank_y) > 0,
+                           f"bank {name} {item['orient']} read data towards the band at {middle_y:.1f} um")
+
+    # Every signal pin of every macro on a track of its layer
+    for name, item in sorted(components.items()):
+        if item["master"] not in macro_pins or item["status"] == "UNPLACED":
+            continue
+        if item["orient"] not in ("N", "S", "FN", "FS"):
+            failures.check(False, f"macro {name} {item['orient']}, a rotation that the track check does not read")
+            continue
+        off_track = []
+        for pin, layer, rect in macro_pins[item["master"]]:
+            x0, y0, x1, y1 = pin_in_die(item, sizes[item["master"]], rect)
+            horizontal = x1 - x0 >= y1 - y0
+            axis, line = ("Y", (y0 + y1) / 2) if horizontal else ("X", (x0 + x1) / 2)
+            grids = tracks.get((layer, axis), [])
+            on_grid = any(abs((line - start) / step - round((line - start) / step)) * step < 0.5 / units
+                          and 0 <= round((line - start) / step) < count for start, count, step in grids)
+            if not on_grid:
+                off_track.append(f"{pin} {line:.3f}")
+        failures.check(not off_track, f"macro {name} {item['orient']} at {item['x']:.3f} {item['y']:.3f}: "
+                                      f"{len(macro_pins[item['master']]) - len(off_track)} of "
+                                      f"{len(macro_pins[item['master']])} signal pins on their tracks {off_track[:2]}")
     failures.check(geometry["strip_um"] >= float(settings.get("BANK_STRIP", "20")),
                    f"strip {geometry['strip_um']:.2f} um between pins and banks")
 

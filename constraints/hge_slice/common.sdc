@@ -26,9 +26,10 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the SRAMs by 10% because their Liberty is typical only (240 ps read access at the slow corner).
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+# Derate the SRAMs by 10% because their Liberty is typical only (240 ps read access at the slow corner). The
+# pattern takes the table bank of either part.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 
 # Registered ports, 545 ps outside and 364 ps inside the 909 ps period
 set outside [at_mean_arrival core_clk]

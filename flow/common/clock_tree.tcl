@@ -10,8 +10,8 @@ report_stage place
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
 report_cts
 
-# Hold the gated bank clocks to their arrival in release 2.0
-if {[info exists ::env(BANK_CLOCK_TARGETS)]} {
+# Hold the gated bank clocks to their targets, where the part has them
+if {[info exists ::env(BANK_CLOCK_TARGETS)] && $::env(BANK_CLOCK_TARGETS) ne ""} {
     source $::env(FLOW_DIR)/bank_clocks.tcl
 }
 

@@ -2,15 +2,15 @@
 
 GROUPS_MODES := func capture mbist shift
 GROUPS_CORNERS := SS FF
-GROUPS_WORK := build/groups
+GROUPS_WORK := build/groups$(PART_SUFFIX)
 
 # The layout, the sign-off run whose parasitics it takes, and the constraints; a run on another layout sets these.
-GROUPS_SLICE_DEF ?= $(SLICE_FINAL)/hge_slice.def
-GROUPS_SLICE_RUN ?= build/signoff/hge_slice
-GROUPS_SLICE_SDC ?= constraints/hge_slice
-GROUPS_TOP_DEF ?= $(TOP_FINAL)/hge_top.def
-GROUPS_TOP_RUN ?= build/signoff/hge_top
-GROUPS_TOP_SDC ?= constraints/hge_top
+GROUPS_SLICE_DEF ?= $(SLICE_FINAL)/$(SLICE_NAME).def
+GROUPS_SLICE_RUN ?= build/signoff/$(SLICE_NAME)
+GROUPS_SLICE_SDC ?= $(SDC_DIR)
+GROUPS_TOP_DEF ?= $(TOP_FINAL)/$(TOP_NAME).def
+GROUPS_TOP_RUN ?= build/signoff/$(TOP_NAME)
+GROUPS_TOP_SDC ?= $(TOP_SDC_DIR)
 
 groups_libs = $(if $(filter SS,$(1)),$(2),$(3))
 
@@ -35,9 +35,9 @@ endef
 # The modes in which the macros' clocks run at the core period
 MACRO_INPUT_MODES := func capture mbist
 
-slice_groups = $(call groups_level,hge_slice,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(LIB_FILES) $(ADDITIONAL_LIBS),\
+slice_groups = $(call groups_level,$(SLICE_NAME),$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(LIB_FILES) $(ADDITIONAL_LIBS),\
   $(FAST_LIB_FILES) $(ADDITIONAL_LIBS),$(GROUPS_SLICE_DEF),$(GROUPS_SLICE_RUN),$(GROUPS_SLICE_SDC),$(1),$(2),$(3))
-top_groups = $(call groups_level,hge_top,$(TOP_LEFS),$(TOP_LIBS) $(TOP_ROB_LIB) $(HGE_SLICE_LIB),\
+top_groups = $(call groups_level,$(TOP_NAME),$(TOP_LEFS),$(TOP_LIBS) $(TOP_ROB_LIB) $(HGE_SLICE_LIB),\
   $(call top_libs,FF) $(TOP_ROB_LIB) $(HGE_SLICE_FAST_LIB),$(GROUPS_TOP_DEF),$(GROUPS_TOP_RUN),$(GROUPS_TOP_SDC),$(1),$(2),$(3))
 
 .PHONY: hge_slice-groups hge_top-groups hge_slice-macro-inputs hge_top-macro-inputs

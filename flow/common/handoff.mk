@@ -1,31 +1,34 @@
 # Hand-off views of both levels
 
-HANDOFF := build/handoff
+HANDOFF := $(PART_HANDOFF)
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_LEVELS := hge_slice hge_top
+HANDOFF_LEVELS := $(SLICE_NAME) $(TOP_NAME)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_PHYSICAL_CELLS := FILLER* TAPCELL* DECAP*
 handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 handoff_view = $(HANDOFF)/$(1)/$(call handoff_design,$(1))_$(call handoff_lower,$(2))
 
-# Final layout, GDS, LEFs and a corner's libraries of each level. The top reads the slice's own hand-off views.
-HANDOFF_DB_hge_slice := $(SLICE_LAYOUT)/6_final.odb
-HANDOFF_FINAL_hge_slice := $(SLICE_FINAL)/hge_slice.def
-HANDOFF_GDS_hge_slice := $(SLICE_FINAL)/hge_slice.gds
-HANDOFF_LEFS_hge_slice := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-handoff_libs_hge_slice = $(call corner_libs,$(1)) $(ADDITIONAL_LIBS)
-handoff_needs_hge_slice =
+# Final layout, GDS, LEFs, constraints and a corner's libraries of each level. The top reads the slice's own
+# hand-off views.
+HANDOFF_DB_$(SLICE_NAME) := $(SLICE_LAYOUT)/6_final.odb
+HANDOFF_FINAL_$(SLICE_NAME) := $(SLICE_FINAL)/$(SLICE_NAME).def
+HANDOFF_GDS_$(SLICE_NAME) := $(SLICE_FINAL)/$(SLICE_NAME).gds
+HANDOFF_LEFS_$(SLICE_NAME) := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+HANDOFF_SDC_DIR_$(SLICE_NAME) := $(SDC_DIR)
+handoff_libs_$(SLICE_NAME) = $(call corner_libs,$(1)) $(ADDITIONAL_LIBS)
+handoff_needs_$(SLICE_NAME) =
 
-HANDOFF_DB_hge_top := $(TOP_LAYOUT)/6_final.odb
-HANDOFF_FINAL_hge_top := $(TOP_FINAL)/hge_top.def
-HANDOFF_GDS_hge_top := $(TOP_FINAL)/hge_top.gds
-HANDOFF_LEFS_hge_top := $(filter-out $(HGE_SLICE_LEF),$(TOP_LEFS)) $(HANDOFF)/hge_slice/hge_slice.lef
-handoff_libs_hge_top = $(call top_libs,$(1)) $(TOP_ROB_LIB) $(call handoff_view,hge_slice,$(1)).lib
-handoff_needs_hge_top = $(HANDOFF)/hge_slice/hge_slice.lef $(call handoff_view,hge_slice,$(1)).lib
+HANDOFF_DB_$(TOP_NAME) := $(TOP_LAYOUT)/6_final.odb
+HANDOFF_FINAL_$(TOP_NAME) := $(TOP_FINAL)/$(TOP_NAME).def
+HANDOFF_GDS_$(TOP_NAME) := $(TOP_FINAL)/$(TOP_NAME).gds
+HANDOFF_LEFS_$(TOP_NAME) := $(filter-out $(HGE_SLICE_LEF),$(TOP_LEFS)) $(HANDOFF)/$(SLICE_NAME)/$(SLICE_NAME).lef
+HANDOFF_SDC_DIR_$(TOP_NAME) := $(patsubst $(HGE_ROOT)/%,%,$(TOP_SDC_DIR))
+handoff_libs_$(TOP_NAME) = $(call top_libs,$(1)) $(TOP_ROB_LIB) $(call handoff_view,$(SLICE_NAME),$(1)).lib
+handoff_needs_$(TOP_NAME) = $(HANDOFF)/$(SLICE_NAME)/$(SLICE_NAME).lef $(call handoff_view,$(SLICE_NAME),$(1)).lib
 
-HANDOFF_CHAINS_hge_slice := $(SLICE_CHAIN_FILE)
-HANDOFF_CHAINS_hge_top := $(TOP_CHAIN_FILE)
+HANDOFF_CHAINS_$(SLICE_NAME) := $(SLICE_CHAIN_FILE)
+HANDOFF_CHAINS_$(TOP_NAME) := $(TOP_CHAIN_FILE)
 
 # The top's pins, outline and supply pins stay those of release 1.2, which the SoC's floorplan keeps.
 TOP_PIN_PLACEMENT := flow/hge_top/pin_placement.txt
@@ -35,6 +38,7 @@ HANDOFF_EXTRA_STAGES_hge_top := --stage 'pins_unchanged.txt=comparison of the ab
 
 # Revision 2 of the top: its views under the design's own name, with the changed masks and the LEF held to 1.1's
 handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
+handoff_constraints = $(or $(HANDOFF_SDC_DIR_$(1)),constraints/$(call handoff_design,$(1)))
 HANDOFF_DESIGN_hge_top_eco := hge_top
 HANDOFF_DB_hge_top_eco := $(ECO_LAYOUT)/6_final.odb
 HANDOFF_FINAL_hge_top_eco := $(ECO_FINAL)/hge_top.def
@@ -91,16 +95,16 @@ define handoff_mode
 $(call handoff_arrivals,$(1),$(2),$(3)): $(call handoff_view,$(1),$(2)).spef $$(HANDOFF_SDC_$(1)) \
   flow/common/handoff_arrival.tcl flow/common/handoff_read.tcl
 	@$(call handoff_session,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(call handoff_view,$(1),$(2)).spef \
-	  HANDOFF_SDC=constraints/$(call handoff_design,$(1))/$(3).sdc HANDOFF_ARRIVALS=$$@ $(PNR_RUN) flow/common/handoff_arrival.tcl \
+	  HANDOFF_SDC=$(call handoff_constraints,$(1))/$(3).sdc HANDOFF_ARRIVALS=$$@ $(PNR_RUN) flow/common/handoff_arrival.tcl \
 	  > $$(@D)/logs/arrival_$(3)_$(2).log 2>&1 || { tail -20 $$(@D)/logs/arrival_$(3)_$(2).log; exit 1; }
 
 $(call handoff_sdc,$(1),$(2),$(3)): $(call handoff_arrivals,$(1),$(2),$(3)) $$(HANDOFF_SDC_$(1)) scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_sdc.py --sdc constraints/$(call handoff_design,$(1))/$(3).sdc --arrivals $$< --mode $(3) --corner $(2) --out $$@
+	python3 scripts/handoff_sdc.py --sdc $(call handoff_constraints,$(1))/$(3).sdc --arrivals $$< --mode $(3) --corner $(2) --out $$@
 
 $(HANDOFF_WORK)/$(1)/slack_$(3)_$(2).ok: $(call handoff_sdc,$(1),$(2),$(3)) flow/common/handoff_check_sdc.tcl flow/common/handoff_read.tcl \
   scripts/handoff_slack.py
-	@for sdc in constraints/$(call handoff_design,$(1))/$(3).sdc $$<; do \
+	@for sdc in $(call handoff_constraints,$(1))/$(3).sdc $$<; do \
 	  side=$$$$([ $$$$sdc = $$< ] && echo handoff || echo committed); \
 	  $(call handoff_session,$(1),$(2)) HANDOFF_SPEF=$(call handoff_view,$(1),$(2)).spef HANDOFF_SDC=$$$$sdc \
 	    HANDOFF_SLACK=$$(@D)/slack_$(3)_$(2)_$$$$side.txt $(PNR_RUN) flow/common/handoff_check_sdc.tcl \
@@ -115,7 +119,7 @@ endef
 
 # Everything of one level, listed in its manifest
 define handoff_level
-HANDOFF_SDC_$(1) := $(wildcard constraints/$(call handoff_design,$(1))/*.sdc)
+HANDOFF_SDC_$(1) := $(wildcard $(call handoff_constraints,$(1))/*.sdc)
 
 # Take the clock ports' driving cell out of the model's constraints, because a timing model can count it into
 # every arc

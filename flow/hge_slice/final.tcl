@@ -11,8 +11,8 @@ check_placement -verbose
 
 # Write the layout before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(FINAL_DIR)/hge_slice.def
-write_verilog $::env(FINAL_DIR)/hge_slice.v
+write_def $::env(FINAL_DIR)/$::env(DESIGN_NAME).def
+write_verilog $::env(FINAL_DIR)/$::env(DESIGN_NAME).v
 
 # Bring the chain description up to the final layout. Repair resizes scan flops after the stitch and
 # legalization moves the latches, so the cells and places that placement wrote are read again here.
@@ -51,6 +51,6 @@ if {$found == 0} {
 puts "final: chain description in $::env(SCAN_FINAL_JSON), $resized scan cells resized since the stitch"
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FINAL_DIR)/hge_slice.spef
-read_spef $::env(FINAL_DIR)/hge_slice.spef
+write_spef $::env(FINAL_DIR)/$::env(DESIGN_NAME).spef
+read_spef $::env(FINAL_DIR)/$::env(DESIGN_NAME).spef
 report_stage final

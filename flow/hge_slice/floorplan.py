@@ -45,6 +45,35 @@ def snap_down(value, grid):
     return math.floor(value / grid + 1e-9) * grid
 
 
+def cell_area(netlist, lef_files, macro, chains):
+    """Standard-cell area after scan insertion, macro area, and the counts behind them."""
+    sizes = read_sizes(lef_files)
+    cells = read_cells(netlist)
+    print(f"floorplan: {sum(cells.values())} instances of {len(cells)} masters in {netlist}")
+    std_area = 0.0
+    macro_count = 0
+    flops = 0
+    for master, count in cells.items():
+        if master == macro:
+            macro_count += count
+            continue
+        if master not in sizes:
+            sys.exit(f"floorplan: no LEF size for {master}")
+        if master.startswith("DFFHQN"):
+            master = master.replace("DFFHQN", "SDFH")
+            flops += count
+        width, height = sizes[master]
+        std_area += count * width * height
+    lockup = sizes["DLLx1_ASAP7_75t_R"]
+    std_area += chains * lockup[0] * lockup[1]
+    macro_width, macro_height = sizes[macro]
+    macro_area = macro_count * macro_width * macro_height
+    print(f"floorplan: {flops} scan flops, standard cells {std_area:.1f} um2, {macro_count} macros {macro_area:.1f} um2")
+    if macro_count != 8:
+        sys.exit(f"floorplan: expected 8 {macro}, found {macro_count}")
+    return std_area, macro_area, flops, (macro_width, macro_height)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -62,30 +91,8 @@ def main():
     args = parser.parse_args()
 
     # Count the cells and their area, with every flip-flop as its scan twin
-    sizes = read_sizes(args.lef)
-    cells = read_cells(args.netlist)
-    print(f"floorplan: {sum(cells.values())} instances of {len(cells)} masters in {args.netlist}")
-    std_area = 0.0
-    macro_count = 0
-    flops = 0
-    for master, count in cells.items():
-        if master == args.macro:
-            macro_count += count
-            continue
-        if master not in sizes:
-            sys.exit(f"floorplan: no LEF size for {master}")
-        if master.startswith("DFFHQN"):
-            master = master.replace("DFFHQN", "SDFH")
-            flops += count
-        width, height = sizes[master]
-        std_area += count * width * height
-    lockup = sizes["DLLx1_ASAP7_75t_R"]
-    std_area += args.chains * lockup[0] * lockup[1]
-    macro_width, macro_height = sizes[args.macro]
-    macro_area = macro_count * macro_width * macro_height
-    print(f"floorplan: {flops} scan flops, standard cells {std_area:.1f} um2, {macro_count} macros {macro_area:.1f} um2")
-    if macro_count != 8:
-        sys.exit(f"floorplan: expected 8 {args.macro}, found {macro_count}")
+    std_area, macro_area, flops, (macro_width, macro_height) = cell_area(args.netlist, args.lef, args.macro,
+                                                                         args.chains)
 
     # Size the core from the utilization at the given aspect ratio, unless the outline is frozen
     core_area = (std_area + macro_area) / args.utilization

@@ -2,7 +2,7 @@
 
 # Name the groups whose slack the speed grade follows
 set ::path_groups {
-    {bank_read     {get_cells -filter "ref_name == fakeram_256x64" *} {}}
+    {bank_read     {get_cells -filter "is_memory == 1" *} {}}
     {grant_select  {get_cells scheduler.*} {get_cells {scheduler.* return_path.access_*}}}
     {return_corner {get_cells return_path.*} {get_cells interp.*}}
     {interp_sum    {get_cells interp.*} {get_cells {interp.* result.*}}}

@@ -9,7 +9,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the rows of the logic channel between the two bank columns
+# Find the rows of the logic channels between neighbouring bank columns
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -20,11 +20,16 @@ foreach inst [$block getInsts] {
         lappend column_edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
     }
 }
-set column_left [lindex [lsort -real -index 0 $column_edges] 0]
-set column_right [lindex [lsort -real -index 0 $column_edges] end]
-set channel_left [expr {[lindex $column_left 1] + $::env(MACRO_ROWS_HALO_X)}]
-set channel_right [expr {[lindex $column_right 0] - $::env(MACRO_ROWS_HALO_X)}]
-if {$channel_right <= $channel_left} {
+set columns [lsort -unique -real -index 0 $column_edges]
+set channels {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    set channel_left [expr {[lindex $left 1] + $::env(MACRO_ROWS_HALO_X)}]
+    set channel_right [expr {[lindex $right 0] - $::env(MACRO_ROWS_HALO_X)}]
+    if {$channel_right > $channel_left} {
+        lappend channels [list $channel_left $channel_right]
+    }
+}
+if {[llength $channels] == 0} {
     error "pdn: no channel between the bank columns"
 }
 
@@ -36,28 +41,34 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
 
-# Add M5 straps over the channel only, halfway between the core straps. The clock buffers of the channel draw
+# Add M5 straps over the channels only, halfway between the core straps. The clock buffers of a channel draw
 # more current than the thin followpin rails carry to straps 5.4 um apart, and denser straps everywhere cost
 # setup and hold buffers.
-set pitch $::env(PDN_M5_PITCH)
-set pair_width [expr {2 * $::env(PDN_M5_WIDTH) + 0.072}]
-set channel_offset ""
-set channel_straps 0
-for {set x [expr {$core_left + $m5_offset + $pitch / 2}]} {$x + $pair_width <= $channel_right} {set x [expr {$x + $pitch}]} {
-    if {$x >= $channel_left} {
-        if {$channel_offset eq ""} {
-            set channel_offset [expr {$x - $core_left}]
+if {$::env(PDN_CHANNEL_STRAPS)} {
+    set pitch $::env(PDN_M5_PITCH)
+    set pair_width [expr {2 * $::env(PDN_M5_WIDTH) + 0.072}]
+    foreach channel $channels {
+        lassign $channel channel_left channel_right
+        set channel_offset ""
+        set channel_straps 0
+        set first [expr {$core_left + $m5_offset + $pitch / 2}]
+        for {set x $first} {$x + $pair_width <= $channel_right} {set x [expr {$x + $pitch}]} {
+            if {$x >= $channel_left} {
+                if {$channel_offset eq ""} {
+                    set channel_offset [expr {$x - $core_left}]
+                }
+                incr channel_straps
+            }
         }
-        incr channel_straps
+        if {$channel_straps == 0} {
+            error "pdn: the channel from $channel_left to $channel_right um has no room for a strap pair"
+        }
+        puts [format "pdn: channel rows from %.3f to %.3f um, %d more M5 strap pairs from %.3f um" $channel_left \
+            $channel_right $channel_straps [expr {$core_left + $channel_offset}]]
+        add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $pitch \
+            -offset $channel_offset -number_of_straps $channel_straps
     }
 }
-if {$channel_straps == 0} {
-    error "pdn: the channel has no room for a strap pair"
-}
-puts [format "pdn: channel rows from %.3f to %.3f um, %d more M5 strap pairs from %.3f um" $channel_left \
-    $channel_right $channel_straps [expr {$core_left + $channel_offset}]]
-add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $pitch \
-    -offset $channel_offset -number_of_straps $channel_straps
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

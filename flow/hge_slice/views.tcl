@@ -12,16 +12,17 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_DIR)/sdc/func.sdc
 source $::env(SET_RC_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VIEWS_DIR)/hge_slice_$::env(CORNER).spef
-read_spef $::env(VIEWS_DIR)/hge_slice_$::env(CORNER).spef
+set design $::env(DESIGN_NAME)
+write_spef $::env(VIEWS_DIR)/${design}_$::env(CORNER).spef
+read_spef $::env(VIEWS_DIR)/${design}_$::env(CORNER).spef
 
 # Timing view of this corner
 set corner [string tolower $::env(CORNER)]
-write_timing_model -library_name hge_slice_$corner $::env(VIEWS_DIR)/hge_slice_$corner.lib
-puts "views: hge_slice_$corner.lib"
+write_timing_model -library_name ${design}_$corner $::env(VIEWS_DIR)/${design}_$corner.lib
+puts "views: ${design}_$corner.lib"
 
 # Abstract, once
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/hge_slice.lef
-    puts "views: hge_slice.lef"
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
+    puts "views: $design.lef"
 }

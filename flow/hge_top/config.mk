@@ -1,22 +1,25 @@
 # hge_top layout settings
 
 HGE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD := $(HGE_ROOT)/build/hge_top
+TOP_NAME ?= hge_top
+HGE_SLICE_NAME ?= hge_slice
+TOP_BUILD := $(HGE_ROOT)/build/$(TOP_NAME)
 TOP_FLOW := $(HGE_ROOT)/flow/hge_top
 
-export DESIGN_NAME = hge_top
-export DESIGN_NICKNAME = hge_top
+export DESIGN_NAME = $(TOP_NAME)
+export DESIGN_NICKNAME = $(TOP_NAME)
+export HGE_SLICE_NAME
 export PLATFORM = asap7
 
 # synthesis
-export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/hge_top.v
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/$(TOP_NAME).v
 export SDC_FILE = $(HGE_ROOT)/constraints/hge_top/func.sdc
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 
 # slices and reorder-buffer macros
-HGE_SLICE_LEF ?= $(HGE_ROOT)/build/hge_slice/views/hge_slice.lef
-HGE_SLICE_LIB ?= $(HGE_ROOT)/build/hge_slice/views/hge_slice_ss.lib
+HGE_SLICE_LEF ?= $(HGE_ROOT)/build/$(HGE_SLICE_NAME)/views/$(HGE_SLICE_NAME).lef
+HGE_SLICE_LIB ?= $(HGE_ROOT)/build/$(HGE_SLICE_NAME)/views/$(HGE_SLICE_NAME)_ss.lib
 export ADDITIONAL_LEFS = $(HGE_SLICE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(HGE_SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*

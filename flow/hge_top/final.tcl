@@ -11,8 +11,8 @@ check_placement -verbose
 
 # Write the layout before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(HGE_ROOT)/build/hge_top/final/hge_top.def
-write_verilog $::env(HGE_ROOT)/build/hge_top/final/hge_top.v
+write_def $::env(FINAL_DIR)/$::env(DESIGN_NAME).def
+write_verilog $::env(FINAL_DIR)/$::env(DESIGN_NAME).v
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_stage final

@@ -64,19 +64,20 @@ def snap(value, grid, rounding=round):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--slice-name", default="hge_slice")
     parser.add_argument("--rob-lef", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--mk", required=True)
     args = parser.parse_args()
 
     # read the macro sizes
-    slice_width, slice_height, slice_body = macro_size(args.slice_lef, "hge_slice")
+    slice_width, slice_height, slice_body = macro_size(args.slice_lef, args.slice_name)
     rob_width, rob_height, _ = macro_size(args.rob_lef, "fakeregfile_64x64")
 
     # check the slice's pin edge
     edges = pin_edge(slice_body, slice_width, slice_height)
     if edges != {"west"}:
-        sys.exit(f"floorplan: hge_slice must have all signal pins on its west edge, found {sorted(edges)}; "
+        sys.exit(f"floorplan: {args.slice_name} must have all signal pins on its west edge, found {sorted(edges)}; "
                  "the east slices face the spine unmirrored and the west slices mirrored about the Y axis")
 
     # size the die from two slices and the spine

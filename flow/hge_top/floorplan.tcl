@@ -31,9 +31,9 @@ proc on_track {value pitch} {
 }
 
 # place the slices
-set slices [instances_of hge_slice]
+set slices [instances_of $::env(HGE_SLICE_NAME)]
 if {[llength $slices] != 4} {
-  utl::error FLW 2 "expected four hge_slice instances, found [llength $slices]"
+  utl::error FLW 2 "expected four $::env(HGE_SLICE_NAME) instances, found [llength $slices]"
 }
 set east_x [expr {$::hge_top::die_width - $::hge_top::slice_width}]
 set north_y [on_track [expr {$::hge_top::die_height - $::hge_top::slice_height}] [pitch_of M6]]

@@ -25,7 +25,7 @@ set slice_midpoints {}
 set reorder_midpoint ""
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "hge_slice"} {
+  if {$master eq $::env(HGE_SLICE_NAME)} {
     lappend slice_midpoints [expr {[[$inst getBBox] xMin] / double($units) + [pin_midpoint $inst VDD]}]
   } elseif {$master eq "fakeregfile_64x64" && $reorder_midpoint eq ""} {
     set reorder_midpoint [pin_midpoint $inst VDD]
@@ -75,7 +75,7 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: their M6 supply straps meet the top's M7
-define_pdn_grid -name slices -macro -cells {hge_slice} -voltage_domains CORE
+define_pdn_grid -name slices -macro -cells [list $::env(HGE_SLICE_NAME)] -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.08}
 
 # Reorder buffer: M5 straps across the macros' M4 rails, denser than the spine's, with a VDD and a VSS strap

@@ -19,7 +19,7 @@ proc report_spine_utilization {} {
   set outside 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] eq "hge_slice"} continue
+    if {[$master getName] eq $::env(HGE_SLICE_NAME)} continue
     if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}} continue
     if {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

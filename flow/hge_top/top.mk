@@ -2,8 +2,9 @@
 
 TOP_MAKEFILE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 HGE_ROOT ?= $(abspath $(TOP_MAKEFILE_DIR)/../..)
-TOP_BUILD := $(HGE_ROOT)/build/hge_top
+TOP_BUILD := $(HGE_ROOT)/build/$(TOP_NAME)
 TOP_FLOW := $(HGE_ROOT)/flow/hge_top
+TOP_CONFIG := $(HGE_ROOT)/flow/$(TOP_NAME)/config.mk
 
 include $(HGE_ROOT)/tools/top.mk
 
@@ -21,33 +22,36 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx
 
 # The slice's files, by absolute path so that no rule of the slice's own flow can rebuild them from here. The path
 # is fixed, because make reads it before the slice's views exist in a clean build.
-HGE_SLICE_VIEWS ?= $(HGE_ROOT)/build/hge_slice/views
-HGE_SLICE_LEF ?= $(HGE_SLICE_VIEWS)/hge_slice.lef
-HGE_SLICE_LIB ?= $(HGE_SLICE_VIEWS)/hge_slice_ss.lib
-HGE_SLICE_FAST_LIB ?= $(HGE_SLICE_VIEWS)/hge_slice_ff.lib
-HGE_SLICE_GDS ?= $(HGE_ROOT)/build/hge_slice/final/hge_slice.gds
+HGE_SLICE_VIEWS ?= $(HGE_ROOT)/build/$(SLICE_NAME)/views
+HGE_SLICE_LEF ?= $(HGE_SLICE_VIEWS)/$(SLICE_NAME).lef
+HGE_SLICE_LIB ?= $(HGE_SLICE_VIEWS)/$(SLICE_NAME)_ss.lib
+HGE_SLICE_FAST_LIB ?= $(HGE_SLICE_VIEWS)/$(SLICE_NAME)_ff.lib
+HGE_SLICE_GDS ?= $(HGE_ROOT)/build/$(SLICE_NAME)/final/$(SLICE_NAME).gds
 
-TOP_RTL ?= $(HGE_ROOT)/rtl/pkg/hge_pkg.sv $(sort $(wildcard $(HGE_ROOT)/rtl/common/*.sv $(HGE_ROOT)/rtl/top/*.sv))
-TOP_SDC := $(HGE_ROOT)/constraints/hge_top/func.sdc
-TOP_MODE_SDC := $(addprefix $(HGE_ROOT)/constraints/hge_top/,func.sdc shift.sdc capture.sdc mbist.sdc)
-TOP_NETLIST := $(TOP_BUILD)/synth/hge_top.v
+TOP_RTL ?= $(addprefix $(HGE_ROOT)/,$(PART_TOP_RTL))
+TOP_SDC_DIR := $(HGE_ROOT)/constraints/hge_top
+TOP_SDC := $(TOP_SDC_DIR)/func.sdc
+TOP_MODE_SDC := $(addprefix $(TOP_SDC_DIR)/,func.sdc shift.sdc capture.sdc mbist.sdc)
+TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP_NAME).v
 TOP_GEOMETRY := $(TOP_BUILD)/floorplan/geometry.tcl
 TOP_STRAPS := $(TOP_BUILD)/floorplan/straps.tcl
-TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/hge_top/base
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/$(TOP_NAME)/base
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
-TOP_PLACED_DEF := $(TOP_BUILD)/hge_top_placed.def
-TOP_IMAGE := $(HGE_ROOT)/doc/images/hge_top_placed.png
-TOP_SPARES_IMAGE := $(HGE_ROOT)/doc/images/hge_top_spares.png
-TOP_ROUTED_IMAGE := $(HGE_ROOT)/doc/images/hge_top_routed.png
-TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl spine.tcl pins.tcl pin_placement.txt pdn.tcl scan_swap.tcl \
+TOP_PLACED_DEF := $(TOP_BUILD)/$(TOP_NAME)_placed.def
+TOP_IMAGE := $(HGE_ROOT)/doc/images/$(TOP_NAME)_placed.png
+TOP_SPARES_IMAGE := $(HGE_ROOT)/doc/images/$(TOP_NAME)_spares.png
+TOP_ROUTED_IMAGE := $(HGE_ROOT)/doc/images/$(TOP_NAME)_routed.png
+TOP_SCRIPTS := $(sort $(TOP_CONFIG) $(TOP_FLOW)/config.mk) $(addprefix $(TOP_FLOW)/,floorplan.tcl spine.tcl pins.tcl pin_placement.txt pdn.tcl scan_swap.tcl \
   scan_heads.tcl place_report.tcl) \
   $(HGE_ROOT)/flow/common/scan_stitch.tcl $(addprefix $(HGE_ROOT)/flow/common/,spares.tcl spares_plan.py spares.mk)
+TOP_SCRIPTS += $(if $(PART_SUFFIX),$(sort $(wildcard $(HGE_ROOT)/flow/$(TOP_NAME)/*.tcl)))
 TOP_CI_TARGETS := hge_top-ci
 
 # The stock flow, from the floorplan on, on the netlist that synthesis wrote
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) HGE_SLICE_LEF=$(abspath $(HGE_SLICE_LEF)) \
-  HGE_SLICE_LIB=$(abspath $(HGE_SLICE_LIB)) HGE_ROOT=$(HGE_ROOT) $(TOP_ORFS_TOOLS) \
+  HGE_SLICE_LIB=$(abspath $(HGE_SLICE_LIB)) HGE_ROOT=$(HGE_ROOT) TOP_NAME=$(TOP_NAME) HGE_SLICE_NAME=$(SLICE_NAME) \
+  $(TOP_ORFS_TOOLS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Stages after placement: clock tree, global route, detailed route, fill
@@ -84,7 +88,8 @@ TOP_LAYER_ADJUSTMENT := 0.25
 # fill
 TOP_FILL_CELLS := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-TOP_ENV = HGE_ROOT=$(HGE_ROOT) TOP_FLOW=$(TOP_FLOW) SDC_DIR=$(HGE_ROOT)/constraints/hge_top \
+TOP_ENV = HGE_ROOT=$(HGE_ROOT) TOP_FLOW=$(TOP_FLOW) SDC_DIR=$(TOP_SDC_DIR) DESIGN_NAME=$(TOP_NAME) \
+  HGE_SLICE_NAME=$(SLICE_NAME) FINAL_DIR=$(TOP_FINAL) \
   SLOW_LIB_FILES='$(TOP_LIBS) $(TOP_ROB_LIB) $(HGE_SLICE_LIB)' \
   FAST_LIB_FILES='$(call top_libs,FF) $(TOP_ROB_LIB) $(HGE_SLICE_FAST_LIB)' \
   RESULTS_DIR=$(TOP_LAYOUT) REPORTS_DIR=$(TOP_REPORTS) HGE_TOP_GEOMETRY=$(TOP_GEOMETRY) \
@@ -105,7 +110,7 @@ top_settings = $(foreach name,$(1),$(name)=$($(name)))
 # Run one stage script on the database of the stage before.
 define top_stage
 	@mkdir -p $(TOP_LAYOUT) $(TOP_REPORTS) $(TOP_LOGS)
-	@echo "hge_top: $(2)"
+	@echo "$(TOP_NAME): $(2)"
 	@$(TOP_ENV) STAGE_INPUT=$(3) $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/$(1).tcl \
 	  > $(TOP_LOGS)/$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }
 	@grep -E '^$(1)(_repair)?:' $(TOP_LOGS)/$(1).log
@@ -117,7 +122,7 @@ endef
 
 FORCE_TOP:
 
-# Synthesis, with hge_slice as a leaf cell of its Liberty view
+# Synthesis, with the slice as a leaf cell of its Liberty view
 $(TOP_BUILD)/synth.sha: FORCE_TOP
 	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(HGE_SLICE_LIB) $(HGE_ROOT)/tools/synth.tcl,$(TOP_DONT_USE) $(TOP_LIBS))
 
@@ -126,9 +131,9 @@ hge_top-synth: $(TOP_NETLIST)
 # Synthesize the files of $(1) into the target's folder.
 define top_synth
 	@mkdir -p $(@D)
-	@echo "$(notdir $(patsubst %/synth/,%,$(dir $@))): synthesis of $(words $(1)) files, hge_slice from $(HGE_SLICE_LIB)"
+	@echo "$(notdir $(patsubst %/synth/,%,$(dir $@))): synthesis of $(words $(1)) files, $(SLICE_NAME) from $(HGE_SLICE_LIB)"
 	rm -rf $(@D)/stages
-	cd $(HGE_ROOT) && SYNTH_TOP=hge_top SYNTH_OUT=$(@D) SYNTH_THREADS=$(TOP_THREADS) \
+	cd $(HGE_ROOT) && SYNTH_TOP=$(TOP_NAME) SYNTH_OUT=$(@D) SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_LIBS='$(TOP_LIBS) $(TOP_ROB_LIB) $(abspath $(HGE_SLICE_LIB))' \
 	  SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_RTL='$(1)' SYNTH_SDC=$(TOP_SDC) \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -141,7 +146,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.sha
 # Floorplan geometry from the slice's abstract, written again only when the hashes of the placement's inputs change
 $(TOP_GEOMETRY): $(TOP_BUILD)/place.sha
 	@mkdir -p $(@D)
-	python3 $(TOP_FLOW)/floorplan.py --slice-lef $(HGE_SLICE_LEF) \
+	python3 $(TOP_FLOW)/floorplan.py --slice-lef $(HGE_SLICE_LEF) --slice-name $(SLICE_NAME) \
 	  --rob-lef $(TOP_ROB_LEF) --tcl $@ --mk $(basename $@).mk
 	python3 $(TOP_FLOW)/bumps.py --geometry $@ --out $(TOP_BUILD)/floorplan/power_sources.toml --straps $(TOP_STRAPS)
 
@@ -157,12 +162,12 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/place.sha | $(TOP_NETLIST) $(TOP_GEOMET
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
 hge_top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
-	@echo "hge_top: floorplan and power grid"
+	@echo "$(TOP_NAME): floorplan and power grid"
 	$(TOP_ORFS) floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/floorplan.log; exit 1; }
 	@grep -E '^floorplan:|^spine:' $(TOP_BUILD)/floorplan.log
 
 $(TOP_PLACED): $(TOP_RESULTS)/1_2_yosys.v
-	@echo "hge_top: floorplan, power grid, scan and placement"
+	@echo "$(TOP_NAME): floorplan, power grid, scan and placement"
 	$(TOP_ORFS) place > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
 	@grep -E '^floorplan:|^spine:|^scan_stitch:|^scan_heads:|^spares' $(TOP_BUILD)/place.log
 
@@ -212,17 +217,17 @@ hge_top-eco: $(TOP_LAYOUT)/5_3_eco.odb
 $(TOP_BUILD)/final.sha: $(TOP_BUILD)/eco.sha FORCE_TOP
 	$(call top_stamp,$< $(TOP_FLOW)/final.tcl $(TOP_TIMING_TCL),$(call top_settings,$(TOP_FINAL_VARS)))
 
-$(TOP_FINAL)/hge_top.def: $(TOP_BUILD)/final.sha $(TOP_LAYOUT)/5_3_eco.odb
+$(TOP_FINAL)/$(TOP_NAME).def: $(TOP_BUILD)/final.sha $(TOP_LAYOUT)/5_3_eco.odb
 	@mkdir -p $(@D)
 	$(call top_stage,final,fill and final layout,$(TOP_LAYOUT)/5_3_eco.odb)
 
-hge_top-final: $(TOP_FINAL)/hge_top.def
+hge_top-final: $(TOP_FINAL)/$(TOP_NAME).def
 
 # Netlist of the final layout for the scan shift simulation
-hge_top-netlist: $(TOP_BUILD)/hge_top.v
+hge_top-netlist: $(TOP_BUILD)/$(TOP_NAME).v
 
-$(TOP_BUILD)/hge_top.v: $(TOP_FINAL)/hge_top.def
-	cp $(TOP_FINAL)/hge_top.v $@
+$(TOP_BUILD)/$(TOP_NAME).v: $(TOP_FINAL)/$(TOP_NAME).def
+	cp $(TOP_FINAL)/$(TOP_NAME).v $@
 
 # GDS merge in KLayout, with the slices' GDS and the reorder-buffer macros as empty cells
 TOP_CELL_GDS := $(foreach vt,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -235,19 +240,19 @@ define top_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(@D) \
 	  --map-files $(wildcard $(TOP_PLATFORM)/*map) > $(1)/gds.log 2>&1
-	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hge_top -rd in_def=hge_top.def \
+	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP_NAME) -rd in_def=$(TOP_NAME).def \
 	  -rd in_files='$(TOP_CELL_GDS) $(HGE_SLICE_GDS)' -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt \
-	  -rd out_file=hge_top.gds -r $(FLOW_HOME)/util/def2stream.py >> $(1)/gds.log 2>&1 \
+	  -rd out_file=$(TOP_NAME).gds -r $(FLOW_HOME)/util/def2stream.py >> $(1)/gds.log 2>&1 \
 	  || { tail -20 $(1)/gds.log; exit 1; }
 	@if grep -E '^\[ERROR\]|creating dummy macro' $(1)/gds.log; then rm -f $@; exit 1; fi
 	@grep -E 'WARNING|Merging' $(1)/gds.log | head -20
 	@ls -l $@
 endef
 
-$(TOP_FINAL)/hge_top.gds: $(TOP_FINAL)/hge_top.def $(HGE_SLICE_GDS)
+$(TOP_FINAL)/$(TOP_NAME).gds: $(TOP_FINAL)/$(TOP_NAME).def $(HGE_SLICE_GDS)
 	$(call top_gds,$(TOP_LOGS))
 
-hge_top-gds: $(TOP_FINAL)/hge_top.gds
+hge_top-gds: $(TOP_FINAL)/$(TOP_NAME).gds
 
 # DEF and picture of the placed top
 hge_top-def: $(TOP_PLACED_DEF)
@@ -262,7 +267,7 @@ $(TOP_IMAGE) $(TOP_SPARES_IMAGE) &: $(TOP_PLACED_DEF) $(TOP_FLOW)/image.tcl $(HG
 	  SPARES_IMAGE=$(TOP_SPARES_IMAGE) SPARES_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
-$(TOP_ROUTED_IMAGE): $(TOP_FINAL)/hge_top.def $(TOP_FLOW)/image.tcl
+$(TOP_ROUTED_IMAGE): $(TOP_FINAL)/$(TOP_NAME).def $(TOP_FLOW)/image.tcl
 	@mkdir -p $(@D)
 	HGE_TOP_DEF=$< HGE_SLICE_LEF=$(HGE_SLICE_LEF) HGE_TOP_IMAGE=$@ HGE_IMAGE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/image_routed.log 2>&1 \
@@ -289,16 +294,18 @@ hge_top-congestion: $(TOP_PLACED)
 
 # Bump feed points for the drop analysis, committed with their generator
 hge_top-bumps: $(TOP_GEOMETRY)
-	python3 $(TOP_FLOW)/bumps.py --geometry $(TOP_GEOMETRY) --out $(HGE_ROOT)/signoff/hge_top.power.toml \
-	  --straps $(TOP_STRAPS)
+	python3 $(TOP_FLOW)/bumps.py --geometry $(TOP_GEOMETRY) --out $(HGE_ROOT)/signoff/$(TOP_NAME).power.toml \
+	  --straps $(TOP_STRAPS) --design $(TOP_NAME)
 
 # Early sign-off on the placed DEF
 hge_top-early: $(TOP_PLACED_DEF)
-	cd $(HGE_ROOT) && signoff run signoff/hge_top.toml --early $(TOP_PLACED_DEF)
+	cd $(HGE_ROOT) && signoff run signoff/$(TOP_NAME).toml --early $(TOP_PLACED_DEF) \
+	  --out build/signoff/$(PART_SIGNOFF_PREFIX)top_early
 
-# Spare cells on the placed top
+# Spare cells and pin sides on the placed top
 hge_top-check: $(TOP_PLACED_DEF)
 	$(CHECK_SPARES_PLACED) --def $(TOP_PLACED_DEF) --lef $(TOP_LEFS)
+	python3 $(HGE_ROOT)/scripts/check_top_pins.py --def $(TOP_PLACED_DEF) --sides
 
 hge_top-ci: hge_top-early hge_top-check
 
@@ -315,12 +322,13 @@ hge_top-spares-search: $(TOP_PLACED_DEF)
 	  --plan $(TOP_BUILD)/spares_search/plan.txt | tee $(TOP_BUILD)/spares_search/search.log
 
 # Sign-off of the routed top, and its timing alone between layouts
-hge_top-signoff: $(TOP_FINAL)/hge_top.gds
-	cd $(HGE_ROOT) && signoff run signoff/hge_top.toml --out build/signoff/hge_top_full
+hge_top-signoff: $(TOP_FINAL)/$(TOP_NAME).gds
+	cd $(HGE_ROOT) && signoff run signoff/$(TOP_NAME).toml --out build/signoff/$(TOP_NAME)_full
 
-hge_top-signoff-timing: $(TOP_FINAL)/hge_top.def
-	cd $(HGE_ROOT) && signoff run signoff/hge_top.toml --only slack,electrical --out build/signoff/top_timing
+hge_top-signoff-timing: $(TOP_FINAL)/$(TOP_NAME).def
+	cd $(HGE_ROOT) && signoff run signoff/$(TOP_NAME).toml --only slack,electrical \
+	  --out build/signoff/$(PART_SIGNOFF_PREFIX)top_timing
 
 # Threshold and hold-buffer shares of the final layout
-hge_top-cells: $(TOP_FINAL)/hge_top.def
+hge_top-cells: $(TOP_FINAL)/$(TOP_NAME).def
 	python3 $(HGE_ROOT)/scripts/check_cells.py --def $< --lib $(TOP_LIBS)
