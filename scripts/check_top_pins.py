@@ -2,6 +2,8 @@
 # Top pins against release 1.2
 
 import argparse
+import fnmatch
+import re
 import sys
 from collections import Counter
 from dataclasses import dataclass, field
@@ -10,6 +12,22 @@ from pathlib import Path
 
 SUPPLY_PINS = ("VDD", "VSS")
 EDGES = ("west", "south", "east", "north")
+# Side of each signal port by name, the first match winning: samples, table load, core clock and reset and scan
+# south, features north, AHB, TAP, fabric clock and the other resets west.
+SIDE_RULES = (
+    ("south", ("smp_*", "tbl_*", "core_clk", "core_rst_n", "scan_*")),
+    ("north", ("feat_*",)),
+    ("west", ("ahb_*", "tck", "tms", "tdi", "tdo", "trst_n", "fabric_clk", "fabric_rst_n")),
+)
+# Pin shapes of a DEF, moved to the pin's location, by its orientation
+DEF_ORIENTATIONS = {
+    "N": lambda x, y, x1, y1, x2, y2: (x + x1, y + y1, x + x2, y + y2),
+    "S": lambda x, y, x1, y1, x2, y2: (x - x2, y - y2, x - x1, y - y1),
+    "W": lambda x, y, x1, y1, x2, y2: (x - y2, y + x1, x - y1, y + x2),
+    "E": lambda x, y, x1, y1, x2, y2: (x + y1, y - x2, x + y2, y - x1),
+    "FN": lambda x, y, x1, y1, x2, y2: (x - x2, y + y1, x - x1, y + y2),
+    "FS": lambda x, y, x1, y1, x2, y2: (x + x1, y - y2, x + x2, y - y1),
+}
 MACRO_IGNORED = ("FOREIGN", "CLASS", "SYMMETRY", "SITE")
 HEADER_IGNORED = ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE")
 
@@ -164,6 +182,42 @@ def read_lef(path, macro):
     return abstract
 
 
+def read_def(path):
+    text = "\n".join(read_lines(path))
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not units or not die or not section:
+        raise ReadError(f"{path} lacks its units, a rectangular die area or a PINS section")
+    if int(units.group(1)) != 1000:
+        raise ReadError(f"{path}: {units.group(1)} units a micron, where the check counts nanometres")
+    x_min, y_min, x_max, y_max = map(int, die.groups())
+    if x_min or y_min:
+        raise ReadError(f"{path}: the die must start at 0 0")
+
+    abstract = Abstract(str(path), (x_max, y_max))
+    for entry in re.findall(r"^\s*-\s(.*?);", section.group(1), re.M | re.S):
+        words = entry.split()
+        name = words[0]
+        direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else ""
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not place:
+            raise ReadError(f"{path}: pin {name} is not placed")
+        x, y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+        if orientation not in DEF_ORIENTATIONS:
+            raise ReadError(f"{path}: pin {name} has the orientation {orientation}")
+        shapes = [(layer, *DEF_ORIENTATIONS[orientation](x, y, *map(int, corners)))
+                  for layer, *corners in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                                     entry)]
+        if name in abstract.pins:
+            raise ReadError(f"{path}: pin {name} is given twice")
+        abstract.pins[name] = Pin(name, direction, use, [shapes])
+        abstract.listed.append(name)
+    check_pins(abstract)
+    return abstract
+
+
 def read_placement(path):
     abstract = Abstract(str(path))
     edges = {}
@@ -313,19 +367,53 @@ def compare(test, reference):
     return differences
 
 
+def wanted_side(name):
+    for side, patterns in SIDE_RULES:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return side
+    return None
+
+
+def check_sides(test):
+    differences = []
+    counts = Counter()
+    for name in test.listed:
+        if name in SUPPLY_PINS:
+            continue
+        side = wanted_side(name)
+        edge = pin_edge(test, test.pins[name])
+        if side is None:
+            differences.append(f"pin {name} matches no side rule")
+        elif edge != side:
+            differences.append(f"pin {name} is on the {edge} edge, not the {side}")
+        counts[edge] += 1
+    for edge in EDGES + ("inside",):
+        if counts[edge]:
+            print(f"check_top_pins: {edge} edge, {counts[edge]} signal pins")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", required=True, help="abstract under test")
+    test_source = parser.add_mutually_exclusive_group(required=True)
+    test_source.add_argument("--lef", help="abstract under test")
+    test_source.add_argument("--def", dest="def_file", help="placed or routed layout under test, for --sides")
     reference = parser.add_mutually_exclusive_group(required=True)
     reference.add_argument("--placement", help="committed pin placement")
     reference.add_argument("--reference-lef", help="abstract to compare with")
+    reference.add_argument("--sides", action="store_true", help="hold each signal pin to the side of its name")
     parser.add_argument("--macro", default="hge_top")
     args = parser.parse_args()
+    if args.def_file and not args.sides:
+        parser.error("--def serves only with --sides")
 
     try:
-        print(f"check_top_pins: reading {args.lef}")
-        test = read_lef(args.lef, args.macro)
-        if args.placement:
+        source = args.lef or args.def_file
+        print(f"check_top_pins: reading {source}")
+        test = read_lef(args.lef, args.macro) if args.lef else read_def(args.def_file)
+        if args.sides:
+            expected = None
+        elif args.placement:
             print(f"check_top_pins: reading the pin placement {args.placement}")
             expected = read_placement(args.placement)
         else:
@@ -335,13 +423,21 @@ def main():
         print(f"check_top_pins: FAIL, {error}")
         return 1
 
-    differences = compare(test, expected)
+    if args.sides:
+        differences = check_sides(test)
+        reference_text = "the side rules"
+    else:
+        differences = compare(test, expected)
+        reference_text = expected.source
     for difference in differences:
         print(f"  {difference}")
     if differences:
-        print(f"check_top_pins: FAIL, {len(differences)} differences between {args.lef} and {expected.source}")
+        print(f"check_top_pins: FAIL, {len(differences)} differences between {source} and {reference_text}")
         return 1
-    print(f"check_top_pins: PASS, the pins and outline of {args.lef} equal {expected.source}")
+    if args.sides:
+        print(f"check_top_pins: PASS, every signal pin of {source} is on the side of its name")
+    else:
+        print(f"check_top_pins: PASS, the pins and outline of {source} equal {expected.source}")
     return 0
 
 

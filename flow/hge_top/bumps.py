@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--geometry", required=True)
     parser.add_argument("--out", required=True, help="sign-off power sources, TOML")
     parser.add_argument("--straps", help="M8 and M9 strap centres for the grid script, Tcl")
+    parser.add_argument("--design", default="hge_top", help="level named in the title line")
     args = parser.parse_args()
     geometry = read_geometry(args.geometry)
 
@@ -84,7 +85,7 @@ def main():
                 sources[net].append((strap_x, point_y))
 
     with open(args.out, "w") as out:
-        out.write("# Bump feed points of hge_top, written by flow/hge_top/bumps.py from the floorplan geometry\n")
+        out.write(f"# Bump feed points of {args.design}, written by flow/hge_top/bumps.py from the floorplan geometry\n")
         out.write("[power]\n")
         for net, points in sources.items():
             body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
