@@ -10,7 +10,6 @@ SLOT_WORDS = 64
 HASH_PRIME_Y = 433
 HASH_PRIME_Z = 1941
 HASH_LOG_MIN = 3
-HASH_LOG_MAX = 11
 DENSE_SCALE_MAX = 3
 
 REG_ID = 0x000
@@ -19,11 +18,41 @@ REG_MBIST_STATUS = 0x010
 REG_MBIST_FAIL0 = 0x014
 REG_MBIST_FAIL1 = 0x018
 REG_LEVEL_CFG = 0x100
-ID_VALUE = 0x48470002
-IDCODE_VALUE = 0x24847001
 
 OKAY = 0
 ERROR = 1
+
+
+@dataclass(frozen=True)
+class Part:
+    name: str
+    word_entries: int
+    hash_log_max: int
+    id_value: int
+    idcode_value: int
+
+    @property
+    def word_bits(self):
+        return 16 * self.word_entries
+
+    @property
+    def lane_bits(self):
+        return self.word_entries.bit_length() - 1
+
+    @property
+    def table_beats(self):
+        return NUM_LEVELS * NUM_BANKS * SLOT_WORDS * self.word_bits // 128
+
+    @property
+    def tbl_addr_bits(self):
+        return self.table_beats.bit_length() - 1
+
+
+# The base part packs four entries into a 64-bit bank word and loads a pair of banks with each beat. The large part
+# packs eight entries into a 128-bit word and loads one bank with each beat.
+BASE = Part("base", 4, 11, 0x48470002, 0x24847001)
+LARGE = Part("large", 8, 12, 0x48480003, 0x34848001)
+PARTS = {part.name: part for part in (BASE, LARGE)}
 
 
 @dataclass(frozen=True)
@@ -37,20 +66,20 @@ class LevelConfig:
         return cls(word & 0xF, bool(word >> 8 & 1), word >> 16 & 0xF)
 
     @classmethod
-    def at_reset(cls, level):
-        return cls(level, level < 4, 11)
+    def at_reset(cls, level, part=BASE):
+        return cls(level, level < 4, part.hash_log_max)
 
     def word(self):
         return self.scale | int(self.dense) << 8 | self.hash_log << 16
 
-    def allowed(self):
-        if not HASH_LOG_MIN <= self.hash_log <= HASH_LOG_MAX:
+    def allowed(self, part=BASE):
+        if not HASH_LOG_MIN <= self.hash_log <= part.hash_log_max:
             return False
         return not (self.dense and self.scale > DENSE_SCALE_MAX)
 
 
-def reset_configs():
-    return [LevelConfig.at_reset(level) for level in range(NUM_LEVELS)]
+def reset_configs(part=BASE):
+    return [LevelConfig.at_reset(level, part) for level in range(NUM_LEVELS)]
 
 
 def scale_coordinate(coordinate, scale):
@@ -72,11 +101,11 @@ def entry_index(vx, vy, vz, config):
     return (hx ^ HASH_PRIME_Y * hy ^ HASH_PRIME_Z * hz) & mask
 
 
-def locate(level, vx, vy, vz, config):
+def locate(level, vx, vy, vz, config, part=BASE):
     """(slice, bank, SRAM address, entry) of one vertex of a level."""
     index = entry_index(vx, vy, vz, config)
-    address = (level // NUM_SLICES) << 6 | (index >> 2 & 0x3F)
-    return level % NUM_SLICES, bank_of(vx, vy, vz), address, index & 3
+    address = (level // NUM_SLICES) << 6 | (index >> part.lane_bits & 0x3F)
+    return level % NUM_SLICES, bank_of(vx, vy, vz), address, index & part.word_entries - 1
 
 
 def signed8(value):
@@ -84,15 +113,20 @@ def signed8(value):
 
 
 class Tables:
-    """The 32 level-table SRAMs, four slices of eight banks of 256 64-bit words."""
+    """The 32 level-table SRAMs, four slices of eight banks of 256 words."""
 
-    def __init__(self, fill=0):
+    def __init__(self, fill=0, part=BASE):
+        self.part = part
         self.words = [[[fill] * TABLE_WORDS for _ in range(NUM_BANKS)] for _ in range(NUM_SLICES)]
 
     def load_beat(self, tbl_addr, tbl_data):
-        level, pair, word = tbl_addr >> 8 & 0xF, tbl_addr >> 6 & 3, tbl_addr & 0x3F
+        level, word = tbl_addr >> (self.part.tbl_addr_bits - 4) & 0xF, tbl_addr & 0x3F
         address = (level // NUM_SLICES) << 6 | word
         banks = self.words[level % NUM_SLICES]
+        if self.part.word_bits == 128:
+            banks[tbl_addr >> 6 & 7][address] = tbl_data & (1 << 128) - 1
+            return
+        pair = tbl_addr >> 6 & 3
         banks[2 * pair][address] = tbl_data & (1 << 64) - 1
         banks[2 * pair + 1][address] = tbl_data >> 64 & (1 << 64) - 1
 
@@ -118,7 +152,7 @@ def level_features(tables, level, config, x, y, z):
             for dx in (0, 1):
                 vertex = (corners[0] + dx, corners[1] + dy, corners[2] + dz)
                 weight = weights[0][dx] * weights[1][dy] * weights[2][dz]
-                features = tables.entry(*locate(level, *vertex, config))
+                features = tables.entry(*locate(level, *vertex, config, tables.part))
                 totals[0] += weight * features[0]
                 totals[1] += weight * features[1]
     return round_q88(totals[0]), round_q88(totals[1])
@@ -136,8 +170,9 @@ def encode(tables, configs, x, y, z):
 class Registers:
     """The AHB-Lite register map as software sees it, with the core out of reset."""
 
-    def __init__(self):
-        self.configs = reset_configs()
+    def __init__(self, part=BASE):
+        self.part = part
+        self.configs = reset_configs(part)
         self.core_ready = True
         self.mbist_status = 0
         self.mbist_fail = 0
@@ -159,7 +194,7 @@ class Registers:
         # Answer a byte or halfword read with the whole word
         address &= ~3
         if address == REG_ID:
-            return OKAY, ID_VALUE
+            return OKAY, self.part.id_value
         if address == REG_STATUS:
             return OKAY, int(self.core_ready)
         if not self._core(address):
@@ -179,7 +214,7 @@ class Registers:
         if size != 2 or address & 3 or level is None or not self.core_ready:
             return ERROR
         config = LevelConfig.from_word(data)
-        if not config.allowed():
+        if not config.allowed(self.part):
             return ERROR
         self.configs[level] = config
         return OKAY

@@ -2,8 +2,8 @@
 
 import unittest
 
-from hge_model import (ERROR, OKAY, REG_LEVEL_CFG, LevelConfig, Registers, Tables, bank_of, encode, entry_index,
-                       level_features, locate, round_q88, scale_coordinate)
+from hge_model import (ERROR, LARGE, OKAY, REG_LEVEL_CFG, LevelConfig, Registers, Tables, bank_of, encode, entry_index,
+                       level_features, locate, reset_configs, round_q88, scale_coordinate)
 
 DENSE3 = LevelConfig(3, True, 11)
 HASHED11 = LevelConfig(5, False, 11)
@@ -94,6 +94,38 @@ class TableLoad(unittest.TestCase):
         tables.load_beat(5 << 8 | 2 << 6 | 17, 0xAAAA << 64 | 0x5555)
         self.assertEqual(tables.words[1][4][81], 0x5555)
         self.assertEqual(tables.words[1][5][81], 0xAAAA)
+
+
+class LargePart(unittest.TestCase):
+
+    def test_sizes(self):
+        self.assertEqual((LARGE.word_bits, LARGE.table_beats, LARGE.tbl_addr_bits), (128, 8192, 13))
+
+    def test_word_and_lane(self):
+        # 3 ^ 433·6 ^ 1941·5 = 0x2FCC, so j = 0x1CC at t = 12: word 0x39, lane 4
+        config = LevelConfig(5, False, 12)
+        self.assertEqual(entry_index(6, 12, 10, config), 0x1CC)
+        self.assertEqual(locate(9, 6, 12, 10, config, LARGE), (1, 0, 2 << 6 | 0x39, 4))
+        self.assertEqual(locate(9, 6, 12, 10, LevelConfig(5, False, 11), LARGE), (1, 0, 2 << 6 | 0x19, 4))
+
+    def test_beat_map(self):
+        tables = Tables(part=LARGE)
+        tables.load_beat(6 << 9 | 5 << 6 | 40, 0x1234 << 112 | 0x5678)
+        self.assertEqual(tables.words[2][5][1 << 6 | 40], 0x1234 << 112 | 0x5678)
+        self.assertEqual(tables.entry(2, 5, 1 << 6 | 40, 7), (0x34, 0x12))
+        self.assertEqual(tables.entry(2, 5, 1 << 6 | 40, 0), (0x78, 0x56))
+
+    def test_reset_hash_size(self):
+        self.assertTrue(all(config.hash_log == 12 for config in reset_configs(LARGE)))
+
+    def test_registers(self):
+        registers = Registers(LARGE)
+        address = REG_LEVEL_CFG + 4 * 7
+        self.assertEqual(registers.read(0x000), (OKAY, 0x48480003))
+        self.assertEqual(registers.write(address, 0x0C0009), OKAY)
+        self.assertEqual(registers.write(address, 0x0D0009), ERROR)
+        self.assertEqual(registers.write(address, 0x0C0104), ERROR)
+        self.assertEqual(registers.read(address), (OKAY, 0x0C0009))
 
 
 class RegisterMap(unittest.TestCase):
