@@ -1,6 +1,11 @@
 // Andermatt-HGE top
 
-module `HGE_TOP
+// Declare the name literally, because sign-off's mutant check finds the top by its module declaration.
+`ifdef HGE_LARGE_TABLES
+module hge_top_large
+`else
+module hge_top
+`endif
   import hge_pkg::*;
 (
   input  logic                    core_clk,
