@@ -417,9 +417,11 @@ landing (see the README).
      - minor
      - The Resets section now states that address phases at the first two fabric_clk edges
        after fabric_rst_n rises are answered ERROR, and one at the third edge can be. The
-       bench still accepts ERROR for 8 cycles. Tightening it to 3 is left open.
-     - ``test=narrow +seed=11`` prints the first response at each delay but judges only
-       delay 8
+       opened bench numbers each address phase by fabric_clk edges from the release and
+       requires service from the fourth edge on, with one edge more for a release within
+       50 ps of an edge.
+     - ``test=narrow +seed=11`` and the reset runs at all four levels with the opened bench
+       (``EEOOOOOOO``), in the bench runs of the large-table part's first pass
    * - R4
      - When fabric_rst_n falls in the first data-phase cycle of a halfword read of 0x112, the
        read gets ERROR after 3 wait states, and so does the byte read of ID behind it.
@@ -490,7 +492,9 @@ landing (see the README).
      - The section on narrow reads now states that the slave is little-endian. The byte at
        offset k is bits [8k+7:8k] of the register, on lanes [8k+7:8k], and the halfword at
        offset 2 is bits [31:16].
-     - not covered by a run. The bench checks the whole word on all 32 lanes.
+     - ``test=narrow +seed=11`` with the opened bench, which checks each byte and halfword
+       read on its own lanes and then the whole word, and rebuilds ID from its bytes and
+       halfwords, at all four levels
    * - R10
      - Four byte reads of MBIST_FAIL0 are four transfers, and bytes read while a run ends can
        come from before and after its end. MBIST_STATUS and STATUS are the only registers
@@ -562,8 +566,8 @@ landing (see the README).
        figure is checked against the floors at 1.1 GHz (2.75 mW and 1.65 mW).
      - the result files of the own checks, which name core_clk at 0.909 ns, and
        ``scripts/check_macro_power.py``, which found every macro at or above its floor at
-       0.909 ns; the locked bench itself runs at 0.910 ns, because its half period rounds to
-       1 ps
+       0.909 ns; the bench, opened for the large-table part, now runs core_clk at exactly
+       0.909 ns (0.455 ns low, 0.454 ns high)
    * - G3
      - The plan called release 2.0 the same as release 1.2 cycle for cycle at every port. A
        fabric_clk cycle of 2.5 ns is 2.75 core_clk cycles instead of 2.5, so a request that
