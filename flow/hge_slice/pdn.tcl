@@ -34,7 +34,7 @@ if {[llength $channels] == 0} {
 }
 
 # Standard cell grid, with the block's supply pins on the M6 straps
-set m5_offset 0.3
+set m5_offset $::env(PDN_M5_OFFSET)
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -67,6 +67,24 @@ if {$::env(PDN_CHANNEL_STRAPS)} {
             $channel_right $channel_straps [expr {$core_left + $channel_offset}]]
         add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $pitch \
             -offset $channel_offset -number_of_straps $channel_straps
+    }
+}
+
+# Add M5 straps over the bank columns only, halfway between the core straps. Over a bank they land on its M4
+# rails, and between the bank rows they feed the logic there without vias in the channels, whose vertical tracks the
+# banks' read data need.
+if {$::env(PDN_BANK_STRAPS)} {
+    set pitch $::env(PDN_M5_PITCH)
+    set pair_width [expr {2 * $::env(PDN_M5_WIDTH) + 0.072}]
+    foreach column $columns {
+        lassign $column column_left column_right
+        set first [expr {$core_left + $m5_offset + $pitch / 2}]
+        set first [expr {$first + $pitch * ceil(($column_left - $first) / $pitch)}]
+        set column_straps [expr {int(floor(($column_right - $pair_width - $first) / $pitch)) + 1}]
+        puts [format "pdn: bank column from %.3f to %.3f um, %d more M5 strap pairs from %.3f um" $column_left \
+            $column_right $column_straps $first]
+        add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $pitch \
+            -offset [expr {$first - $core_left}] -number_of_straps $column_straps
     }
 }
 

@@ -18,6 +18,11 @@ BANK_CHANNEL = 12
 # Leave the channels to the core grid's straps. Extra strap pairs there took the vertical tracks that the read data
 # of the two banks facing a channel need, and global routing overflowed.
 PDN_CHANNEL_STRAPS = 0
+# Shift the core straps 1.1 um east, so that the rows of each channel hold two strap pairs. At 0.3 um the pairs
+# beside the second channel fall in the banks' halos, which have no rows, and its clock gates reached the single
+# pair left 4.5 um away along the followpin rails.
+PDN_M5_OFFSET = 1.4
+PDN_BANK_STRAPS = 1
 
 # clock tree
 # Leave out the bank clock step, because the part has no arrival targets before its first routed layout.
