@@ -10,8 +10,9 @@ ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 BANK_MACRO = fakeram_256x128
 
 # floorplan
-# Size the core from the synthesized area until the large part's RTL is frozen.
-CORE_SIZE =
+# Core of the outline frozen with the large part's RTL, 115.83 x 229.77 um die, which the large top's outline and pins
+# follow
+CORE_SIZE = 113.778 227.61
 BANK_CHANNEL = 12
 
 # power grid
