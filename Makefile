@@ -65,7 +65,7 @@ include flow/common/scan.mk
 include flow/common/checks.mk
 include flow/common/checks_eco.mk
 
-.PHONY: help FORCE ci ci-bench ci-bench-slice ci-bench-top ci-flow ci-layout signoff signoff-levels signoff-runs release
+.PHONY: help FORCE ci ci-bench $(CI_BENCH_TARGETS) ci-flow ci-layout signoff signoff-part signoff-levels signoff-runs release
 .PHONY: versions
 .PHONY: hge_slice-synth hge_slice-floorplan hge_slice-pdn hge_slice-place hge_slice-views hge_slice-image
 .PHONY: hge_slice-cts hge_slice-grt hge_slice-route hge_slice-eco hge_slice-final hge_slice-gds hge_slice-signoff
@@ -76,8 +76,10 @@ help:
 	@echo "Every target builds the part that PART names: base (the default) or large. hge_slice_large-TARGET and"
 	@echo "hge_top_large-TARGET run hge_slice-TARGET and hge_top-TARGET with PART=large."
 	@echo
-	@echo "ci                  lock, design, bench, coverage and mutants at both levels, ci-flow,"
-	@echo "                    early sign-off of the top"
+	@echo "ci                  ci-bench and floorplan-failures, beside ci-layout of each part on half the threads,"
+	@echo "                    with each branch's log in build/ci"
+	@echo "ci-bench            lock, design, bench, coverage and mutants at all four levels"
+	@echo "ci-layout           ci-flow, the slice's views, early sign-off and spare and pin checks of the placed top"
 	@echo "ci-flow             slice synthesis, placement, constraint checks, equivalence, early sign-off, floorplan check"
 	@echo "hge_slice-synth     synthesis of the slice"
 	@echo "hge_slice-floorplan outline, banks, pins, taps and scan flops"
@@ -97,7 +99,8 @@ help:
 	@echo "hge_slice-scan      chain structure of the routed slice"
 	@echo "hge_slice-scan-sim  shift simulation through every chain of the routed slice"
 	@echo "own-checks-all      scan, cell-share, four-state reset and the other own checks"
-	@echo "signoff             every level to GDS, its sign-off run, then own-checks-all"
+	@echo "signoff             every level of both parts to GDS, its sign-off run, then own-checks-all, one part"
+	@echo "                    after the other (PART=large or PART=base for one part)"
 	@echo "handoff             GDS, LEF, Liberty, netlists, SPEF, SDC and chain file of each level in build/handoff"
 	@echo "release             sign-off runs that record their figures, own checks, hand-off views, release runs"
 	@echo "versions            versions of the tools"
@@ -275,7 +278,7 @@ hge_slice-equiv: $(SLICE_PLACED_DEF)
 
 # Early sign-off on the placed DEF
 hge_slice-early: $(SLICE_PLACED_DEF)
-	signoff run signoff/$(SLICE_NAME).toml --early $(SLICE_PLACED_DEF) \
+	signoff run signoff/$(SLICE_NAME).toml --early $(SLICE_PLACED_DEF) -j $(THREADS) \
 	  --out build/signoff/$(PART_SIGNOFF_PREFIX)slice_early
 
 # Floorplan, scan and spare-cell targets on the placed slice
@@ -335,17 +338,20 @@ hge_slice-timing: $(SLICE_FINAL)/$(SLICE_NAME).def
 	  --out build/signoff/$(PART_SIGNOFF_PREFIX)slice_timing
 
 # Continuous integration
-# The bench checks run beside the layout steps. The top is read in a make of its own once the slice views exist,
-# because its rules take the views' paths when they are parsed.
+# The bench checks of all four levels run in one branch, and each part's layout steps in a branch of their own. The
+# top is read in a make of its own once the slice views exist, because its rules take the views' paths when they
+# are parsed.
+CI_LEVELS := hge_slice hge_top hge_slice_large hge_top_large
 CI_CHECKS := lock,design,bench,coverage,mutants
+CI_BENCH_CORES ?= 3
+CI_LAYOUT_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+CI_LOGS := build/ci
+CI_BENCH_TARGETS := $(addprefix ci-bench-,$(CI_LEVELS))
 
-ci-bench-slice:
-	signoff run signoff/$(SLICE_NAME).toml --only $(CI_CHECKS) --out build/signoff/ci_$(SLICE_NAME)
+$(CI_BENCH_TARGETS): ci-bench-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_BENCH_CORES) --out build/signoff/ci_$*
 
-ci-bench-top:
-	signoff run signoff/$(TOP_NAME).toml --only $(CI_CHECKS) --out build/signoff/ci_$(TOP_NAME)
-
-ci-bench: ci-bench-slice ci-bench-top
+ci-bench: $(CI_BENCH_TARGETS)
 
 ci-flow: hge_slice-place
 	$(MAKE) --no-print-directory hge_slice-constraints
@@ -357,13 +363,35 @@ ci-layout: ci-flow
 	$(MAKE) --no-print-directory hge_slice-views
 	$(MAKE) --no-print-directory hge_top-ci
 
-# The layout steps run without make's job server, which the stock flow must not share.
+# Start each layout branch with MAKEFLAGS cleared to keep it outside this make's job server, which the stock flow
+# must not share. Placement depends on the thread count, and CI's layouts therefore differ from the release layouts.
 ci:
-	@mkdir -p build; $(MAKE) --no-print-directory -j 2 ci-bench > build/ci_bench.log 2>&1 & bench=$$!; \
-	$(MAKE) --no-print-directory -j 1 ci-layout; layout=$$?; \
-	wait $$bench; status=$$?; cat build/ci_bench.log; \
-	echo "ci: bench checks exit $$status, layout steps exit $$layout"; \
-	[ $$status -eq 0 ] && [ $$layout -eq 0 ]
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@branch() { \
+	  name=$$1; shift; \
+	  { start=$$(date +%s); "$$@" > $(CI_LOGS)/$$name.log 2>&1; status=$$?; \
+	    echo "$$status $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$name.status; } & \
+	}; \
+	echo "ci: bench checks of $(CI_LEVELS) and floorplan-failures, $(CI_BENCH_CORES) cores a level"; \
+	branch bench $(MAKE) --no-print-directory -j 5 -O floorplan-failures ci-bench; \
+	for part in $(PARTS); do \
+	  echo "ci: layout steps of the $$part part on $(CI_LAYOUT_THREADS) threads"; \
+	  branch layout_$$part env MAKEFLAGS= MFLAGS= $(MAKE) --no-print-directory -j 1 PART=$$part \
+	    THREADS=$(CI_LAYOUT_THREADS) ci-layout; \
+	done; \
+	wait; \
+	failed=0; \
+	for name in bench $(addprefix layout_,$(PARTS)); do \
+	  echo; echo "ci: ---- $$name ($(CI_LOGS)/$$name.log) ----"; cat $(CI_LOGS)/$$name.log; \
+	done; \
+	echo; \
+	for name in bench $(addprefix layout_,$(PARTS)); do \
+	  read status seconds < $(CI_LOGS)/$$name.status || { status=missing; seconds=0; }; \
+	  echo "ci: $$name exit $$status after $$seconds s"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; \
+	exit $$failed
 
 include flow/hge_top/top.mk
 include flow/hge_top_eco/eco.mk
@@ -389,7 +417,19 @@ SIGNOFF_CONFIGS := signoff/$(SLICE_NAME).toml signoff/$(TOP_NAME).toml
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 
-signoff: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/$(TOP_NAME).gds
+# The parts run one after the other, because a whole top run took up to about 30 GB and two side by side have run out
+# of memory. PART on the command line narrows the run to that part.
+SIGNOFF_PARTS ?= $(if $(filter command line,$(origin PART)),$(PART),$(PARTS))
+
+signoff:
+	status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "signoff: part $$part"; \
+	  $(MAKE) --no-print-directory PART=$$part signoff-part || status=1; \
+	done; \
+	exit $$status
+
+signoff-part: hge_slice-gds hge_slice-views $(SLICE_SCAN_JSON) $(TOP_FINAL)/$(TOP_NAME).gds
 	$(MAKE) --no-print-directory signoff-levels
 
 signoff-levels:

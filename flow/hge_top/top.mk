@@ -299,7 +299,7 @@ hge_top-bumps: $(TOP_GEOMETRY)
 
 # Early sign-off on the placed DEF
 hge_top-early: $(TOP_PLACED_DEF)
-	cd $(HGE_ROOT) && signoff run signoff/$(TOP_NAME).toml --early $(TOP_PLACED_DEF) \
+	cd $(HGE_ROOT) && signoff run signoff/$(TOP_NAME).toml --early $(TOP_PLACED_DEF) -j $(TOP_THREADS) \
 	  --out build/signoff/$(PART_SIGNOFF_PREFIX)top_early
 
 # Spare cells and pin sides on the placed top
