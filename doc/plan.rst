@@ -1543,8 +1543,16 @@ die is about 115 x 229 um.
 
 The top keeps the base floorplan, so its die is two slices and a channel of at most 10 um
 tall, 2 x 229 + 10 = 468 um, and two slices and the spine of about 62 um wide,
-2 x 115 + 62 = 292 um. The measured column is filled in from the first synthesis and
-placement, and at RTL freeze it holds the frozen outlines.
+2 x 115 + 62 = 292 um.
+
+The first synthesis gave 17,401 cells, more than the estimate, and with the scan flops and
+lockup latches they take 2,745.1 um². The core is then (2,745.1 + 11,235.8) / 0.54 =
+25,891 um², which as a 2:1 rectangle on the rows and sites is 113.778 x 227.610 um, in a die
+of 115.830 x 229.770 um. Between the bank rows this leaves a band of 59.59 um, and the
+channels are 12.01 um wide. The top's die follows from that slice, the 30 um keep-out and the
+spine's strips: 2 x 115.830 + 62.316 = 293.976 um wide and 2 x 229.770 + 9.720 = 469.260 um
+tall, with the channel one row under the largest that fits 10 um, as in the base top. The
+measured column holds these outlines, which are frozen with the RTL.
 
 .. list-table:: Outline of the large part
    :header-rows: 1
@@ -1555,34 +1563,34 @@ placement, and at RTL freeze it holds the frozen outlines.
      - measured
    * - slice cells after scan insertion
      - 15,500
-     - not yet measured
+     - 17,401, of which 3,742 flip-flops, and 16 lockup latches
    * - mean cell area
      - 0.169 um²
-     - not yet measured
+     - 0.158 um²
    * - slice cell area
      - 2,620 um²
-     - not yet measured
+     - 2,745.1 um²
    * - eight banks
      - 11,236 um²
      - 11,236 um²
    * - slice core at 54%
      - 25,700 um², 113 x 227 um
-     - not yet measured
+     - 25,897 um², 113.778 x 227.610 um (frozen)
    * - slice die
      - 115 x 229 um
-     - not yet measured
+     - 115.830 x 229.770 um, 26,614 um² (frozen)
    * - slice utilization at the outline
      - 54%
-     - not yet measured
+     - 53.99%, and 56.36% of the core with the placed and repaired cells of the first pass
    * - top's own cells
      - 11,000
-     - not yet measured
+     - 10,637 at synthesis
    * - top die
      - 292 x 468 um, 137,000 um²
-     - not yet measured
+     - 293.976 x 469.260 um, 137,951 um² (frozen)
    * - keep-out centre, 70% of the die height
      - y = 328 um
-     - not yet measured
+     - y = 328.670 um
 
 The limits hold ceilings of 32,000 cells for the slice and 22,000 for the top's own cells,
 twice the estimates of 16,000 and 11,000 placed cells.

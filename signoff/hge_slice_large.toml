@@ -15,3 +15,13 @@ model = ["rtl/models/large/fakeram_256x128.sv"]
 # for a phase that reads a bank slightly less, and it enters sign-off's power figure as well as the drop.
 [power.macro_mw]
 fakeram_256x128 = 2.5
+
+# Outline frozen with the large part's RTL: 115.83 x 229.77 um die, the core at 54% utilization and 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 26615.0
+
+# Peak power over the full-rate phase, banks counted at their 5.5 mW floor, 2% above the first full pass's 55.851 mW
+[[goal]]
+figure = "power_mw"
+max = 56.97
