@@ -18,6 +18,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", dest="slice_report", required=True, help="report.json of a sign-off run of the slice")
     parser.add_argument("--top", dest="top_report", required=True, help="report.json of a sign-off run of the top")
+    parser.add_argument("--slice-name", default="hge_slice", help="name of the slice's sign-off configuration")
     parser.add_argument("--top-name", default="hge_top",
                         help="name of the top's sign-off configuration, such as that of an ECO of the top")
     return parser.parse_args()
@@ -46,7 +47,7 @@ def read_drop(path, level):
 def main():
     args = parse_arguments()
     print("add_ir_drop: reading the static drop of each level")
-    slice_drop = read_drop(args.slice_report, "hge_slice")
+    slice_drop = read_drop(args.slice_report, args.slice_name)
     top_drop = read_drop(args.top_report, args.top_name)
 
     # Add the levels and scale to 1.25 times peak

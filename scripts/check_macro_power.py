@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 # Least power that each macro must count at 1.0 GHz, in mW, as the specification gives it for IR. The floors scale
-# with the core clock's frequency, to the µW.
+# with the core clock's frequency, to the µW. The large part's banks count 5.0 mW, which the make rules pass.
 FLOOR_1GHZ_MW = {"fakeram_256x64": 2.5, "fakeregfile_64x64": 1.5}
 
 
@@ -27,6 +27,8 @@ def parse_arguments():
     parser.add_argument("--level", help="level that the run's final netlist must hold")
     parser.add_argument("--config", help="sign-off configuration whose power.macro_mw is added to each macro")
     parser.add_argument("--expect", action="append", default=[], help="MACRO=COUNT of copies that the report must hold")
+    parser.add_argument("--floor", action="append", default=[], metavar="MACRO=MW",
+                        help="floor of a macro at 1.0 GHz; when given, only the macros named so are judged")
     clock_periods.add_argument(parser)
     return parser.parse_args()
 
@@ -91,7 +93,16 @@ def read_report(path):
 def main():
     args = parse_arguments()
     period_ns = clock_periods.core_from(args)
-    floors = {cell: round(milliwatts / period_ns, 3) for cell, milliwatts in FLOOR_1GHZ_MW.items()}
+    floors_1ghz = FLOOR_1GHZ_MW
+    if args.floor:
+        floors_1ghz = {}
+        for entry in args.floor:
+            cell, _, milliwatts = entry.partition("=")
+            try:
+                floors_1ghz[cell] = float(milliwatts)
+            except ValueError:
+                raise SystemExit(f"check_macro_power: --floor {entry} gives no mW")
+    floors = {cell: round(milliwatts / period_ns, 3) for cell, milliwatts in floors_1ghz.items()}
     report = Path(args.report) if args.report else run_report(args.run, args.level, period_ns)
     if not report.is_file():
         raise SystemExit(f"check_macro_power: {report} is missing")

@@ -6,13 +6,13 @@ import re
 import sys
 from pathlib import Path
 
-SLICE = "hge_slice"
 ROTATED = ("E", "W", "FE", "FW")
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF of hge_top")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF of the top")
+    parser.add_argument("--slice-name", default="hge_slice", help="macro of the slice")
     parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and slice LEFs")
     return parser.parse_args()
 
@@ -84,13 +84,13 @@ def main():
           f"{die[3] - die[1]:.3f} um")
 
     # Find the spine between the slice columns
-    slices = [(name, box) for name, master, box in components if master == SLICE]
+    slices = [(name, box) for name, master, box in components if master == args.slice_name]
     if len(slices) != 4:
-        raise SystemExit(f"check_utilization: {len(slices)} instances of {SLICE}, expected 4")
+        raise SystemExit(f"check_utilization: {len(slices)} instances of {args.slice_name}, expected 4")
     beyond = [name for name, box in slices if overlap(box, die) < (box[2] - box[0]) * (box[3] - box[1]) - 1e-6]
     if beyond:
         raise SystemExit(f"check_utilization: {', '.join(sorted(beyond))} reach outside the die, "
-                         f"so the {SLICE} LEF is not the one that the layout was made with")
+                         f"so the {args.slice_name} LEF is not the one that the layout was made with")
     middle = (die[0] + die[2]) / 2
     west = [box for _, box in slices if (box[0] + box[2]) / 2 < middle]
     east = [box for _, box in slices if (box[0] + box[2]) / 2 >= middle]
@@ -109,7 +109,7 @@ def main():
     cells = macros = outside = 0
     for name, master, box in components:
         kind = masters[master][0]
-        if master == SLICE or kind[:2] == ["CORE", "SPACER"]:
+        if master == args.slice_name or kind[:2] == ["CORE", "SPACER"]:
             continue
         area = (box[2] - box[0]) * (box[3] - box[1])
         inside = overlap(box, spine)

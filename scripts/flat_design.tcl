@@ -24,12 +24,12 @@ proc read_level_spef {file instance} {
 }
 
 # Load one corner's libraries, and link the top with four copies of the slice
-proc link_flat {libraries slice_netlist top_netlist tag} {
+proc link_flat {libraries slice_netlist top_netlist top tag} {
     foreach library $libraries {
         read_liberty $library
     }
     read_verilog $slice_netlist
     read_verilog $top_netlist
-    link_design hge_top
+    link_design $top
     puts "$tag linked [llength [get_cells -hierarchical *]] instances"
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat timing of hge_top with its four slices"""
+"""Flat timing of the top with its four slices"""
 
 import argparse
 import glob
@@ -24,10 +24,15 @@ RUN_MINUTES = 40
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice-run", help="sign-off output of the slice; default the newest one of build/hge_slice/final")
+    parser.add_argument("--top-name", default="hge_top", help="module of the top")
+    parser.add_argument("--slice-name", default="hge_slice", help="module of the slice")
+    parser.add_argument("--bank-macro", default="fakeram_256x64", help="macro of the slice's table banks")
+    parser.add_argument("--slice-run", help="sign-off output of the slice; default the newest one of the slice's "
+                                            "final DEF")
     parser.add_argument("--top-run", help="sign-off output of the top; default the newest one of --top-layout")
-    parser.add_argument("--top-layout", default="build/hge_top/final/hge_top.def",
-                        help="final DEF of the top, as its sign-off configuration names it, whose newest run is taken")
+    parser.add_argument("--top-layout",
+                        help="final DEF of the top, as its sign-off configuration names it, whose newest run is taken; "
+                             "default build/TOP/final/TOP.def")
     parser.add_argument("--slice-netlist", help="final netlist of the slice, in place of the run's")
     parser.add_argument("--top-netlist", help="final netlist of the top, in place of the run's")
     parser.add_argument("--slice-spef", action="append", default=[], help="CORNER=FILE in place of the run's")
@@ -81,8 +86,8 @@ def corner_files(given, run, corners, what):
     return files
 
 
-def liberty(corner):
-    return kit_models.liberty_files(corner, "flat_timing")
+def liberty(corner, bank_macro):
+    return kit_models.liberty_files(corner, "flat_timing", (bank_macro, "fakeregfile_64x64"))
 
 
 def run_session(args, mode, corner, inputs, work):
@@ -96,6 +101,8 @@ def run_session(args, mode, corner, inputs, work):
         "FLAT_SDC": str(inputs["sdc"][mode]),
         "FLAT_SLICE_SDC": str(inputs["slice_sdc"][mode]),
         "FLAT_ROOT": str(ROOT),
+        "FLAT_TOP": args.top_name,
+        "FLAT_BANK_MACRO": args.bank_macro,
     }
     command = shlex.split(args.timer) + [str(SCRIPT)]
     try:
@@ -174,9 +181,9 @@ def main():
     slice_run = Path(args.slice_run).resolve() if args.slice_run else None
     top_run = Path(args.top_run).resolve() if args.top_run else None
     if not (args.slice_netlist and len(args.slice_spef) >= len(args.corners)) and slice_run is None:
-        slice_run = newest_run("hge_slice", args.corners)
+        slice_run = newest_run(args.slice_name, args.corners)
     if not (args.top_netlist and len(args.top_spef) >= len(args.corners)) and top_run is None:
-        top_run = newest_run("hge_top", args.corners, args.top_layout)
+        top_run = newest_run(args.top_name, args.corners, args.top_layout)
     inputs = {
         "slice_netlist": Path(args.slice_netlist).resolve() if args.slice_netlist else slice_run / "layout/final.v",
         "top_netlist": Path(args.top_netlist).resolve() if args.top_netlist else top_run / "layout/final.v",
@@ -184,7 +191,7 @@ def main():
         "top_spef": corner_files(args.top_spef, top_run, args.corners, "top"),
         "sdc": {mode: ROOT / args.sdc_dir / f"{mode}.sdc" for mode in args.modes},
         "slice_sdc": {mode: ROOT / args.slice_sdc_dir / f"{mode}.sdc" for mode in args.modes},
-        "liberty": {corner: liberty(corner) for corner in args.corners},
+        "liberty": {corner: liberty(corner, args.bank_macro) for corner in args.corners},
     }
     needed = [inputs["slice_netlist"], inputs["top_netlist"], *inputs["slice_spef"].values(),
               *inputs["top_spef"].values(), *inputs["sdc"].values(), *inputs["slice_sdc"].values()]

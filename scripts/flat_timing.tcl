@@ -1,4 +1,4 @@
-# Flat timing of hge_top with its slices
+# Flat timing of the top with its slices
 
 set top_spef $::env(FLAT_TOP_SPEF)
 set slice_spef $::env(FLAT_SLICE_SPEF)
@@ -15,7 +15,7 @@ proc read_all_parasitics {} {
 }
 
 # Load the corner's libraries and link the top with four copies of the slice
-link_flat $::env(FLAT_LIBERTY) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_NETLIST) FLAT
+link_flat $::env(FLAT_LIBERTY) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP) FLAT
 
 # Annotate every level
 read_all_parasitics
@@ -67,8 +67,8 @@ foreach case $slice_cases {
 
 # The top's SDC derates only its own macro. The banks inside the slices have a typical view alone, so they take
 # the same 10% here as in the slice's constraints.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$::env(FLAT_BANK_MACRO)]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$::env(FLAT_BANK_MACRO)]
 
 # Read the parasitics again, because the SDC asked for arrivals before its loads were set
 read_all_parasitics

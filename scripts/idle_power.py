@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle power of hge_top with its four slices"""
+"""Idle power of the top with its four slices"""
 
 import argparse
 import fnmatch
@@ -28,8 +28,9 @@ MIN_ANNOTATED = 0.95
 WINDOW_CYCLES = 2000
 SETTLE_CYCLES = 100
 LEVELS = 16
-PAIRS = 4
 WORDS = 64
+HASH_LOG_MAX = 11
+BANK_MACRO = "fakeram_256x64"
 SLICES = [f"u_slice{index}" for index in range(4)]
 SIM_MINUTES = 120
 TIMER_MINUTES = 60
@@ -37,7 +38,7 @@ REG_LEVEL_CFG = 0x100
 BENCH_TOP = "idle_power_tb"
 
 PARTS = [
-    ("banks", "table banks (fakeram_256x64), estimate"),
+    ("banks", "table banks ({bank}), estimate"),
     ("reorder", "reorder macros (fakeregfile_64x64), estimate"),
     ("clock", "clock network"),
     ("registers", "registers"),
@@ -127,12 +128,12 @@ module {bench_top};
     // Load every word of every level, one beat a cycle while tbl_ready allows
     beats = 0;
     for (int level = 0; level < {levels}; level++) begin
-      for (int pair = 0; pair < {pairs}; pair++) begin
+      for (int select = 0; select < {selects}; select++) begin
         for (int word = 0; word < {words}; word++) begin
           beat_data = {{$urandom, $urandom, $urandom, $urandom}};
           @(negedge core_clk);
           tbl_valid = 1'b1;
-          tbl_addr = {{level[3:0], pair[1:0], word[5:0]}};
+          tbl_addr = {{level[3:0], select[{select_top}:0], word[5:0]}};
           tbl_data = beat_data;
           @(posedge core_clk);
           while (tbl_ready !== 1'b1) @(posedge core_clk);
@@ -142,7 +143,7 @@ module {bench_top};
     end
     @(negedge core_clk);
     tbl_valid = 1'b0;
-    tbl_addr = 12'd0;
+    tbl_addr = {address_bits}'d0;
     tbl_data = 128'd0;
     $display("IDLE loaded %0d beats at %0.3f ns", beats, $realtime);
     watching = 1'b1;
@@ -169,7 +170,7 @@ module {bench_top};
 
   // configuration of each level: scale, dense for the coarse levels, the largest hash table
   function automatic logic [31:0] level_value(input int level);
-    return (32'(level) & 32'hf) | ((level < 4) ? 32'h100 : 32'h0) | (32'd11 << 16);
+    return (32'(level) & 32'hf) | ((level < 4) ? 32'h100 : 32'h0) | (32'd{hash_log} << 16);
   endfunction
 endmodule
 """
@@ -177,12 +178,16 @@ endmodule
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-netlist", help="final netlist of hge_top")
-    parser.add_argument("--slice-netlist", help="final netlist of hge_slice")
-    parser.add_argument("--top-spef", help="parasitics of hge_top at TT")
-    parser.add_argument("--slice-spef", help="parasitics of hge_slice at TT")
-    parser.add_argument("--top-def", help="placed DEF of hge_top, in place of its netlist and parasitics")
-    parser.add_argument("--slice-def", help="placed DEF of hge_slice, in place of its netlist and parasitics")
+    parser.add_argument("--top-netlist", help="final netlist of the top")
+    parser.add_argument("--slice-netlist", help="final netlist of the slice")
+    parser.add_argument("--top-spef", help="parasitics of the top at TT")
+    parser.add_argument("--slice-spef", help="parasitics of the slice at TT")
+    parser.add_argument("--top-def", help="placed DEF of the top, in place of its netlist and parasitics")
+    parser.add_argument("--slice-def", help="placed DEF of the slice, in place of its netlist and parasitics")
+    top_bench.add_arguments(parser)
+    parser.add_argument("--bank-macro", default=BANK_MACRO, help="macro of the table banks")
+    parser.add_argument("--hash-log", type=int, default=HASH_LOG_MAX,
+                        help="hash size t of the levels, the largest that the part takes")
     parser.add_argument("--lef", nargs="*", default=[], help="technology, cell, macro and slice LEF of a placed run")
     parser.add_argument("--set-rc",
                         help="wire RC settings of the flow, read before parasitics are estimated from a placement")
@@ -215,11 +220,19 @@ def address_phase(write):
     ])
 
 
-def write_bench(path, core_period_ns, window, vcd):
+def beat_selects(table_address_bits):
+    """Values of the tbl_addr field between level and word: the bank pair in the base part, the bank in the large."""
+    return 1 << (table_address_bits - 10)
+
+
+def write_bench(path, core_period_ns, window, vcd, top=top_bench.TOP, table_address_bits=top_bench.TABLE_ADDRESS_BITS,
+                hash_log=HASH_LOG_MAX):
     Path(path).write_text(BENCH.format(
-        **top_bench.parts(core_period_ns), bench_top=BENCH_TOP, read_address_phase=address_phase(write=False),
-        write_address_phase=address_phase(write=True), level_cfg=REG_LEVEL_CFG, levels=LEVELS, pairs=PAIRS,
-        words=WORDS, settle=SETTLE_CYCLES, window=window, vcd=vcd))
+        **top_bench.parts(core_period_ns, top, table_address_bits), bench_top=BENCH_TOP,
+        read_address_phase=address_phase(write=False), write_address_phase=address_phase(write=True),
+        level_cfg=REG_LEVEL_CFG, levels=LEVELS, selects=beat_selects(table_address_bits),
+        select_top=table_address_bits - 11, address_bits=table_address_bits, words=WORDS, hash_log=hash_log,
+        settle=SETTLE_CYCLES, window=window, vcd=vcd))
 
 
 GATE = re.compile(r"^(\s*)(ICG\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
@@ -242,6 +255,10 @@ def force_open(text, patterns, prefixes):
         return f"{match.group(1)}{match.group(2)} {match.group(3)}({ports});"
 
     return GATE.sub(tie, text), forced
+
+
+def liberty(args):
+    return kit_models.liberty_files(CORNER, "idle_power", (args.bank_macro, "fakeregfile_64x64"))
 
 
 def run_timer(args, script, environment, log, what):
@@ -269,7 +286,7 @@ def placed_level(args, level, def_file, work):
         stale.unlink(missing_ok=True)
     environment = {
         "IDLE_LEFS": " ".join(str(Path(path).resolve()) for path in args.lef),
-        "IDLE_LIBERTY": " ".join(str(path) for path in kit_models.liberty_files(CORNER, "idle_power")),
+        "IDLE_LIBERTY": " ".join(str(path) for path in liberty(args)),
         "IDLE_DEF": str(Path(def_file).resolve()),
         "IDLE_SET_RC": str(Path(args.set_rc).resolve()),
         "IDLE_NETLIST_OUT": str(netlist),
@@ -290,7 +307,8 @@ def simulate(args, netlists, work):
     folder.mkdir(parents=True, exist_ok=True)
     vcd = folder / "idle.vcd"
     vcd.unlink(missing_ok=True)
-    write_bench(folder / f"{BENCH_TOP}.sv", args.core_period_ns, args.window_cycles, vcd)
+    write_bench(folder / f"{BENCH_TOP}.sv", args.core_period_ns, args.window_cycles, vcd, args.top_name,
+                args.table_address_bits, args.hash_log)
     cells = [str(path) for path in kit_models.prepare(work / "cells", args.cells)]
     files = cells + [str(Path(path).resolve()) for path in args.models] + [str(path) for path in netlists]
     (folder / "files.f").write_text("\n".join(files + [str(folder / f"{BENCH_TOP}.sv")]) + "\n")
@@ -312,8 +330,9 @@ def simulate(args, netlists, work):
     if not configured or configured.group(2) != "0":
         failures.append("the levels were not all configured and read back")
     loaded = re.search(r"^IDLE loaded (\d+) beats", result.stdout, re.MULTILINE)
-    if not loaded or int(loaded.group(1)) != LEVELS * PAIRS * WORDS:
-        failures.append(f"the tables were not loaded with {LEVELS * PAIRS * WORDS} beats")
+    beats = LEVELS * beat_selects(args.table_address_bits) * WORDS
+    if not loaded or int(loaded.group(1)) != beats:
+        failures.append(f"the tables were not loaded with {beats} beats")
     moved = re.findall(r"^IDLE (input moved|feature vector) at ([\d.]+) ns", result.stdout, re.MULTILINE)
     start = re.search(r"^IDLE window from ([\d.]+) ns", result.stdout, re.MULTILINE)
     end = re.search(r"^IDLE window to ([\d.]+) ns", result.stdout, re.MULTILINE)
@@ -342,7 +361,9 @@ def measure(args, inputs, vcd, begin_ps, end_ps, work):
     folder.mkdir(parents=True, exist_ok=True)
     periods = clock_periods.periods(args.core_period_ns)
     environment = {
-        "IDLE_LIBERTY": " ".join(str(path) for path in kit_models.liberty_files(CORNER, "idle_power")),
+        "IDLE_LIBERTY": " ".join(str(path) for path in liberty(args)),
+        "IDLE_TOP": args.top_name,
+        "IDLE_BANK_MACRO": args.bank_macro,
         "IDLE_TOP_NETLIST": str(inputs["top_netlist"]),
         "IDLE_SLICE_NETLIST": str(inputs["slice_netlist"]),
         "IDLE_TOP_SPEF": str(inputs["top_spef"]),
@@ -382,7 +403,8 @@ def measure(args, inputs, vcd, begin_ps, end_ps, work):
     design = re.search(r"^IDLE design (\S+) (\S+) (\S+) (\S+)$", output, re.MULTILINE)
     unlinked = re.search(r"^IDLE cells without liberty (\d+)$", output, re.MULTILINE)
     parasitics = re.search(r"^IDLE unannotated drivers (\d+) of (\d+)$", output, re.MULTILINE)
-    macros = re.search(r"^IDLE macros fakeram_256x64 (\d+) fakeregfile_64x64 (\d+)$", output, re.MULTILINE)
+    macros = re.search(rf"^IDLE macros {re.escape(args.bank_macro)} (\d+) fakeregfile_64x64 (\d+)$", output,
+                       re.MULTILINE)
     if not pins or not design or not unlinked or not parasitics or not macros:
         raise SystemExit(f"idle_power: FAIL, the pin, total, macro or annotation lines are missing, see {log}")
     return {
@@ -395,7 +417,7 @@ def measure(args, inputs, vcd, begin_ps, end_ps, work):
     }
 
 
-def table(power):
+def table(power, bank_macro=BANK_MACRO):
     """Result rows in mW: each part's dynamic power, leakage and total, per level, the four slices and the block."""
     columns = ["top", *SLICES]
 
@@ -408,7 +430,7 @@ def table(power):
 
     rows = []
     for part, label in PARTS:
-        rows.append((label, [dynamic(level, part) for level in columns]))
+        rows.append((label.format(bank=bank_macro), [dynamic(level, part) for level in columns]))
     rows.append(("leakage, macros (estimate)", [leakage(level, {"banks", "reorder"}) for level in columns]))
     rows.append(("leakage, standard cells",
                  [leakage(level, {"clock", "registers", "combinational"}) for level in columns]))
@@ -438,8 +460,9 @@ def main():
 
     # Check that each level has a netlist and parasitics, or a placement
     levels = {}
-    for level, netlist, spef, def_file in (("hge_top", args.top_netlist, args.top_spef, args.top_def),
-                                           ("hge_slice", args.slice_netlist, args.slice_spef, args.slice_def)):
+    top, slice_name = args.top_name, args.slice_name
+    for level, netlist, spef, def_file in ((top, args.top_netlist, args.top_spef, args.top_def),
+                                           (slice_name, args.slice_netlist, args.slice_spef, args.slice_def)):
         if def_file:
             needed = [def_file, *args.lef, args.set_rc]
             what = "placed"
@@ -459,7 +482,7 @@ def main():
 
     # Write the netlist and estimated parasitics of each placed level
     inputs = {"placed": any(what == "placed" for what, _, _ in levels.values())}
-    for level, key in (("hge_top", "top"), ("hge_slice", "slice")):
+    for level, key in ((top, "top"), (slice_name, "slice")):
         what, source, spef = levels[level]
         if what == "placed":
             inputs[f"{key}_netlist"], inputs[f"{key}_spef"] = placed_level(args, level, source, work)
@@ -486,7 +509,7 @@ def main():
     # Simulate the idle window and measure its power
     vcd, begin_ps, end_ps = simulate(args, netlists, work)
     result = measure(args, inputs, vcd, begin_ps, end_ps, work)
-    columns, rows = table(result["power"])
+    columns, rows = table(result["power"], args.bank_macro)
     block_mw = rows[-1][1][-1]
     design_mw = sum(result["design"][:3]) * 1e3
     total_pins, simulated, clock_pins, other = result["pins"]
@@ -512,14 +535,14 @@ def main():
 
     # Print and keep the result
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True)
-    lines = [f"hge_top: idle power at {CORNER} of both levels, the top with its four slices",
+    lines = [f"{top}: idle power at {CORNER} of both levels, the top with its four slices",
              f"commit {commit.stdout.strip() or 'unknown'}",
              f"clocks {clock_periods.named(periods)}, corner {CORNER}, window {args.window_cycles} core cycles "
              f"from {begin_ps / 1000:.3f} to {end_ps / 1000:.3f} ns",
-             f"hge_top {levels['hge_top'][0]} {levels['hge_top'][1]}"
-             + (f", parasitics {levels['hge_top'][2]}" if levels["hge_top"][2] else ", parasitics estimated"),
-             f"hge_slice {levels['hge_slice'][0]} {levels['hge_slice'][1]}"
-             + (f", parasitics {levels['hge_slice'][2]}" if levels["hge_slice"][2] else ", parasitics estimated")]
+             f"{top} {levels[top][0]} {levels[top][1]}"
+             + (f", parasitics {levels[top][2]}" if levels[top][2] else ", parasitics estimated"),
+             f"{slice_name} {levels[slice_name][0]} {levels[slice_name][1]}"
+             + (f", parasitics {levels[slice_name][2]}" if levels[slice_name][2] else ", parasitics estimated")]
     if inputs["placed"]:
         lines.append("clocks ideal, because a level has no clock tree yet")
     if args.force_open:

@@ -1,11 +1,11 @@
-# Idle power of hge_top with its slices
+# Idle power of the top with its slices
 
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # Load the TT libraries and link the top with four copies of the slice
-link_flat $::env(IDLE_LIBERTY) $::env(IDLE_SLICE_NETLIST) $::env(IDLE_TOP_NETLIST) IDLE
+link_flat $::env(IDLE_LIBERTY) $::env(IDLE_SLICE_NETLIST) $::env(IDLE_TOP_NETLIST) $::env(IDLE_TOP) IDLE
 
 # Annotate every level
 read_level_spef $::env(IDLE_TOP_SPEF) ""
@@ -98,7 +98,7 @@ foreach inst [sta::network_leaf_instances] {
             set clocked 1
         }
     }
-    if {$cell eq "fakeram_256x64"} {
+    if {$cell eq $::env(IDLE_BANK_MACRO)} {
         set part banks
         incr banks
     } elseif {$cell eq "fakeregfile_64x64"} {
@@ -135,7 +135,7 @@ dict for {origin count} $origins {
 }
 puts "IDLE pins $total simulated $simulated clock $clocked other [expr {$total - $simulated - $clocked}]"
 puts "IDLE cells without liberty $unlinked"
-puts "IDLE macros fakeram_256x64 $banks fakeregfile_64x64 $reorder"
+puts "IDLE macros $::env(IDLE_BANK_MACRO) $banks fakeregfile_64x64 $reorder"
 puts "IDLE design [lrange [sta::design_power $scene] 0 3]"
 report_power
 puts "IDLE done"

@@ -23,7 +23,7 @@ LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 MACROS = ("fakeram_256x64", "fakeregfile_64x64")
 
 
-def liberty_files(corner, caller):
+def liberty_files(corner, caller, macros=MACROS):
     """Liberty of every threshold flavour at one corner, and the macros' typical views."""
     platform = os.environ.get("FLOW_HOME")
     if not platform:
@@ -38,7 +38,7 @@ def liberty_files(corner, caller):
             files.append(found[0])
 
     # The macros have a typical view alone, which every corner reads
-    files += [folder / f"{name}.lib" for name in MACROS]
+    files += [folder / f"{name}.lib" for name in macros]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise SystemExit(f"{caller}: missing {', '.join(missing)}")

@@ -24,7 +24,8 @@ LANES_LINE = re.compile(r"^(\s*localparam\s+int\s+LANES\s*=\s*)\d+(\s*;)", re.MU
 LATENCY_LIMIT = 24
 HASHED_SAMPLES = 256
 RUN_MINUTES = 30
-PERIOD_LINE = re.compile(r"^test \S+, seed \d+, core_clk ([\d.]+) ns$", re.MULTILINE)
+PERIOD_LINE = re.compile(r"^test \S+, seed \d+, core_clk ([\d.]+) ns(?:, (\w+) part with cases from \S+)?$",
+                         re.MULTILINE)
 
 
 def parse_arguments():
@@ -33,6 +34,7 @@ def parse_arguments():
     parser.add_argument("--work", default="build/checks/lanes", help="build folder, one subfolder for each LANES")
     parser.add_argument("--design", default="design.json", help="design description with the bench's files")
     parser.add_argument("--package", default=PACKAGE, help="package whose LANES is changed")
+    parser.add_argument("--part", help="part that the bench must say it runs, where it names one")
     parser.add_argument("--cells", help="folder of the kit's cell models")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs of each build")
     parser.add_argument("--parallel", type=int, default=5, help="builds side by side")
@@ -41,8 +43,10 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def source_files(design, package_copy):
-    """The design's and the bench's files, in their order, with the package replaced by its copy."""
+def source_files(design, package_copy, package=PACKAGE):
+    """The design's and the bench's files, in their order, with the part's package replaced by its copy."""
+    if not (ROOT / design).is_file():
+        raise SystemExit(f"lanes_build: the design description {design} is missing")
     description = json.loads((ROOT / design).read_text())
     bench = description["bench"]
     files = []
@@ -51,25 +55,24 @@ def source_files(design, package_copy):
         if not found:
             raise SystemExit(f"lanes_build: {pattern} in {design} matches no file")
         files += [path for path in found if path not in files]
-    package = str(ROOT / PACKAGE)
-    if package not in files:
-        raise SystemExit(f"lanes_build: {design} does not list {PACKAGE}")
-    files[files.index(package)] = str(package_copy)
+    if str(ROOT / package) not in files:
+        raise SystemExit(f"lanes_build: {design} does not list {package}")
+    files[files.index(str(ROOT / package))] = str(package_copy)
     return bench["top"], files
 
 
-def write_package(source, target, lanes):
+def write_package(source, target, lanes, package=PACKAGE):
     text, count = LANES_LINE.subn(rf"\g<1>{lanes}\g<2>", source.read_text())
     if count != 1:
         raise SystemExit(f"lanes_build: {source} holds {count} LANES declarations, expected one")
     target.parent.mkdir(parents=True, exist_ok=True)
-    target.write_text(f"// Copy of {PACKAGE} with LANES = {lanes}, written by scripts/lanes_build.py\n" + text)
+    target.write_text(f"// Copy of {package} with LANES = {lanes}, written by scripts/lanes_build.py\n" + text)
 
 
 def build(args, lanes, folder, cell_files):
-    package_copy = folder / "hge_pkg.sv"
-    write_package(ROOT / args.package, package_copy, lanes)
-    top, files = source_files(args.design, package_copy)
+    package_copy = folder / Path(args.package).name
+    write_package(ROOT / args.package, package_copy, lanes, args.package)
+    top, files = source_files(args.design, package_copy, args.package)
     return verilate(args, folder, top, [*cell_files, *files])
 
 
@@ -107,17 +110,22 @@ def run(program, folder, name, plusargs, period_ns):
     return output, None
 
 
-def verdict(output, name, log, period_ns):
-    """The bench's last verdict line, or a failure text. A run must also say that it ran at the core period."""
+def verdict(output, name, log, period_ns, part=None):
+    """The bench's last verdict line, or a failure text. A run must also say that it ran at the core period, and
+    of the part where its line names one."""
     lines = re.findall(r"^BENCH (PASS|FAIL.*)$", output, re.MULTILINE)
     if not lines:
         return f"the {name} run gave no verdict, see {log}"
     if lines[-1] != "PASS":
         errors = re.findall(r"^ERROR.*$", output, re.MULTILINE)
         return f"the {name} run ended BENCH {lines[-1]}" + (f" ({errors[0]})" if errors else "") + f", see {log}"
-    periods = PERIOD_LINE.findall(output)
+    lines = PERIOD_LINE.findall(output)
+    periods = [period for period, _ in lines]
     if not periods or any(abs(float(period) - period_ns) > 5e-4 for period in periods):
         return f"the {name} run gave core_clk {', '.join(periods) or 'no period'}, not {period_ns:g} ns, see {log}"
+    others = sorted({named for _, named in lines if named and part and named != part})
+    if others:
+        return f"the {name} run built the {', '.join(others)} part, not the {part} part, see {log}"
     return None
 
 
@@ -154,7 +162,7 @@ def check(args, lanes, cell_files):
             if not math.floor(exact) <= result["cycles"] <= math.ceil(exact):
                 failures.append(f"{HASHED_SAMPLES} hashed samples took {result['cycles']} cycles, "
                                 f"not {float(exact):.2f} as at LANES/32")
-        problem = verdict(output, "hashed", folder / "hashed.log", args.core_period_ns)
+        problem = verdict(output, "hashed", folder / "hashed.log", args.core_period_ns, args.part)
         if problem:
             failures.append(problem)
 
@@ -171,7 +179,7 @@ def check(args, lanes, cell_files):
             result["latency"] = int(match.group(1))
             if result["latency"] > LATENCY_LIMIT:
                 failures.append(f"latency {result['latency']} cycles is over {LATENCY_LIMIT}")
-        problem = verdict(output, "workload", folder / "workload.log", args.core_period_ns)
+        problem = verdict(output, "workload", folder / "workload.log", args.core_period_ns, args.part)
         if problem:
             failures.append(problem)
     return result, failures

@@ -11,6 +11,7 @@ import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
 import mbist_netlist_sim  # noqa: E402
 import simulation  # noqa: E402
+import top_bench  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -46,6 +47,12 @@ def parse_arguments():
     parser.add_argument("--top-netlist", default="build/hge_top/final/hge_top.v")
     parser.add_argument("--slice-netlist", default="build/hge_slice/final/hge_slice.v")
     parser.add_argument("--work", default="build/docs/mbist_cycles")
+    top_bench.add_arguments(parser)
+    parser.add_argument("--id", type=lambda text: int(text, 0), default=mbist_netlist_sim.ID_VALUE)
+    parser.add_argument("--idcode", type=lambda text: int(text, 0), default=mbist_netlist_sim.IDCODE_VALUE)
+    parser.add_argument("--identity", default=mbist_netlist_sim.IDENTITY)
+    parser.add_argument("--models", nargs="*", default=[str(path) for path in mbist_netlist_sim.MODELS],
+                        help="macro models")
     parser.add_argument("--seed", type=int, default=1)
     clock_periods.add_argument(parser)
     simulation.add_command_argument(parser)
@@ -84,13 +91,14 @@ def main():
     text = Path(args.top_netlist).read_text()
     expressions = {key: probe_expression(text, prefix) for key, prefix in PROBES.items()}
     bench = work / "mbist_netlist_tb.sv"
-    mbist_netlist_sim.write_bench(bench, core_period_ns)
+    mbist_netlist_sim.write_bench(bench, core_period_ns, top=args.top_name, table_address_bits=args.table_address_bits)
     source = bench.read_text()
-    if "  hge_top dut (.*);" not in source:
-        raise SystemExit("mbist_cycles: the MBIST bench has no hge_top instance line")
-    bench.write_text(source.replace("  hge_top dut (.*);", "  hge_top dut (.*);\n" + PROBE.format(**expressions)))
+    instance = f"  {args.top_name} dut (.*);"
+    if instance not in source:
+        raise SystemExit(f"mbist_cycles: the MBIST bench has no {args.top_name} instance line")
+    bench.write_text(source.replace(instance, instance + "\n" + PROBE.format(**expressions)))
     cells = [str(path) for path in kit_models.prepare(work / "cells")]
-    models = [str(path.resolve()) for path in mbist_netlist_sim.MODELS]
+    models = [str(Path(path).resolve()) for path in args.models]
     netlists = [str(Path(path).resolve()) for path in (args.top_netlist, args.slice_netlist)]
     (work / "files.f").write_text("\n".join(cells + models + netlists + [str(bench)]) + "\n")
 
@@ -108,7 +116,7 @@ def main():
     start = re.search(r"^CYCLES start pulse at ([\d.]+) ns$", output, re.MULTILINE)
     request = re.search(r"^CYCLES request seen at (-?[\d.]+) ns$", output, re.MULTILINE)
     done = re.search(r"^CYCLES done at ([\d.]+) ns, (\d+) cycles after the start pulse$", output, re.MULTILINE)
-    failures = mbist_netlist_sim.judge(result.stdout, core_period_ns)
+    failures = mbist_netlist_sim.judge(result.stdout, core_period_ns, identifiers=(args.id, args.idcode, args.identity))
     if result.returncode != 0:
         failures.insert(0, f"the simulator exited with {result.returncode}")
     if not start or not done or not request or float(request.group(1)) < 0:

@@ -28,6 +28,8 @@ def parse_arguments():
     parser.add_argument("--seeds", type=int, nargs="+", default=[13, 14])
     parser.add_argument("--work", default="build/checks/mbist_faults")
     parser.add_argument("--design", default="design.json", help="design description with the bench's files")
+    parser.add_argument("--package", default=PACKAGE, help="package of the part, as the description lists it")
+    parser.add_argument("--part", help="part that the bench must say it runs, where it names one")
     parser.add_argument("--cells", help="folder of the kit's cell models")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs")
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
@@ -37,10 +39,10 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def judge(output, name, log, period_ns):
+def judge(output, name, log, period_ns, part=None):
     """Failures of one run: its verdict, and every case read exactly as expected through both ports"""
     failures = []
-    problem = verdict(output, name, log, period_ns)
+    problem = verdict(output, name, log, period_ns, part)
     if problem:
         failures.append(problem)
     results = {match[0]: match[1:] for match in RESULT.findall(output)}
@@ -72,7 +74,7 @@ def main():
     if not cell_files:
         print("mbist_fault_runs: FAIL, no sequential cell models in the kit")
         return 1
-    _, files = source_files(args.design, ROOT / PACKAGE)
+    _, files = source_files(args.design, ROOT / args.package, args.package)
     print(f"mbist_fault_runs: building {TOP} in {folder}, to run at core_clk {period_ns:g} ns", flush=True)
     program, problem = verilate(args, folder, TOP, [*cell_files, *files, str(ROOT / WRAPPER)], QUICK_BUILD)
     if problem:
@@ -85,7 +87,7 @@ def main():
         name = f"seed {seed}"
         plusargs = ["+test=faults", f"+seed={seed}"] + (["+extra_fault"] if args.extra_fault else [])
         output, problem = run(program, folder, f"seed_{seed}", plusargs, period_ns)
-        failures = [problem] if problem else judge(output, name, folder / f"seed_{seed}.log", period_ns)
+        failures = [problem] if problem else judge(output, name, folder / f"seed_{seed}.log", period_ns, args.part)
         for failure in failures:
             print(f"mbist_fault_runs: {failure}")
         failed += bool(failures)
@@ -99,4 +101,11 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(stop.code)
+            print("mbist_fault_runs: FAIL")
+            sys.exit(1)
+        raise

@@ -21,6 +21,7 @@ BANKS = 8
 TIMEOUT_NS = 200000
 SIM_MINUTES = 120
 MARCH_CYCLES = 10 * 256
+BANK_BITS = 64
 
 # Cells planted into the macro models of the faults case: kind, fail bit, word, bit, and the aggressor word of a
 # coupled cell, which is set when the same bit of the aggressor falls. Bank 1 of slice 0 and reorder macro 1 of
@@ -45,9 +46,11 @@ CASES = ("clean", "faults", "reset")
 # Minimum core reset of the interface specification, with core_clk and fabric_clk running
 CORE_RESET_NS = 20.0
 
-# Identifiers of revision 2, as the interface specification gives them
+# Identifiers of revision 2, as the interface specification gives them. The large part has its own, which the
+# make rules pass.
 ID_VALUE = 0x48470002
 IDCODE_VALUE = 0x24847001
+IDENTITY = "revision 2"
 
 # TAP instruction and data register, AHB offsets
 IR_MBIST = 0b1000
@@ -142,8 +145,13 @@ endmodule
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-netlist", required=True, help="final netlist of hge_top")
-    parser.add_argument("--slice-netlist", required=True, help="final netlist of hge_slice")
+    parser.add_argument("--top-netlist", required=True, help="final netlist of the top")
+    parser.add_argument("--slice-netlist", required=True, help="final netlist of the slice")
+    top_bench.add_arguments(parser)
+    parser.add_argument("--bank-bits", type=int, default=BANK_BITS, help="word width of the table banks")
+    parser.add_argument("--id", type=lambda text: int(text, 0), default=ID_VALUE, help="value of the ID register")
+    parser.add_argument("--idcode", type=lambda text: int(text, 0), default=IDCODE_VALUE, help="IDCODE of the TAP")
+    parser.add_argument("--identity", default=IDENTITY, help="owner of the identifiers, as messages name it")
     parser.add_argument("--models", nargs="*", default=[str(path) for path in MODELS], help="macro models")
     parser.add_argument("--fault", action="append", default=[],
                         help="INSTANCE=MODEL: give one macro copy (u_sliceN/NAME, or a top instance) a faulty model")
@@ -168,13 +176,24 @@ def macro_name(bit):
 
 
 def macro_instance(bit):
-    """Level and instance name of a macro in the netlists, and its path from the bench."""
+    """Level (slice or top) and instance name of a macro in the netlists, and its path from the bench."""
     if bit < SLICES * BANKS:
         slice_index, bank = divmod(bit, BANKS)
         name = f"g_bank[{bank}].sram.macro"
-        return "hge_slice", name, f"dut.u_slice{slice_index}.\\{name} "
+        return "slice", name, f"dut.u_slice{slice_index}.\\{name} "
     name = f"u_reorder.g_ram[{bit - SLICES * BANKS}].u_ram.u_ram"
-    return "hge_top", name, f"dut.\\{name} "
+    return "top", name, f"dut.\\{name} "
+
+
+def planted_faults(bank_bits=BANK_BITS):
+    """The planted cells for banks of bank_bits. In a bank wider than 64 bits, the cells of odd fail bits move up by
+    the extra width, so that both halves of the word hold faults."""
+    faults = []
+    for kind, bit, word, index, aggressor in PLANTED_FAULTS:
+        if bit < SLICES * BANKS and bit % 2 and bank_bits > 64:
+            index += bank_bits - 64
+        faults.append((kind, bit, word, index, aggressor))
+    return faults
 
 
 def fault_text(fault):
@@ -239,23 +258,25 @@ def reset_block(stopped_clocks):
     $display("MBIST tap %b", tap_status);"""
 
 
-def write_bench(path, core_period_ns, faults=(), reset=False, stopped_clocks=False):
+def write_bench(path, core_period_ns, faults=(), reset=False, stopped_clocks=False, top=top_bench.TOP,
+                table_address_bits=top_bench.TABLE_ADDRESS_BITS):
     Path(path).write_text(BENCH.format(
-        **top_bench.parts(core_period_ns), planted=planted_blocks(faults), tap_tasks=top_bench.tap_tasks(MBIST_DR_BITS),
+        **top_bench.parts(core_period_ns, top, table_address_bits), planted=planted_blocks(faults),
+        tap_tasks=top_bench.tap_tasks(MBIST_DR_BITS),
         ahb_request="\n".join(top_bench.ahb_request(write=False)), reset=reset_block(stopped_clocks) if reset else "",
         dr_bits=MBIST_DR_BITS, dr_top=MBIST_DR_BITS - 1, ir=IR_MBIST, id=REG_ID, mbist_status=REG_MBIST_STATUS,
         fail0=REG_MBIST_FAIL0, fail1=REG_MBIST_FAIL1, timeout=TIMEOUT_NS))
 
 
-def missing_instances(faults, netlists):
-    """Faulty macros whose instance is not in its netlist exactly once."""
+def missing_instances(faults, netlists, names):
+    """Faulty macros whose instance is not in its netlist exactly once. Netlists and names are by level."""
     texts = {level: Path(path).read_text() for level, path in netlists.items()}
     missing = []
     for bit in sorted({fault[1] for fault in faults}):
         level, name, _ = macro_instance(bit)
         count = len(re.findall(rf"\s\\{re.escape(name)}\s", texts[level]))
         if count != 1:
-            missing.append(f"{name} appears {count} times in the {level} netlist")
+            missing.append(f"{name} appears {count} times in the {names[level]} netlist")
     return missing
 
 
@@ -276,7 +297,7 @@ def swap_master(text, name, master, where):
     return pattern.sub(lambda match: match.group(1) + master + match.group(2), text, count=1)
 
 
-def plant_faults(faults, top_netlist, slice_netlist, work):
+def plant_faults(faults, top_netlist, slice_netlist, work, slice_name=top_bench.SLICE, top_name=top_bench.TOP):
     """Copies of the netlists in which each named macro copy has its faulty model. Returns netlists and models."""
     top_text = Path(top_netlist).read_text()
     slice_texts = {}
@@ -298,20 +319,23 @@ def plant_faults(faults, top_netlist, slice_netlist, work):
     # Give each faulty slice copy a module of its own
     netlists = []
     for copy, text in sorted(slice_texts.items()):
-        renamed, count = re.subn(r"^(\s*module\s+)hge_slice\b", rf"\1hge_slice_{copy}", text, flags=re.MULTILINE)
+        renamed, count = re.subn(rf"^(\s*module\s+){re.escape(slice_name)}\b", rf"\g<1>{slice_name}_{copy}", text,
+                                 flags=re.MULTILINE)
         if count != 1:
-            raise SystemExit(f"mbist_netlist_sim: the slice netlist holds {count} modules hge_slice, expected one")
-        path = work / f"hge_slice_{copy}.v"
+            raise SystemExit(f"mbist_netlist_sim: the slice netlist holds {count} modules {slice_name}, expected one")
+        path = work / f"{slice_name}_{copy}.v"
         path.write_text(renamed)
         netlists.append(str(path))
-        top_text = swap_master(top_text, copy, f"hge_slice_{copy}", "the top netlist")
-    top_copy = work / "hge_top_planted.v"
+        top_text = swap_master(top_text, copy, f"{slice_name}_{copy}", "the top netlist")
+    top_copy = work / f"{top_name}_planted.v"
     top_copy.write_text(top_text)
     return [str(top_copy), str(Path(slice_netlist).resolve())] + netlists, models
 
 
-def judge(output, core_period_ns, expected=0):
-    """Failures from the bench's lines, against the fail bits expected from the planted cells."""
+def judge(output, core_period_ns, expected=0, identifiers=(ID_VALUE, IDCODE_VALUE, IDENTITY)):
+    """Failures from the bench's lines, against the fail bits expected from the planted cells and the identifiers
+    (ID, IDCODE and what they belong to)."""
+    id_value, idcode_value, identity = identifiers
     failures = []
     polls = [(int(address, 16), data, error, float(time)) for address, data, error, time in
              re.findall(r"^MBIST ahb (\w+) data (\S+) error (\d) at ([\d.]+) ns$", output, re.MULTILINE)]
@@ -324,12 +348,12 @@ def judge(output, core_period_ns, expected=0):
                                       (REG_ID, REG_STATUS, REG_MBIST_STATUS, REG_MBIST_FAIL0, REG_MBIST_FAIL1)):
         return ["the bench printed no complete result"]
 
-    # Hold both identifiers to revision 2's
+    # Hold both identifiers to the part's
     print(f"  ID {reads[REG_ID][0]}  IDCODE {idcode.group(1)}")
-    if reads[REG_ID][1] != "0" or reads[REG_ID][0].lower() != f"{ID_VALUE:08x}":
-        failures.append(f"ID reads {reads[REG_ID][0]} (error {reads[REG_ID][1]}), not revision 2's {ID_VALUE:08x}")
-    if idcode.group(1).lower() != f"{IDCODE_VALUE:08x}":
-        failures.append(f"IDCODE reads {idcode.group(1)}, not revision 2's {IDCODE_VALUE:08x}")
+    if reads[REG_ID][1] != "0" or reads[REG_ID][0].lower() != f"{id_value:08x}":
+        failures.append(f"ID reads {reads[REG_ID][0]} (error {reads[REG_ID][1]}), not {identity}'s {id_value:08x}")
+    if idcode.group(1).lower() != f"{idcode_value:08x}":
+        failures.append(f"IDCODE reads {idcode.group(1)}, not {identity}'s {idcode_value:08x}")
     if reads[REG_STATUS][1] != "0" or not re.fullmatch(r"[0-9a-fA-F]*[13579bdfBDF]", reads[REG_STATUS][0]):
         failures.append(f"STATUS never showed core_ready (last read {reads[REG_STATUS][0]})")
     if float(finished.group(1)) >= TIMEOUT_NS:
@@ -449,7 +473,7 @@ def judge_reset(output):
     return failures
 
 
-def gate_clocks(prefixes, top_netlist, work):
+def gate_clocks(prefixes, top_netlist, work, top_name=top_bench.TOP):
     """A copy of the top netlist in which every register whose name starts with one of the prefixes takes its clock
     through an AND with reset_gate_open, which the bench clears at the core reset."""
     text = Path(top_netlist).read_text()
@@ -472,27 +496,28 @@ def gate_clocks(prefixes, top_netlist, work):
               f"{prefix}* stop{'' if many else 's'} at the core reset")
 
     # Declare the new nets after the port list, and drive them at the end
-    header = re.search(r"^module\s+hge_top\s*\(.*?\);\n", text, re.MULTILINE | re.DOTALL)
+    header = re.search(rf"^module\s+{re.escape(top_name)}\s*\(.*?\);\n", text, re.MULTILINE | re.DOTALL)
     ending = text.rindex("endmodule")
     if not header or ending < header.end():
-        raise SystemExit("mbist_netlist_sim: the top netlist holds no module hge_top")
+        raise SystemExit(f"mbist_netlist_sim: the top netlist holds no module {top_name}")
     wires = ["  wire reset_gate_open = 1'b1;"] + [f"  wire reset_gated_clock_{index};" for index in range(len(added))]
     text = (text[:header.end()] + "\n".join(wires) + "\n" + text[header.end():ending] + "\n".join(added) + "\n"
             + text[ending:])
-    copy = work / "hge_top_gated.v"
+    copy = work / f"{top_name}_gated.v"
     copy.write_text(text)
     return str(copy)
 
 
 def run_case(case, args, netlists, files, work):
     """Simulate one case from reset to the result reads; return its failures."""
-    faults = PLANTED_FAULTS if case in ("faults", "reset") else []
+    faults = planted_faults(args.bank_bits) if case in ("faults", "reset") else []
     expected = 0
     for fault in faults:
         expected |= 1 << fault[1]
     folder = work / case
     folder.mkdir(parents=True, exist_ok=True)
-    write_bench(folder / "mbist_netlist_tb.sv", args.core_period_ns, faults, case == "reset", bool(args.stop_clock))
+    write_bench(folder / "mbist_netlist_tb.sv", args.core_period_ns, faults, case == "reset", bool(args.stop_clock),
+                args.top_name, args.table_address_bits)
     (folder / "files.f").write_text("\n".join(files + [str(folder / "mbist_netlist_tb.sv")]) + "\n")
     print(f"mbist_netlist_sim: {case} case on {' '.join(netlists)}, log in {folder / 'sim.log'}", flush=True)
     for fault in faults:
@@ -514,7 +539,7 @@ def run_case(case, args, netlists, files, work):
     failures = simulation.run_failures(result, "MBIST end")
     if "MBIST end" in result.stdout:
         run_output, _, reset_output = result.stdout.partition("MBIST core reset")
-        failures += judge(run_output, args.core_period_ns, expected)
+        failures += judge(run_output, args.core_period_ns, expected, (args.id, args.idcode, args.identity))
         if case == "reset":
             failures += judge_reset("MBIST core reset" + reset_output)
     if len(re.findall(r"^MBIST planted ", result.stdout, re.MULTILINE)) != len(faults):
@@ -541,7 +566,8 @@ def main():
 
     # Find every macro that the faults and reset cases plant cells into
     if "faults" in cases or "reset" in cases:
-        absent = missing_instances(PLANTED_FAULTS, {"hge_top": args.top_netlist, "hge_slice": args.slice_netlist})
+        absent = missing_instances(PLANTED_FAULTS, {"top": args.top_netlist, "slice": args.slice_netlist},
+                                   {"top": args.top_name, "slice": args.slice_name})
         if absent:
             print(f"mbist_netlist_sim: FAIL, {'; '.join(absent)}")
             return 1
@@ -550,13 +576,14 @@ def main():
     netlists = [str(Path(args.top_netlist).resolve()), str(Path(args.slice_netlist).resolve())]
     models = [str(Path(path).resolve()) for path in args.models]
     if args.fault:
-        netlists, planted = plant_faults(args.fault, args.top_netlist, args.slice_netlist, work)
+        netlists, planted = plant_faults(args.fault, args.top_netlist, args.slice_netlist, work, args.slice_name,
+                                         args.top_name)
         models += planted
     if args.stop_clock:
         if cases != ["reset"]:
             print("mbist_netlist_sim: FAIL, --stop-clock is a bad input of the reset case alone")
             return 1
-        netlists[0] = gate_clocks(args.stop_clock, netlists[0], work)
+        netlists[0] = gate_clocks(args.stop_clock, netlists[0], work, args.top_name)
     cells = [str(path) for path in kit_models.prepare(work / "cells", args.cells)]
 
     # Run each case, also after one has failed
@@ -578,7 +605,7 @@ def main():
                "reset": f"the same fail bits, then running, done and every fail bit clear after a core reset alone "
                         f"of {CORE_RESET_NS:g} ns"}
     print(f"mbist_netlist_sim: PASS, done with {' and '.join(summary[case] for case in cases)}, "
-          f"through the TAP and AHB, with revision 2's identifiers, core_clk at {args.core_period_ns:g} ns")
+          f"through the TAP and AHB, with {args.identity}'s identifiers, core_clk at {args.core_period_ns:g} ns")
     return 0
 
 

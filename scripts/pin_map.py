@@ -17,12 +17,14 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-def", default="build/hge_top/final/hge_top.def")
     parser.add_argument("--slice-def", default="build/hge_slice/final/hge_slice.def")
+    parser.add_argument("--top-name", default="hge_top", help="module of the top")
+    parser.add_argument("--slice-name", default="hge_slice", help="module of the slice")
     parser.add_argument("--layout", required=True, help="words that name the layout, such as its commit")
     parser.add_argument("--out", default="doc/generated/pin_map.rst")
     return parser.parse_args()
 
 
-def read_def(path):
+def read_def(path, slice_name="hge_slice"):
     """Die size, placed pins and supply pin shapes of a DEF, in um."""
     text = Path(path).read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -36,8 +38,9 @@ def read_def(path):
     blocks = re.split(r"\n\s*-\s+", "\n" + section.group(2))[1:]
     if len(blocks) != int(section.group(1)):
         raise SystemExit(f"pin_map: {path} declares {section.group(1)} pins and holds {len(blocks)}")
-    placed = [(name.replace("\\", ""), int(x) / scale, int(y) / scale, orient) for name, x, y, orient in re.findall(
-        r"^\s*-\s+(\S+)\s+hge_slice\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.MULTILINE)]
+    instance = rf"^\s*-\s+(\S+)\s+{re.escape(slice_name)}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+    placed = [(name.replace("\\", ""), int(x) / scale, int(y) / scale, orient)
+              for name, x, y, orient in re.findall(instance, text, re.MULTILINE)]
     signals = []
     supplies = {}
     for block in blocks:
@@ -97,8 +100,8 @@ def main():
 
     # Read both levels
     levels = {}
-    for level, path in (("hge_top", args.top_def), ("hge_slice", args.slice_def)):
-        levels[level] = read_def(path)
+    for level, path in ((args.top_name, args.top_def), (args.slice_name, args.slice_def)):
+        levels[level] = read_def(path, args.slice_name)
         width, height, signals, supplies, placed = levels[level]
         print(f"pin_map: {level} {width:.3f} x {height:.3f} um, {len(signals)} signal pins, "
               f"supplies {', '.join(sorted(supplies))}")
@@ -119,11 +122,11 @@ def main():
                          for level, (width, height, signals, supplies, placed) in levels.items()])
 
     # Place the slices in the top
-    placed = levels["hge_top"][4]
+    placed = levels[args.top_name][4]
     if sorted(name for name, *_ in placed) != [f"u_slice{copy}" for copy in range(4)]:
         names = sorted(name for name, *_ in placed)
         raise SystemExit(f"pin_map: the top places {names}, expected u_slice0 to u_slice3")
-    slice_width, slice_height, slice_signals = levels["hge_slice"][:3]
+    slice_width, slice_height, slice_signals = levels[args.slice_name][:3]
     slice_edges = {edge_of(x, y, slice_width, slice_height)[0] for _, _, _, x, y in slice_signals}
     if len(slice_edges) != 1:
         raise SystemExit(f"pin_map: the slice has pins on the {', '.join(sorted(slice_edges))} edges, expected one")

@@ -36,6 +36,8 @@ def parse_arguments():
                         help="sign-off output of the top, with layout/final.v and parasitics/CORNER.spef")
     parser.add_argument("--slice-run", default="build/signoff/hge_slice_full", help="sign-off output of the slice")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--top-name", default="hge_top", help="module of the top")
+    parser.add_argument("--bank-macro", default="fakeram_256x64", help="macro of the slice's table banks")
     parser.add_argument("--sdc", default="constraints/hge_top/func.sdc")
     parser.add_argument("--layout", required=True, help="words that name the layout, such as its commit")
     parser.add_argument("--work", default="build/docs/port_clock")
@@ -45,8 +47,8 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def liberty(corner):
-    return kit_models.liberty_files(corner, "port_clock")
+def liberty(corner, bank_macro):
+    return kit_models.liberty_files(corner, "port_clock", (bank_macro, "fakeregfile_64x64"))
 
 
 def interface_of(port):
@@ -71,7 +73,8 @@ def run_corner(args, corner, work):
     if missing:
         raise SystemExit(f"port_clock: missing {', '.join(missing)}")
     environment = os.environ | {name: str(path) for name, path in inputs.items()} | {
-        "PORT_LIBERTY": " ".join(str(path) for path in liberty(corner)),
+        "PORT_LIBERTY": " ".join(str(path) for path in liberty(corner, args.bank_macro)),
+        "PORT_TOP": args.top_name,
         "PORT_ROOT": str(ROOT),
         "PORT_INPUTS": "*",
         "PORT_OUTPUTS": "*",

@@ -15,22 +15,31 @@ proc clock_pin {pin} {
 }
 
 # Print the clock latency of a register. The edge is that of the clock at its port. The register's clock pin
-# can see it inverted, so the pin's transition is the one whose arrival lies within half a period of the edge.
+# can see it inverted, and its two transitions arrive half a period apart, so the rising port edge reaches the pin
+# as the earlier transition and the falling one as the later. Picking by order, not by a window of half a period,
+# also reads a latency over half a period, as in the large top at SS.
 proc report_register {port pin clock edge} {
     set clocks [clock_pin $pin]
-    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
-    set offset [expr {$edge eq "^" ? 0.0 : $half}]
-    set found {}
+    set period [get_property [get_clocks $clock] period]
+    set offset [expr {$edge eq "^" ? 0.0 : $period / 2.0}]
+    set arrivals {}
     foreach transition {rise fall} {
         set arrival [get_property $clocks arrival_max_$transition]
-        if {![string is double -strict $arrival]} continue
+        if {[string is double -strict $arrival]} {
+            lappend arrivals [list $transition $arrival]
+        }
+    }
+    set arrivals [lsort -real -index 1 $arrivals]
+    set found {}
+    if {[llength $arrivals]} {
+        lassign [lindex $arrivals [expr {$edge eq "^" ? 0 : "end"}]] transition arrival
         set latency [expr {$arrival - $offset}]
-        if {$latency >= 0.0 && $latency < $half} {
-            lappend found $transition $latency
+        if {$latency >= 0.0 && $latency < $period} {
+            set found [list $transition $latency]
         }
     }
     if {[llength $found] != 2} {
-        error "no single clock arrival within half a period of the $edge edge at [get_full_name $clocks]"
+        error "no clock arrival within a period of the $edge edge at [get_full_name $clocks]"
     }
     lassign $found transition latency
     puts [format "PORT %s %s %s %s %s %.2f" $port [get_full_name $clocks] $clock \
@@ -38,7 +47,7 @@ proc report_register {port pin clock edge} {
 }
 
 # Load the corner's libraries and link the top with four copies of the slice
-link_flat $::env(PORT_LIBERTY) $::env(PORT_SLICE_NETLIST) $::env(PORT_TOP_NETLIST) PORT
+link_flat $::env(PORT_LIBERTY) $::env(PORT_SLICE_NETLIST) $::env(PORT_TOP_NETLIST) $::env(PORT_TOP) PORT
 
 # Constrain from the project root
 set here [pwd]

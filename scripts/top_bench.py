@@ -1,12 +1,16 @@
-"""Bench text of hge_top's own simulations"""
+"""Bench text of the top's own simulations"""
 
 import clock_periods
 
-# Ports of hge_top and the STATUS register, as the interface specification gives them
+# Ports of the top and the STATUS register, as the interface specification gives them. tbl_addr is 12 bits wide in
+# the base part and 13 in the large part.
+TOP = "hge_top"
+SLICE = "hge_slice"
+TABLE_ADDRESS_BITS = 12
 INPUTS = {
     "core_clk": 1, "core_rst_n": 1, "fabric_clk": 1, "fabric_rst_n": 1, "tck": 1, "trst_n": 1,
     "smp_valid": 1, "smp_x": 16, "smp_y": 16, "smp_z": 16, "smp_tag": 16, "feat_ready": 1,
-    "tbl_valid": 1, "tbl_addr": 12, "tbl_data": 128,
+    "tbl_valid": 1, "tbl_addr": TABLE_ADDRESS_BITS, "tbl_data": 128,
     "ahb_hsel": 1, "ahb_haddr": 12, "ahb_htrans": 2, "ahb_hwrite": 1, "ahb_hsize": 3, "ahb_hwdata": 32,
     "tms": 1, "tdi": 1, "scan_en": 1, "scan_mode": 1, "scan_in": 76,
 }
@@ -20,7 +24,7 @@ REG_STATUS = 0x004
 IDLE_VALUES = {"feat_ready": 1, "tms": 1}
 
 DUT = """\
-  hge_top dut (.*);
+  {top} dut (.*);
 
   // loop the slave's ready back, as on a bus with one slave
   assign ahb_hready = ahb_hreadyout;"""
@@ -108,18 +112,29 @@ def ahb_request(write):
     ]
 
 
-def parts(core_period_ns):
-    """Bench text that every bench of hge_top starts from: the port declarations, the DUT, the clocks, the idle
+def add_arguments(parser):
+    parser.add_argument("--top-name", default=TOP, help="module of the top")
+    parser.add_argument("--slice-name", default=SLICE, help="module of the slice")
+    parser.add_argument("--table-address-bits", type=int, default=TABLE_ADDRESS_BITS, help="width of tbl_addr")
+
+
+def inputs(table_address_bits=TABLE_ADDRESS_BITS):
+    return INPUTS | {"tbl_addr": table_address_bits}
+
+
+def parts(core_period_ns, top=TOP, table_address_bits=TABLE_ADDRESS_BITS):
+    """Bench text that every bench of the top starts from: the port declarations, the DUT, the clocks, the idle
     inputs with the resets high, the power-up and the wait for the core side."""
-    declarations = [f"  logic [{width - 1}:0] {name};" for name, width in {**INPUTS, **OUTPUTS}.items()]
+    ports = inputs(table_address_bits)
+    declarations = [f"  logic [{width - 1}:0] {name};" for name, width in {**ports, **OUTPUTS}.items()]
     periods = clock_periods.periods(core_period_ns)
     idle = ["    // Hold every input idle, with the feature sink ready"]
-    idle += [f"    {name} = {width}'d{IDLE_VALUES.get(name, 0)};" for name, width in INPUTS.items()
+    idle += [f"    {name} = {width}'d{IDLE_VALUES.get(name, 0)};" for name, width in ports.items()
              if name not in periods and not name.endswith("rst_n")]
     idle += ["    core_rst_n = 1'b1;", "    fabric_rst_n = 1'b1;", "    trst_n = 1'b1;"]
     return {
         "declarations": "\n".join(declarations + ["  logic ahb_hready;"]),
-        "dut": DUT,
+        "dut": DUT.format(top=top),
         "clocks": "\n".join(clock_periods.clock_block(name, period) for name, period in periods.items()),
         "idle": "\n".join(idle),
         "power_up": POWER_UP,

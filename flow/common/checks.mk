@@ -180,7 +180,7 @@ doc-tables:
 	  --top-netlist $(TOP_FINAL_NETLIST) --slice-def $(SLICE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) --out $(DOC_TABLES)
 	python3 scripts/pin_map.py --layout '$(DOC_LAYOUT)' $(CHECKS_LEVELS) --top-def $(TOP_FINAL_DEF) \
 	  --slice-def $(SLICE_FINAL_DEF) --out $(DOC_TABLES)/pin_map.rst
-	python3 scripts/port_clock.py --top-run build/signoff/$(TOP_NAME) --slice-run build/signoff/$(SLICE_NAME) \
+	python3 scripts/port_clock.py --top-run $(CHECKS_TOP_RUN) --slice-run $(CHECKS_SLICE_RUN) \
 	  --top-name $(TOP_NAME) --bank-macro $(BANK_MACRO) --layout '$(DOC_LAYOUT)' --work $(DOC_WORK)/port_clock \
 	  --out $(DOC_TABLES)/port_clock.rst
 	python3 scripts/mbist_cycles.py --top-netlist $(TOP_FINAL_NETLIST) --slice-netlist $(SLICE_FINAL_NETLIST) \
@@ -278,7 +278,8 @@ checks-failures:
 	$(call expect_failure,spares_redundant_cluster,cluster 02 is redundant,\
 	  $(CHECK_SPARES_PLACED) --def $(CHECKS_CASES)/spares_redundant_cluster.def --lef $(CHECKS_CELL_LEFS))
 	$(call expect_failure,mbist_fault_unlisted,case fixed read 4982280805 and 4982280805$(comma) expected 4982200805,\
-	  python3 scripts/mbist_fault_runs.py --seeds 13 --extra-fault --work $(CHECKS_WORK)/failures/mbist_faults \
+	  python3 scripts/mbist_fault_runs.py $(CHECKS_BENCH_SOURCES) --seeds 13 --extra-fault \
+	  --work $(CHECKS_WORK)/failures/mbist_faults \
 	  --core-period-ns $(CORE_PERIOD_NS))
 	$(call expect_failure,spare_register_select_inverted,the register is wrong in,\
 	  python3 scripts/check_spare_netlists.py --netlist tests/cases/spares/cluster_select_inverted.txt \
