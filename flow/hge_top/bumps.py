@@ -70,8 +70,16 @@ def main():
     m8 = straps(geometry["bump_y"], geometry["die_height"], geometry)
     print(f"bumps: {len(sites)} pads, {len(m9)} M9 straps, {len(m8)} M8 straps, {mesh_step(geometry):.3f} um apart")
 
+    # Find how far each net's M9 straps run: from its first M8 strap to its last, each by half a width
+    half_width = geometry["mesh_width"] / 2
+    reach_y = {}
+    for net in ("VDD", "VSS"):
+        centres = [centre for centre, strap_net in m8 if strap_net == net]
+        reach_y[net] = (min(centres) - half_width, max(centres) + half_width)
+
     # Feed each pad at points along every M9 strap of its own net that lies wholly under it, spread over the
-    # pad's height.
+    # pad's height. A pad in the bottom or top row can reach past the end of its net's straps, which stop at that
+    # net's outermost M8 strap, so its points are spread over the part of the pad that the straps run under.
     half_pad = geometry["bump_pad"] / 2
     reach = half_pad - geometry["mesh_width"] / 2
     sources = {"VDD": [], "VSS": []}
@@ -79,9 +87,16 @@ def main():
         under = [strap_x for strap_x, strap_net in m9 if strap_net == net and abs(strap_x - x) <= reach]
         if len(under) < 2:
             sys.exit(f"bumps: the {net} pad at {x:.3f} {y:.3f} covers {len(under)} strap(s) of its net")
+        low = max(y - half_pad, reach_y[net][0])
+        high = min(y + half_pad, reach_y[net][1])
+        if high - low < geometry["bump_pad"] / 2:
+            sys.exit(f"bumps: the {net} pad at {x:.3f} {y:.3f} lies mostly beyond the ends of its net's straps")
         for strap_x in under:
             for point in range(POINTS_PER_PAD):
-                point_y = y - half_pad + (point + 0.5) * geometry["bump_pad"] / POINTS_PER_PAD
+                if low == y - half_pad and high == y + half_pad:
+                    point_y = y - half_pad + (point + 0.5) * geometry["bump_pad"] / POINTS_PER_PAD
+                else:
+                    point_y = low + (point + 0.5) * (high - low) / POINTS_PER_PAD
                 sources[net].append((strap_x, point_y))
 
     with open(args.out, "w") as out:
