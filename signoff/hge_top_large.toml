@@ -19,3 +19,14 @@ lib = { slow = "$slice_views/hge_slice_large_ss.lib", typical = "$slice_views/hg
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/large/fakeram_256x128.sv"]
+
+# Outline frozen with the large part's RTL: 293.976 x 469.26 um die, from the slices, the channel and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 137952.0
+
+# Peak power over the full-rate phase with the four slices, 2% above the first full pass's 240.24 mW (four slices at
+# 55.85 mW and the top's own 16.83 mW)
+[[goal]]
+figure = "power_mw"
+max = 245.0
