@@ -1690,7 +1690,15 @@ details in its section "Large-table part".
 RTL freeze of the large part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The large part's RTL is not frozen yet. It is frozen after its first full pass of both large
-levels to GDS and sign-off, and the table "Outline of the large part" then records each level's
-frozen outline (die and core) and its utilization. After the freeze, an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The large part's RTL is frozen as it stands at commit 5c5194b, after its first full pass of
+both large levels to GDS and sign-off. That pass called for no change of the RTL: with the
+one-hot selects alone the bank reads closed at +56.6 ps at SS in the route's report and at
++63.0 ps on sign-off's parasitics of the first route, so neither an earlier bank clock nor
+the register after the lane select was taken, and every own check that ran passed on the RTL
+and netlists. The table "Outline of the large part" records the frozen outlines. The slice's
+core is 113.778 x 227.610 um in a die of 115.830 x 229.770 um, at 53.99% utilization with the
+scan flops and lockup latches, and the top's die is 293.976 x 469.260 um. The sign-off
+configurations of both large levels hold these outlines as die_area goals, with power goals
+2% above the first full pass's figures: 56.97 mW for the slice (55.85 mW) and 245.0 mW for the
+top with its slices (240.24 mW). After the freeze, an RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
