@@ -1664,7 +1664,8 @@ against 5.5 mW and 1.65 mW in the power reports of both large levels.
 The base part's peak goals do not apply to the large part, whose slice stands at about 35 mW
 before any change even without the floors. The large part's own goals on ``power_mw`` are set
 at its RTL freeze, 2% above the first full pass's sign-off figures at each level, and they
-join the limits then. Until that freeze, sign-off has no power goal at the large levels.
+stand in the large levels' sign-off configurations from that freeze on (section "RTL freeze
+of the large part").
 
 The IR shares stay at 0.3% in a slice and 2.1% in the top at peak. With the floors, the large
 slice draws about 2.05 uW per um² of its die against 2.27 for the base slice, and the large top
