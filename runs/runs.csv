@@ -55,3 +55,7 @@ hge_top,31-spare-cover-search,placement,,,,,,,,local search outside the flow on 
 hge_slice_large,01-first-placement,placement,38.3,0.0,,4,,2936.9,19313,outline 113.778 x 227.610 um core from 17401 cells at 54%; bank reads +44.0 ps; floorplan check holds every bank pin to its M4 track; early sign-off 5 checks passed
 hge_slice_large,02-channel-tracks,global route,35.6,0.0,10.5,2,,3175.3,21565,channel M5 straps off in the large part: overflowed edges 5 to 2; wider channels and a placement density of 0.5 tried and dropped
 hge_slice_large,03-first-route,signoff,48.2,0.0,9.3,2,0,3224.0,22182,slack and electrical PASS at 0.909 ns; bank reads +63.0 ps; bank clock step off; GDS and SS TT FF views written
+hge_slice_large,04-channel-grid,signoff,50.9,0.0,12.3,1,0,,,M5 pairs shifted onto the channel rows and added over each bank column: IR 0.807/0.693% to 0.320/0.382% against 0.3%; bank reads +56.6 ps
+hge_slice_large,05-first-signoff,signoff,48.2,0.0,9.3,2,0,3224.0,22182,first whole sign-off of 09647ed's layout: 26 passed; ir 0.807% VDD 0.693% VSS; record had no row; 55.85 mW
+hge_top_large,01-first-placement,placement,,,,0,,,,scratch abstract of the placed slice; func -91.5 ps on the sample handshake; setup repair before legalization added
+hge_top_large,02-first-full-pass,signoff,50.0,0.0,13.9,0,0,2578,17222,slack and electrical PASS on the routed slice's views; pins placed anew by side; spares 36 clusters 2.99%
