@@ -593,9 +593,10 @@ Large-table part
 ----------------
 
 The large-table part is a second macro for the SoC's premium headset, ``hge_top_large`` with
-four ``hge_slice_large`` partitions inside, whose tables are twice as large. It has not been
-laid out yet, so the figures below are the plan's estimates, and its outline is frozen at its
-RTL freeze. Its first release will be 3.0, with hand-off views of its own. Its clocks, port
+four ``hge_slice_large`` partitions inside, whose tables are twice as large. It has been
+through its first full pass to GDS and sign-off, and its outline below is frozen with its RTL.
+Its first release will be 3.0, with hand-off views of its own, and its pins may still move
+until then. Its clocks, port
 budgets, resets, registers, start-up, TAP and test are those of this page, with these
 differences:
 
@@ -608,10 +609,10 @@ differences:
      - large-table part
    * - outline
      - 237.276 x 355.860 um
-     - about 292 x 468 um (estimate)
+     - 293.976 x 469.260 um
    * - keep-out centre, on the vertical axis
      - y = 249.290 um
-     - about y = 328 um, 70% of the height (estimate)
+     - y = 328.670 um, 70% of the height
    * - signal pins
      - those of release 1.2
      - the same sides, placed anew
@@ -649,7 +650,8 @@ The outline, pins, bump sites, chains and MBIST run length do not depend on the 
 Open items
 ----------
 
-Release 1.2 is signed off at both levels. The large-table part has not been built yet. The
+Release 1.2 is signed off at both levels. The large-table part is not signed off, and its
+pins, figures and hand-off views are not yet released. The
 route by which the process monitor and thermal sensor connect through the block's M5 to M7
 over the keep-out is not yet agreed with the SoC team.
 

@@ -1700,6 +1700,6 @@ and netlists. The table "Outline of the large part" records the frozen outlines.
 core is 113.778 x 227.610 um in a die of 115.830 x 229.770 um, at 53.99% utilization with the
 scan flops and lockup latches, and the top's die is 293.976 x 469.260 um. The sign-off
 configurations of both large levels hold these outlines as die_area goals, with power goals
-2% above the first full pass's figures: 56.97 mW for the slice (55.85 mW) and 245.0 mW for the
-top with its slices (240.24 mW). After the freeze, an RTL change needs a reason from a report,
+2% above the first full pass's figures: 56.97 mW for the slice (55.85 mW) and 246.5 mW for the
+top with its slices (241.69 mW). After the freeze, an RTL change needs a reason from a report,
 a review or a failing test, written in its commit.

@@ -16,6 +16,23 @@ hge_slice,setup_slack_ns,0.040328
 hge_slice,synth_cells,13491
 hge_slice,timed_endpoints,29512
 hge_slice,wire_length_um,123109
+hge_slice_large,bench_latency_cycles,20
+hge_slice_large,bench_peak_end_ns,10384
+hge_slice_large,bench_peak_start_ns,7693.3
+hge_slice_large,bench_throughput_pct,99.4
+hge_slice_large,cell_area_um2,3207.99
+hge_slice_large,core_area_um2,25897
+hge_slice_large,die_area_um2,26614.3
+hge_slice_large,excepted_endpoints,180
+hge_slice_large,exceptions,7
+hge_slice_large,hold_slack_ns,0.012303
+hge_slice_large,multicycles,19
+hge_slice_large,period_ns,0.909
+hge_slice_large,power_mw,55.8009
+hge_slice_large,setup_slack_ns,0.050885
+hge_slice_large,synth_cells,17393
+hge_slice_large,timed_endpoints,34843
+hge_slice_large,wire_length_um,195889
 hge_top,bench_latency_cycles,20
 hge_top,bench_peak_end_ns,6668
 hge_top,bench_peak_start_ns,3974.4
@@ -52,3 +69,21 @@ hge_top_eco,setup_slack_ns,0.166573
 hge_top_eco,synth_cells,10708
 hge_top_eco,timed_endpoints,41850
 hge_top_eco,wire_length_um,287973
+hge_top_large,bench_latency_cycles,20
+hge_top_large,bench_peak_end_ns,10384
+hge_top_large,bench_peak_start_ns,7693.3
+hge_top_large,bench_throughput_pct,99.4
+hge_top_large,cell_area_um2,2603.92
+hge_top_large,core_area_um2,137951
+hge_top_large,die_area_um2,137951
+hge_top_large,excepted_endpoints,1992
+hge_top_large,exceptions,63
+hge_top_large,hold_slack_ns,0.011328
+hge_top_large,max_delays_ns,0.909
+hge_top_large,multicycles,26
+hge_top_large,period_ns,0.909
+hge_top_large,power_mw,241.687
+hge_top_large,setup_slack_ns,0.07018
+hge_top_large,synth_cells,10625
+hge_top_large,timed_endpoints,41889
+hge_top_large,wire_length_um,356457

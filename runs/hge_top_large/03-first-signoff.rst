@@ -33,5 +33,7 @@ SS, TT and FF), grid, clocks, constrained, exceptions, SDC, power, routing, cove
 gate-level simulation. The run was stopped before it wrote its power figure. Its power report
 gives the top's own cells and reorder macros 16.83 mW, and with the four slices at the
 55.85 mW of the slice's first run and the reorder macros' 8 x 0.22 mW of top-up, the figure
-is 242.0 mW, from which the top's power goal is set at the freeze. Its mutant check ran on the RTL before the top's module name was written literally and
+would have been about 242.0 mW. The top's power goal was first set from that sum at 245.0 mW
+and then, once the run of ``make signoff`` had given 241.69 mW, at 2% above that figure,
+246.5 mW. Its mutant check ran on the RTL before the top's module name was written literally and
 would have caught nothing.
