@@ -59,3 +59,5 @@ hge_slice_large,04-channel-grid,signoff,50.9,0.0,12.3,1,0,,,M5 pairs shifted ont
 hge_slice_large,05-first-signoff,signoff,48.2,0.0,9.3,2,0,3224.0,22182,first whole sign-off of 09647ed's layout: 26 passed; ir 0.807% VDD 0.693% VSS; record had no row; 55.85 mW
 hge_top_large,01-first-placement,placement,,,,0,,,,scratch abstract of the placed slice; func -91.5 ps on the sample handshake; setup repair before legalization added
 hge_top_large,02-first-full-pass,signoff,50.0,0.0,13.9,0,0,2578,17222,slack and electrical PASS on the routed slice's views; pins placed anew by side; spares 36 clusters 2.99%
+hge_slice_large,06-first-full-pass,signoff,50.9,0.0,12.3,,0,3208.0,22166,make signoff of the large part: SIGNOFF OPEN 27 passed; ir 0.320% VDD 0.382% VSS open; 55.80 mW; bank reads +59.5 ps; spare reach 22.4 um over 20; SLVT 18.20%; hold buffers 6.45%
+hge_top_large,04-first-full-pass-signoff,signoff,70.2,0.0,11.3,0,0,2603.9,17293,make signoff of the large part in 2 h 07 min: SIGNOFF OPEN 28 passed; levels open; 241.69 mW; IR 1.045% and 1.428% with the slice; flat +46.5/+11.3 ps; idle 12.57 mW; own checks pass but the slice's spares
