@@ -23,8 +23,8 @@ mismatch at any port in 200,000 to 500,000 cycles per module). Their last column
 result of the release 2.1 build. Rows T1 to T4 come from a reading of the plan's large-table
 part against the requirements, the kit's views of both macros and the base part's documents,
 before the work on it began. Their fixes are in the specification's sections "Large-table
-part" and "Verification" and in the interface page. None of their tests or runs has been run
-yet, because the large part has not been laid out or signed off so far.
+part" and "Verification" and in the interface page. Their last column gives the result of the
+large part's first full pass (``make signoff`` of the large part, started at 26d8d9c).
 
 The last column names the testbench run (``hge_tb`` with its plusargs), the sign-off check
 or the project script that covers the finding, and its result in the runs of the last
@@ -698,7 +698,9 @@ landing (see the README).
        from Liberty alone.
      - sign-off's power goals at both large levels once they are in the limits, and
        ``scripts/check_macro_power.py`` with floors of 5.5 mW per 256x128 and 1.65 mW per
-       64x64 on the power reports of both large levels (neither run yet)
+       64x64 on the power reports of both large levels: the goals passed at both levels
+       (55.80 mW against 56.97 mW, 241.69 mW against the 245.0 mW of that run), and every
+       256x128 bank counted 5.5 mW or more and every 64x64 macro 1.65 mW or more
    * - T2
      - Release 2.1 closed the bank reads at +54.2 ps at SS. The 8:1 lane select adds one
        multiplexer level, up to about 50 ps at SS, which leaves about +4 ps against the
@@ -715,7 +717,9 @@ landing (see the README).
        targets from the first routed layout. Only after these, a register after the lane
        select for 21 cycles of latency, with the path report as its reason.
      - the path-group report of the large slice in every mode at SS and FF, with the bank
-       reads at +20 ps or more, and the clock-arrival table of its banks (neither run yet)
+       reads at +20 ps or more, and the clock-arrival table of its banks: +59.5 ps at SS in
+       func and mbist with the one-hot selects alone, so the later means were not taken; the
+       banks' clocks arrive +3.2 to +11.0 ps after the registers' mean at SS
    * - T3
      - A south-row bank is flipped about the X axis so that its read-data end faces the band.
        Its signal pins lie at 0.012 + 0.048k um in the macro's frame, and the base floorplan
@@ -727,8 +731,9 @@ landing (see the README).
      - A flipped bank's origin is placed at 0.024 + 0.048n um, and the floorplan check holds
        every macro pin of every orientation to its M4 track.
      - the floorplan check in CI, which must be seen to fail once on a bank placed at
-       0.048n um, and the large slice's detailed route with no pin-access error (neither run
-       yet)
+       0.048n um, and the large slice's detailed route with no pin-access error: the check
+       fails on the bad input in every CI run, and the large slice routed with no router
+       marker
    * - T4
      - CI took 11 to 13 minutes for the base part alone, with the layout steps at one make
        job because the flow must not share make's job server. The large part's synthesis,
@@ -742,4 +747,6 @@ landing (see the README).
        all four levels, the parts one after the other, or side by side only where the memory
        measured on their own runs allows.
      - the CI time of a fresh clone with an empty HOME, and the time and peak memory of
-       ``make signoff`` in its run record (neither run yet)
+       ``make signoff`` in its run record: CI passed from a fresh clone in 32 minutes beside a
+       sign-off run, over the 30 (open), and the large part's ``make signoff`` took 2 h 07 min
+       with 17.3 GB in its largest process

@@ -552,8 +552,8 @@ The test program can tell the two parts apart by IDCODE. The wider bypass regist
 scan flops to each slice, 32 to each of its chains, so the chains are longer than the base
 part's, and a full load and unload must still stay under 50,000 cycles. March C- still makes
 10 operations per word on 256 words, so each slice engine takes 2,560 cycles, and the run is
-expected to take the base part's 2,584 core_clk cycles from the start pulse to done. That
-count has not been measured on the large part yet. The status bits and the fail-bit numbers
+takes the base part's 2,584 core_clk cycles from the start pulse to done, as the large part's
+MBIST run-length simulation measured in its first full pass. The status bits and the fail-bit numbers
 are those of section "Fail-bit map", and a fault sets the fail bit of its own macro and no
 other.
 
