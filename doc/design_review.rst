@@ -747,6 +747,6 @@ landing (see the README).
        all four levels, the parts one after the other, or side by side only where the memory
        measured on their own runs allows.
      - the CI time of a fresh clone with an empty HOME, and the time and peak memory of
-       ``make signoff`` in its run record: CI passed from a fresh clone in 32 minutes beside a
-       sign-off run, over the 30 (open), and the large part's ``make signoff`` took 2 h 07 min
+       ``make signoff`` in its run record: CI passed from a fresh clone in 23 minutes on an idle
+       machine (32 beside a sign-off run), and the large part's ``make signoff`` took 2 h 07 min
        with 17.3 GB in its largest process
