@@ -181,8 +181,9 @@ A beat writes two whole table words of one level, word ``tbl_addr[5:0]`` in bank
 A sample counts as in flight from the cycle after the one that accepts it until its vector
 has left on the feature port. While any sample is in flight, ``tbl_ready`` is high in at
 most one cycle in every 16, and low in the others. With no sample in flight it can be
-high in every cycle. ``tbl_ready`` is low during a core
-reset and while MBIST is pending or running.
+high in every cycle. A sample no longer counts in the cycle in which its vector is taken,
+and the 16 cycles count afresh after a cycle with no sample in flight. ``tbl_ready`` is low
+during a core reset and while MBIST is pending or running.
 
 A beat accepted in cycle T is seen by every sample accepted in cycle T or later. For a
 sample accepted before cycle T whose vector has not yet left, the order is free: each
@@ -193,7 +194,8 @@ Reorder buffer and credits
 
 The top accepts a sample only when one of the 64 reorder-buffer slots is free and every
 slice has queue credit. Each slice queue holds 8 samples. Slot numbers are allocated in
-order and are not visible at the top ports.
+order and are not visible at the top ports. With ``feat_ready`` low the top takes up to 66
+samples, 64 in the reorder buffer and two in the output stage, before ``smp_ready`` falls.
 
 AHB-Lite registers
 ------------------
@@ -381,9 +383,10 @@ shifted value starts a run, and other bits are ignored. A start while a run is p
 running is ignored.
 
 The SCAN_CFG register bit 0 is the RAM bypass. It acts only while scan_mode is 1, where
-each SRAM's read data is replaced by the data on its write port. A write port holds the
-last word written into its macro, by a table beat or by MBIST, until the next write, so a
-read in bypass returns that word.
+each SRAM's read data is replaced by the data on its write port. The write ports of a
+slice's banks carry the slice's last table beat (bank 2·pair+k takes half k of it, and in
+the large part each bank takes the whole word), whichever banks that beat wrote, or the
+MBIST background during a run, so a read in bypass returns that.
 
 MBIST
 -----
@@ -397,6 +400,7 @@ is 0. A core reset aborts a run and clears running, done and the fail bits. A st
 meets a core reset can be lost, so you read running or done afterwards to see whether the
 run started. March C- ends by reading zeros, so after a run every word of every level table
 and of the reorder buffer is 0, and every feature reads 0 until the tables are reloaded.
+A run leaves LEVEL_CFG as it was.
 
 Requests that meet
 ------------------

@@ -261,14 +261,11 @@ Table writes while samples are in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While any accepted sample has not yet left, the router accepts at most one beat in 16
-cycles. A beat costs only the slice that owns its level. At LANES = 8 it takes two of that
-slice's eight bank slots in one cycle. If the scheduler has a younger level waiting, that
-level fills the six free banks, and the beat costs a quarter of a cycle. If no younger level
-is waiting, the beat costs at most one whole cycle. In the worst case, with all beats aimed
-at one slice and no younger level to fill in, that slice loses one cycle in 16 and
-throughput is 15/16, or 93.8% of LANES/32. With a younger level waiting, the loss is 2 of
-128 bank slots, and throughput is 98.4%. Both lie above the target of 88%. At LANES = 4 the
-interpolator uses only half of the bank slots, and writes fill the idle ones at no cost.
+cycles. At LANES = 8 a beat takes two of the eight bank slots of the slice that owns its
+level in one cycle. A beat costs the slice that owns its level up to one cycle, whether or
+not a younger level waits, so with all beats aimed at one slice throughput is at least
+15/16, 93.8% of LANES/32, above the target of 88%. At LANES = 4 the interpolator uses only
+half of the bank slots, and writes fill the idle ones at no cost.
 
 Without the limit, a DMA stream in address order at one beat per cycle keeps the same two
 banks of one slice busy for 64 cycles at a time, holds encoding near 3% of peak, and keeps a

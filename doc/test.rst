@@ -53,12 +53,18 @@ Test modes
      - 0
      - any
      - March C- on all 40 SRAMs at 1.1 GHz, started through the TAP
+   * - MBIST, RAM bypass
+     - 1
+     - 0
+     - 1
+     - a run in which every macro fails, to check the comparators
 
 scan_mode selects the test position of the block. It feeds core_rst_n and fabric_rst_n to
 the last stage of their reset synchronizers, so the resets become synchronous inputs of
 their clocks, and it lets the RAM bypass act. scan_en selects the scan input of every flop
 and opens every clock gate (test enable on scan_en). Both must be 0 in functional
-use and during MBIST.
+use and during MBIST, except a run with the RAM bypass set, which takes scan_mode 1 and
+scan_en 0 and ends with every fail bit set.
 
 Clock gates
 ~~~~~~~~~~~
@@ -330,7 +336,9 @@ March C- makes 10 operations per word with a solid background, one per cycle, so
 engines take 2,560 cycles on their 256-word banks. The reorder-buffer engine takes about 390
 cycles (six elements of 64 words with one idle cycle after each) and finishes first. The
 drain of an empty pipeline, the engine start and the completion add 24 cycles to the 2,560
-between the start pulse and done, in releases 2.1 and 2.0 as in release 1.2.
+between the start pulse and done, in releases 2.1 and 2.0 as in release 1.2. At the ports,
+smp_ready and tbl_ready are low for 2,583 core_clk cycles of a run that starts with no
+sample in flight.
 
 The table gives release 2.1's figures at 1.1 GHz, which equal release 2.0's, beside release
 1.2's at 1.0 GHz. The time
