@@ -461,7 +461,7 @@ synchronizer inside a wrapper.
    * - MBIST running, done and fail bits, for the TAP
      - core_clk
      - tck
-     - each bit synchronized, fail bits final before done rises
+     - running and done synchronized, fail bits held on tck while the synchronized done is high
    * - SCAN_CFG bypass bit
      - tck
      - core_clk
@@ -1261,9 +1261,9 @@ same mode on the pins of every slice copy, so that the slice's interior is timed
        ``hge_tb``.
    * - ``set_max_delay`` 909 ps and ``set_false_path -hold`` between core_clk and tck, both ways
      - top, every mode
-     - The MBIST start, the MBIST status and the bypass bit pass synchronizers, and the fail bits are static
-       while the TAP reads them.
-     - Sign-off's crossing check (synchronizer and static entries) and the TAP and MBIST runs of ``hge_tb``.
+     - The MBIST start, running, done and the bypass bit pass synchronizers, and the TAP holds the fail bits
+       in a register of its own, loaded until it sees done.
+     - Sign-off's crossing check (synchronizer and qualified entries) and the TAP and MBIST runs of ``hge_tb``.
 
 The edge counts in the last column are those of release 1.2's runs at 1.0 GHz.
 

@@ -396,7 +396,9 @@ Status
 
 A macro has passed only when done is 1 and its fail bit is 0. The TAP takes running and done
 through a two-flop synchronizer on tck, so they appear there up to three tck cycles after
-they change on core_clk, and it reads the fail bits as 0 until it has seen done. Capture-DR
+they change on core_clk. It holds the fail bits in a register of its own while it sees done
+and reads them as 0 while it does not, so a capture reads done only with the fail bits of
+the run that set it, also in the tck cycles just after a start or a core reset. Capture-DR
 of the MBIST register has no side effect. The AHB registers are core registers and answer
 ERROR while core_ready is low.
 

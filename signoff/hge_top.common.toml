@@ -98,7 +98,7 @@ from = ["u_control.u_cfg.core_rdata"]
 reason = "held by the core under the acknowledge, and taken by the slave once its synchronized acknowledge is seen"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_mbist.fail"]
-to = ["u_control.u_tap.dr_shift"]
-reason = "fail bits change only during a run and hold from done to the next start; the TAP reads them after done"
+to = ["u_control.u_tap.fail_taken"]
+reason = "loaded on every tck edge until the synchronized done is high, and held while it stays high. The core changes the fail bits on the edge that changes done, so the last load comes a tck period or more after they settle, and Capture-DR passes the register only with the synchronized done"

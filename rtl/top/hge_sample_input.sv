@@ -5,6 +5,7 @@ module hge_sample_input
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             ready_rst,
   input  logic                             scan_en,
 
   input  logic                             smp_valid,
@@ -145,12 +146,20 @@ module hge_sample_input
 
   assign slot_ok = (slot_count + COUNT_W'(committed)) < COUNT_W'(ROB_DEPTH);
 
+  // ready_rst clears ready an edge before rst reaches the port registers, so that no sample is taken into
+  // logic in reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ready_rst) begin
       smp_ready <= 1'b0;
-      drained <= 1'b0;
     end else begin
       smp_ready <= !drain_request && !bist_running && credit_ok && slot_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained <= 1'b0;
+    end else begin
       drained <= drain_request && slices_empty;
     end
   end

@@ -5,6 +5,7 @@ module hge_table_router
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        ready_rst,
   input  logic                        scan_en,
 
   input  logic                        tbl_valid,
@@ -98,8 +99,10 @@ module hge_table_router
     end
   end
 
+  // ready_rst clears ready an edge before rst reaches the port registers, so that no beat is taken into
+  // logic in reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ready_rst) begin
       tbl_ready <= 1'b0;
     end else begin
       tbl_ready <= !bist_running && (!samples_in_flight || (beat_wait == '0 && !tbl_ready));

@@ -42,6 +42,7 @@ module hge_tap
   logic [MBIST_DR_W-1:0] dr_shift;
   logic [MBIST_DR_W-1:0] dr_capture;
   logic [1:0] status_sync;
+  logic [MBIST_MACROS-1:0] fail_taken;
   logic [MBIST_MACROS-1:0] fail_held;
   logic select_idcode;
   logic select_mbist;
@@ -114,8 +115,17 @@ module hge_tap
     .q  (status_sync)
   );
 
-  // Take the fail bits only once done is seen, when the engines no longer change them
-  assign fail_held = status_sync[1] ? mbist_fail : '0;
+  // Take the fail bits on every edge until the synchronized done is seen, and hold them while it stays high,
+  // so that a capture pairs done with the fail bits of the run that set it. The core changes the fail bits on
+  // the edge that changes done, so the last load is a tck period or more after they settled. Before that the
+  // register can change with the bits, and the capture passes it only with done.
+  always_ff @(posedge tck) begin
+    if (!status_sync[1]) begin
+      fail_taken <= mbist_fail;
+    end
+  end
+
+  assign fail_held = status_sync[1] ? fail_taken : '0;
 
   // Select the capture value
   always_comb begin

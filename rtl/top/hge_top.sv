@@ -58,6 +58,7 @@ module hge_top
 
   logic                                        core_rst_sync;
   logic                                        core_rst;
+  logic                                        ready_rst;
 
   logic                                        cfg_drain_req;
   logic                                        cfg_drained;
@@ -123,6 +124,10 @@ module hge_top
     core_rst <= core_rst_sync;
   end
 
+  // The ready outputs fall with the synchronizer, an edge ahead of the logic behind the ports, and leave reset
+  // with core_rst
+  assign ready_rst = core_rst_sync || core_rst;
+
   // Configuration, AHB slave and TAP
   hge_control u_control (
     .core_clk       (core_clk),
@@ -173,6 +178,7 @@ module hge_top
   hge_sample_input u_input (
     .clk          (core_clk),
     .rst          (core_rst),
+    .ready_rst    (ready_rst),
     .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready),
@@ -203,6 +209,7 @@ module hge_top
   hge_table_router u_router (
     .clk              (core_clk),
     .rst              (core_rst),
+    .ready_rst        (ready_rst),
     .scan_en          (scan_en),
     .tbl_valid        (tbl_valid),
     .tbl_ready        (tbl_ready),
