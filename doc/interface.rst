@@ -514,6 +514,22 @@ and this page gives no fixed figure for them:
 * the fabric_clk cycle at which STATUS reads core_ready as 1 after a core reset, and the
   overlap at which a core reset turns an AHB transfer's response to ERROR
 
+Each count has an upper bound at the rated clocks, with every crossing within its
+constrained 909 ps:
+
+* ``smp_ready`` and ``tbl_ready`` are high again by the 10th rising core_clk edge after
+  ``core_rst_n`` rises.
+* A STATUS read whose address phase comes at the 6th rising fabric_clk edge after
+  ``core_rst_n`` rises, or later, returns core_ready as 1.
+* A transfer to a core register with nothing to drain has at most 5 wait states for a read
+  and 7 for a write, and 8 and 9 when it follows another such transfer with fewer than three
+  idle fabric_clk cycles between them.
+* A LEVEL_CFG write drains at most 10 samples and adds at most 4 core_clk cycles for each
+  (8 with LANES = 4), and has at most 22 wait states in all (24 behind another transfer to a
+  core register, and 34 and 36 with LANES = 4).
+* ``smp_ready`` and ``tbl_ready`` fall within 6 core_clk cycles (5.45 ns) of the tck edge
+  that leaves Update-DR for an MBIST start.
+
 Every rule of this page holds at any ratio, so a driver or testbench that keeps to them
 works on both releases. One that expects release 1.2's counts of fabric_clk or tck cycles
 across the core can fail on release 2.0.
