@@ -88,6 +88,31 @@ if {$::env(PDN_BANK_STRAPS)} {
     }
 }
 
+# Add an M5 strap pair in the middle of each bank halo beside a channel. The halos have no rows beside the banks,
+# so the pairs take vias only in the band between the bank rows, whose clock buffers sat midway between core straps.
+if {$::env(PDN_HALO_STRAPS)} {
+    set pair_width [expr {2 * $::env(PDN_M5_WIDTH) + 0.072}]
+    set halo $::env(MACRO_ROWS_HALO_X)
+    foreach channel $channels {
+        lassign $channel channel_left channel_right
+        foreach halo_left [list [expr {$channel_left - $halo}] $channel_right] {
+            set x [expr {round(($halo_left + ($halo - $pair_width) / 2) * 1000) / 1000.0}]
+            puts [format "pdn: halo strap pair at %.3f um" $x]
+            add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
+                -offset [expr {$x - $core_left}] -number_of_straps 1
+        }
+    }
+}
+
+# Add a VDD strap along the north edge of the core, where the last strap pair of the pitch is VSS
+if {$::env(PDN_NORTH_VDD)} {
+    set core_height [expr {([[$block getCoreArea] yMax] - [[$block getCoreArea] yMin]) / double($dbu)}]
+    set offset [expr {$core_height - 0.513 - $::env(PDN_M6_WIDTH)}]
+    puts [format "pdn: north VDD strap at %.3f um above the core's south edge" $offset]
+    add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -pitch $::env(PDN_M6_PITCH) -nets VDD -offset $offset \
+        -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

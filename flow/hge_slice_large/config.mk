@@ -24,6 +24,8 @@ PDN_CHANNEL_STRAPS = 0
 # pair left 4.5 um away along the followpin rails.
 PDN_M5_OFFSET = 1.4
 PDN_BANK_STRAPS = 1
+PDN_HALO_STRAPS = 1
+PDN_NORTH_VDD = 1
 
 # clock tree
 # Leave out the bank clock step, because the part has no arrival targets before its first routed layout.
