@@ -61,3 +61,6 @@ hge_top_large,01-first-placement,placement,,,,0,,,,scratch abstract of the place
 hge_top_large,02-first-full-pass,signoff,50.0,0.0,13.9,0,0,2578,17222,slack and electrical PASS on the routed slice's views; pins placed anew by side; spares 36 clusters 2.99%
 hge_slice_large,06-first-full-pass,signoff,50.9,0.0,12.3,,0,3208.0,22166,make signoff of the large part: SIGNOFF OPEN 27 passed; ir 0.320% VDD 0.382% VSS open; 55.80 mW; bank reads +59.5 ps; spare reach 22.4 um over 20; SLVT 18.20%; hold buffers 6.45%
 hge_top_large,04-first-full-pass-signoff,signoff,70.2,0.0,11.3,0,0,2603.9,17293,make signoff of the large part in 2 h 07 min: SIGNOFF OPEN 28 passed; levels open; 241.69 mW; IR 1.045% and 1.428% with the slice; flat +46.5/+11.3 ps; idle 12.57 mW; own checks pass but the slice's spares
+hge_slice_large,07-halo-and-north-straps,signoff,47.5,0.0,10.8,5,0,3198.8,21896,M5 pairs in the halos beside the channels and a north VDD M6 strap; SIGNOFF PASS 28 passed; IR 0.228% VDD 0.241% VSS; 55.72 mW; bank reads +61.1 ps; spare reach 18.5 um
+hge_top,33-tap-status-and-ready-reset,signoff,61.6,0.0,14.5,0,0,2559.2,16905,TAP fail register and ready reset mends laid out; SIGNOFF PASS 29 passed at 5ff7ea4; 155.76 mW; idle 11.63 mW; IR 0.947%; flat +40.3/+11.9 ps; own checks pass; pins equal release 1.2
+hge_top_large,05-tap-status-and-ready-reset,signoff,22.7,0.0,13.2,0,0,2625.1,17654,same mends on the new slice grid; SIGNOFF PASS 29 passed at 5ff7ea4; 241.39 mW against 246.5; idle 12.59 mW; IR 1.025% and 1.266% with the slice; flat +22.8/+10.8 ps; own checks pass
