@@ -699,7 +699,7 @@ landing (see the README).
      - sign-off's power goals at both large levels once they are in the limits, and
        ``scripts/check_macro_power.py`` with floors of 5.5 mW per 256x128 and 1.65 mW per
        64x64 on the power reports of both large levels: the goals passed at both levels
-       (55.80 mW against 56.97 mW, 241.69 mW against the 245.0 mW of that run), and every
+       (55.72 mW against 56.97 mW, 241.39 mW against 246.5 mW, at 5ff7ea4), and every
        256x128 bank counted 5.5 mW or more and every 64x64 macro 1.65 mW or more
    * - T2
      - Release 2.1 closed the bank reads at +54.2 ps at SS. The 8:1 lane select adds one
@@ -717,9 +717,10 @@ landing (see the README).
        targets from the first routed layout. Only after these, a register after the lane
        select for 21 cycles of latency, with the path report as its reason.
      - the path-group report of the large slice in every mode at SS and FF, with the bank
-       reads at +20 ps or more, and the clock-arrival table of its banks: +59.5 ps at SS in
-       func and mbist with the one-hot selects alone, so the later means were not taken; the
-       banks' clocks arrive +3.2 to +11.0 ps after the registers' mean at SS
+       reads at +20 ps or more, and the clock-arrival table of its banks: +61.1 ps at SS in
+       func and mbist with the one-hot selects alone (5ff7ea4), so the later means were not
+       taken; on the first pass's layout the banks' clocks arrived +3.2 to +11.0 ps after the
+       registers' mean at SS
    * - T3
      - A south-row bank is flipped about the X axis so that its read-data end faces the band.
        Its signal pins lie at 0.012 + 0.048k um in the macro's frame, and the base floorplan

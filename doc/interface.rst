@@ -525,8 +525,9 @@ constrained 909 ps:
   and 7 for a write, and 8 and 9 when it follows another such transfer with fewer than three
   idle fabric_clk cycles between them.
 * A LEVEL_CFG write drains at most 10 samples and adds at most 4 core_clk cycles for each
-  (8 with LANES = 4), and has at most 22 wait states in all (24 behind another transfer to a
-  core register, and 34 and 36 with LANES = 4).
+  (8 with LANES = 4) and one for each table beat taken during the drain, and has at most 22
+  wait states in all (24 behind another transfer to a core register, and 34 and 36 with
+  LANES = 4).
 * ``smp_ready`` and ``tbl_ready`` fall within 6 core_clk cycles (5.45 ns) of the tck edge
   that leaves Update-DR for an MBIST start.
 
