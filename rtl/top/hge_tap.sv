@@ -8,9 +8,9 @@ module hge_tap
   input  logic                    tms,
   input  logic                    tdi,
   output logic                    tdo,
-  input  logic                    mbist_running,
-  input  logic                    mbist_done,
-  input  logic [MBIST_MACROS-1:0] mbist_fail,
+  output logic                    status_poll,
+  input  logic                    status_reply,
+  input  logic [MBIST_DR_W-1:0]   status_copy,
   output logic                    start_request,
   output logic                    scan_ram_bypass
 );
@@ -41,9 +41,9 @@ module hge_tap
   logic [IR_W-1:0] instruction;
   logic [MBIST_DR_W-1:0] dr_shift;
   logic [MBIST_DR_W-1:0] dr_capture;
-  logic [1:0] status_sync;
-  logic [MBIST_MACROS-1:0] fail_taken;
-  logic [MBIST_MACROS-1:0] fail_held;
+  logic reply_sync;
+  logic status_ready;
+  logic [MBIST_DR_W-1:0] status_taken;
   logic select_idcode;
   logic select_mbist;
   logic select_scan_cfg;
@@ -105,27 +105,35 @@ module hge_tap
   assign select_scan_cfg = (instruction == IR_SCAN_CFG);
   assign select_one_bit = !select_idcode && !select_mbist;
 
-  // Synchronize running and done from core_clk
-  hge_sync #(
-    .WIDTH(2)
-  ) u_status_sync (
-    .clk(tck),
-    .rst(1'b0),
-    .d  ({mbist_done, mbist_running}),
-    .q  (status_sync)
+  // Take the MBIST status from core_clk by a poll and reply handshake. A change of the poll asks the core for a
+  // copy of running, done and the fail bits, made at one core_clk edge, and the reply returns the poll's value at
+  // that edge. Once the reply has passed the synchronizer, the copy has been held for a tck period or more, and the
+  // TAP takes it and changes the poll again at the same edge, so the core holds the copy until after it is taken.
+  // A capture therefore reads the three together as they stood at one edge, whatever tck did since the start.
+  // trst_n clears the poll and sets the synchronizer, so that the TAP takes no copy in the first two tck cycles
+  // after the reset, by which time the core has answered any change of the poll that the reset made.
+  hge_sync_set u_reply_sync (
+    .clk  (tck),
+    .set_n(trst_n),
+    .d    (status_reply),
+    .q    (reply_sync)
   );
 
-  // Take the fail bits on every edge until the synchronized done is seen, and hold them while it stays high,
-  // so that a capture pairs done with the fail bits of the run that set it. The core changes the fail bits on
-  // the edge that changes done, so the last load is a tck period or more after they settled. Before that the
-  // register can change with the bits, and the capture passes it only with done.
-  always_ff @(posedge tck) begin
-    if (!status_sync[1]) begin
-      fail_taken <= mbist_fail;
+  assign status_ready = (reply_sync == status_poll);
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_poll <= 1'b0;
+    end else if (status_ready) begin
+      status_poll <= !status_poll;
     end
   end
 
-  assign fail_held = status_sync[1] ? fail_taken : '0;
+  always_ff @(posedge tck) begin
+    if (status_ready) begin
+      status_taken <= status_copy;
+    end
+  end
 
   // Select the capture value
   always_comb begin
@@ -133,7 +141,7 @@ module hge_tap
     if (select_idcode) begin
       dr_capture[31:0] = IDCODE_VALUE;
     end else if (select_mbist) begin
-      dr_capture = {fail_held, status_sync};
+      dr_capture = status_taken;
     end else if (select_scan_cfg) begin
       dr_capture[0] = scan_ram_bypass;
     end
