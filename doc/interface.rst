@@ -168,8 +168,9 @@ is taken normally and then lost with the rest of the traffic.
 ``feat_valid``, ``feat_data`` and ``feat_tag`` come from a skid buffer, so ``feat_ready``
 loads one flop and the vector stays stable while ``feat_ready`` is low. The port delivers
 at most one vector every two cycles, twice the peak rate. A core reset is the
-only event that takes ``feat_valid`` low without a transfer. It is low during the reset,
-and the vectors of samples in flight are lost.
+only event that takes ``feat_valid`` low without a transfer. It falls within 4 core_clk
+cycles after core_rst_n falls. A vector taken before then is whole, and the vectors of the
+other samples in flight are lost.
 
 Table load
 ----------
@@ -451,8 +452,9 @@ that checks it.
        the other background, so the run ends with done 1 and all 40 fail bits set.
      - ``test=mbist``
    * - core_rst_n in a sample or vector transfer
-     - Every sample in flight is lost and its vector never appears, ``feat_valid`` falls, and a
-       transfer taken while the reset is synchronized is lost with the rest.
+     - A vector taken before ``feat_valid`` falls is whole. Every other sample in flight is lost
+       and its vector never appears, and a transfer taken while the reset is synchronized is
+       lost with the rest.
      - ``test=resets``
    * - core_rst_n in a table load
      - Each beat accepted in the 16 cycles before the reset, or while the reset is

@@ -480,11 +480,11 @@ synchronous resets, because no ASAP7 scan flop has an asynchronous reset. The TA
 directly by trst_n through non-scan DFFASRHQNx1 flops, with no release synchronizer, so that
 it steps with the other TAPs of a daisy chain.
 
-A core reset alone stops encoding. Samples in flight and their vectors are lost,
-``feat_valid`` falls, ``smp_ready`` and ``tbl_ready`` are low, and ``smp_ready`` stays low
-after the reset until the slices have returned their credits. The level configuration
-returns to its reset values, and an MBIST run is aborted with its status cleared. The tables
-keep their contents. The fabric side sees core ready fall and answers ERROR for the core
+A core reset alone stops encoding. The samples in flight are lost with their vectors, apart
+from a vector taken before ``feat_valid`` falls. ``smp_ready`` and ``tbl_ready`` are low, and
+``smp_ready`` stays low after the reset until the slices have returned their credits. The
+level configuration returns to its reset values, and an MBIST run is aborted with its status
+cleared. The tables keep their contents. The fabric side sees core ready fall and answers ERROR for the core
 registers until it rises again, while ID and STATUS stay readable.
 
 A fabric reset alone affects only the AHB slave. It drops a pending request, answers ERROR
