@@ -400,10 +400,10 @@ and the fail bits together at one core_clk edge and returns the poll as its repl
 the reply has passed a two-flop synchronizer on tck, the TAP takes the copy and polls again.
 The core holds the copy until the next poll, so a capture reads the three as they stood at
 one edge, and reads done only with the fail bits of the run that set it. That holds whatever
-tck does between a start and the capture, stopped, slowed or running, and whichever port
-started the run. *Andermatt-HGE interface*, section "Clock ratio at the crossings", bounds
-the tck edges before a capture reads a change. Capture-DR of the MBIST register has no side
-effect. The AHB registers are core registers and answer ERROR while core_ready is low.
+tck does between a start and the capture, stopped, slowed or running. *Andermatt-HGE
+interface*, section "Clock ratio at the crossings", bounds the tck edges before a capture
+reads a change. Capture-DR of the MBIST register has no side effect. The AHB registers are
+core registers and answer ERROR while core_ready is low.
 
 Fail-bit map
 ~~~~~~~~~~~~
@@ -564,7 +564,7 @@ layouts. These items differ:
 The test program can tell the two parts apart by IDCODE. The wider bypass registers add 512
 scan flops to each slice, 32 to each of its chains, so the chains are longer than the base
 part's, and a full load and unload must still stay under 50,000 cycles. March C- still makes
-10 operations per word on 256 words, so each slice engine takes 2,560 cycles, and the run is
+10 operations per word on 256 words, so each slice engine takes 2,560 cycles, and the run
 takes the base part's 2,584 core_clk cycles from the start pulse to done, as the large part's
 MBIST run-length simulation measured in its first full pass. The status bits and the fail-bit numbers
 are those of section "Fail-bit map", and a fault sets the fail bit of its own macro and no
