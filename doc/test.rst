@@ -402,8 +402,11 @@ The core holds the copy until the next poll, so a capture reads the three as the
 one edge, and reads done only with the fail bits of the run that set it. That holds whatever
 tck does between a start and the capture, stopped, slowed or running. *Andermatt-HGE
 interface*, section "Clock ratio at the crossings", bounds the tck edges before a capture
-reads a change. Capture-DR of the MBIST register has no side effect. The AHB registers are
-core registers and answer ERROR while core_ready is low.
+reads a change. The copies have no reset, so after power-up the TAP holds a defined status
+from its second poll, about six tck cycles after trst_n rises, which is earlier than a
+capture can come once the MBIST instruction is loaded. Capture-DR of the MBIST register has
+no side effect. The AHB registers are core registers and answer ERROR while core_ready is
+low.
 
 Fail-bit map
 ~~~~~~~~~~~~
