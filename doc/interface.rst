@@ -436,10 +436,13 @@ that checks it.
      - Neither read has a side effect, so the order is free and both may read at once. Each
        port reads running 1, done 0 and no fail bit until the run ends, then running 0, done 1
        and the final fail bits. The ports take the status across on their own, so for a few
-       cycles after the end one port can read done while the other still reads running. Each
-       port takes running, done and the fail bits together, as they stood at one core_clk edge,
-       so neither reads running and done together, and the TAP reads done only with the fail
-       bits of the run that set it, whatever tck does during the run.
+       cycles after the end one port can read done while the other still reads running. AHB
+       reads running and done together in MBIST_STATUS and each fail register at an edge of its
+       own, and the core changes them only at the start and the end of a run and at a core
+       reset. The TAP synchronizes running and done each on its own, so a capture before the
+       fourth rising tck edge after a start or the end of a run can read both or neither. It
+       reads the fail bits as 0 until it sees done, and reads done only with the fail bits of
+       the run that set it, whatever tck does during the run.
      - ``test=mbist``
    * - an MBIST start with samples pending
      - ``smp_ready`` and ``tbl_ready`` fall and stay low until the run ends. Every sample that
@@ -532,7 +535,7 @@ constrained 909 ps:
   LANES = 4).
 * ``smp_ready`` and ``tbl_ready`` fall within 6 core_clk cycles (5.45 ns) of the tck edge
   that leaves Update-DR for an MBIST start.
-* A capture of the MBIST register at the ninth rising tck edge after running, done or a
+* A capture of the MBIST register at the fourth rising tck edge after running, done or a
   fail bit changes, or at a later edge, reads the change. The bound counts edges, not time,
   so it holds across a stop of tck.
 

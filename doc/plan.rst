@@ -461,7 +461,8 @@ synchronizer inside a wrapper.
    * - MBIST running, done and fail bits, for the TAP
      - core_clk
      - tck
-     - copied together on core_clk when the TAP polls, taken once the reply is synchronized
+     - running and done synchronized, the done synchronizer cleared by the TAP's start request, fail bits
+       held on tck while the synchronized done is high
    * - SCAN_CFG bypass bit
      - tck
      - core_clk
@@ -1087,10 +1088,9 @@ TAP
 ~~~
 
 The TAP follows IEEE 1149.1, and its instructions, registers and reset are on the interface
-page. Its flops are off the scan chains, and those that trst_n clears or sets are
-DFFASRHQNx1 cells. It takes the MBIST status by a poll and reply handshake from a copy that
-the core holds. ``tdo`` is driven low outside Shift-IR and Shift-DR instead of being
-released, because the block has no three-state output.
+page. Its flops are off the scan chains, and those that trst_n clears are DFFASRHQNx1
+cells. ``tdo`` is driven low outside Shift-IR and Shift-DR instead of being released, because
+the block has no three-state output.
 
 Timing risks
 ------------
@@ -1262,8 +1262,8 @@ same mode on the pins of every slice copy, so that the slice's interior is timed
        ``hge_tb``.
    * - ``set_max_delay`` 909 ps and ``set_false_path -hold`` between core_clk and tck, both ways
      - top, every mode
-     - The MBIST start, the bypass bit and the status handshake's poll and reply pass synchronizers, and the
-       core holds its copy of the MBIST status until the TAP has taken it.
+     - The MBIST start, running, done and the bypass bit pass synchronizers, and the TAP holds the fail bits
+       in a register of its own, loaded while its synchronized done is low.
      - Sign-off's crossing check (synchronizer and qualified entries) and the TAP and MBIST runs of ``hge_tb``.
 
 The edge counts in the last column are those of release 1.2's runs at 1.0 GHz.

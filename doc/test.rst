@@ -394,19 +394,18 @@ Status
      - bits 34 to 41
      - MBIST_FAIL1 (0x018) bits 0 to 7
 
-A macro has passed only when done is 1 and its fail bit is 0. The TAP takes the status from
-core_clk by a poll and reply handshake. It changes a poll bit, the core copies running, done
-and the fail bits together at one core_clk edge and returns the poll as its reply, and once
-the reply has passed a two-flop synchronizer on tck, the TAP takes the copy and polls again.
-The core holds the copy until the next poll, so a capture reads the three as they stood at
-one edge, and reads done only with the fail bits of the run that set it. That holds whatever
-tck does between a start and the capture, stopped, slowed or running. *Andermatt-HGE
-interface*, section "Clock ratio at the crossings", bounds the tck edges before a capture
-reads a change. The copies have no reset, so after power-up the TAP holds a defined status
-from its second poll, about six tck cycles after trst_n rises, which is earlier than a
-capture can come once the MBIST instruction is loaded. Capture-DR of the MBIST register has
-no side effect. The AHB registers are core registers and answer ERROR while core_ready is
-low.
+A macro has passed only when done is 1 and its fail bit is 0. The TAP takes running and done
+through a two-flop synchronizer on tck each, so they appear there up to three tck cycles
+after they change on core_clk, and a capture at the fourth rising tck edge after a change, or
+later, reads it. The start request clears the TAP's synchronized done at the tck edge after
+Update-DR, so done reads 0 after every start, also where tck stops in Run-Test/Idle until
+the run has ended. The TAP holds the fail bits in a register of its own while it sees done
+and reads them as 0 while it does not, so a capture reads done only with the fail bits of
+the run that set it, whatever tck does between a start and the capture. The synchronizers
+and the fail register have no reset, so after power-up the TAP reads a defined status from
+the third tck edge after the core reset, earlier than a capture can come once the MBIST
+instruction is loaded. Capture-DR of the MBIST register has no side effect. The AHB
+registers are core registers and answer ERROR while core_ready is low.
 
 Fail-bit map
 ~~~~~~~~~~~~
@@ -522,7 +521,7 @@ The reset case of ``scripts/mbist_netlist_sim.py`` checks this on the final netl
 MBIST with the planted cells above until done and checks the fail bits. It then holds
 core_rst_n low alone for 20 ns, its minimum length, with fabric_rst_n and trst_n high and
 every clock running, and STATUS must read core_ready 0 inside the reset. When core_ready is
-back, MBIST_STATUS, MBIST_FAIL0 and MBIST_FAIL1, and ten tck cycles later the TAP's MBIST
+back, MBIST_STATUS, MBIST_FAIL0 and MBIST_FAIL1, and four tck cycles later the TAP's MBIST
 register, must read running, done and every fail bit as 0. On the final netlists of release
 2.0 they did. ``make checks-failures`` runs the case with the clocks of the top's done and fail
 registers stopped from the start of the reset, as behind a clock gate that holds off the

@@ -129,8 +129,8 @@ module mbist_netlist_tb;
     end while (!(read_data[1] === 1'b1 && read_data[0] === 1'b0) && $realtime < {timeout});
     $display("MBIST finished at %0.1f ns after %0d polls", $realtime, polls);
 
-    // Read the result through both ports, the TAP once its status handshake has brought the end across
-    repeat (10) @(posedge tck);
+    // Read the result through both ports, the TAP after its synchronizers have settled
+    repeat (4) @(posedge tck);
     tap_data({dr_bits}'d0, tap_status);
     $display("MBIST tap %b", tap_status);
     ahb_read(12'h{mbist_status:03x}, read_data, read_error);
@@ -250,11 +250,11 @@ def reset_block(stopped_clocks):
     // Wait until the core side answers again
 {top_bench.WAIT_READY}
 
-    // Read the status through AHB, then through the TAP once its status handshake has brought the reset across
+    // Read the status through AHB, then through the TAP after its synchronizers have settled
     ahb_read(12'h{REG_MBIST_STATUS:03x}, read_data, read_error);
     ahb_read(12'h{REG_MBIST_FAIL0:03x}, read_data, read_error);
     ahb_read(12'h{REG_MBIST_FAIL1:03x}, read_data, read_error);
-    repeat (10) @(posedge tck);
+    repeat (4) @(posedge tck);
     tap_data({MBIST_DR_BITS}'d0, tap_status);
     $display("MBIST tap %b", tap_status);"""
 

@@ -84,8 +84,8 @@ reason = "IEEE 1149.1 asynchronous TAP reset with no release synchronizer; the T
 # AHB-Lite to core handshake, MBIST start and status, RAM bypass
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb.request", "u_control.u_cfg.acknowledge", "u_control.u_cfg.core_ready", "u_control.u_tap.scan_ram_bypass", "u_control.u_tap.start_request", "u_control.u_tap.status_poll", "u_control.u_tap_status.reply"]
-reason = "each passes a two-flop synchronizer in the receiving domain, an hge_sync or, for the reply into the TAP, an hge_sync_set that trst_n sets"
+from = ["u_control.u_ahb.request", "u_control.u_cfg.acknowledge", "u_control.u_cfg.core_ready", "u_control.u_tap.scan_ram_bypass", "u_control.u_tap.start_request", "u_mbist.done", "u_mbist.running"]
+reason = "each passes an hge_sync of two flops in the receiving domain. The TAP's start request clears the synchronizer of done on tck, a signal of the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,6 +99,6 @@ reason = "held by the core under the acknowledge, and taken by the slave once it
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_tap_status.status"]
-to = ["u_control.u_tap.status_taken"]
-reason = "the core copies running, done and the fail bits at the edge that answers a change of the poll, and holds the copy until the poll changes again. The TAP takes it only once the reply has passed its two-flop synchronizer, a tck period or more after the copy, and changes the poll at that edge. After trst_n the TAP takes no copy for two tck cycles, by which time the core has answered the poll's reset"
+from = ["u_mbist.fail"]
+to = ["u_control.u_tap.fail_taken"]
+reason = "loaded on every tck edge while the synchronized done is low, and held while it is high. The core changes the fail bits on the edge that changes done, so the last load comes a tck period or more after they settle, and Capture-DR passes the register only with the synchronized done. The start request clears that synchronizer, so it is low after every start, also where tck stopped during the run"

@@ -50,9 +50,6 @@ module hge_control
   logic start_request;
   logic start_sync;
   logic start_seen;
-  logic status_poll;
-  logic status_reply;
-  logic [MBIST_DR_W-1:0] status_copy;
 
   // Synchronize the fabric reset
   hge_reset_sync u_fabric_reset_sync (
@@ -114,22 +111,11 @@ module hge_control
     .tms            (tms),
     .tdi            (tdi),
     .tdo            (tdo),
-    .status_poll    (status_poll),
-    .status_reply   (status_reply),
-    .status_copy    (status_copy),
+    .mbist_running  (mbist_running),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
     .start_request  (start_request),
     .scan_ram_bypass(scan_ram_bypass)
-  );
-
-  // MBIST status for the TAP, copied on core_clk when the TAP polls
-  hge_tap_status u_tap_status (
-    .clk          (core_clk),
-    .poll         (status_poll),
-    .mbist_running(mbist_running),
-    .mbist_done   (mbist_done),
-    .mbist_fail   (mbist_fail),
-    .reply        (status_reply),
-    .status       (status_copy)
   );
 
   // Bring the MBIST start to core_clk. Reset both flops high, so that a start request that tck leaves

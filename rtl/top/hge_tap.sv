@@ -8,9 +8,9 @@ module hge_tap
   input  logic                    tms,
   input  logic                    tdi,
   output logic                    tdo,
-  output logic                    status_poll,
-  input  logic                    status_reply,
-  input  logic [MBIST_DR_W-1:0]   status_copy,
+  input  logic                    mbist_running,
+  input  logic                    mbist_done,
+  input  logic [MBIST_MACROS-1:0] mbist_fail,
   output logic                    start_request,
   output logic                    scan_ram_bypass
 );
@@ -41,9 +41,10 @@ module hge_tap
   logic [IR_W-1:0] instruction;
   logic [MBIST_DR_W-1:0] dr_shift;
   logic [MBIST_DR_W-1:0] dr_capture;
-  logic reply_sync;
-  logic status_ready;
-  logic [MBIST_DR_W-1:0] status_taken;
+  logic running_sync;
+  logic done_sync;
+  logic [MBIST_MACROS-1:0] fail_taken;
+  logic [MBIST_MACROS-1:0] fail_held;
   logic select_idcode;
   logic select_mbist;
   logic select_scan_cfg;
@@ -105,35 +106,38 @@ module hge_tap
   assign select_scan_cfg = (instruction == IR_SCAN_CFG);
   assign select_one_bit = !select_idcode && !select_mbist;
 
-  // Take the MBIST status from core_clk by a poll and reply handshake. A change of the poll asks the core for a
-  // copy of running, done and the fail bits, made at one core_clk edge, and the reply returns the poll's value at
-  // that edge. Once the reply has passed the synchronizer, the copy has been held for a tck period or more, and the
-  // TAP takes it and changes the poll again at the same edge, so the core holds the copy until after it is taken.
-  // A capture therefore reads the three together as they stood at one edge, whatever tck did since the start.
-  // trst_n clears the poll and sets the synchronizer, so that the TAP takes no copy in the first two tck cycles
-  // after the reset, by which time the core has answered any change of the poll that the reset made.
-  hge_sync_set u_reply_sync (
-    .clk  (tck),
-    .set_n(trst_n),
-    .d    (status_reply),
-    .q    (reply_sync)
+  // Synchronize running and done from core_clk, each through two flops. A change passes the second flop by the
+  // third rising tck edge after it, so that a capture at the fourth edge or later reads it.
+  hge_sync u_running_sync (
+    .clk(tck),
+    .rst(1'b0),
+    .d  (mbist_running),
+    .q  (running_sync)
   );
 
-  assign status_ready = (reply_sync == status_poll);
+  // The start request clears the done synchronizer at the edge after Update-DR, whatever time passed between
+  // the two edges. The synchronized done is therefore low after every start, also where tck stopped or slowed
+  // while the run went on, and it rises only with the done of a later core_clk edge. The core clears done
+  // within 6 core_clk cycles of the edge that leaves Update-DR, long before the first flop samples done again
+  // at the second edge after it.
+  hge_sync u_done_sync (
+    .clk(tck),
+    .rst(start_request),
+    .d  (mbist_done),
+    .q  (done_sync)
+  );
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      status_poll <= 1'b0;
-    end else if (status_ready) begin
-      status_poll <= !status_poll;
-    end
-  end
-
+  // Take the fail bits on every edge while the synchronized done is low, and hold them while it is high, so
+  // that a capture pairs done with the fail bits of the run that set it. The core changes the fail bits on the
+  // edge that changes done, so the last load is a tck period or more after they settled. Before that the
+  // register can change with the bits, and the capture passes it only with done.
   always_ff @(posedge tck) begin
-    if (status_ready) begin
-      status_taken <= status_copy;
+    if (!done_sync) begin
+      fail_taken <= mbist_fail;
     end
   end
+
+  assign fail_held = done_sync ? fail_taken : '0;
 
   // Select the capture value
   always_comb begin
@@ -141,7 +145,7 @@ module hge_tap
     if (select_idcode) begin
       dr_capture[31:0] = IDCODE_VALUE;
     end else if (select_mbist) begin
-      dr_capture = status_taken;
+      dr_capture = {fail_held, done_sync, running_sync};
     end else if (select_scan_cfg) begin
       dr_capture[0] = scan_ram_bypass;
     end
