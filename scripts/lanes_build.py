@@ -24,6 +24,9 @@ LANES_LINE = re.compile(r"^(\s*localparam\s+int\s+LANES\s*=\s*)\d+(\s*;)", re.MU
 LATENCY_LIMIT = 24
 HASHED_SAMPLES = 256
 RUN_MINUTES = 30
+# The bench's test sequence compiles to one C++ function of about half a million lines, which the compiler takes
+# over half an hour to optimize. Build it unoptimized, since the runs are short and their figures count cycles.
+QUICK_BUILD = ("-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
 PERIOD_LINE = re.compile(r"^test \S+, seed \d+, core_clk ([\d.]+) ns(?:, (\w+) part with cases from \S+)?$",
                          re.MULTILINE)
 
@@ -73,7 +76,7 @@ def build(args, lanes, folder, cell_files):
     package_copy = folder / Path(args.package).name
     write_package(ROOT / args.package, package_copy, lanes, args.package)
     top, files = source_files(args.design, package_copy, args.package)
-    return verilate(args, folder, top, [*cell_files, *files])
+    return verilate(args, folder, top, [*cell_files, *files], QUICK_BUILD)
 
 
 def verilate(args, folder, top, files, options=()):

@@ -11,14 +11,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import clock_periods  # noqa: E402
 import kit_models  # noqa: E402
-from lanes_build import PACKAGE, ROOT, run, source_files, verdict, verilate  # noqa: E402
+from lanes_build import PACKAGE, QUICK_BUILD, ROOT, run, source_files, verdict, verilate  # noqa: E402
 
 WRAPPER = "tb/hge_tb_faults.sv"
 TOP = "hge_tb_faults"
 CASES = ("fixed", "coupled", "seeded", "clean")
 
-# Compile the model without optimization, which builds in a fraction of the time for runs of a few seconds
-QUICK_BUILD = ("-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
 RESULT = re.compile(r"^fault case (\w+): TAP running (\d) done (\d) fail ([0-9a-f]+), AHB running (\d) done (\d) "
                     r"fail ([0-9a-f]+), expected fail ([0-9a-f]+)$", re.MULTILINE)
 
