@@ -84,8 +84,14 @@ reason = "IEEE 1149.1 asynchronous TAP reset with no release synchronizer; the T
 # AHB-Lite to core handshake, MBIST start and status, RAM bypass
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb.request", "u_control.u_cfg.acknowledge", "u_control.u_cfg.core_ready", "u_control.u_tap.scan_ram_bypass", "u_control.u_tap.start_request", "u_mbist.done", "u_mbist.running"]
-reason = "each passes an hge_sync of two flops in the receiving domain. The TAP's start request clears the synchronizer of done on tck, a signal of the receiving domain"
+from = ["u_control.u_ahb.request", "u_control.u_cfg.acknowledge", "u_control.u_cfg.core_ready", "u_control.u_tap.scan_ram_bypass", "u_control.u_tap.start_request", "u_mbist.running"]
+reason = "each passes an hge_sync of two flops in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+gated_by = ["u_control.u_tap.start_request"]
+reason = "passes an hge_sync of two flops on tck, which the TAP's start request clears at the edge after Update-DR, so that the synchronized done is low after every start whatever tck did during the run"
 
 [[crossing]]
 scheme = "qualified"
