@@ -66,3 +66,5 @@ hge_top,33-tap-status-and-ready-reset,signoff,61.6,0.0,14.5,0,0,2559.2,16905,TAP
 hge_top_large,05-tap-status-and-ready-reset,signoff,22.7,0.0,13.2,0,0,2625.1,17654,same mends on the new slice grid; SIGNOFF PASS 29 passed at 5ff7ea4; 241.39 mW against 246.5; idle 12.59 mW; IR 1.025% and 1.266% with the slice; flat +22.8/+10.8 ps; own checks pass
 hge_top,34-tap-status-handshake,signoff,87.8,0.0,14.0,0,0,2607.4,16983,TAP status taken by a poll and reply handshake; SIGNOFF PASS 29 passed at d52fe5b; 155.90 mW; idle 11.72 mW; IR 0.947%; flat +40.3/+11.8 ps; own checks pass but the LANES builds timed out beside the large part's run
 hge_top_large,06-tap-status-handshake,signoff,59.4,0.0,9.6,0,0,2645.5,17676,same handshake; SIGNOFF PASS 29 passed at d52fe5b; 241.51 mW against 246.5; idle 12.66 mW; IR 1.025% and 1.266% with the slice; flat +47.5/+9.5 ps; own checks pass
+hge_top,35-tap-status-synchronizers,signoff,71.5,0.0,11.2,0,0,2572.5,17054,TAP running and done synchronized again with the done synchronizer cleared at each start; SIGNOFF PASS 29 passed at 15a412d; 155.74 mW; idle 11.59 mW; IR 0.947%; flat +40.3/+8.6 ps; own checks pass, LANES builds included; pins equal release 1.2
+hge_top_large,07-tap-status-synchronizers,signoff,38.8,0.0,13.6,0,0,2651.0,17867,same mend; SIGNOFF PASS 29 passed at 15a412d; 241.35 mW against 246.5; idle 12.54 mW; IR 1.025% and 1.266% with the slice; flat +47.5/+10.8 ps; own checks pass

@@ -37,20 +37,20 @@ hge_top,bench_latency_cycles,20
 hge_top,bench_peak_end_ns,6660.7
 hge_top,bench_peak_start_ns,3970.1
 hge_top,bench_throughput_pct,99.2
-hge_top,cell_area_um2,2607.36
+hge_top,cell_area_um2,2572.54
 hge_top,core_area_um2,84437
 hge_top,die_area_um2,84437
-hge_top,excepted_endpoints,2104
+hge_top,excepted_endpoints,2064
 hge_top,exceptions,63
-hge_top,hold_slack_ns,0.013959
+hge_top,hold_slack_ns,0.011235
 hge_top,max_delays_ns,0.909
 hge_top,multicycles,26
 hge_top,period_ns,0.909
-hge_top,power_mw,155.895
-hge_top,setup_slack_ns,0.087801
-hge_top,synth_cells,10875
-hge_top,timed_endpoints,42478
-hge_top,wire_length_um,293012
+hge_top,power_mw,155.736
+hge_top,setup_slack_ns,0.071492
+hge_top,synth_cells,10726
+hge_top,timed_endpoints,42051
+hge_top,wire_length_um,288052
 hge_top_eco,bench_latency_cycles,20
 hge_top_eco,bench_peak_end_ns,7321.5
 hge_top_eco,bench_peak_start_ns,4361.5
@@ -73,17 +73,17 @@ hge_top_large,bench_latency_cycles,20
 hge_top_large,bench_peak_end_ns,10384
 hge_top_large,bench_peak_start_ns,7693.3
 hge_top_large,bench_throughput_pct,99.4
-hge_top_large,cell_area_um2,2645.48
+hge_top_large,cell_area_um2,2651.01
 hge_top_large,core_area_um2,137951
 hge_top_large,die_area_um2,137951
-hge_top_large,excepted_endpoints,2032
+hge_top_large,excepted_endpoints,1992
 hge_top_large,exceptions,63
-hge_top_large,hold_slack_ns,0.009559
+hge_top_large,hold_slack_ns,0.013622
 hge_top_large,max_delays_ns,0.909
 hge_top_large,multicycles,26
 hge_top_large,period_ns,0.909
-hge_top_large,power_mw,241.515
-hge_top_large,setup_slack_ns,0.059396
-hge_top_large,synth_cells,10869
-hge_top_large,timed_endpoints,42458
-hge_top_large,wire_length_um,358843
+hge_top_large,power_mw,241.346
+hge_top_large,setup_slack_ns,0.038804
+hge_top_large,synth_cells,10752
+hge_top_large,timed_endpoints,42019
+hge_top_large,wire_length_um,357460
