@@ -15,7 +15,10 @@ running, slowed and stopped, and fail on the RTL of run 34 with 20 errors in ``+
 The own check of the bench builds at LANES 4 to 8 timed out in run 34. The bench's test sequence compiles to
 one generated C++ function of about 490,000 lines, which the compiler was still optimizing after 30 minutes.
 59c3d60 builds it without optimization, as the MBIST fault runs already did, and the five builds with their
-runs now take 2 to 4 minutes.
+runs now take 2 to 4 minutes. Its two bad-input cases of ``make checks-failures`` were run by hand with the
+unoptimized builds and still failed with the expected lines ("not 1365.33 as at LANES/32", "latency 26
+cycles is over 24" and "the hashed run built the large part, not the base part"). The rest of ``make
+checks-failures`` was not run.
 
 The base slice is unchanged, so only the top was laid out again, with ``make THREADS=8 hge_top-gds``.
 Sign-off counted 10,726 synthesized cells against 10,875 with the
