@@ -461,8 +461,8 @@ synchronizer inside a wrapper.
    * - MBIST running, done and fail bits, for the TAP
      - core_clk
      - tck
-     - running and done synchronized, the done synchronizer cleared by the TAP's start request, fail bits
-       held on tck while the synchronized done is high
+     - running and done synchronized, the done synchronizer cleared by the TAP's start request and in
+       Test-Logic-Reset, fail bits held on tck while the synchronized done is high
    * - SCAN_CFG bypass bit
      - tck
      - core_clk
@@ -1263,7 +1263,8 @@ same mode on the pins of every slice copy, so that the slice's interior is timed
    * - ``set_max_delay`` 909 ps and ``set_false_path -hold`` between core_clk and tck, both ways
      - top, every mode
      - The MBIST start, running, done and the bypass bit pass synchronizers, and the TAP holds the fail bits
-       in a register of its own, loaded while its synchronized done is low.
+       in a register of its own, loaded while its synchronized done is low. The start request and
+       Test-Logic-Reset clear the done synchronizer.
      - Sign-off's crossing check (synchronizer and qualified entries) and the TAP and MBIST runs of ``hge_tb``.
 
 The edge counts in the last column are those of release 1.2's runs at 1.0 GHz.

@@ -394,18 +394,20 @@ Status
      - bits 34 to 41
      - MBIST_FAIL1 (0x018) bits 0 to 7
 
-A macro has passed only when done is 1 and its fail bit is 0. The TAP takes running and done
-through a two-flop synchronizer on tck each, so they appear there up to three tck cycles
-after they change on core_clk, and a capture at the fourth rising tck edge after a change, or
-later, reads it. The start request clears the TAP's synchronized done at the tck edge after
-Update-DR, so done reads 0 after every start, also where tck stops in Run-Test/Idle until
-the run has ended. The TAP holds the fail bits in a register of its own while it sees done
-and reads them as 0 while it does not, so a capture reads done only with the fail bits of
-the run that set it, whatever tck does between a start and the capture. The synchronizers
-and the fail register have no reset, so after power-up the TAP reads a defined status from
-the third tck edge after the core reset, earlier than a capture can come once the MBIST
-instruction is loaded. Capture-DR of the MBIST register has no side effect. The AHB
-registers are core registers and answer ERROR while core_ready is low.
+A macro has passed only when done is 1 and its fail bit is 0. The TAP takes running and
+done through a two-flop synchronizer on tck each, so they appear there up to three tck
+cycles after they change on core_clk, and a capture at the fourth rising tck edge after a
+change, or later, reads it. The start request clears the TAP's synchronized done at the tck
+edge after Update-DR, and Test-Logic-Reset clears it at every tck edge in that state. A
+capture after a start therefore reads done 0 until the run has ended, also where tck stops
+in Run-Test/Idle or trst_n comes before the tck edge after Update-DR. The TAP holds the
+fail bits in a register of its own while it sees done and reads them as 0 while it does
+not, so a capture reads done only with the fail bits of the run that set it, whatever tck
+and trst_n do between a start and the capture. The synchronizers and the fail register have
+no reset, so after power-up the TAP reads a defined status from the third tck edge after
+the core reset, earlier than a capture can come once the MBIST instruction is loaded.
+Capture-DR of the MBIST register has no side effect. The AHB registers are core registers
+and answer ERROR while core_ready is low.
 
 Fail-bit map
 ~~~~~~~~~~~~

@@ -90,8 +90,8 @@ reason = "each passes an hge_sync of two flops in the receiving domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done"]
-gated_by = ["u_control.u_tap.start_request"]
-reason = "passes an hge_sync of two flops on tck, which the TAP's start request clears at the edge after Update-DR, so that the synchronized done is low after every start whatever tck did during the run"
+gated_by = ["u_control.u_tap.start_request", "u_control.u_tap.state"]
+reason = "passes an hge_sync of two flops on tck, which the TAP's start request clears at the edge after Update-DR and Test-Logic-Reset clears at every edge in that state, so that the synchronized done is low after every start whatever tck and trst_n did during the run"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,4 +107,4 @@ reason = "held by the core under the acknowledge, and taken by the slave once it
 scheme = "qualified"
 from = ["u_mbist.fail"]
 to = ["u_control.u_tap.fail_taken"]
-reason = "loaded on every tck edge while the synchronized done is low, and held while it is high. The core changes the fail bits on the edge that changes done, so the last load comes a tck period or more after they settle, and Capture-DR passes the register only with the synchronized done. The start request clears that synchronizer, so it is low after every start, also where tck stopped during the run"
+reason = "loaded on every tck edge while the synchronized done is low, and held while it is high. The core changes the fail bits on the edge that changes done, so the last load comes a tck period or more after they settle, and Capture-DR passes the register only with the synchronized done. The start request and Test-Logic-Reset clear that synchronizer, so it is low after every start, also where tck stopped or trst_n came during the run"

@@ -115,14 +115,15 @@ module hge_tap
     .q  (running_sync)
   );
 
-  // The start request clears the done synchronizer at the edge after Update-DR, whatever time passed between
-  // the two edges. The synchronized done is therefore low after every start, also where tck stopped or slowed
-  // while the run went on, and it rises only with the done of a later core_clk edge. The core clears done
-  // within 6 core_clk cycles of the edge that leaves Update-DR, long before the first flop samples done again
-  // at the second edge after it.
+  // The start request clears the done synchronizer at the edge after Update-DR, and Test-Logic-Reset clears it at
+  // each edge in that state. The synchronized done is therefore low after every start, also where tck stopped or
+  // slowed while the run went on or trst_n cut the start request short, and it rises only with the done of a later
+  // core_clk edge. The core clears done within 6 core_clk cycles of the edge that leaves Update-DR, long before the
+  // first flop samples done again at the second edge after it. After Test-Logic-Reset the MBIST instruction must be
+  // loaded again, which takes more than three tck edges, so the synchronizer has taken done before a capture can come.
   hge_sync u_done_sync (
     .clk(tck),
-    .rst(start_request),
+    .rst(start_request || (state == TEST_LOGIC_RESET)),
     .d  (mbist_done),
     .q  (done_sync)
   );
