@@ -68,3 +68,5 @@ hge_top,34-tap-status-handshake,signoff,87.8,0.0,14.0,0,0,2607.4,16983,TAP statu
 hge_top_large,06-tap-status-handshake,signoff,59.4,0.0,9.6,0,0,2645.5,17676,same handshake; SIGNOFF PASS 29 passed at d52fe5b; 241.51 mW against 246.5; idle 12.66 mW; IR 1.025% and 1.266% with the slice; flat +47.5/+9.5 ps; own checks pass
 hge_top,35-tap-status-synchronizers,signoff,71.5,0.0,11.2,0,0,2572.5,17054,TAP running and done synchronized again with the done synchronizer cleared at each start; SIGNOFF PASS 29 passed at 15a412d; 155.74 mW; idle 11.59 mW; IR 0.947%; flat +40.3/+8.6 ps; own checks pass, LANES builds included; pins equal release 1.2
 hge_top_large,07-tap-status-synchronizers,signoff,38.8,0.0,13.6,0,0,2651.0,17867,same mend; SIGNOFF PASS 29 passed at 15a412d; 241.35 mW against 246.5; idle 12.54 mW; IR 1.025% and 1.266% with the slice; flat +47.5/+10.8 ps; own checks pass
+hge_top,36-tap-reset-done-clear,signoff,79.6,0.0,13.0,0,0,2586.5,16903,done synchronizer also cleared in Test-Logic-Reset; SIGNOFF PASS 29 passed at d6a78fe; 155.98 mW; idle 11.80 mW; IR 0.947%; flat +40.3/+11.9 ps; own checks pass; pins equal release 1.2
+hge_top_large,08-tap-reset-done-clear,signoff,59.5,0.0,10.6,0,0,2606.1,17367,same mend; SIGNOFF PASS 29 passed at d6a78fe; 241.45 mW against 246.5; idle 12.67 mW; IR 1.025% and 1.266% with the slice; flat +47.5/+6.8 ps; own checks pass

@@ -37,20 +37,20 @@ hge_top,bench_latency_cycles,20
 hge_top,bench_peak_end_ns,6660.7
 hge_top,bench_peak_start_ns,3970.1
 hge_top,bench_throughput_pct,99.2
-hge_top,cell_area_um2,2572.54
+hge_top,cell_area_um2,2586.48
 hge_top,core_area_um2,84437
 hge_top,die_area_um2,84437
 hge_top,excepted_endpoints,2064
 hge_top,exceptions,63
-hge_top,hold_slack_ns,0.011235
+hge_top,hold_slack_ns,0.013031
 hge_top,max_delays_ns,0.909
 hge_top,multicycles,26
 hge_top,period_ns,0.909
-hge_top,power_mw,155.736
-hge_top,setup_slack_ns,0.071492
-hge_top,synth_cells,10726
-hge_top,timed_endpoints,42051
-hge_top,wire_length_um,288052
+hge_top,power_mw,155.981
+hge_top,setup_slack_ns,0.079604
+hge_top,synth_cells,10725
+hge_top,timed_endpoints,42053
+hge_top,wire_length_um,292486
 hge_top_eco,bench_latency_cycles,20
 hge_top_eco,bench_peak_end_ns,7321.5
 hge_top_eco,bench_peak_start_ns,4361.5
@@ -73,17 +73,17 @@ hge_top_large,bench_latency_cycles,20
 hge_top_large,bench_peak_end_ns,10384
 hge_top_large,bench_peak_start_ns,7693.3
 hge_top_large,bench_throughput_pct,99.4
-hge_top_large,cell_area_um2,2651.01
+hge_top_large,cell_area_um2,2606.09
 hge_top_large,core_area_um2,137951
 hge_top_large,die_area_um2,137951
 hge_top_large,excepted_endpoints,1992
 hge_top_large,exceptions,63
-hge_top_large,hold_slack_ns,0.013622
+hge_top_large,hold_slack_ns,0.010553
 hge_top_large,max_delays_ns,0.909
 hge_top_large,multicycles,26
 hge_top_large,period_ns,0.909
-hge_top_large,power_mw,241.346
-hge_top_large,setup_slack_ns,0.038804
-hge_top_large,synth_cells,10752
-hge_top_large,timed_endpoints,42019
-hge_top_large,wire_length_um,357460
+hge_top_large,power_mw,241.448
+hge_top_large,setup_slack_ns,0.059534
+hge_top_large,synth_cells,10738
+hge_top_large,timed_endpoints,42035
+hge_top_large,wire_length_um,356204
